@@ -1,0 +1,526 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst: ports, formats and registers of spe and spe_slice
+.. ----------------------------------------------------------------------------
+
+==========================================
+SYN-proxy engine: ports, formats, registers
+==========================================
+
+1. Overview
+===========
+
+The SYN-proxy engine (``spe``) takes TCP header descriptors from the parser,
+answers client SYNs with SYN cookies, admits clients that return a valid cookie,
+and splices admitted connections to their servers by rewriting sequence and
+acknowledgement numbers, the server's window and the TCP checksum. Every
+descriptor leaves on the output in the order of acceptance, with a verdict.
+Admitted flows are kept in a flow table of ``SLICES`` slices (``spe_slice``,
+default 8), each with 1,024 slots. Flows that the table cannot keep, and flows
+that age out, leave on the event port to the flow manager.
+
+All numbers are little-endian bit positions: bit 0 is the least significant bit
+of a bus. A field written ``[a:b]`` occupies bits ``a`` down to ``b``, with bit
+``a`` its most significant bit.
+
+2. Top-level ports
+==================
+
+The ports of ``spe`` are listed in the table below. ``SCAN_CHAINS`` is
+``1 + 2 * SLICES`` (17 for eight slices).
+
+=====================  =====  =======  ===========================================
+Port                   Dir    Width    Description
+=====================  =====  =======  ===========================================
+``clk``                in     1        core clock, 1.000 ns (0.9615 ns after the timing ECO)
+``rst_n``              in     1        core reset, active low, asynchronous to ``clk``
+``tb_clk``             in     1        timebase clock, 8.000 ns, asynchronous to ``clk``
+``tb_rst_n``           in     1        timebase reset, active low, asynchronous to ``tb_clk``
+``din_valid``          in     1        descriptor input valid
+``din_ready``          out    1        descriptor input ready
+``din_data``           in     224      descriptor (section 4)
+``dout_valid``         out    1        result valid
+``dout_ready``         in     1        result ready
+``dout_data``          out    240      result (section 5)
+``evt_valid``          out    1        event beat valid
+``evt_ready``          in     1        event beat ready
+``evt_data``           out    128      event beat (section 7)
+``scan_en``            in     1        scan shift enable, 0 in functional mode
+``scan_in``            in     17       scan chain inputs
+``scan_out``           out    17       scan chain outputs
+=====================  =====  =======  ===========================================
+
+Each of the three ports is a valid/ready handshake. A transfer takes place in a
+cycle in which both valid and ready are high at the rising edge of ``clk``.
+``din_ready``, ``dout_valid`` and ``evt_valid`` are driven from registers.
+``dout_data`` and ``evt_data`` do not change while their valid is high and
+ready is low.
+
+Scan chain 0 holds the registers of the ``tb_clk`` domain. Chains ``1 + 2s``
+and ``2 + 2s`` pass through slice ``s``.
+
+3. Clocks, resets and the timebase
+==================================
+
+3.1 Resets
+----------
+
+Both resets are synchronized in their own domains and then act synchronously.
+
+=============  ===================  ====================================================
+Reset          Minimum length       Effect
+=============  ===================  ====================================================
+``rst_n``      16 ``clk`` cycles    Clears every register of the core domain, every
+                                    configuration register and the flow table. The
+                                    slices then clear their banks (256 cycles), with
+                                    ``din_ready`` low until every slice has finished.
+``tb_rst_n``   8 ``tb_clk`` cycles  Clears the timebase counter. The core's time is
+                                    frozen while the timebase is in reset and for three
+                                    ``clk`` cycles after, then continues from the frozen
+                                    value, so epochs and ages never step back.
+=============  ===================  ====================================================
+
+The clock of the domain must run during its reset. While ``rst_n`` is
+asserted, and until the bank clear has ended, ``din_ready``, ``dout_valid`` and
+``evt_valid`` are low. A core reset discards every descriptor in flight and
+every event not yet sent. It may cut an event short after its first beat,
+which the flow manager detects by the first-beat bit (section 7). A reset of the
+timebase alone leaves every port of the core running. Cookies issued before it
+still check, and no aging tick or epoch step is caused by it.
+
+The core's own time after a core reset alone restarts from the timebase count
+and the epoch count restarts at 0. Cookies issued before a core reset are not
+accepted after it, because the SipHash key is cleared.
+
+3.2 Timebase
+------------
+
+The timebase counts ``tb_clk`` cycles in a 32-bit counter. Its Gray code crosses
+into the core bit by bit through two-stage synchronizers, together with a
+timebase-in-reset flag. On a timebase reset the flag is set first and the Gray
+register is held for one more ``tb_clk`` cycle before it clears, so that the
+flag always reaches the core before any Gray bit changes. The core decodes the
+count and keeps its own time ``now`` (32 bits) as the decoded count plus an
+offset that is renewed when a freeze ends.
+
+The epoch and the aging tick are taken from ``now``.
+
+4. Descriptor input
+===================
+
+4.1 TCP descriptor
+------------------
+
+A descriptor with kind 0 carries the header fields of one TCP segment, as
+below. Sequence numbers, ports and addresses are plain unsigned integers (the
+parser has already converted them from network byte order).
+
+==============  ===========  =============================================================
+Bits            Field        Meaning
+==============  ===========  =============================================================
+``[223:222]``   kind         0 TCP segment, 1 configuration, 2 and 3 passed unchanged
+``[221]``       dir          0 from the client side, 1 from the server side
+``[220]``       spare        copied to the output
+``[219:188]``   src_ip       IPv4 source address
+``[187:156]``   dst_ip       IPv4 destination address
+``[155:140]``   src_port     TCP source port
+``[139:124]``   dst_port     TCP destination port
+``[123:92]``    seq          sequence number
+``[91:60]``     ack          acknowledgement number
+``[59:52]``     flags        TCP flags: bit 52 FIN, 53 SYN, 54 RST, 55 PSH, 56 ACK, 57 URG, 58 ECE, 59 CWR
+``[51:36]``     window       window field as sent
+``[35:20]``     checksum     TCP checksum as sent
+``[19:4]``      mss          MSS option, 0 when absent
+``[3:0]``       wscale       window-scale option, 15 when absent
+==============  ===========  =============================================================
+
+The flow key is the 96-bit value ``{client_ip, server_ip, client_port,
+server_port}``, with client_ip in bits ``[95:64]``. For ``dir`` = 0 the client
+is the source, and for ``dir`` = 1 it is the destination.
+
+4.2 Configuration descriptor
+----------------------------
+
+A descriptor with kind 1 reads or writes one 32-bit configuration register
+(section 8). Its other bits are copied to the output.
+
+==============  ===========  ====================================================
+Bits            Field        Meaning
+==============  ===========  ====================================================
+``[223:222]``   kind         1
+``[221]``       write        1 write, 0 read
+``[207:200]``   address      register address
+``[31:0]``      data         write data
+==============  ===========  ====================================================
+
+5. Result output
+================
+
+Each accepted descriptor leaves exactly once on ``dout_*``, in acceptance
+order. Bits ``[223:0]`` are the descriptor in the layout of section 4, with the
+fields that section 6 rewrites.
+
+==============  ===========  ================================================================
+Bits            Field        Meaning
+==============  ===========  ================================================================
+``[239:236]``   verdict      section 5.1
+``[235:232]``   reason       section 5.2
+``[231:229]``   slice        slice of the flow key (0 for configuration and kind 2 and 3)
+``[228:227]``   state        flow state found: 0 none, 1 pending, 2 established
+``[226:225]``   bank         bank of the hit (0 on a miss)
+``[224]``       window       1 when the flow was found in the admission window
+``[223:0]``     descriptor   input descriptor with rewritten fields
+==============  ===========  ================================================================
+
+5.1 Verdicts
+------------
+
+The verdict tells the packet editor what to do with the segment.
+
+=====  ===========  ========================================================================
+Code   Name         Meaning
+=====  ===========  ========================================================================
+0      PASS         forward unchanged (engine disabled, or kind 2 or 3)
+1      SYNACK       answer the client with the SYN-ACK whose fields the result carries
+2      ADMIT        valid cookie: open the connection to the server with the fields given
+3      DROP         drop the segment
+4      SPLICE       forward the rewritten segment
+5      HOLD         flow admitted, server not yet answered: drop for retransmission
+6      INSTALL      server SYN-ACK: offset installed, acknowledge the server
+7      CONFIG       answer to a configuration descriptor
+=====  ===========  ========================================================================
+
+5.2 Reasons
+-----------
+
+The reason qualifies DROP, PASS and CONFIG, and is 0 for every other verdict.
+
+=====  ===========================================================================
+Code   Meaning
+=====  ===========================================================================
+0      none
+1      DROP: cookie hash does not match
+2      DROP: cookie epoch code is neither the current nor the previous epoch
+3      DROP: no valid SipHash key for the epoch
+4      DROP: no flow for a segment that is not a cookie ACK
+5      DROP: flags not expected from this side (client SYN-ACK, server SYN)
+6      PASS: engine disabled
+7      PASS: descriptor kind 2 or 3
+8      CONFIG: write refused (Toeplitz key after the first admission)
+9      CONFIG: unknown address
+=====  ===========================================================================
+
+6. Function
+===========
+
+6.1 Classification
+------------------
+
+Each TCP descriptor is classified by its direction and its SYN and ACK flags.
+When ``CONTROL.enable`` is 0, every TCP descriptor leaves as PASS with reason 6
+and touches no state.
+
+===========  ======  ======  ==================================================================
+dir          SYN     ACK     Handling
+===========  ======  ======  ==================================================================
+client (0)   1       0       issue a cookie: SYNACK, or DROP 3 with no valid key
+client (0)   1       1       DROP 5
+client (0)   0       any     look up: established SPLICE, pending HOLD, in window HOLD;
+                             on a miss with ACK set, check the cookie: ADMIT or DROP 1 to 3;
+                             on a miss with ACK clear, DROP 4
+server (1)   1       1       install: pending INSTALL (writes the offset), established INSTALL
+                             (no write), in window HOLD, miss DROP 4
+server (1)   1       0       DROP 5
+server (1)   0       any     look up: established SPLICE, pending HOLD, in window HOLD, miss DROP 4
+===========  ======  ======  ==================================================================
+
+A flow is pending from its admission until the server's SYN-ACK installs its
+sequence offset, and established after. Segments of a pending flow are never
+spliced, because its offset is not known yet. Every hit in a slice refreshes
+the flow's age.
+
+6.2 SYN cookies
+---------------
+
+A cookie is a 32-bit initial sequence number.
+
+=============  ==========  =====================================================
+Bits           Field       Meaning
+=============  ==========  =====================================================
+``[31:30]``    epoch code  epoch count modulo 4
+``[29:27]``    mss code    index into the MSS table
+``[26:24]``    ws code     client window scale: 0 none, else scale ``code - 1``
+``[23:0]``     hash        bits ``[23:0]`` of the SipHash-1-3 output
+=============  ==========  =====================================================
+
+The MSS code is the largest index whose table entry is at most the client's MSS
+option, or 0 when the option is absent or smaller than every entry. The
+window-scale code is 0 when the option is absent and ``min(wscale, 6) + 1``
+otherwise.
+
+The hash is SipHash-1-3 under the 128-bit key ``K`` of the epoch, with
+``k0 = K[63:0]`` and ``k1 = K[127:64]``, over a 15-byte message:
+
+==========  =====================================================
+Bytes       Content
+==========  =====================================================
+0 to 3      client_ip, most significant byte first
+4 to 7      server_ip, most significant byte first
+8 and 9     client_port, most significant byte first
+10 and 11   server_port, most significant byte first
+12 and 13   16-bit epoch count, most significant byte first
+14          ``{2'b00, mss code, ws code}``
+==========  =====================================================
+
+The message is read as two little-endian 64-bit words: ``m0`` from bytes 0 to
+7, and ``m1`` from bytes 8 to 14 with the length (15) in its top byte.
+
+A client SYN gets the cookie of the current epoch. The SYNACK result carries
+the reply: addresses and ports swapped, ``seq`` the cookie, ``ack`` the client's
+``seq + 1``, flags SYN and ACK (``0x12``), ``window`` and ``wscale`` from the
+``SYNACK`` register, ``mss`` the MSS table entry of the code, and checksum 0 (the
+editor computes it for the packet that it builds). ``kind``, ``dir`` and the spare
+bit are copied.
+
+A client ACK that misses is checked with ``cookie = ack - 1``. Its epoch code
+selects the current epoch when it equals the current count modulo 4, and the
+previous epoch when it equals the previous count modulo 4, and is refused
+otherwise (reason 2). The hash is recomputed with the full 16-bit count and the
+key of that epoch, and must equal the cookie's hash bits (reason 1). An epoch
+without a valid key refuses every cookie (reason 3). A cookie is therefore
+accepted in its own epoch and the one after, and never again. On ADMIT the
+result carries the ACK unchanged except for ``mss`` (the entry of the code in
+the MSS table of the cookie's epoch) and ``wscale`` (the decoded client scale,
+15 when the code is 0).
+
+6.3 Epochs and keys
+-------------------
+
+The epoch count (16 bits) advances when ``now`` has moved ``EPOCH_LENGTH``
+counts past the start of the current epoch. At each boundary the current key and
+MSS table become the previous ones, and a staged key, MSS table or epoch length
+becomes current. Writes to those registers are staged, so that cookies already
+issued still check, except while no valid key exists, when they take effect at
+once. The key, its valid bit and the previous epoch's key are cleared by a core
+reset, so no cookie is ever accepted under a key that was not written.
+
+6.4 Flow table and index hash
+-----------------------------
+
+The index hash is the Toeplitz hash of the 96-bit flow key under the 128-bit
+``TOEPLITZ`` key, with the key's bit 127 and the flow key's bit 95 first:
+for each flow-key bit ``i`` (from 95 down to 0) that is set, the 32-bit window
+``T[127 - (95 - i) -: 32]`` of the Toeplitz key is added by XOR. Of the result
+``h``:
+
+- the slice is ``(h[31:16] * SLICES) >> 16``;
+- row A (banks 0 and 1) is ``h[7:0]``, row B (banks 2 and 3) is ``h[15:8]``.
+
+A flow is kept in one of four slots: row A of bank 0 or 1, or row B of bank 2
+or 3. An admitted flow is inserted into the first free of these slots, in bank
+order. When all four are taken, the insert displaces a resident flow, which is
+then moved to its other pair of slots, and so on, for at most ``TABLE.moves``
+moves (section 6.6).
+
+6.5 Rewrite
+-----------
+
+For SPLICE from the client, ``ack`` becomes ``ack - offset`` when ACK is set.
+For SPLICE from the server, ``seq`` becomes ``seq + offset`` and ``window``
+becomes ``min(65535, (window << server scale) >> proxy scale)``. The checksum is
+updated incrementally for each changed 16-bit word as in RFC 1624
+(``HC' = ~(~HC + ~m + m')`` in ones' complement arithmetic). All other fields
+are copied. INSTALL, HOLD, DROP, ADMIT and PASS rewrite nothing but what
+section 6.2 states.
+
+The offset of a flow is ``cookie - server ISN``, computed when the server's
+SYN-ACK installs it. Until then the offset field holds the cookie.
+
+6.6 Insertion, displacement and aging in a slice
+------------------------------------------------
+
+An insert reads its four slots and writes the flow into the first free one. If
+none is free, the flow takes the slot of the way given by a one-bit toggle of
+the slice (bank 0 for way 0, bank 1 for way 1) and the resident flow is held.
+The toggle inverts after every displacement. The held flow is then placed in
+its other pair of slots, at the row kept in its entry: the first free of the
+two, else the slot of the toggle's way, holding that slot's flow in turn. After
+``TABLE.moves`` displacements the held flow leaves as an event, an insert
+failure (kind 1) if it is the inserted flow itself and an eviction (kind 2)
+otherwise. With ``TABLE.moves`` = 0 a full set of slots fails the insert at
+once.
+
+On each aging tick the slice sweeps its 1,024 slots. A valid flow whose age
+lies ``AGING.limit`` or more ticks behind the tick count leaves as an expiry
+(kind 3) and its slot is freed. ``AGING.limit`` = 0 turns aging off.
+
+6.7 Ordering where requests meet
+--------------------------------
+
+The rules below are the outcomes that verification checks. Where a rule says
+that the order is free, the bench accepts either outcome.
+
+- A descriptor sees the effect of every descriptor accepted before it, the one
+  directly ahead included, and of none accepted after it. This holds for
+  admissions (through the admission window and then the slice's insert queue),
+  offset installs and age refreshes, whatever the bank, queue or displacement
+  step that holds the flow at that time.
+- A write made for a flow (install, age refresh) is applied to that flow
+  wherever it stands, even if the flow is being moved by a displacement. If the
+  flow has left the table, the write is dropped and never lands in a slot that
+  another flow holds.
+- A sweep expires a flow only on its latest age. A flow refreshed after the
+  sweep has read its slot is not expired by that sweep.
+- Whether a lookup that runs while its flow expires finds the flow is free; if it
+  is found, it is not also reported as expired by that sweep.
+- A configuration write takes effect for every descriptor accepted after it and
+  for none accepted before it, except the staged registers of section 6.3. A
+  read returns the value with every earlier write applied; statistics count
+  exactly the descriptors accepted before the read.
+- Events of one slice leave in the order in which they arose. The order between
+  slices is free. The two beats of an event are consecutive on ``evt_*``.
+
+7. Event output
+===============
+
+Each event is two 128-bit beats, sent in consecutive transfers.
+
+=============  ==========  ======================================================
+Bits           Field       Beat 0 (first)
+=============  ==========  ======================================================
+``[127]``      first       1
+``[126:124]``  kind        1 insert failure, 2 eviction, 3 expiry
+``[123:121]``  slice       slice number
+``[120:119]``  state       1 pending, 2 established
+``[118:115]``  proxy ws    window scale advertised to the client
+``[114:111]``  server ws   server's window scale (0 while pending)
+``[110:103]``  age         tick count of the last use
+``[102:96]``   spare       0
+``[95:0]``     key         flow key
+=============  ==========  ======================================================
+
+Beat 1 carries ``first`` = 0, the same kind and slice in bits ``[126:121]``,
+zero in bits ``[120:32]`` and the offset (the cookie while pending) in
+``[31:0]``.
+
+8. Configuration registers
+==========================
+
+The registers are 32 bits wide, at word addresses. Unlisted bits read 0.
+
+=======  ===================  ======  ==============  ============================================
+Addr     Name                 Access  Reset           Fields
+=======  ===================  ======  ==============  ============================================
+0x00     CONTROL              RW      0x0000_0000     [0] enable
+0x01     EPOCH_LENGTH         RW      0x0800_0000     epoch length in timebase counts, staged
+0x02     SIPHASH_KEY0         W       0               key bits [31:0], staged
+0x03     SIPHASH_KEY1         W       0               key bits [63:32], staged
+0x04     SIPHASH_KEY2         W       0               key bits [95:64], staged
+0x05     SIPHASH_KEY3         W       0               key bits [127:96]; the write completes the staged key
+0x06     MSS_TABLE0           RW      section 8.1     entries 0 ([15:0]) and 1 ([31:16]), staged
+0x07     MSS_TABLE1           RW      section 8.1     entries 2 and 3, staged
+0x08     MSS_TABLE2           RW      section 8.1     entries 4 and 5, staged
+0x09     MSS_TABLE3           RW      section 8.1     entries 6 and 7, staged
+0x0A     SYNACK               RW      0x0007_FFFF     [15:0] reply window, [19:16] proxy window scale
+0x0B     AGING                RW      0x0000_1480     [7:0] limit in ticks, [12:8] tick bit of ``now``
+0x0C     TABLE                RW      0x0000_0088     [3:0] moves, [7:4] write wait in cycles
+0x0D     TOEPLITZ0            RW      0x43A3_8FB0     Toeplitz key bits [31:0]
+0x0E     TOEPLITZ1            RW      0x4167_253D     Toeplitz key bits [63:32]
+0x0F     TOEPLITZ2            RW      0x255B_0EC2     Toeplitz key bits [95:64]
+0x10     TOEPLITZ3            RW      0x6D5A_56DA     Toeplitz key bits [127:96]
+0x11     STATUS               R       0               [0] key valid, [1] change staged, [2] flow admitted, [31:16] epoch count
+0x12     TIME                 R       \-              ``now``
+0x20     COUNT_SYNACK         R       0               results with verdict SYNACK
+0x21     COUNT_ADMIT          R       0               results with verdict ADMIT
+0x22     COUNT_DROP           R       0               results with verdict DROP
+0x23     COUNT_SPLICE         R       0               results with verdict SPLICE
+0x24     COUNT_HOLD           R       0               results with verdict HOLD
+0x25     COUNT_INSTALL        R       0               results with verdict INSTALL
+0x26     COUNT_PASS           R       0               results with verdict PASS
+0x27     COUNT_EVENT          R       0               events sent (two beats count once)
+=======  ===================  ======  ==============  ============================================
+
+Writes to read-only registers and reads of write-only ones return 0 and change
+nothing. Statistics counters wrap. The Toeplitz key can be written only until
+the first admission after a core reset, because it moves every flow; later
+writes are refused with reason 8. The aging tick is each change of bit
+``AGING[12:8]`` of ``now``.
+
+8.1 MSS table reset values
+--------------------------
+
+The MSS table resets to 536, 1220, 1300, 1360, 1400, 1440, 1452 and 1460 for
+entries 0 to 7. Entries must be written in ascending order of value.
+
+9. Slice ports
+==============
+
+A slice (``spe_slice``) is driven by registers at the top and registers every
+input and output at its edge. The ``req_*`` and ``ins_*`` buses are broadcast
+to every slice, each slice with its own ``req_valid``, ``ins_valid`` and
+``wake``. The ``rsp_*`` outputs are 0 whenever ``rsp_valid`` is 0, so that the
+top merges them with an OR tree.
+
+====================  =====  =====  =====================================================
+Port                  Dir    Width  Description
+====================  =====  =====  =====================================================
+``clk``               in     1      core clock
+``rst_n``             in     1      synchronous reset from the top's reset tree, active low
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     2      scan chain inputs
+``scan_out``          out    2      scan chain outputs
+``wake``              in     1      opens the root clock gate for the next cycle
+``req_valid``         in     1      request for this slice
+``req_op``            in     2      1 lookup, 2 install
+``req_key``           in     96     flow key
+``req_row_a``         in     8      row in banks 0 and 1
+``req_row_b``         in     8      row in banks 2 and 3
+``req_seq``           in     32     server ISN, for install
+``req_ws``            in     4      server window scale, for install (0 when absent)
+``req_tick``          in     1      aging tick, one cycle
+``req_age_now``       in     8      tick count
+``req_age_limit``     in     8      ``AGING.limit``
+``req_move_limit``    in     4      ``TABLE.moves``
+``req_write_wait``    in     4      ``TABLE`` write wait
+``ins_valid``         in     1      insert for this slice
+``ins_key``           in     96     flow key
+``ins_row_a``         in     8      row in banks 0 and 1
+``ins_row_b``         in     8      row in banks 2 and 3
+``ins_cookie``        in     32     cookie, kept as the offset while pending
+``ins_ws``            in     4      proxy window scale
+``rsp_valid``         out    1      response, exactly four cycles after the request
+``rsp_hit``           out    1      flow found
+``rsp_state``         out    2      1 pending, 2 established
+``rsp_bank``          out    2      bank of the hit
+``rsp_offset``        out    32     offset (cookie while pending), after an install the new offset
+``rsp_ws_proxy``      out    4      proxy window scale of the flow
+``rsp_ws_server``     out    4      server window scale of the flow
+``rsp_room``          out    1      the queues can take 16 more writes and 16 more inserts
+``rsp_idle``          out    1      a write has waited ``req_write_wait`` cycles: please leave a cycle idle
+``sev_valid``         out    1      event beat valid
+``sev_ready``         in     1      event beat ready
+``sev_data``          out    128    event beat, slice field 0
+====================  =====  =====  =====================================================
+
+``rsp_valid`` is high at the slice's ports exactly four cycles after the cycle
+in which ``req_valid`` was high there, and the response reflects every request
+and insert that reached the slice's ports before that request. ``wake`` must be
+high in the cycle before each cycle in which ``req_valid`` or ``ins_valid`` is
+high. ``req_tick`` and pending work open the gate without ``wake``.
+
+9.1 Slice entry
+---------------
+
+Each bank is one 256 x 128 memory, holding the key in ``[127:32]`` and the
+offset in ``[31:0]``, and one 256 x 32 memory holding the state word.
+
+============  ===========  ===============================================
+Bits          Field        Meaning
+============  ===========  ===============================================
+``[31]``      valid        slot holds a flow
+``[30:29]``   state        1 pending, 2 established
+``[28:25]``   proxy ws     window scale advertised to the client
+``[24:21]``   server ws    server's window scale
+``[20:13]``   age          tick count of the last use
+``[12:5]``    other row    the flow's row in its other pair of banks
+``[4:0]``     spare        0
+============  ===========  ===============================================
