@@ -2,9 +2,9 @@
 .. interface.rst: ports, formats and registers of spe and spe_slice
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 SYN-proxy engine: ports, formats, registers
-==========================================
+===========================================
 
 1. Overview
 ===========
@@ -165,7 +165,7 @@ Bits            Field        Meaning
 ``[239:236]``   verdict      section 5.1
 ``[235:232]``   reason       section 5.2
 ``[231:229]``   slice        slice of the flow key (0 for configuration and kind 2 and 3)
-``[228:227]``   state        flow state found: 0 none, 1 pending, 2 established
+``[228:227]``   state        flow state after this descriptor's own write: 0 none, 1 pending, 2 established
 ``[226:225]``   bank         bank of the hit (0 on a miss)
 ``[224]``       window       1 when the flow was found in the admission window
 ``[223:0]``     descriptor   input descriptor with rewritten fields
@@ -372,6 +372,10 @@ that the order is free, the bench accepts either outcome.
   sweep has read its slot is not expired by that sweep.
 - Whether a lookup that runs while its flow expires finds the flow is free; if it
   is found, it is not also reported as expired by that sweep.
+- An insert's displacement chain runs after the insert reached the slice. A
+  lookup or install of a flow that the chain later evicts may still find it, and
+  the eviction event then carries that update. Whether the flow is found is
+  free, and the bank reported for a flow in a queue or in motion is 0.
 - A configuration write takes effect for every descriptor accepted after it and
   for none accepted before it, except the staged registers of section 6.3. A
   read returns the value with every earlier write applied; statistics count
@@ -457,8 +461,10 @@ entries 0 to 7. Entries must be written in ascending order of value.
 A slice (``spe_slice``) is driven by registers at the top and registers every
 input and output at its edge. The ``req_*`` and ``ins_*`` buses are broadcast
 to every slice, each slice with its own ``req_valid``, ``ins_valid`` and
-``wake``. The ``rsp_*`` outputs are 0 whenever ``rsp_valid`` is 0, so that the
-top merges them with an OR tree.
+``wake``. The ``rsp_*`` outputs other than ``rsp_room`` and ``rsp_idle`` are 0 whenever
+``rsp_valid`` is 0, so that the top merges them with an OR tree. ``rsp_room``
+and ``rsp_idle`` are levels in every cycle and are taken from each slice on
+its own.
 
 ====================  =====  =====  =====================================================
 Port                  Dir    Width  Description
@@ -489,13 +495,13 @@ Port                  Dir    Width  Description
 ``ins_ws``            in     4      proxy window scale
 ``rsp_valid``         out    1      response, exactly four cycles after the request
 ``rsp_hit``           out    1      flow found
-``rsp_state``         out    2      1 pending, 2 established
-``rsp_bank``          out    2      bank of the hit
+``rsp_state``         out    2      state after this request's write: 1 pending, 2 established
+``rsp_bank``          out    2      bank of the hit, 0 for a flow found in a queue or held
 ``rsp_offset``        out    32     offset (cookie while pending), after an install the new offset
 ``rsp_ws_proxy``      out    4      proxy window scale of the flow
 ``rsp_ws_server``     out    4      server window scale of the flow
 ``rsp_room``          out    1      the queues can take 16 more writes and 16 more inserts
-``rsp_idle``          out    1      a write has waited ``req_write_wait`` cycles: please leave a cycle idle
+``rsp_idle``          out    1      queued work has waited ``req_write_wait`` cycles: leave cycles idle
 ``sev_valid``         out    1      event beat valid
 ``sev_ready``         in     1      event beat ready
 ``sev_data``          out    128    event beat, slice field 0

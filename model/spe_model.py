@@ -679,12 +679,11 @@ class Engine:
 
         # server SYN-ACK install
         if syn:
-            state = entry.state
-            if state == STATE_PENDING:
+            if entry.state == STATE_PENDING:
                 entry.offset = (entry.offset - fields["seq"]) & MASK32
                 entry.server_ws = 0 if fields["wscale"] == WSCALE_ABSENT else fields["wscale"]
                 entry.state = STATE_ESTABLISHED
-            return result(INSTALL, state=state, bank=bank)
+            return result(INSTALL, state=entry.state, bank=bank)
 
         if entry.state == STATE_PENDING:
             return result(HOLD, state=STATE_PENDING, bank=bank)

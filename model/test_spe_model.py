@@ -533,7 +533,7 @@ def test_admit_install_and_splice():
     # install
     isn = 0x7000_0000
     result = outcome(engine.accept(server(SYN | ACK, seq=isn, ack=1001, wscale=15)))
-    assert (result["verdict"], result["state"], result["bank"]) == (model.INSTALL, 1, bank)
+    assert (result["verdict"], result["state"], result["bank"]) == (model.INSTALL, 2, bank)
     assert result["tcp"] == unpack(server(SYN | ACK, seq=isn, ack=1001, wscale=15), TCP_FIELDS)
     assert (entry.state, entry.offset, entry.server_ws) == (model.STATE_ESTABLISHED, (cookie - isn) & MASK32, 0)
     result = outcome(engine.accept(server(SYN | ACK, seq=isn, ack=1001, wscale=2)))

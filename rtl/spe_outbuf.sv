@@ -1,0 +1,90 @@
+// ----------------------------------------------------------------------------
+// spe_outbuf.sv: output buffer with the result register
+// ----------------------------------------------------------------------------
+
+// DEPTH counts the result register, so the queue behind it holds DEPTH - 1.
+// A result goes straight to the result register when the queue is empty and
+// the register is free.
+module spe_outbuf #(
+    parameter int DEPTH = 14
+) (
+    input  logic         clk,
+    input  logic         reset_n,
+    input  logic         write_valid,
+    input  logic [239:0] write_data,
+    output logic         dout_valid,
+    input  logic         dout_ready,
+    output logic [239:0] dout_data,
+    output logic         sent
+);
+
+    localparam int ENTRIES     = DEPTH - 1;
+    localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+
+    logic [239:0]           entry_q [ENTRIES];
+    logic [ENTRIES-1:0]     head_q;
+    logic [ENTRIES-1:0]     tail_q;
+    logic [239:0]           head_data;
+    logic [COUNT_WIDTH-1:0] count_q;
+    logic                   free;
+    logic                   empty;
+    logic                   push;
+    logic                   pop;
+
+    assign sent  = dout_valid & dout_ready;
+    assign free  = ~dout_valid | dout_ready;
+    assign empty = count_q == '0;
+    assign pop   = free & ~empty;
+    assign push  = write_valid & ~(free & empty);
+
+    // Queue
+    // Head and tail are one-hot, so the head is read with an AND-OR tree.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            head_q  <= ENTRIES'(1);
+            tail_q  <= ENTRIES'(1);
+            count_q <= '0;
+        end else begin
+            if (push) begin
+                tail_q <= {tail_q[ENTRIES-2:0], tail_q[ENTRIES-1]};
+            end
+            if (pop) begin
+                head_q <= {head_q[ENTRIES-2:0], head_q[ENTRIES-1]};
+            end
+            count_q <= count_q + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (push && tail_q[i]) begin
+                entry_q[i] <= write_data;
+            end
+        end
+    end
+
+    always_comb begin
+        head_data = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            head_data = head_data | ({240{head_q[i]}} & entry_q[i]);
+        end
+    end
+
+    // Result register
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            dout_valid <= 1'b0;
+        end else if (free) begin
+            dout_valid <= ~empty | write_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            dout_data <= head_data;
+        end else if (free && write_valid) begin
+            dout_data <= write_data;
+        end
+    end
+
+endmodule

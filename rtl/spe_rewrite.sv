@@ -1,0 +1,180 @@
+// ----------------------------------------------------------------------------
+// spe_rewrite.sv: splice rewrite, incremental checksum and SYN-ACK reply
+// ----------------------------------------------------------------------------
+
+// The splice verdict depends on the flow table alone, so the rewrite runs at
+// cycles 9 and 10 while the cookie unit is still busy. The reply to a client
+// SYN is built at cycle 11, all but its cookie. The flow key and ack - 1 are
+// registered for the verdict, to keep them off its longest paths.
+module spe_rewrite
+    import spe_pkg::*;
+(
+    input  logic        clk,
+    input  logic        gated_clk,
+    input  logic        reset_n,
+
+    // Response stage, cycle 8
+    input  logic        found_valid,
+    input  stage_t      found_stage,
+    input  found_t      found,
+    input  logic [31:0] found_offset,
+    input  logic [3:0]  found_ws_proxy,
+    input  logic [3:0]  found_ws_server,
+
+    // Reply fields
+    input  logic [15:0] synack_window,
+    input  logic [3:0]  synack_scale,
+
+    // Records in cycles 9 and 10, for the root gate
+    output logic        busy,
+
+    // Checksum stage, cycle 10
+    output logic        checked_valid,
+    output stage_t      checked_stage,
+    output found_t      checked_found,
+
+    // Verdict stage, cycle 11
+    output logic        verdict_valid,
+    output stage_t      verdict_stage,
+    output found_t      verdict_found,
+    output logic [95:0] verdict_key,
+    output logic [31:0] verdict_cookie
+);
+
+    // --------------------------------------------------------------------------
+    // Offset and window, cycle 9
+    // --------------------------------------------------------------------------
+    descriptor_t desc8;
+    logic        splice;
+    logic        client_update;
+    logic        server_update;
+    logic [30:0] shifted;
+    logic [30:0] scaled;
+    logic [15:0] partial;
+    stage_t      rewritten;
+
+    assign desc8         = found_stage.desc;
+    assign splice        = found_stage.cls.lookup & found.hit & (found.state == 2'd2);
+    assign client_update = splice & ~desc8.dir & desc8.flags[FLAG_ACK];
+    assign server_update = splice & desc8.dir;
+
+    assign shifted = 31'(desc8.window) << found_ws_server;
+    assign scaled  = shifted >> found_ws_proxy;
+
+    // The old words leave the checksum here and the new words enter it in the
+    // next cycle. The partial sum stands in the checksum field meanwhile.
+    always_comb begin
+        if (desc8.dir) begin
+            partial = ones_sum4(~desc8.checksum, ~desc8.seq[31:16], ~desc8.seq[15:0], ~desc8.window);
+        end else begin
+            partial = ones_sum4(~desc8.checksum, ~desc8.ack[31:16], ~desc8.ack[15:0], 16'd0);
+        end
+    end
+
+    always_comb begin
+        rewritten = found_stage;
+        if (client_update) begin
+            rewritten.desc.ack      = desc8.ack - found_offset;
+            rewritten.desc.checksum = partial;
+        end
+        if (server_update) begin
+            rewritten.desc.seq      = desc8.seq + found_offset;
+            rewritten.desc.window   = (|scaled[30:16]) ? 16'hFFFF : scaled[15:0];
+            rewritten.desc.checksum = partial;
+        end
+    end
+
+    logic   valid9_q;
+    stage_t stage9_q;
+    found_t found9_q;
+    logic   client9_q;
+    logic   server9_q;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            valid9_q <= 1'b0;
+        end else begin
+            valid9_q <= found_valid;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        stage9_q  <= rewritten;
+        found9_q  <= found;
+        client9_q <= client_update;
+        server9_q <= server_update;
+    end
+
+    // --------------------------------------------------------------------------
+    // Checksum, cycle 10
+    // --------------------------------------------------------------------------
+    descriptor_t desc9;
+    stage_t      summed;
+
+    assign desc9 = stage9_q.desc;
+
+    always_comb begin
+        summed = stage9_q;
+        if (client9_q) begin
+            summed.desc.checksum = ~ones_sum4(desc9.checksum, desc9.ack[31:16], desc9.ack[15:0], 16'd0);
+        end
+        if (server9_q) begin
+            summed.desc.checksum = ~ones_sum4(desc9.checksum, desc9.seq[31:16], desc9.seq[15:0], desc9.window);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            checked_valid <= 1'b0;
+        end else begin
+            checked_valid <= valid9_q;
+        end
+    end
+
+    assign busy = valid9_q | checked_valid;
+
+    always_ff @(posedge gated_clk) begin
+        checked_stage <= summed;
+        checked_found <= found9_q;
+    end
+
+    // --------------------------------------------------------------------------
+    // Reply to a client SYN, cycle 11
+    // --------------------------------------------------------------------------
+    descriptor_t desc10;
+    stage_t      replied;
+
+    assign desc10 = checked_stage.desc;
+
+    always_comb begin
+        replied = checked_stage;
+        if (checked_stage.cls.fixed && checked_stage.cls.verdict == VERDICT_SYNACK) begin
+            replied.desc.src_ip   = desc10.dst_ip;
+            replied.desc.dst_ip   = desc10.src_ip;
+            replied.desc.src_port = desc10.dst_port;
+            replied.desc.dst_port = desc10.src_port;
+            replied.desc.ack      = desc10.seq + 32'd1;
+            replied.desc.flags    = 8'h12;
+            replied.desc.window   = synack_window;
+            replied.desc.checksum = 16'd0;
+            replied.desc.mss      = checked_stage.mss_value;
+            replied.desc.wscale   = synack_scale;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            verdict_valid <= 1'b0;
+        end else begin
+            verdict_valid <= checked_valid;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        verdict_stage  <= replied;
+        verdict_found  <= checked_found;
+        verdict_key    <= flow_key(desc10);
+        verdict_cookie <= desc10.ack - 32'd1;
+    end
+
+endmodule

@@ -1,0 +1,166 @@
+// ----------------------------------------------------------------------------
+// spe_slice_pkg.sv: flow-table slice types and sizes
+// ----------------------------------------------------------------------------
+package spe_slice_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  // The write queue holds the 16 writes promised by rsp_room, one for the
+  // request on the ports while rsp_room is formed, four from the input
+  // register, read, merge and write-back stages, and one from a background
+  // step. rsp_room is high while the queue and those four stages hold at most
+  // WRITE_DEPTH - WRITE_ROOM writes.
+  localparam int WRITE_DEPTH  = 22;
+  localparam int WRITE_ROOM   = 18;
+
+  // The insert queue holds the 16 inserts promised by rsp_room, one on the
+  // ports and one in the input register.
+  localparam int INSERT_DEPTH = 18;
+  localparam int INSERT_ROOM  = 17;
+
+  // ---------------------------------------------------------------------------
+  // Codes
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] STATE_PENDING     = 2'd1;
+  localparam logic [1:0] STATE_ESTABLISHED = 2'd2;
+
+  localparam logic [1:0] EVENT_FAILURE     = 2'd1;
+  localparam logic [1:0] EVENT_EVICTION    = 2'd2;
+  localparam logic [1:0] EVENT_EXPIRY      = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Table entry
+  // ---------------------------------------------------------------------------
+  // State word of the 256 x 32 memory, bits [31:5]; bits [4:0] are zero.
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] state;
+    logic [3:0] ws_proxy;
+    logic [3:0] ws_server;
+    logic [7:0] age;
+    logic [7:0] other_row;
+  } word_t;
+
+  typedef struct packed {
+    logic [95:0] key;
+    logic [31:0] offset;
+    word_t       word;
+  } entry_t;
+
+  typedef struct packed {
+    logic [1:0] bank;
+    logic [7:0] row;
+  } slot_t;
+
+  // Fields that an install, an age refresh or an expiry changes
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  state;
+    logic [3:0]  ws_server;
+    logic [7:0]  age;
+    logic [31:0] offset;
+  } dynamic_t;
+
+  // Fields that only an insert or a displacement changes
+  typedef struct packed {
+    logic [95:0] key;
+    logic [3:0]  ws_proxy;
+    logic [7:0]  other_row;
+  } fixed_t;
+
+  // ---------------------------------------------------------------------------
+  // Flow outside the banks
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [95:0] key;
+    logic [31:0] offset;
+    logic [1:0]  state;
+    logic [3:0]  ws_proxy;
+    logic [3:0]  ws_server;
+    logic [7:0]  age;
+  } flow_t;
+
+  typedef struct packed {
+    flow_t      flow;
+    logic [7:0] row_a;
+    logic [7:0] row_b;
+  } insert_t;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    flow_t      flow;
+  } event_t;
+
+  // ---------------------------------------------------------------------------
+  // Bank write
+  // ---------------------------------------------------------------------------
+  // moved marks the write of an insert or a displacement, which changes the
+  // key held in its slot.
+  typedef struct packed {
+    slot_t  slot;
+    entry_t entry;
+    logic   key_write;
+    logic   state_write;
+    logic   moved;
+  } write_t;
+
+  // ---------------------------------------------------------------------------
+  // Conversions
+  // ---------------------------------------------------------------------------
+  function automatic dynamic_t dynamic_of(entry_t entry);
+    dynamic_t result;
+    result.valid     = entry.word.valid;
+    result.state     = entry.word.state;
+    result.ws_server = entry.word.ws_server;
+    result.age       = entry.word.age;
+    result.offset    = entry.offset;
+    return result;
+  endfunction
+
+  function automatic fixed_t fixed_of(entry_t entry);
+    fixed_t result;
+    result.key       = entry.key;
+    result.ws_proxy  = entry.word.ws_proxy;
+    result.other_row = entry.word.other_row;
+    return result;
+  endfunction
+
+  function automatic entry_t entry_of(fixed_t fixed, dynamic_t dynamic);
+    entry_t result;
+    result.key            = fixed.key;
+    result.offset         = dynamic.offset;
+    result.word.valid     = dynamic.valid;
+    result.word.state     = dynamic.state;
+    result.word.ws_proxy  = fixed.ws_proxy;
+    result.word.ws_server = dynamic.ws_server;
+    result.word.age       = dynamic.age;
+    result.word.other_row = fixed.other_row;
+    return result;
+  endfunction
+
+  function automatic flow_t flow_of(entry_t entry);
+    flow_t result;
+    result.key       = entry.key;
+    result.offset    = entry.offset;
+    result.state     = entry.word.state;
+    result.ws_proxy  = entry.word.ws_proxy;
+    result.ws_server = entry.word.ws_server;
+    result.age       = entry.word.age;
+    return result;
+  endfunction
+
+  function automatic entry_t place(flow_t flow, logic [7:0] other_row);
+    entry_t result;
+    result.key            = flow.key;
+    result.offset         = flow.offset;
+    result.word.valid     = 1'b1;
+    result.word.state     = flow.state;
+    result.word.ws_proxy  = flow.ws_proxy;
+    result.word.ws_server = flow.ws_server;
+    result.word.age       = flow.age;
+    result.word.other_row = other_row;
+    return result;
+  endfunction
+
+endpackage

@@ -1,0 +1,1789 @@
+// ----------------------------------------------------------------------------
+// spe_tb.sv: self-checking top-level testbench of the SYN-proxy engine
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module spe_tb;
+
+  import spe_tb_pkg::*;
+  import spe_tb_model_pkg::*;
+  import spe_tb_traffic_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam int GRACE_CYCLES   = 8;
+  localparam int CLEAR_CYCLES   = 240;
+  localparam int READY_TIMEOUT  = 1200;
+  localparam int STALL_TIMEOUT  = 3000;
+  localparam int ERROR_LIMIT    = 5;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int TB_RESET_MIN   = 8;
+
+  string  test;
+  int     seed;
+  real    period_ns;
+  longint watchdog_cycles = 30000;
+  int     error_limit = ERROR_LIMIT;
+  bit     trace = 1'b0;
+
+  // ==========================================================================
+  // Clocks and the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         tb_clk;
+  logic         rst_n = 1'b0;
+  logic         tb_rst_n = 1'b0;
+  logic         din_valid = 1'b0;
+  logic         din_ready;
+  logic [223:0] din_data = '0;
+  logic         dout_valid;
+  logic         dout_ready = 1'b0;
+  logic [239:0] dout_data;
+  logic         evt_valid;
+  logic         evt_ready = 1'b0;
+  logic [127:0] evt_data;
+  logic [16:0]  scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The timebase runs at 8 ns with a fractional phase against the core clock
+  initial begin
+    tb_clk = 1'b0;
+    #(3.37);
+    forever #(4.0) tb_clk = ~tb_clk;
+  end
+
+  spe dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .tb_clk     (tb_clk),
+    .tb_rst_n   (tb_rst_n),
+    .din_valid  (din_valid),
+    .din_ready  (din_ready),
+    .din_data   (din_data),
+    .dout_valid (dout_valid),
+    .dout_ready (dout_ready),
+    .dout_data  (dout_data),
+    .evt_valid  (evt_valid),
+    .evt_ready  (evt_ready),
+    .evt_data   (evt_data),
+    .scan_en    (1'b0),
+    .scan_in    (17'd0),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  spe_model   model;
+  spe_traffic traffic;
+  rng         dice;
+
+  longint cycle = 0;
+  int     tb_count = 0;
+  int     core_now = 0;
+  int     now_slack = 0;
+  longint tb_reset_cycle = 0;
+
+  // Reset tracking: 0 running, 1 reset not yet acted, 2 in reset, 3 bank clear
+  int     rst_state = 1;
+  int     rst_grace = 0;
+  longint rst_release_cycle = 0;
+  bit     judge = 1'b0;
+
+  // Streams
+  stimulus_t   offers [$];
+  accepted_t   inflight [$];
+  bit          din_taken = 1'b0;
+  bit          traffic_on = 1'b0;
+  int          offer_percent = 100;
+  int          dout_percent = 100;
+  int          evt_percent = 100;
+  bit          evt_stop_after_first = 1'b0;
+  bit          evt_stopped = 1'b0;
+  result_t     results_by_tag [int];
+  longint      accepted_at [int];
+  int          next_tag = 0;
+
+  typedef struct {
+    bit [127:0] b0;
+    bit [127:0] b1;
+    longint     cycle;
+    int         now;
+  } received_event_t;
+
+  received_event_t   received [$];
+  bit          beat_open = 1'b0;
+  bit [127:0]  beat_first = '0;
+  int          events_started = 0;
+  int          events_done = 0;
+
+  // Previous-cycle samples for the output rules
+  bit          dout_stall_q = 1'b0;
+  bit [239:0]  dout_data_q = '0;
+  bit          evt_stall_q = 1'b0;
+  bit [127:0]  evt_data_q = '0;
+
+  // Figures
+  longint accepted_total = 0;
+  longint results_total = 0;
+  longint events_total = 0;
+  int     latency_max = 0;
+  int     latency_min = 1000;
+  longint measure_from = 64'h7FFF_FFFF_FFFF;
+  longint measure_to = 0;
+  longint measure_accepts = 0;
+  longint last_output_cycle = 0;
+  longint last_event_cycle = 0;
+  int     event_kinds [8] = '{default: 0};
+
+  // ==========================================================================
+  // Timebase and the core's time as the bench sees them
+  // ==========================================================================
+
+  // The timebase counts while its synchronized reset is released; the core's
+  // time stands still for as long, two timebase edges after tb_rst_n
+  bit [1:0] tb_rst_sync = 2'b00;
+
+  always @(posedge tb_clk) begin
+    if (!tb_rst_sync[1])
+      tb_count = 0;
+    else begin
+      tb_count++;
+      core_now++;
+    end
+    tb_rst_sync = {tb_rst_sync[0], tb_rst_n};
+  end
+
+  // ==========================================================================
+  // Checks on the output registers
+  // ==========================================================================
+
+  realtime last_edge = 0.0;
+
+  always @(posedge clk)
+    last_edge = $realtime;
+
+  always @(din_ready or dout_valid or evt_valid)
+    if (judge && $realtime != last_edge)
+      model.error($sformatf("handshake output changed at %0t, away from a clock edge", $realtime));
+
+  // ==========================================================================
+  // Driver, on the falling edge
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    // An offer stays until it is taken
+    if (rst_state == 1)
+      din_valid <= 1'b0;
+    else if (!din_valid || din_taken) begin
+      if (rst_state == 0 && offers.size() == 0 && traffic_on && dice.chance(offer_percent)) begin
+        traffic.now = core_now;
+        traffic.cycle = cycle;
+        offers.push_back(traffic.next());
+      end
+      if (offers.size() > 0 && (rst_state != 0 || traffic_on || dice.chance(offer_percent))) begin
+        din_valid <= 1'b1;
+        din_data <= offers[0].desc;
+      end else begin
+        din_valid <= 1'b0;
+        din_data <= {7{dice.next32()}};
+      end
+    end
+    din_taken = 1'b0;
+
+    if (rst_state == 2 || rst_state == 3)
+      dout_ready <= 1'b1;
+    else
+      dout_ready <= dice.chance(dout_percent);
+
+    if (evt_stop_after_first && evt_stopped)
+      evt_ready <= 1'b0;
+    else if (rst_state == 2 || rst_state == 3)
+      evt_ready <= 1'b1;
+    else
+      evt_ready <= dice.chance(evt_percent);
+  end
+
+  // ==========================================================================
+  // Monitor, on the rising edge
+  // ==========================================================================
+
+  function automatic void flush_core();
+    while (received.size() > 0) begin
+      received_event_t ev;
+      ev = received.pop_front();
+      model.apply_event(ev.b0, ev.b1, ev.now);
+    end
+    if (beat_open)
+      $display("BENCH INFO cycle %0d: core reset after the first beat of an event", cycle);
+    inflight.delete();
+    offers.delete();
+    beat_open = 1'b0;
+    events_started = 0;
+    events_done = 0;
+    dout_stall_q = 1'b0;
+    evt_stall_q = 1'b0;
+    traffic.reset();
+  endfunction
+
+  function automatic void apply_events();
+    while (received.size() > 0 && (inflight.size() == 0 || inflight[0].cycle >= received[0].cycle)) begin
+      received_event_t ev;
+      ev = received.pop_front();
+      model.cycle = cycle;
+      model.apply_event(ev.b0, ev.b1, ev.now);
+    end
+  endfunction
+
+  function automatic void finish_run(string why);
+    $display("BENCH INFO test %s seed %0d: %0d cycles, %0d accepted, %0d results, %0d events",
+             test, seed, cycle, accepted_total, results_total, events_total);
+    $display("BENCH INFO verdicts PASS %0d SYNACK %0d ADMIT %0d DROP %0d SPLICE %0d HOLD %0d INSTALL %0d CONFIG %0d",
+             model.verdicts[0], model.verdicts[1], model.verdicts[2], model.verdicts[3], model.verdicts[4],
+             model.verdicts[5], model.verdicts[6], model.verdicts[7]);
+    $display("BENCH INFO reasons 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7:%0d; events fail %0d evict %0d expiry %0d",
+             model.reasons[1], model.reasons[2], model.reasons[3], model.reasons[4], model.reasons[5],
+             model.reasons[6], model.reasons[7], event_kinds[1], event_kinds[2], event_kinds[3]);
+    if ($test$plusargs("verbose"))
+      $display("BENCH INFO generator: %0d with cookies, %0d admitted, %0d open, now %0d", traffic.cookie_known.size(),
+               traffic.admitted.size(), traffic.open_flows.size(), core_now);
+    if ($test$plusargs("verbose"))
+      foreach (traffic.sent[k])
+        $display("BENCH INFO generated %s %0d", k, traffic.sent[k]);
+    if (why != "")
+      model.error(why);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    bit in_reset;
+    cycle++;
+    model.cycle = cycle;
+    model.tolerance = 3 + now_slack;
+
+    // Reset tracking
+    case (rst_state)
+      1: begin
+        rst_grace++;
+        if (!rst_n && rst_grace >= GRACE_CYCLES) begin
+          flush_core();
+          offers.push_back(traffic.config_read(A_TIME));
+          judge = 1'b1;
+          rst_state = 2;
+        end
+      end
+      2: begin
+        if (rst_n) begin
+          rst_state = 3;
+          rst_release_cycle = cycle;
+
+          // With the timebase in reset too, the core restarts from the count it last saw or from zero
+          if (!tb_rst_n || tb_rst_sync != 2'b11) begin
+            model.reset((tb_count < core_now) ? tb_count : core_now, core_now + 48);
+            model.time_loose = 1'b1;
+          end else
+            model.reset(tb_count, tb_count + 48);
+          core_now = tb_count;
+        end
+      end
+      3: begin
+        if (din_ready) begin
+          if (cycle - rst_release_cycle < CLEAR_CYCLES)
+            model.error($sformatf("din_ready high %0d cycles after the core reset, before the bank clear",
+                                  cycle - rst_release_cycle));
+          rst_state = 0;
+        end else if (cycle - rst_release_cycle > READY_TIMEOUT)
+          model.error("din_ready stays low after the core reset");
+      end
+      default: ;
+    endcase
+    in_reset = rst_state == 2 || rst_state == 3;
+
+    if (rst_state != 1 || judge) begin
+
+      // Nothing moves while the logic behind a port is in reset
+      if (in_reset) begin
+        if (din_ready && rst_state == 2)
+          model.error("din_ready high during the core reset");
+        if (dout_valid)
+          model.error("dout_valid high during the core reset or bank clear");
+        if (evt_valid)
+          model.error("evt_valid high during the core reset or bank clear");
+      end
+
+      // Descriptor input
+      if (din_valid && din_ready && rst_state != 2 && offers.size() == 0)
+        model.error("descriptor accepted while the bench offered none");
+      else if (din_valid && din_ready && rst_state != 2) begin
+        accepted_t a;
+        a.desc = offers[0].desc;
+        a.payload = offers[0].payload;
+        a.tag = offers[0].tag;
+        a.cycle = cycle;
+        a.now = core_now;
+        a.events_done = events_done;
+        inflight.push_back(a);
+        if (a.tag != 0)
+          accepted_at[a.tag] = cycle;
+        void'(offers.pop_front());
+        din_taken = 1'b1;
+        accepted_total++;
+        if (cycle >= measure_from && cycle < measure_to)
+          measure_accepts++;
+      end
+
+      // Results
+      if (dout_valid && dout_ready && !in_reset) begin
+        apply_events();
+        if (inflight.size() == 0)
+          model.error($sformatf("result without a descriptor: %060h", dout_data));
+        else begin
+          accepted_t a;
+          int        latency;
+          a = inflight.pop_front();
+          if (trace)
+            $display("BENCH TRACE %0d acc %0d now %0d: %s", cycle, a.cycle, core_now, model.describe(dout_data));
+          model.process(a, dout_data, core_now, events_started);
+          traffic.observe(a, dout_data);
+          if (a.tag != 0)
+            results_by_tag[a.tag] = dout_data;
+          latency = int'(cycle - a.cycle);
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency < latency_min)
+            latency_min = latency;
+          results_total++;
+          last_output_cycle = cycle;
+          if (model.time_fresh) begin
+            int d;
+            d = model.time_value - a.now;
+            if (a.cycle > tb_reset_cycle || d > 8 || d < -8) begin
+              if (d < 0 || d > 2)
+                core_now += d - 1;
+              now_slack = 0;
+            end
+            model.time_fresh = 1'b0;
+          end
+        end
+      end
+
+      // Event beats
+      if (evt_valid && evt_ready && !in_reset) begin
+        if (!beat_open) begin
+          if (!evt_data[127])
+            model.error($sformatf("event beat without its first beat: %032h", evt_data));
+          else begin
+            beat_open = 1'b1;
+            beat_first = evt_data;
+            events_started++;
+            if (evt_stop_after_first)
+              evt_stopped = 1'b1;
+          end
+        end else begin
+          if (evt_data[127])
+            model.error($sformatf("first beat %032h where the second beat of %032h was due", evt_data,
+                                  beat_first));
+          else begin
+            received_event_t ev;
+            ev.b0 = beat_first;
+            ev.b1 = evt_data;
+            ev.cycle = cycle;
+            ev.now = core_now;
+            received.push_back(ev);
+            if (trace)
+              $display("BENCH TRACE %0d now %0d event %032h %032h", cycle, core_now, beat_first, evt_data);
+            event_kinds[beat_first[126:124]]++;
+            events_done++;
+            events_total++;
+            last_event_cycle = cycle;
+          end
+          beat_open = 1'b0;
+        end
+      end
+
+      // Data holds while valid waits for ready
+      if (!in_reset && dout_stall_q && dout_valid && dout_data != dout_data_q)
+        model.error("dout_data changed while dout_valid waited for dout_ready");
+      if (!in_reset && evt_stall_q && evt_valid && evt_data != evt_data_q)
+        model.error("evt_data changed while evt_valid waited for evt_ready");
+      dout_stall_q = dout_valid && !dout_ready;
+      dout_data_q = dout_data;
+      evt_stall_q = evt_valid && !evt_ready;
+      evt_data_q = evt_data;
+
+      apply_events();
+
+      // Progress
+      if (rst_state == 0 && inflight.size() > 0 && cycle - last_output_cycle > STALL_TIMEOUT
+          && cycle - inflight[0].cycle > STALL_TIMEOUT)
+        finish_run("no result for a descriptor in flight");
+    end
+
+    if (model.errors >= error_limit)
+      finish_run("");
+    if (cycle > watchdog_cycles)
+      finish_run("watchdog: the run did not finish in time");
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  task automatic push(stimulus_t s);
+    offers.push_back(s);
+  endtask
+
+  function automatic int push_tagged(stimulus_t s);
+    next_tag++;
+    s.tag = next_tag;
+    offers.push_back(s);
+    return next_tag;
+  endfunction
+
+  task automatic cfg_write(bit [7:0] addr, bit [31:0] data);
+    push(traffic.config_write(addr, data));
+  endtask
+
+  task automatic cfg_read(bit [7:0] addr);
+    push(traffic.config_read(addr));
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Every pushed descriptor has left the output
+  task automatic wait_drained();
+    longint start;
+    start = cycle;
+    while (offers.size() > 0 || inflight.size() > 0 || din_valid) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        finish_run("stimulus never drained");
+        break;
+      end
+    end
+  endtask
+
+  // No event beat for quiet cycles, so the sweeps have found nothing more
+  task automatic wait_events_quiet(int quiet, int limit);
+    longint start, last;
+    longint seen;
+    start = cycle;
+    last = cycle;
+    seen = events_total;
+    while (cycle - last < quiet) begin
+      @(posedge clk);
+      if (events_total != seen || beat_open) begin
+        seen = events_total;
+        last = cycle;
+      end
+      if (cycle - start > limit) begin
+        model.error($sformatf("events still leaving %0d cycles after the traffic ended", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_tag(int tag);
+    longint start;
+    start = cycle;
+    while (!results_by_tag.exists(tag)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        finish_run($sformatf("result of tagged descriptor %0d never came", tag));
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_key(bit [127:0] key);
+    cfg_write(A_KEY0, key[31:0]);
+    cfg_write(8'h03, key[63:32]);
+    cfg_write(8'h04, key[95:64]);
+    cfg_write(A_KEY3, key[127:96]);
+  endtask
+
+  task automatic write_mss_table(mss_table_t t);
+    for (int i = 0; i < 4; i++)
+      cfg_write(A_MSS0 + 8'(i), {t[2 * i + 1], t[2 * i]});
+  endtask
+
+  task automatic configure(bit [127:0] key, bit [31:0] epoch_len, bit [31:0] aging, bit [31:0] table_reg);
+    cfg_write(A_EPOCH_LEN, epoch_len);
+    cfg_write(A_AGING, aging);
+    cfg_write(A_TABLE, table_reg);
+    write_key(key);
+    cfg_write(A_CONTROL, 32'h1);
+    wait_drained();
+  endtask
+
+  // The design's epoch count, from STATUS
+  task automatic read_epoch(output int e);
+    int tag;
+    tag = push_tagged(traffic.config_read(A_STATUS));
+    wait_tag(tag);
+    e = int'(results_by_tag[tag].desc[31:16]);
+  endtask
+
+  // Waits until STATUS shows epoch e; SYNs on the way give the model evidence
+  task automatic wait_epoch(int e);
+    longint start;
+    int     now_epoch;
+    start = cycle;
+    forever begin
+      push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+      read_epoch(now_epoch);
+      if (now_epoch >= e)
+        break;
+      if (cycle - start > 200000) begin
+        finish_run($sformatf("epoch %0d never came", e));
+        break;
+      end
+      wait_cycles(4);
+    end
+    wait_drained();
+  endtask
+
+  // Reads STATUS and TIME in pairs until the epoch count changes. The boundary lies
+  // between lo and hi in TIME counts; exact is set when the pairs around it were
+  // accepted in consecutive cycles, so that hi is the boundary itself.
+  typedef struct {
+    int lo;
+    int hi;
+    bit exact;
+  } boundary_t;
+
+  task automatic poll_boundary(output boundary_t found, output int e_new);
+    int     pending [$];
+    int     prev, prev_time, prev_time_tag;
+    longint start;
+    prev = -1;
+    prev_time = 0;
+    prev_time_tag = 0;
+    e_new = -1;
+    found = '{lo: 0, hi: 0, exact: 1'b0};
+    start = cycle;
+    forever begin
+      while (pending.size() < 24) begin
+        pending.push_back(push_tagged(traffic.config_read(A_STATUS)));
+        pending.push_back(push_tagged(traffic.config_read(A_TIME)));
+      end
+      wait_tag(pending[1]);
+      begin
+        int ep, t, status_tag, time_tag;
+        status_tag = pending.pop_front();
+        time_tag = pending.pop_front();
+        ep = int'(results_by_tag[status_tag].desc[31:16]);
+        t = int'(results_by_tag[time_tag].desc[31:0]);
+        if (prev >= 0 && ep != prev) begin
+          if (ep != prev + 1)
+            model.error($sformatf("epoch count went from %0d to %0d", prev, ep));
+          found.lo = prev_time - 1;
+          found.hi = t;
+          found.exact = accepted_at[time_tag] == accepted_at[status_tag] + 1
+                        && accepted_at[status_tag] == accepted_at[prev_time_tag] + 1;
+          e_new = ep;
+          break;
+        end
+        prev = ep;
+        prev_time = t;
+        prev_time_tag = time_tag;
+      end
+      if (cycle - start > 20000) begin
+        finish_run("no epoch boundary while polling");
+        break;
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic check_spacing(boundary_t from, boundary_t to, int length, string what);
+    if (from.exact && to.exact) begin
+      if (to.hi - from.hi != length)
+        model.error($sformatf("%s: epoch boundaries %0d counts apart, the epoch length is %0d", what,
+                              to.hi - from.hi, length));
+    end else if (length < to.lo - from.hi || length > to.hi - from.lo)
+      model.error($sformatf("%s: epoch boundaries %0d to %0d counts apart, the epoch length is %0d", what,
+                            to.lo - from.hi, to.hi - from.lo, length));
+  endtask
+
+  // A cookie that the design should accept now, from the model's key
+  function automatic bit [31:0] current_cookie(bit [95:0] key, bit [2:0] mss_code, bit [2:0] ws_code);
+    return make_cookie(model.cookie_unit.key_cur, key, model.cookie_unit.epoch, mss_code, ws_code);
+  endfunction
+
+  function automatic bit [95:0] key_in_slice(int s);
+    bit [95:0] k;
+    forever begin
+      k = traffic.fresh_key();
+      if (int'(slice_of(toeplitz(model.toep, k))) == s)
+        return k;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Asserts rst_n at a phase after a timebase edge, for length core cycles
+  task automatic core_reset(int length, int phase_cycles, bit wait_ready);
+    @(posedge tb_clk);
+    #(period_ns * phase_cycles + 0.21);
+    rst_n = 1'b0;
+    rst_state = 1;
+    rst_grace = 0;
+    repeat (length) @(posedge clk);
+    #(0.29);
+    rst_n = 1'b1;
+    if (wait_ready)
+      wait_ready_after_reset();
+  endtask
+
+  task automatic wait_ready_after_reset();
+    while (rst_state != 0)
+      @(posedge clk);
+    wait_drained();
+  endtask
+
+  // Asserts tb_rst_n at a phase after a timebase edge, for length timebase cycles
+  task automatic timebase_reset(int length, int phase_cycles);
+    @(posedge tb_clk);
+    #(period_ns * phase_cycles + 0.13);
+    tb_rst_n = 1'b0;
+    now_slack += 2;
+    repeat (length) @(posedge tb_clk);
+    tb_reset_cycle = cycle + 40;
+    #(period_ns * ((phase_cycles * 3) % 8) + 0.41);
+    tb_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    tb_rst_n = 1'b0;
+    rst_state = 1;
+    rst_grace = 0;
+    repeat (3 * TB_RESET_MIN) @(posedge tb_clk);
+    #(0.17);
+    tb_rst_n = 1'b1;
+    repeat (CORE_RESET_MIN + 8) @(posedge clk);
+    #(0.29);
+    rst_n = 1'b1;
+    wait_ready_after_reset();
+  endtask
+
+  // ==========================================================================
+  // Directed flows
+  // ==========================================================================
+
+  typedef struct {
+    bit [95:0] key;
+    bit [31:0] isn;
+    bit [31:0] cookie;
+    bit [31:0] server_isn;
+    bit [3:0]  server_ws;
+  } flow_plan_t;
+
+  localparam bit [127:0] KEY_A = 128'h0F1E2D3C_4B5A6978_8796A5B4_C3D2E1F0;
+  localparam bit [127:0] KEY_B = 128'h7A31C05E_92B4D816_3F60E7A9_C5148B2D;
+  localparam bit [127:0] KEY_C = 128'h13579BDF_2468ACE0_FEDCBA98_76543210;
+
+  function automatic flow_plan_t plan_flow(bit [95:0] key);
+    flow_plan_t p;
+    p.key = key;
+    p.isn = dice.next32();
+    p.cookie = current_cookie(key, 3'(dice.below(8)), 3'(dice.below(8)));
+    p.server_isn = dice.next32();
+    p.server_ws = 4'(dice.below(15));
+    return p;
+  endfunction
+
+  function automatic stimulus_t ack_of(flow_plan_t p);
+    return traffic.client_ack(p.key, p.isn, p.cookie);
+  endfunction
+
+  function automatic stimulus_t synack_of(flow_plan_t p);
+    return traffic.server_synack(p.key, p.server_isn, p.isn + 32'd1, p.server_ws);
+  endfunction
+
+  function automatic stimulus_t client_of(flow_plan_t p);
+    return traffic.client_data(p.key, p.isn + 32'd1 + dice.next32() % 5000, p.cookie + 32'd1 + dice.next32() % 5000);
+  endfunction
+
+  function automatic stimulus_t server_of(flow_plan_t p);
+    return traffic.server_data(p.key, p.server_isn + 32'd1 + dice.next32() % 5000, p.isn + 32'd1);
+  endfunction
+
+  // A lookup that misses in a slice other than s
+  function automatic stimulus_t filler(int s);
+    bit [95:0] k;
+    do
+      k = traffic.fresh_key();
+    while (int'(slice_of(toeplitz(model.toep, k))) == s);
+    return traffic.server_data(k, dice.next32(), dice.next32());
+  endfunction
+
+  function automatic int slice_of_key(bit [95:0] k);
+    return int'(slice_of(toeplitz(model.toep, k)));
+  endfunction
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint window;
+    power_on();
+    configure(KEY_A, 32'd1024, {19'd0, 5'd6, 8'd3}, RESET_TABLE);
+    traffic_on = 1'b1;
+    measure_from = cycle + 1000;
+    measure_to = measure_from + 16000;
+    window = measure_to - measure_from;
+    while (cycle < measure_to)
+      @(posedge clk);
+    traffic_on = 1'b0;
+    wait_drained();
+    wait_cycles(2000);
+    wait_events_quiet(1024, 8000);
+    model.final_check(core_now - 128, 1'b1);
+    $display("BENCH INFO workload: %0d accepted in a window of %0d cycles, %0d epoch steps, %0d moves",
+             measure_accepts, window, model.epoch_steps, model.stat_moves);
+    $display("FIGURE accept_per_kcycle %0d", measure_accepts * 1000 / window);
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic run_latency();
+    power_on();
+    configure(KEY_B, 32'd512, {19'd0, 5'd5, 8'd4}, RESET_TABLE);
+    latency_max = 0;
+    latency_min = 1000;
+    traffic_on = 1'b1;
+    offer_percent = 40;
+    wait_cycles(3000);
+    traffic_on = 1'b0;
+    wait_drained();
+    $display("BENCH INFO latency: shortest %0d, longest %0d cycles from acceptance to output",
+             latency_min, latency_max);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 16)
+      model.error($sformatf("latency %0d cycles exceeds 16", latency_max));
+  endtask
+
+  // ==========================================================================
+  // Test: cookies and epochs
+  // ==========================================================================
+
+  bit [319:0] cookie_vectors [0:1023];
+  bit [255:0] toeplitz_vectors [0:1023];
+
+  function automatic bit file_present(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Published figures: SipHash-2-4 of bytes 0 to 14 under key bytes 0 to 15,
+  // and the RSS Toeplitz examples for IPv4 with TCP under the default key
+  task automatic check_published_vectors();
+    bit [63:0] h;
+    bit [95:0] flows [5];
+    bit [31:0] hashes [5];
+    h = siphash({64'h0f0e0d0c0b0a0908, 64'h0706050403020100}, 64'h0706050403020100,
+                64'h0f0e0d0c0b0a0908, 2, 4);
+    if (h != 64'ha129ca6149be45e5)
+      model.error($sformatf("bench SipHash-2-4 gives %016h for the published vector", h));
+    flows = '{{32'h420995BB, 32'hA18E6450, 16'd2794, 16'd1766},
+              {32'hC75C6F02, 32'h41458C53, 16'd14230, 16'd4739},
+              {32'h1813C65F, 32'h0C16CFB8, 16'd12898, 16'd38024},
+              {32'h261BCD1E, 32'hD18EA306, 16'd48228, 16'd2217},
+              {32'h9927A3BF, 32'hCABC7F02, 16'd44251, 16'd1303}};
+    hashes = '{32'h51ccc178, 32'hc626b0ea, 32'h5c2b394a, 32'hafc7327f, 32'h10e828a2};
+    for (int i = 0; i < 5; i++)
+      if (toeplitz(RESET_TOEPLITZ, flows[i]) != hashes[i])
+        model.error($sformatf("bench Toeplitz gives %08h for published example %0d", toeplitz(RESET_TOEPLITZ,
+                              flows[i]), i));
+  endtask
+
+  // Reference-model vectors: bench functions first, then as stimulus
+  task automatic check_model_vectors();
+    int n;
+    foreach (cookie_vectors[i]) cookie_vectors[i] = '1;
+    foreach (toeplitz_vectors[i]) toeplitz_vectors[i] = '1;
+    if (!file_present("tests/cases/cookie_vectors.hex"))
+      model.error("tests/cases/cookie_vectors.hex is missing");
+    else begin
+      $readmemh("tests/cases/cookie_vectors.hex", cookie_vectors);
+      n = 0;
+      foreach (cookie_vectors[i]) begin
+        bit [319:0] v;
+        bit [63:0]  h;
+        v = cookie_vectors[i];
+        if (v[319:312] != 8'h00)
+          continue;
+        h = cookie_hash(v[311:184], v[183:88], v[87:72], v[69:67], v[66:64]);
+        if (h != v[63:0])
+          model.error($sformatf("cookie vector %0d: bench SipHash-1-3 gives %016h, the vector %016h", i, h,
+                                v[63:0]));
+        n++;
+      end
+      if (n == 0)
+        model.error("tests/cases/cookie_vectors.hex holds no vector");
+      $display("BENCH INFO cookies: %0d SipHash-1-3 vectors checked", n);
+    end
+    if (!file_present("tests/cases/toeplitz_vectors.hex"))
+      model.error("tests/cases/toeplitz_vectors.hex is missing");
+    else begin
+      $readmemh("tests/cases/toeplitz_vectors.hex", toeplitz_vectors);
+      n = 0;
+      foreach (toeplitz_vectors[i]) begin
+        bit [255:0] v;
+        v = toeplitz_vectors[i];
+        if (v == '1)
+          continue;
+        if (toeplitz(v[255:128], v[127:32]) != v[31:0])
+          model.error($sformatf("Toeplitz vector %0d: bench gives %08h, the vector %08h", i,
+                                toeplitz(v[255:128], v[127:32]), v[31:0]));
+        n++;
+      end
+      if (n == 0)
+        model.error("tests/cases/toeplitz_vectors.hex holds no vector");
+      $display("BENCH INFO cookies: %0d Toeplitz vectors checked", n);
+    end
+  endtask
+
+  // A client SYN whose options give the codes of a vector
+  function automatic stimulus_t syn_with_codes(bit [95:0] key, bit [31:0] isn, bit [2:0] mss_code,
+                                               bit [2:0] ws_code);
+    bit [15:0] mss;
+    bit [3:0]  ws;
+    mss = (mss_code == 0) ? 16'd0 : model.cookie_unit.mss_cur[mss_code];
+    ws = (ws_code == 0) ? 4'd15 : 4'(ws_code) - 4'd1;
+    return traffic.segment(1'b0, key, isn, 32'd0, F_SYN, mss, ws);
+  endfunction
+
+  // Vectors of epoch 0 are replayed right after a core reset, when no key is valid
+  task automatic replay_vectors();
+    int used;
+    used = 0;
+    foreach (cookie_vectors[i]) begin
+      bit [319:0] v;
+      int         tag_syn, tag_ack;
+      bit [31:0]  isn, want;
+      tcp_t       t;
+      v = cookie_vectors[i];
+      if (used > 0 || v[319:312] != 8'h00 || v[87:72] != 16'd0)
+        continue;
+      write_key(v[311:184]);
+      isn = dice.next32();
+      tag_syn = push_tagged(syn_with_codes(v[183:88], isn, v[69:67], v[66:64]));
+      wait_tag(tag_syn);
+      t = results_by_tag[tag_syn].desc;
+      want = {v[73:72], v[69:67], v[66:64], v[23:0]};
+      if (results_by_tag[tag_syn].verdict != V_SYNACK || t.seq != want)
+        model.error($sformatf("vector %0d: the design issued cookie %08h, the vector gives %08h", i, t.seq,
+                              want));
+      tag_ack = push_tagged(traffic.client_ack(v[183:88], isn, t.seq));
+      wait_tag(tag_ack);
+      if (results_by_tag[tag_ack].verdict != V_ADMIT)
+        model.error($sformatf("vector %0d: its cookie ACK was not admitted", i));
+      used++;
+    end
+    if (used == 0)
+      model.error("no cookie vector of epoch 0 to replay through the design");
+    $display("BENCH INFO cookies: %0d vector replayed through the design", used);
+  endtask
+
+  function automatic void expect_verdict(int tag, bit [3:0] verdict, bit [3:0] reason, string what);
+    if (results_by_tag[tag].verdict != verdict || results_by_tag[tag].reason != reason)
+      model.error($sformatf("%s: %s reason %0d, expected %s reason %0d", what,
+                            verdict_name(results_by_tag[tag].verdict), results_by_tag[tag].reason, verdict_name(verdict),
+                            reason));
+  endfunction
+
+  task automatic run_cookies();
+    bit [95:0] k;
+    int        tag;
+    int        e;
+    int        tags [6];
+    bit [95:0] later [6];
+    bit [31:0] later_isn [6];
+    bit [31:0] later_cookie [6];
+    bit [95:0] before_reset;
+    bit [31:0] before_isn, before_cookie;
+    boundary_t b [3];
+
+    check_published_vectors();
+    check_model_vectors();
+    power_on();
+
+    // No key after reset: SYNs and cookie ACKs are refused
+    cfg_write(A_EPOCH_LEN, 32'd48);
+    cfg_write(A_CONTROL, 32'h1);
+    for (int i = 0; i < 4; i++)
+      push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    for (int code = 0; code < 4; code++)
+      push(traffic.client_ack(traffic.fresh_key(), dice.next32(), {2'(code), 30'(dice.next32())}));
+    wait_drained();
+    wait_epoch(1);
+
+    // The first key takes effect at once; the epoch before had none
+    write_key(KEY_A);
+    k = traffic.fresh_key();
+    tag = push_tagged(traffic.client_syn(k, 32'h1000));
+    tags[0] = push_tagged(traffic.client_ack(traffic.fresh_key(), dice.next32(), make_cookie(KEY_A, k, 16'd0, 3'd2, 3'd1)));
+    wait_tag(tag);
+    if (results_by_tag[tag].verdict != V_SYNACK)
+      model.error("the first key write did not take effect at once");
+    wait_tag(tags[0]);
+    expect_verdict(tags[0], V_DROP, R_NOKEY, "cookie of an epoch without a key");
+    push(traffic.client_ack(k, 32'h1000, results_by_tag[tag].desc[123:92]));
+
+    // Every MSS and window-scale code, issued and admitted
+    wait_drained();
+    for (int i = 0; i < 16; i++) begin
+      bit [95:0] kk;
+      kk = traffic.fresh_key();
+      tag = push_tagged(syn_with_codes(kk, 32'(i * 77), 3'(i % 8), 3'((i * 3) % 8)));
+      wait_tag(tag);
+      push(traffic.client_ack(kk, 32'(i * 77), results_by_tag[tag].desc[123:92]));
+    end
+    for (int i = 0; i < 24; i++)
+      push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    wait_drained();
+
+    // A cookie checks in its own epoch and the next, and never again
+    read_epoch(e);
+    e++;
+    wait_epoch(e);
+    for (int i = 0; i < 6; i++) begin
+      later[i] = traffic.fresh_key();
+      later_isn[i] = dice.next32();
+      tags[i] = push_tagged(traffic.client_syn(later[i], later_isn[i]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      wait_tag(tags[i]);
+      later_cookie[i] = results_by_tag[tags[i]].desc[123:92];
+    end
+    tag = push_tagged(traffic.client_ack(later[0], later_isn[0], later_cookie[0]));
+    wait_tag(tag);
+    expect_verdict(tag, V_ADMIT, R_NONE, "cookie in its own epoch");
+    for (int step = 1; step <= 5; step++) begin
+      wait_epoch(e + step);
+      tags[step] = push_tagged(traffic.client_ack(later[step], later_isn[step], later_cookie[step]));
+      wait_tag(tags[step]);
+    end
+    expect_verdict(tags[1], V_ADMIT, R_NONE, "cookie one epoch later");
+    expect_verdict(tags[2], V_DROP, R_EPOCH, "cookie two epochs later");
+    expect_verdict(tags[3], V_DROP, R_EPOCH, "cookie three epochs later");
+    expect_verdict(tags[4], V_DROP, R_HASH, "cookie four epochs later");
+    if (results_by_tag[tags[5]].verdict == V_ADMIT)
+      model.error("cookie admitted five epochs later");
+    wait_drained();
+
+    // Boundaries fall exactly one epoch length apart
+    poll_boundary(b[0], e);
+    poll_boundary(b[1], e);
+    poll_boundary(b[2], e);
+    check_spacing(b[0], b[1], 48, "cookies");
+    check_spacing(b[1], b[2], 48, "cookies");
+    $display("BENCH INFO cookies: epoch boundaries at time %0d, %0d and %0d", b[0].hi, b[1].hi, b[2].hi);
+
+    // A cookie from before a core reset is refused after it
+    before_reset = traffic.fresh_key();
+    before_isn = dice.next32();
+    tag = push_tagged(traffic.client_syn(before_reset, before_isn));
+    wait_tag(tag);
+    before_cookie = results_by_tag[tag].desc[123:92];
+    core_reset(CORE_RESET_MIN, 2, 1'b1);
+    cfg_write(A_CONTROL, 32'h1);
+    tag = push_tagged(traffic.client_ack(before_reset, before_isn, before_cookie));
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    wait_tag(tag);
+    if (results_by_tag[tag].verdict == V_ADMIT)
+      model.error("a cookie from before the core reset was admitted without a key");
+
+    // Reference-model vectors as stimulus, then the old cookie under the new key
+    replay_vectors();
+    tag = push_tagged(traffic.client_ack(before_reset, before_isn, before_cookie));
+    wait_tag(tag);
+    if (results_by_tag[tag].verdict == V_ADMIT)
+      model.error("a cookie from before the core reset was admitted");
+    wait_drained();
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: configuration
+  // ==========================================================================
+
+  task automatic run_config();
+    bit [95:0]  k;
+    int         tag;
+    int         e;
+    bit [7:0]   reads [$];
+    flow_plan_t p;
+    bit [95:0]  x [3];
+    bit [31:0]  x_isn [3];
+    int         t_syn [3];
+    boundary_t  b [3];
+    mss_table_t table_new;
+
+    power_on();
+
+    // Reset values, then unknown addresses
+    for (int a = 0; a <= 8'h12; a++)
+      cfg_read(8'(a));
+    for (int a = 8'h20; a <= 8'h27; a++)
+      cfg_read(8'(a));
+    reads = '{8'h13, 8'h1F, 8'h28, 8'h7F, 8'hFF};
+    foreach (reads[i])
+      cfg_read(reads[i]);
+
+    // A disabled engine passes every segment; kinds 2 and 3 always pass
+    for (int i = 0; i < 8; i++) begin
+      k = traffic.fresh_key();
+      case (i % 4)
+        0: push(traffic.client_syn(k, dice.next32()));
+        1: push(traffic.client_ack(k, dice.next32(), dice.next32()));
+        2: push(traffic.server_data(k, dice.next32(), dice.next32()));
+        default: push(traffic.other_kind());
+      endcase
+    end
+    wait_drained();
+
+    // Writes take effect for the descriptor right behind them
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    cfg_write(A_CONTROL, 32'h1);
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    cfg_read(A_CONTROL);
+    cfg_write(A_EPOCH_LEN, 32'd64);
+    cfg_read(A_EPOCH_LEN);
+    write_key(KEY_A);
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    cfg_write(A_SYNACK, 32'hFFFB_4321);
+    push(traffic.client_syn(traffic.fresh_key(), dice.next32()));
+    cfg_read(A_SYNACK);
+    k = traffic.fresh_key();
+    push(traffic.server_data(k, dice.next32(), dice.next32()));
+    cfg_write(A_TOEP0, 32'h8123_4567);
+    push(traffic.server_data(k, dice.next32(), dice.next32()));
+    cfg_write(A_TOEP3, 32'h1234_5678);
+    push(traffic.server_data(k, dice.next32(), dice.next32()));
+    for (int i = 0; i < 6; i++)
+      push(traffic.server_data(traffic.fresh_key(), dice.next32(), dice.next32()));
+    cfg_read(A_TOEP0);
+    cfg_read(A_TOEP3);
+    cfg_write(A_TOEP0, RESET_TOEPLITZ[31:0]);
+    cfg_write(A_TOEP3, RESET_TOEPLITZ[127:96]);
+    push(traffic.server_data(k, dice.next32(), dice.next32()));
+    cfg_write(A_AGING, 32'hFFFF_EC05);
+    cfg_read(A_AGING);
+    cfg_write(A_TABLE, 32'hFFFF_FFA6);
+    cfg_read(A_TABLE);
+    cfg_write(A_TABLE, RESET_TABLE);
+    cfg_write(A_AGING, RESET_AGING);
+    cfg_write(A_SYNACK, RESET_SYNACK);
+
+    // Read-only and write-only registers
+    cfg_write(A_STATUS, 32'hFFFF_FFFF);
+    cfg_write(A_TIME, 32'h0000_0000);
+    cfg_write(8'h20, 32'h1234_5678);
+    cfg_write(A_COUNT_EVT, 32'h0000_0007);
+    cfg_read(A_STATUS);
+    cfg_read(8'h20);
+    cfg_read(A_COUNT_EVT);
+    for (int a = A_KEY0; a <= A_KEY3; a++)
+      cfg_read(8'(a));
+    cfg_write(8'h13, 32'hDEAD_BEEF);
+    cfg_write(8'hC0, 32'h0000_0001);
+    wait_drained();
+
+    // Statistics count the descriptors accepted before the read
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    for (int a = 8'h20; a <= 8'h27; a++)
+      cfg_read(8'(a));
+    wait_drained();
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    for (int a = 8'h20; a <= 8'h27; a++)
+      cfg_read(8'(a));
+    wait_drained();
+
+    // The Toeplitz key is refused after the first admission
+    k = traffic.fresh_key();
+    tag = push_tagged(traffic.client_syn(k, 32'h5000));
+    wait_tag(tag);
+    push(traffic.client_ack(k, 32'h5000, results_by_tag[tag].desc[123:92]));
+    cfg_write(A_TOEP1, 32'h0000_0000);
+    cfg_read(A_TOEP1);
+    cfg_read(A_STATUS);
+    wait_drained();
+
+    // Rekey between a SYN and its ACK, in the same and the next epoch
+    read_epoch(e);
+    e++;
+    wait_epoch(e);
+    for (int i = 0; i < 2; i++) begin
+      x[i] = traffic.fresh_key();
+      x_isn[i] = dice.next32();
+    end
+    t_syn[0] = push_tagged(traffic.client_syn(x[0], x_isn[0]));
+    write_key(KEY_B);
+    cfg_read(A_STATUS);
+    t_syn[1] = push_tagged(traffic.client_syn(x[1], x_isn[1]));
+    wait_tag(t_syn[0]);
+    wait_tag(t_syn[1]);
+    tag = push_tagged(traffic.client_ack(x[0], x_isn[0], results_by_tag[t_syn[0]].desc[123:92]));
+    wait_tag(tag);
+    expect_verdict(tag, V_ADMIT, R_NONE, "ACK after a staged rekey");
+    wait_epoch(e + 1);
+    tag = push_tagged(traffic.client_ack(x[1], x_isn[1], results_by_tag[t_syn[1]].desc[123:92]));
+    cfg_read(A_STATUS);
+    wait_tag(tag);
+    expect_verdict(tag, V_ADMIT, R_NONE, "ACK one epoch after a rekey");
+    x[2] = traffic.fresh_key();
+    t_syn[2] = push_tagged(traffic.client_syn(x[2], 32'h77));
+    wait_tag(t_syn[2]);
+    push(traffic.client_ack(x[2], 32'h77, results_by_tag[t_syn[2]].desc[123:92]));
+    wait_drained();
+
+    // A new MSS table between a SYN and its ACK
+    table_new = '{16'd256, 16'd536, 16'd1024, 16'd1200, 16'd1280, 16'd1300, 16'd1360, 16'd1400};
+    read_epoch(e);
+    e++;
+    wait_epoch(e);
+    for (int i = 0; i < 3; i++) begin
+      x[i] = traffic.fresh_key();
+      x_isn[i] = dice.next32();
+    end
+    t_syn[0] = push_tagged(traffic.segment(1'b0, x[0], x_isn[0], 32'd0, F_SYN, 16'd1400, 4'd3));
+    write_mss_table(table_new);
+    for (int a = A_MSS0; a <= A_MSS3; a++)
+      cfg_read(8'(a));
+    t_syn[1] = push_tagged(traffic.segment(1'b0, x[1], x_isn[1], 32'd0, F_SYN, 16'd1400, 4'd3));
+    wait_tag(t_syn[0]);
+    wait_tag(t_syn[1]);
+    push(traffic.client_ack(x[0], x_isn[0], results_by_tag[t_syn[0]].desc[123:92]));
+    wait_epoch(e + 1);
+    push(traffic.client_ack(x[1], x_isn[1], results_by_tag[t_syn[1]].desc[123:92]));
+    t_syn[2] = push_tagged(traffic.segment(1'b0, x[2], x_isn[2], 32'd0, F_SYN, 16'd1400, 4'd3));
+    wait_tag(t_syn[2]);
+    push(traffic.client_ack(x[2], x_isn[2], results_by_tag[t_syn[2]].desc[123:92]));
+    wait_drained();
+
+    // A new epoch length between a SYN and its ACK; the current epoch keeps its length
+    poll_boundary(b[0], e);
+    x[0] = traffic.fresh_key();
+    t_syn[0] = push_tagged(traffic.client_syn(x[0], 32'h99));
+    cfg_write(A_EPOCH_LEN, 32'd96);
+    cfg_read(A_EPOCH_LEN);
+    cfg_read(A_STATUS);
+    wait_tag(t_syn[0]);
+    push(traffic.client_ack(x[0], 32'h99, results_by_tag[t_syn[0]].desc[123:92]));
+    x[1] = traffic.fresh_key();
+    t_syn[1] = push_tagged(traffic.client_syn(x[1], 32'h98));
+    wait_tag(t_syn[1]);
+    poll_boundary(b[1], e);
+    push(traffic.client_ack(x[1], 32'h98, results_by_tag[t_syn[1]].desc[123:92]));
+    poll_boundary(b[2], e);
+    check_spacing(b[0], b[1], 64, "epoch of the length write");
+    check_spacing(b[1], b[2], 96, "epoch after the length write");
+    $display("BENCH INFO config: epoch boundaries at time %0d, %0d and %0d", b[0].hi, b[1].hi, b[2].hi);
+
+    // A disabled engine touches no flow
+    p.key = x[2];
+    p.isn = 32'h77;
+    p.cookie = results_by_tag[t_syn[2]].desc[123:92];
+    p.server_isn = 32'h4000_0000;
+    p.server_ws = 4'd2;
+    cfg_write(A_CONTROL, 32'h0);
+    push(synack_of(p));
+    push(client_of(p));
+    cfg_write(A_CONTROL, 32'h1);
+    push(client_of(p));
+    push(synack_of(p));
+    push(client_of(p));
+    push(server_of(p));
+    for (int a = 8'h20; a <= 8'h27; a++)
+      cfg_read(8'(a));
+    wait_drained();
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: table fill to the first insert failure
+  // ==========================================================================
+
+  task automatic run_fill();
+    bit [95:0] keys [$];
+    real       share;
+    power_on();
+    configure(KEY_C, RESET_EPOCH_LEN, 32'h0000_1400, RESET_TABLE);
+    for (int i = 0; i < 1100; i++)
+      keys.push_back(key_in_slice(0));
+    foreach (keys[i])
+      push(traffic.client_ack(keys[i], 32'(i), current_cookie(keys[i], 3'(i % 8), 3'(i % 7))));
+    wait_drained();
+    wait_cycles(1500);
+
+    // Every flow is where the slot model put it; lost flows miss
+    foreach (keys[i])
+      push(traffic.server_data(keys[i], dice.next32(), dice.next32()));
+    wait_drained();
+
+    // With no move allowed, an insert into four full slots fails at once
+    cfg_write(A_TABLE, 32'h0000_0080);
+    for (int i = 0; i < 48; i++) begin
+      bit [95:0] k;
+      k = key_in_slice(0);
+      keys.push_back(k);
+      push(traffic.client_ack(k, 32'(i), current_cookie(k, 3'd1, 3'd0)));
+    end
+    wait_drained();
+    wait_cycles(300);
+    for (int i = keys.size() - 48; i < keys.size(); i++)
+      push(traffic.server_data(keys[i], dice.next32(), dice.next32()));
+    wait_drained();
+    wait_cycles(200);
+    if (model.first_loss_occupancy < 0)
+      model.error("the slice never reached an insert failure");
+    share = 100.0 * model.first_loss_occupancy / 1024.0;
+    $display("BENCH INFO fill: first loss (event kind %0d) in slice %0d at %0d of 1024 slots (%0.1f%%)",
+             model.first_loss_kind, model.first_loss_slice, model.first_loss_occupancy, share);
+    $display("BENCH INFO fill: %0d moves, %0d insert failures, %0d evictions, %0d flows left in slice 0",
+             model.stat_moves, model.stat_fail, model.stat_evict, model.occupancy(0));
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: hazards
+  // ==========================================================================
+
+  flow_plan_t plans [bit [95:0]];
+
+  // A new key whose insert must displace a resident of a full bucket first
+  function automatic bit [95:0] displacing_key(int s, output bit [95:0] victim, input bit victim_stuck);
+    for (int tries = 0; tries < 200000; tries++) begin
+      bit [95:0] k;
+      bit [31:0] h;
+      bit        full;
+      k = key_in_slice(s);
+      h = toeplitz(model.toep, k);
+      full = 1'b1;
+      for (int b = 0; b < 4; b++)
+        if (!model.slot_used[s][b][(b < 2) ? h[7:0] : h[15:8]])
+          full = 1'b0;
+      if (!full)
+        continue;
+      victim = model.slot_key[s][model.toggle[s]][h[7:0]];
+      if (!plans.exists(victim) || !model.flows.exists(victim))
+        continue;
+      if (model.flows[victim].state != 2'd1)
+        continue;
+      if (victim_stuck && !(model.slot_used[s][2][model.flows[victim].row_b]
+                            && model.slot_used[s][3][model.flows[victim].row_b]))
+        continue;
+      return k;
+    end
+    model.error("no key found that displaces a resident flow");
+    return '0;
+  endfunction
+
+  task automatic run_hazards();
+    flow_plan_t p, pg;
+    bit [95:0]  f, g;
+    int         tag;
+    flow_plan_t pending [$];
+
+    power_on();
+    configure(KEY_A, RESET_EPOCH_LEN, {19'd0, 5'd4, 8'd200}, RESET_TABLE);
+
+    // Followers of an admitting ACK, with the server's SYN-ACK at a growing gap
+    for (int i = 0; i < 8; i++) begin
+      p = plan_flow(key_in_slice(i));
+      tag = push_tagged(traffic.client_syn(p.key, p.isn));
+      wait_tag(tag);
+      p.cookie = results_by_tag[tag].desc[123:92];
+      push(ack_of(p));
+      for (int j = 1; j <= 16; j++) begin
+        if (j == 1 + 2 * i)
+          push(synack_of(p));
+        else if (j % 4 == 1)
+          push(ack_of(p));
+        else if (j % 4 == 3)
+          push(filler(i));
+        else
+          push(client_of(p));
+      end
+      push(server_of(p));
+      push(client_of(p));
+      wait_drained();
+      push(synack_of(p));
+      push(client_of(p));
+      push(server_of(p));
+      push(ack_of(p));
+    end
+    wait_drained();
+
+    // Offset installs followed by the same flow after 1 to 8 cycles
+    for (int i = 0; i < 16; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
+      pending.push_back(p);
+      push(ack_of(p));
+    end
+    wait_drained();
+    wait_cycles(100);
+    for (int gap = 1; gap <= 8; gap++)
+      for (int d = 0; d < 2; d++) begin
+        p = pending.pop_front();
+        push(synack_of(p));
+        for (int j = 1; j < gap; j++)
+          push(filler(slice_of_key(p.key)));
+        push((d == 0) ? client_of(p) : server_of(p));
+        push(filler(slice_of_key(p.key)));
+        push((d == 0) ? server_of(p) : client_of(p));
+      end
+    wait_drained();
+
+    // Fill slice 3 so that admissions displace pending flows
+    for (int i = 0; i < 760; i++) begin
+      p = plan_flow(key_in_slice(3));
+      plans[p.key] = p;
+      push(ack_of(p));
+    end
+    wait_drained();
+    wait_cycles(800);
+
+    // An offset install right ahead of the insert that moves its flow
+    for (int i = 0; i < 4; i++) begin
+      g = displacing_key(3, f, 1'b0);
+      pg = plan_flow(g);
+      plans[g] = pg;
+      push(synack_of(plans[f]));
+      push(ack_of(pg));
+      push(client_of(plans[f]));
+      push(server_of(plans[f]));
+      push(filler(3));
+      push(client_of(plans[f]));
+      push(server_of(plans[f]));
+      wait_drained();
+      wait_cycles(60);
+      push(synack_of(pg));
+      push(client_of(pg));
+      push(server_of(pg));
+      push(client_of(plans[f]));
+      wait_drained();
+    end
+
+    // With one move allowed the displaced flow leaves: its install and its age survive
+    cfg_write(A_TABLE, 32'h0000_0081);
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      g = displacing_key(3, f, 1'b1);
+      pg = plan_flow(g);
+      plans[g] = pg;
+      if (i % 2 == 0)
+        push(synack_of(plans[f]));
+      else
+        push(client_of(plans[f]));
+      push(ack_of(pg));
+      wait_drained();
+      wait_cycles(60);
+      push(synack_of(pg));
+      push(server_of(pg));
+      push(client_of(pg));
+      push(server_of(plans[f]));
+      wait_drained();
+    end
+    cfg_write(A_TABLE, RESET_TABLE);
+    wait_drained();
+    wait_cycles(300);
+    $display("BENCH INFO hazards: %0d admission-window hits, %0d moves, %0d evictions", model.window_hits,
+             model.stat_moves, model.stat_evict);
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: back-pressure on both outputs
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    power_on();
+    configure(KEY_B, 32'd512, {19'd0, 5'd5, 8'd2}, RESET_TABLE);
+    traffic_on = 1'b1;
+    dout_percent = 50;
+    evt_percent = 50;
+    wait_cycles(2500);
+    dout_percent = 0;
+    wait_cycles(400);
+    dout_percent = 100;
+    wait_cycles(300);
+    evt_percent = 0;
+    wait_cycles(1500);
+    evt_percent = 100;
+    wait_cycles(200);
+    dout_percent = 20;
+    evt_percent = 20;
+    wait_cycles(2000);
+    traffic_on = 1'b0;
+    dout_percent = 100;
+    evt_percent = 100;
+    wait_drained();
+    wait_cycles(1500);
+    wait_events_quiet(512, 8000);
+    model.final_check(core_now - 64, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: aging, sleep and the sweep race
+  // ==========================================================================
+
+  task automatic wait_now(int target);
+    while (core_now < target)
+      @(posedge clk);
+  endtask
+
+  task automatic run_aging();
+    flow_plan_t alive [$];
+    flow_plan_t idle [$];
+    flow_plan_t crowd [$];
+    flow_plan_t p;
+    int         tick_counts;
+    longint     race_end;
+
+    power_on();
+    configure(KEY_A, RESET_EPOCH_LEN, {19'd0, 5'd6, 8'd2}, RESET_TABLE);
+    tick_counts = 64;
+
+    // Flows in every slice, half of them established
+    for (int i = 0; i < 96; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
+      if (i % 2 == 0)
+        alive.push_back(p);
+      else
+        idle.push_back(p);
+      push(ack_of(p));
+    end
+    wait_drained();
+    for (int i = 0; i < 96; i += 2) begin
+      push(synack_of(alive[i / 2]));
+      if (i % 4 == 0)
+        push(synack_of(idle[i / 2]));
+    end
+    wait_drained();
+
+    // Keep one half in use while the other ages out
+    repeat (14) begin
+      foreach (alive[i])
+        push((i % 2 == 0) ? client_of(alive[i]) : server_of(alive[i]));
+      wait_drained();
+      wait_cycles(150);
+    end
+
+    // Let every slice sleep after a sweep, then a lookup and a tick reach sleeping slices
+    wait_now(((core_now / tick_counts) + 1) * tick_counts + 44);
+    for (int i = 0; i < 8; i++)
+      push(server_of(alive[i * 5]));
+    wait_drained();
+    wait_now(((core_now / tick_counts) + 1) * tick_counts + 40);
+    wait_cycles(2 * 8 * tick_counts);
+
+    // Many flows of one slice fall due together; lookups run through their sweep
+    for (int i = 0; i < 200; i++) begin
+      p = plan_flow(key_in_slice(5));
+      crowd.push_back(p);
+      push(ack_of(p));
+    end
+    wait_drained();
+    wait_now(((core_now / tick_counts) + 2) * tick_counts - 2);
+    for (int i = 0; i < 200; i++) begin
+      int j;
+      flow_plan_t q;
+      j = dice.below(crowd.size());
+      q = crowd[j];
+      crowd.delete(j);
+      push(server_of(q));
+      push(filler(5));
+    end
+    wait_drained();
+    race_end = cycle;
+    wait_cycles(2 * 8 * tick_counts);
+    wait_events_quiet(2 * 8 * tick_counts, 12000);
+    $display("BENCH INFO aging: %0d expiries, the last %0d cycles after the race began",
+             model.stat_expiry, last_event_cycle - race_end);
+    model.final_check(core_now - 2 * tick_counts, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: resets of each domain in mid-traffic
+  // ==========================================================================
+
+  task automatic run_traffic(int cycles);
+    traffic_on = 1'b1;
+    wait_cycles(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic reconfigure();
+    configure(KEY_A, 32'd256, {19'd0, 5'd5, 8'd3}, RESET_TABLE);
+  endtask
+
+  task automatic run_resets();
+    bit [95:0] k;
+    bit [31:0] isn, cookie;
+    int        tag;
+
+    power_on();
+    reconfigure();
+    run_traffic(400);
+
+    // A core reset in each core cycle of a timebase transfer, in mid-traffic
+    for (int phase = 0; phase < 8; phase++) begin
+      traffic_on = 1'b1;
+      if (phase == 3) begin
+        // Event port held after a first beat across the reset
+        traffic_on = 1'b0;
+        wait_drained();
+        configure(KEY_A, 32'd256, {19'd0, 5'd4, 8'd1}, RESET_TABLE);
+        traffic_on = 1'b1;
+        evt_stop_after_first = 1'b1;
+        while (!evt_stopped && cycle < watchdog_cycles)
+          @(posedge clk);
+        wait_cycles(20);
+      end
+      if (phase == 5) begin
+        // Every slice asleep, so the reset must open the gates
+        traffic_on = 1'b0;
+        wait_drained();
+        wait_cycles(600);
+      end
+      if (phase == 6) begin
+        traffic_on = 1'b0;
+        wait_drained();
+        k = traffic.fresh_key();
+        isn = dice.next32();
+        tag = push_tagged(traffic.client_syn(k, isn));
+        wait_tag(tag);
+        cookie = results_by_tag[tag].desc[123:92];
+        traffic_on = 1'b1;
+      end
+      core_reset(CORE_RESET_MIN + phase % 2, phase, 1'b0);
+      traffic_on = 1'b0;
+      wait_ready_after_reset();
+      evt_stop_after_first = 1'b0;
+      evt_stopped = 1'b0;
+      if (phase == 6) begin
+        cfg_write(A_CONTROL, 32'h1);
+        tag = push_tagged(traffic.client_ack(k, isn, cookie));
+        wait_tag(tag);
+        if (results_by_tag[tag].verdict == V_ADMIT)
+          model.error("a cookie issued before the core reset was admitted");
+      end
+      reconfigure();
+      run_traffic(250);
+    end
+
+    // Timebase resets alone leave the core running
+    for (int phase = 1; phase < 8; phase += 4) begin
+      traffic_on = 1'b1;
+      wait_cycles(100);
+      timebase_reset(TB_RESET_MIN, phase);
+      cfg_read(A_TIME);
+      wait_cycles(150);
+      traffic_on = 1'b0;
+      wait_drained();
+      cfg_read(A_TIME);
+    end
+    run_traffic(300);
+    wait_drained();
+    wait_cycles(200);
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: both resets together
+  // ==========================================================================
+
+  // Four edges at offsets in ns from a timebase edge plus a phase
+  task automatic both_resets(real core_at, int core_cycles, real tb_at, int tb_cycles, int phase);
+    real times [4];
+    int  order [4];
+    real now_ns;
+    times[0] = core_at;
+    times[1] = core_at + period_ns * core_cycles + 0.29;
+    times[2] = tb_at;
+    times[3] = tb_at + 8.0 * tb_cycles + 0.41;
+    order = '{0, 1, 2, 3};
+    for (int i = 0; i < 4; i++)
+      for (int j = i + 1; j < 4; j++)
+        if (times[order[j]] < times[order[i]]) begin
+          int t;
+          t = order[i];
+          order[i] = order[j];
+          order[j] = t;
+        end
+    @(posedge tb_clk);
+    #(period_ns * phase + 0.21);
+    now_ns = 0.0;
+    foreach (order[i]) begin
+      #(times[order[i]] - now_ns);
+      now_ns = times[order[i]];
+      case (order[i])
+        0: begin
+          rst_n = 1'b0;
+          rst_state = 1;
+          rst_grace = 0;
+        end
+        1: rst_n = 1'b1;
+        2: begin
+          tb_rst_n = 1'b0;
+          now_slack += 2;
+        end
+        default: begin
+          tb_rst_n = 1'b1;
+          tb_reset_cycle = cycle + 40;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic run_both_resets();
+    power_on();
+    reconfigure();
+    run_traffic(300);
+    for (int v = 0; v < 4; v++) begin
+      traffic_on = 1'b1;
+      $display("BENCH INFO both resets, case %0d at cycle %0d", v, cycle);
+      case (v)
+        0: both_resets(0.0, CORE_RESET_MIN, 0.0, TB_RESET_MIN, 1);
+        1: both_resets(0.0, 8 * TB_RESET_MIN, 0.0, TB_RESET_MIN, 4);
+        2: both_resets(3.0 * period_ns, CORE_RESET_MIN, 0.0, TB_RESET_MIN, 6);
+        default: both_resets(0.0, CORE_RESET_MIN, 100.0 * period_ns, TB_RESET_MIN, 3);
+      endcase
+      traffic_on = 1'b0;
+      wait_ready_after_reset();
+      cfg_read(A_TIME);
+      reconfigure();
+      run_traffic(300);
+      cfg_read(A_TIME);
+      wait_drained();
+    end
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: timebase resets in every phase of the Gray transfer
+  // ==========================================================================
+
+  task automatic run_timebase();
+    flow_plan_t issued [$];
+    flow_plan_t p;
+    int         tag;
+
+    power_on();
+    cfg_write(A_EPOCH_LEN, 32'd16384);
+    cfg_write(A_AGING, {19'd0, 5'd12, 8'd1});
+    write_key(KEY_B);
+    cfg_write(A_CONTROL, 32'h1);
+    wait_drained();
+
+    // Flows admitted and cookies issued before the resets
+    for (int i = 0; i < 32; i++)
+      push(ack_of(plan_flow(key_in_slice(i % 8))));
+    for (int i = 0; i < 24; i++) begin
+      p = plan_flow(traffic.fresh_key());
+      tag = push_tagged(traffic.client_syn(p.key, p.isn));
+      wait_tag(tag);
+      p.cookie = results_by_tag[tag].desc[123:92];
+      issued.push_back(p);
+    end
+    wait_drained();
+
+    traffic.mix_config = 20;
+    traffic.mix_open = 20;
+    for (int phase = 0; phase < 8; phase++) begin
+      offer_percent = 60;
+      traffic_on = 1'b1;
+      wait_cycles(60 + 7 * phase);
+      timebase_reset(TB_RESET_MIN + phase / 4, phase);
+      cfg_read(A_TIME);
+      wait_cycles(120);
+      traffic_on = 1'b0;
+      wait_drained();
+      for (int i = 0; i < 3; i++)
+        push(ack_of(issued.pop_front()));
+      cfg_read(A_TIME);
+      cfg_read(A_STATUS);
+      wait_cycles(80);
+      cfg_read(A_TIME);
+      wait_drained();
+    end
+    wait_cycles(300);
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    model = new();
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("errors=%d", error_limit))
+      error_limit = ERROR_LIMIT;
+    traffic = new(model, 64'(seed) * 64'h0000_0100_0000_01B3 + 64'd5);
+    dice = new(64'(seed) + 64'd77);
+    case (test)
+      "workload": watchdog_cycles = 40000;
+      "fill":     watchdog_cycles = 30000;
+      default:    watchdog_cycles = 30000;
+    endcase
+    $display("BENCH INFO test %s seed %0d period %0.4f ns", test, seed, period_ns);
+    case (test)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "cookies":      run_cookies();
+      "config":       run_config();
+      "fill":         run_fill();
+      "hazards":      run_hazards();
+      "backpressure": run_backpressure();
+      "aging":        run_aging();
+      "resets":       run_resets();
+      "both_resets":  run_both_resets();
+      "timebase":     run_timebase();
+      default:        model.error($sformatf("unknown test %s", test));
+    endcase
+    finish_run("");
+  end
+
+endmodule
