@@ -426,7 +426,7 @@ Addr     Name                 Access  Reset           Fields
 0x09     MSS_TABLE3           RW      section 8.1     entries 6 and 7, staged
 0x0A     SYNACK               RW      0x0007_FFFF     [15:0] reply window, [19:16] proxy window scale
 0x0B     AGING                RW      0x0000_1480     [7:0] limit in ticks, [12:8] tick bit of ``now``
-0x0C     TABLE                RW      0x0000_0088     [3:0] moves, [7:4] write wait in cycles
+0x0C     TABLE                RW      0x0000_00F8     [3:0] moves, [7:4] write wait in cycles
 0x0D     TOEPLITZ0            RW      0x43A3_8FB0     Toeplitz key bits [31:0]
 0x0E     TOEPLITZ1            RW      0x4167_253D     Toeplitz key bits [63:32]
 0x0F     TOEPLITZ2            RW      0x255B_0EC2     Toeplitz key bits [95:64]

@@ -4,7 +4,7 @@
 
 .. |latency| replace:: 13
 .. |window| replace:: 8
-.. |fill| replace:: 68.1% (697.5 flows, at least 517, over 200 fills of the reference model)
+.. |fill| replace:: 68.1% (697.5 flows, 517 at the least, over 200 fills of the reference model)
 
 =================================
 SYN-proxy engine: specification
@@ -79,7 +79,7 @@ makes the slice ask the intake for an idle cycle.
 A cuckoo table fails its first insert well before it is full, and the earlier
 the shorter its displacement chains are. With ``TABLE.moves`` = 8, the reset
 value, the first insert that ends in an event (an insert failure or an
-eviction) comes at an occupancy of |fill| of the 1,024 slots. Flows beyond
+eviction) comes on average at an occupancy of |fill| of the 1,024 slots. Flows beyond
 that leave as events to the flow manager, which is the chip's overflow path,
 and no stash is added (row DR7 of "SYN-proxy engine: design review").
 

@@ -492,7 +492,7 @@ REGISTER_RESET = {
     EPOCH_LENGTH:    0x0800_0000,
     SYNACK_REGISTER: 0x0007_FFFF,
     AGING:           0x0000_1480,
-    TABLE:           0x0000_0088,
+    TABLE:           0x0000_00F8,
 }
 
 REGISTER_MASK = {

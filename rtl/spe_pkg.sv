@@ -54,7 +54,7 @@ package spe_pkg;
   localparam logic [31:0]  RESET_EPOCH_LENGTH = 32'h0800_0000;
   localparam logic [19:0]  RESET_SYNACK       = 20'h7_FFFF;
   localparam logic [12:0]  RESET_AGING        = 13'h1480;
-  localparam logic [7:0]   RESET_TABLE        = 8'h88;
+  localparam logic [7:0]   RESET_TABLE        = 8'hF8;
   localparam logic [127:0] RESET_TOEPLITZ     = 128'h6D5A_56DA_255B_0EC2_4167_253D_43A3_8FB0;
   localparam logic [127:0] RESET_MSS_TABLE    = {16'd1460, 16'd1452, 16'd1440, 16'd1400,
                                                  16'd1360, 16'd1300, 16'd1220, 16'd536};

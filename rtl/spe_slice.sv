@@ -181,7 +181,9 @@ module spe_slice
   logic         insert_room;
   logic         work;
   logic         blocked;
-  logic [3:0]   wait_count;
+  logic         urgent;
+  logic [7:0]   wait_count;
+  logic [7:0]   wait_limit;
   logic         busy;
 
   // Scan chains are stitched in the netlist.
@@ -530,15 +532,19 @@ module spe_slice
   assign insert_room   = (insert_count + 5'(insert_valid)) <= 5'(INSERT_DEPTH - INSERT_ROOM);
 
   // Bank work that has made no progress for write_wait cycles asks the intake
-  // for idle cycles, and keeps asking until it moves.
-  assign work    = (write_count != 5'd0) | want_move | want_insert | want_sweep;
-  assign blocked = work & ~issue & ~background_issue;
+  // for idle cycles, and keeps asking until it moves. Inserts, moves and the sweep
+  // wait sixteen times as long, because at full rate they find quiet cycles
+  // on their own and an early request would cost throughput.
+  assign work       = (write_count != 5'd0) | want_move | want_insert | want_sweep;
+  assign urgent     = (write_count != 5'd0);
+  assign blocked    = work & ~issue & ~background_issue;
+  assign wait_limit = urgent ? {4'd0, write_wait} : {write_wait, 4'd0};
 
   always_ff @(posedge gated_clk) begin
     if (reset || !blocked) begin
-      wait_count <= 4'd0;
-    end else if (wait_count != 4'd15) begin
-      wait_count <= wait_count + 4'd1;
+      wait_count <= 8'd0;
+    end else if (wait_count != 8'd255) begin
+      wait_count <= wait_count + 8'd1;
     end
   end
 
@@ -548,7 +554,7 @@ module spe_slice
       rsp_idle <= 1'b0;
     end else begin
       rsp_room <= ~clear_active & write_room & insert_room;
-      rsp_idle <= blocked & (wait_count >= write_wait);
+      rsp_idle <= blocked & (wait_count >= wait_limit);
     end
   end
 

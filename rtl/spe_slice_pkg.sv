@@ -15,8 +15,9 @@ package spe_slice_pkg;
   localparam int WRITE_ROOM   = 18;
 
   // The insert queue holds the 16 inserts promised by rsp_room, one on the
-  // ports and one in the input register.
-  localparam int INSERT_DEPTH = 18;
+  // ports and one in the input register. Six more entries keep rsp_room high
+  // while a few inserts wait for quiet bank cycles at full rate.
+  localparam int INSERT_DEPTH = 24;
   localparam int INSERT_ROOM  = 17;
 
   // ---------------------------------------------------------------------------

@@ -131,8 +131,10 @@ package spe_tb_model_pkg;
       cycle = 0;
       tolerance = 3;
       window_max = 32;
-      insert_win = 128;
-      move_win = 128;
+      // An insert waits in its queue while the event port is held back, so
+      // the bank of a new or moved flow is left unchecked for this long.
+      insert_win = 4096;
+      move_win = 4096;
       stat_moves = 0;
       stat_fail = 0;
       stat_evict = 0;

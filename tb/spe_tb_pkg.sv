@@ -66,7 +66,7 @@ package spe_tb_pkg;
   localparam bit [31:0]  RESET_EPOCH_LEN = 32'h0800_0000;
   localparam bit [31:0]  RESET_SYNACK    = 32'h0007_FFFF;
   localparam bit [31:0]  RESET_AGING     = 32'h0000_1480;
-  localparam bit [31:0]  RESET_TABLE     = 32'h0000_0088;
+  localparam bit [31:0]  RESET_TABLE     = 32'h0000_00F8;
   localparam bit [127:0] RESET_TOEPLITZ  = 128'h6D5A56DA_255B0EC2_4167253D_43A38FB0;
 
   typedef bit [15:0] mss_table_t [8];
