@@ -1245,8 +1245,8 @@ module spe_tb;
     real       share;
     power_on();
     configure(KEY_C, RESET_EPOCH_LEN, 32'h0000_1400, RESET_TABLE);
-    for (int i = 0; i < 1100; i++)
-      keys.push_back(key_in_slice(0));
+    for (int i = 0; i < 1100 * 8; i++)
+      keys.push_back(key_in_slice(i % 8));
     foreach (keys[i])
       push(traffic.client_ack(keys[i], 32'(i), current_cookie(keys[i], 3'(i % 8), 3'(i % 7))));
     wait_drained();
@@ -1259,25 +1259,27 @@ module spe_tb;
 
     // With no move allowed, an insert into four full slots fails at once
     cfg_write(A_TABLE, 32'h0000_0080);
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 48 * 8; i++) begin
       bit [95:0] k;
-      k = key_in_slice(0);
+      k = key_in_slice(i % 8);
       keys.push_back(k);
       push(traffic.client_ack(k, 32'(i), current_cookie(k, 3'd1, 3'd0)));
     end
     wait_drained();
     wait_cycles(300);
-    for (int i = keys.size() - 48; i < keys.size(); i++)
+    for (int i = keys.size() - 48 * 8; i < keys.size(); i++)
       push(traffic.server_data(keys[i], dice.next32(), dice.next32()));
     wait_drained();
     wait_cycles(200);
     if (model.first_loss_occupancy < 0)
-      model.error("the slice never reached an insert failure");
+      model.error("the slices never reached an insert failure");
     share = 100.0 * model.first_loss_occupancy / 1024.0;
     $display("BENCH INFO fill: first loss (event kind %0d) in slice %0d at %0d of 1024 slots (%0.1f%%)",
              model.first_loss_kind, model.first_loss_slice, model.first_loss_occupancy, share);
-    $display("BENCH INFO fill: %0d moves, %0d insert failures, %0d evictions, %0d flows left in slice 0",
-             model.stat_moves, model.stat_fail, model.stat_evict, model.occupancy(0));
+    for (int s = 0; s < 8; s++)
+      $display("BENCH INFO fill: %0d flows left in slice %0d", model.occupancy(s), s);
+    $display("BENCH INFO fill: %0d moves, %0d insert failures, %0d evictions",
+             model.stat_moves, model.stat_fail, model.stat_evict);
     model.final_check(core_now, 1'b0);
   endtask
 
@@ -1322,22 +1324,22 @@ module spe_tb;
     flow_plan_t pending [$];
 
     power_on();
-    configure(KEY_A, RESET_EPOCH_LEN, {19'd0, 5'd4, 8'd200}, RESET_TABLE);
+    configure(KEY_A, RESET_EPOCH_LEN, {19'd0, 5'd8, 8'd200}, RESET_TABLE);
 
     // Followers of an admitting ACK, with the server's SYN-ACK at a growing gap
-    for (int i = 0; i < 8; i++) begin
-      p = plan_flow(key_in_slice(i));
+    for (int i = 0; i < 64; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
       tag = push_tagged(traffic.client_syn(p.key, p.isn));
       wait_tag(tag);
       p.cookie = results_by_tag[tag].desc[123:92];
       push(ack_of(p));
       for (int j = 1; j <= 16; j++) begin
-        if (j == 1 + 2 * i)
+        if (j == 1 + 2 * (i / 8) + (i % 2))
           push(synack_of(p));
         else if (j % 4 == 1)
           push(ack_of(p));
         else if (j % 4 == 3)
-          push(filler(i));
+          push(filler(i % 8));
         else
           push(client_of(p));
       end
@@ -1352,7 +1354,7 @@ module spe_tb;
     wait_drained();
 
     // Offset installs followed by the same flow after 1 to 8 cycles
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 128; i++) begin
       p = plan_flow(key_in_slice(i % 8));
       pending.push_back(p);
       push(ack_of(p));
@@ -1360,7 +1362,9 @@ module spe_tb;
     wait_drained();
     wait_cycles(100);
     for (int gap = 1; gap <= 8; gap++)
-      for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < 16; i++) begin
+        int d;
+        d = i / 8;
         p = pending.pop_front();
         push(synack_of(p));
         for (int j = 1; j < gap; j++)
@@ -1371,56 +1375,117 @@ module spe_tb;
       end
     wait_drained();
 
-    // Fill slice 3 so that admissions displace pending flows
-    for (int i = 0; i < 760; i++) begin
-      p = plan_flow(key_in_slice(3));
+    // SYNs of either side for pending and established flows change no flow
+    for (int i = 0; i < 16; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
+      push(ack_of(p));
+      push(traffic.client_syn(p.key, p.isn));
+      push(traffic.segment(1'b1, p.key, p.server_isn, 32'd0, F_SYN, 16'd1460, 4'd7));
+      push(client_of(p));
+      push(server_of(p));
+      wait_drained();
+      push(synack_of(p));
+      for (int j = 0; j < i % 4; j++)
+        push(filler(i % 8));
+      push(traffic.client_syn(p.key, p.isn + 32'd7));
+      push(traffic.segment(1'b1, p.key, p.server_isn + 32'd9, 32'd0, F_SYN, 16'd536, 4'd3));
+      push(traffic.segment(1'b0, p.key, p.isn, p.server_isn, F_SYN | F_ACK, 16'd0, 4'd15));
+      push(client_of(p));
+      push(server_of(p));
+      wait_drained();
+    end
+
+    // Fill every slice so that admissions displace pending flows
+    for (int i = 0; i < 760 * 8; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
       plans[p.key] = p;
       push(ack_of(p));
     end
     wait_drained();
     wait_cycles(800);
 
-    // An offset install right ahead of the insert that moves its flow
-    for (int i = 0; i < 4; i++) begin
-      g = displacing_key(3, f, 1'b0);
-      pg = plan_flow(g);
-      plans[g] = pg;
-      push(synack_of(plans[f]));
-      push(ack_of(pg));
-      push(client_of(plans[f]));
-      push(server_of(plans[f]));
-      push(filler(3));
-      push(client_of(plans[f]));
-      push(server_of(plans[f]));
-      wait_drained();
-      wait_cycles(60);
-      push(synack_of(pg));
-      push(client_of(pg));
-      push(server_of(pg));
-      push(client_of(plans[f]));
+    // Flows installed and refreshed long before later admissions move them
+    foreach (plans[k])
+      if (model.flows.exists(k) && model.flows[k].state == 2'd1 && dice.chance(30))
+        push(synack_of(plans[k]));
+    wait_drained();
+    for (int i = 0; i < 80 * 8; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
+      plans[p.key] = p;
+      push(ack_of(p));
+    end
+    wait_drained();
+    wait_cycles(800);
+    foreach (plans[k])
+      if (dice.chance(50))
+        push(client_of(plans[k]));
+    wait_drained();
+
+    // Installs and refreshes meet admissions still waiting in a busy insert queue
+    for (int s = 0; s < 8; s++) begin
+      flow_plan_t burst [$];
+      for (int i = 0; i < 24; i++) begin
+        p = plan_flow(key_in_slice(s));
+        plans[p.key] = p;
+        burst.push_back(p);
+        push(ack_of(p));
+        if (i >= 2 + s % 4)
+          push((i % 3 == 2) ? client_of(burst[i - 2 - s % 4]) : synack_of(burst[i - 2 - s % 4]));
+      end
+      foreach (burst[i]) begin
+        push((i % 3 == 2) ? client_of(burst[i]) : synack_of(burst[i]));
+        push(server_of(burst[i]));
+      end
+      foreach (burst[i])
+        push(client_of(burst[i]));
       wait_drained();
     end
+
+    // An offset install right ahead of the insert that moves its flow
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 8; i++) begin
+        g = displacing_key(s, f, 1'b0);
+        pg = plan_flow(g);
+        plans[g] = pg;
+        push(synack_of(plans[f]));
+        push(ack_of(pg));
+        for (int j = 0; j < i; j++)
+          push(filler(s));
+        push(client_of(plans[f]));
+        push(server_of(plans[f]));
+        push(filler(s));
+        push(client_of(plans[f]));
+        push(server_of(plans[f]));
+        wait_drained();
+        wait_cycles(60);
+        push(synack_of(pg));
+        push(client_of(pg));
+        push(server_of(pg));
+        push(client_of(plans[f]));
+        wait_drained();
+      end
 
     // With one move allowed the displaced flow leaves: its install and its age survive
     cfg_write(A_TABLE, 32'h0000_0081);
     wait_drained();
-    for (int i = 0; i < 4; i++) begin
-      g = displacing_key(3, f, 1'b1);
-      pg = plan_flow(g);
-      plans[g] = pg;
-      if (i % 2 == 0)
-        push(synack_of(plans[f]));
-      else
-        push(client_of(plans[f]));
-      push(ack_of(pg));
-      wait_drained();
-      wait_cycles(60);
-      push(synack_of(pg));
-      push(server_of(pg));
-      push(client_of(pg));
-      push(server_of(plans[f]));
-      wait_drained();
-    end
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 4; i++) begin
+        g = displacing_key(s, f, 1'b1);
+        pg = plan_flow(g);
+        plans[g] = pg;
+        if (i % 2 == 0)
+          push(synack_of(plans[f]));
+        else
+          push(client_of(plans[f]));
+        push(ack_of(pg));
+        wait_drained();
+        wait_cycles(60);
+        push(synack_of(pg));
+        push(server_of(pg));
+        push(client_of(pg));
+        push(server_of(plans[f]));
+        wait_drained();
+      end
     cfg_write(A_TABLE, RESET_TABLE);
     wait_drained();
     wait_cycles(300);
@@ -1514,22 +1579,22 @@ module spe_tb;
     wait_now(((core_now / tick_counts) + 1) * tick_counts + 40);
     wait_cycles(2 * 8 * tick_counts);
 
-    // Many flows of one slice fall due together; lookups run through their sweep
-    for (int i = 0; i < 200; i++) begin
-      p = plan_flow(key_in_slice(5));
+    // Many flows of every slice fall due together; lookups run through their sweeps
+    for (int i = 0; i < 400; i++) begin
+      p = plan_flow(key_in_slice(i % 8));
       crowd.push_back(p);
       push(ack_of(p));
     end
     wait_drained();
     wait_now(((core_now / tick_counts) + 2) * tick_counts - 2);
-    for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 400; i++) begin
       int j;
       flow_plan_t q;
       j = dice.below(crowd.size());
       q = crowd[j];
       crowd.delete(j);
       push(server_of(q));
-      push(filler(5));
+      push(filler(slice_of_key(q.key)));
     end
     wait_drained();
     race_end = cycle;
@@ -1765,7 +1830,8 @@ module spe_tb;
     dice = new(64'(seed) + 64'd77);
     case (test)
       "workload": watchdog_cycles = 40000;
-      "fill":     watchdog_cycles = 30000;
+      "fill":     watchdog_cycles = 200000;
+      "hazards":  watchdog_cycles = 120000;
       default:    watchdog_cycles = 30000;
     endcase
     $display("BENCH INFO test %s seed %0d period %0.4f ns", test, seed, period_ns);
