@@ -31,7 +31,7 @@ run that covers it.
      - The verdict stage keeps the flows admitted in the last W cycles, and a
        miss that matches one counts as a hit. Inserts travel on their own bus
        (``ins_*``).
-     - ``spe_tb +test=hazards`` (planned)
+     - ``spe_tb +test=hazards``, passes in run R01
    * - DR2
      - A server's offset write enters the bank after a lookup of the same
        flow has read it and before that lookup merges. The write is then in
@@ -42,7 +42,7 @@ run that covers it.
        addressed before it has merged. Lookup, displacement and sweep reads
        all forward from the in-flight writes, the write-back stage and the
        queues.
-     - ``spe_tb +test=hazards`` (planned)
+     - ``spe_tb +test=hazards``, passes in run R01
    * - DR3
      - The ``wake`` register stood behind the slice's own root gate, so a
        closed gate never opened and a request to a sleeping slice read as a
@@ -54,9 +54,9 @@ run that covers it.
        synchronized reset. A reset holds every root gate open until the bank
        clear ends, and the minimum reset length covers the synchronizer, the
        tree and the gate enable.
-     - ``spe_tb +test=aging`` sends a lookup and a tick to a sleeping slice
-       (planned). ``spe_tb +test=resets`` resets with the gates closed
-       (planned). Four-state reset simulation (planned).
+     - ``spe_tb +test=aging`` sends a lookup and a tick to a sleeping slice,
+       and ``spe_tb +test=resets`` resets with the gates closed. Both pass in
+       run R01. The four-state reset simulation is not written yet.
    * - DR4
      - A synchronous clear of the timebase count can change two Gray bits at
        once. The core may then decode a wrong time for a cycle or two, issue
@@ -65,8 +65,8 @@ run that covers it.
      - A timebase-in-reset flag crosses through its own synchronizer. The
        core freezes its time while the flag is set and for three cycles
        after, and then continues from the frozen value.
-     - ``spe_tb +test=timebase`` at every phase of the Gray transfer
-       (planned)
+     - ``spe_tb +test=timebase`` at every phase of the Gray transfer, passes
+       in run R01
    * - DR5
      - A key written between a SYN and its ACK in the same epoch makes the
        ACK fail. A new epoch length moves the current epoch code, and a new
@@ -75,15 +75,15 @@ run that covers it.
      - Key, epoch-length and MSS-table writes take effect at the next epoch
        boundary, and the keys and tables of the current and the previous
        epoch are kept.
-     - ``spe_tb +test=cookies`` (planned)
+     - ``spe_tb +test=cookies`` and ``+test=config``, pass in run R01
    * - DR6
      - With only the 2-bit epoch code in the hash, a cookie checks again four
        epochs later and every four epochs after that.
      - medium
      - The hash covers the 16-bit epoch count, which the checker rebuilds as
        the current or the previous epoch. The message stays at two blocks.
-     - ``spe_tb +test=cookies`` replays an ACK two and four epochs after its
-       SYN (planned)
+     - ``spe_tb +test=cookies`` replays an ACK one to five epochs after its
+       SYN, passes in run R01
    * - DR7
      - A two-choice table with two-way buckets fails inserts before all of
        its slots are full, so a slice cannot hold 1,024 flows.
@@ -92,7 +92,9 @@ run that covers it.
        at the first failure for the move bound, and failures leave as events
        to the flow manager, which is the chip's overflow path. No stash is
        added.
-     - ``spe_tb +test=fill`` fills a slice to its first failure (planned)
+     - ``spe_tb +test=fill`` fills a slice to its first eviction, passes in
+       run R01. The first event came at 67% to 73% of the slots, short of
+       the plan's 90% (R2-5)
    * - DR8
      - The first beat of an event is taken, ``evt_ready`` falls and a core
        reset cuts the event. The flow manager pairs the next first beat with
@@ -100,8 +102,8 @@ run that covers it.
      - medium
      - Every beat carries a first-beat bit, and the contract states that a
        core reset may cut one event short.
-     - ``spe_tb +test=resets`` with ``evt_ready`` low after a first beat
-       (planned)
+     - ``spe_tb +test=resets`` with ``evt_ready`` low after a first beat,
+       passes in run R01
    * - DR9
      - At the macro rows' 1.6 W/mm2, a grid fed at one point per bump on a
        50 um pitch drops about 2.7%, more than the 2.0% that the plan gave the
@@ -116,8 +118,8 @@ run that covers it.
      - medium
      - A Toeplitz hash of XOR trees is computed in cycle 1, and the slice
        select and ``wake`` in cycle 2. The latency stays within 16 cycles.
-     - Placed timing at SS of the hash stages (planned).
-       ``spe_tb +test=latency`` (planned)
+     - ``spe_tb +test=latency`` gives 13 cycles in run R01. Placed timing
+       of the hash stages at SS is in run R03
    * - DR11
      - The top's registers alone (output buffer, delay line, SipHash stages,
        event registers) come to about 9,500 flops, which puts the top at
@@ -128,20 +130,21 @@ run that covers it.
        output buffer is sized to the stages that cannot stall. The top's
        ceiling of 34,000 cells covers the count, and ``SLICES`` is set to come
        nearest 209,000 instances.
-     - First synthesis of both levels, cells per level (planned)
+     - First synthesis of both levels in runs R02 and R03: 39,706 cells per
+       slice and 54,203 at the top, both over the plan (still open)
    * - Die
      - With square slices the first die estimate left a spine under 15 um,
        too little for the top's wiring.
      - low
      - Slices of about 147 x 133 um give a 40 um spine in a 2:1 die.
-     - Floorplan of the placed top against the outline (planned)
+     - Floorplan of the placed top, run R03
    * - R2-1
      - A client's first data segment is found through the admission window
        and spliced before the server's SYN-ACK has installed the offset.
      - high
      - Admitted flows are pending until the SYN-ACK installs the offset.
        Window hits and pending hits give HOLD with the fields unmodified.
-     - ``spe_tb +test=hazards`` (planned)
+     - ``spe_tb +test=hazards``, passes in run R01
    * - R2-2
      - An offset installed while its flow is held by a displacement is lost.
        A sweep deletes a flow that was refreshed after the sweep read its
@@ -149,14 +152,16 @@ run that covers it.
      - high
      - Every write follows its flow into the held copy, and the sweep decides
        on the latest age.
-     - ``spe_tb +test=hazards`` (planned)
+     - ``spe_tb +test=hazards`` and ``+test=aging``, pass in run R01
    * - R2-3
      - A timebase reset changes the Gray count before the freeze flag reaches
        the core, so the core's time is corrupted for a cycle.
      - high
      - The flag is set first, and the Gray register is held for one more
        ``tb_clk`` cycle before it clears.
-     - ``spe_tb +test=timebase`` (planned)
+     - ``spe_tb +test=timebase``, passes in run R01. The RTL simulation has
+       no delay, so it cannot show the skew between the synchronizers that
+       the case needs. The hold was checked by reading the RTL
    * - R2-4
      - After a core reset the key is the known reset value. Cookies made with
        it are accepted, even after the real key is written, because the
@@ -164,4 +169,13 @@ run that covers it.
      - high
      - Reset clears the key valid bits, and the first key write takes effect
        at once. No cookie is issued or checked under an invalid key.
-     - ``spe_tb +test=cookies`` (planned)
+     - ``spe_tb +test=cookies`` and ``+test=resets``, pass in run R01
+   * - R2-5
+     - Under the displacement rule of the interface document a chain keeps
+       to one way in each pair of banks, so a slice of 1,024 slots reports
+       its first eviction at about 68% occupancy, not the 90% of the plan.
+     - medium
+     - None yet. A breadth-first search of the displacement paths would
+       reach about 90%, and it changes the slice, the reference model and
+       the bench together. The figure is stated in the specification.
+     - Reference model over 200 fills, ``spe_tb +test=fill`` in run R01

@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------------
+# Makefile: flow targets of the slice and the top level
+# ----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     := $(CURDIR)/build/flow
+OPENROAD  := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+export FLOW_HOME
+
+.PHONY: help
+help:
+	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish"
+	@echo "slice-abstract slice-early top-synth top-floorplan top-place top-early"
+	@echo "ci check-floorplan clean-slice clean-top"
+
+# ============================================================================
+# Flow engine
+# ============================================================================
+# Each level builds in build/flow/LEVEL. A stage rule names the scripts that
+# it runs, so an edit restarts the flow from that stage.
+define level_flow
+$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results \
+  LOG_DIR=$(BUILD)/$(1)/logs REPORTS_DIR=$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD)/$(1)/objects $(FLOW_ARGS)
+endef
+
+COMMON_SOURCES = flow/common.mk flow/synth.tcl
+SCAN_SOURCES   = flow/scan_swap.tcl
+PLACE_SOURCES  = flow/scan_stitch.tcl flow/place_repair.tcl
+
+# ============================================================================
+# Slice
+# ============================================================================
+SLICE         := $(BUILD)/spe_slice/results
+SLICE_FLOW    = $(call level_flow,spe_slice) SLICE_JSON=$(abspath $(SLICE_JSON))
+SLICE_JSON    ?= designs/spe_slice.json
+SLICE_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON))
+SLICE_CONFIG  = flow/spe_slice/config.mk flow/spe_slice/setup.tcl $(COMMON_SOURCES)
+SLICE_SDC     = flow/constraints/spe_slice.func.sdc
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
+slice-synth:     $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-place:     $(SLICE)/3_place.odb
+slice-cts:       $(SLICE)/4_cts.odb
+slice-route:     $(SLICE)/5_route.odb
+slice-finish:    $(SLICE)/6_final.odb
+
+$(SLICE)/1_synth.v: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_JSON)
+	$(SLICE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(SLICE)/1_2_yosys.v $@
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(SCAN_SOURCES) flow/spe_slice/floorplan.tcl \
+                          flow/spe_slice/macros.tcl flow/spe_slice/pins.tcl flow/spe_slice/pdn.tcl
+	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
+
+$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(PLACE_SOURCES)
+	$(SLICE_FLOW) do-place
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/spe_slice/clock.tcl
+	$(SLICE_FLOW) do-cts
+
+$(SLICE)/5_route.odb: $(SLICE)/4_cts.odb
+	$(SLICE_FLOW) do-route
+
+$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+	$(SLICE_FLOW) do-finish
+
+# Views for the top: the LEF and one Liberty file per corner, each corner in
+# a session of its own. VIEW_STAGE picks the database.
+VIEW_STAGE ?= 3_place
+SLICE_VIEWS = $(BUILD)/spe_slice/views
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_VIEWS)/spe_slice.lef
+
+$(SLICE_VIEWS)/spe_slice.lef: $(SLICE)/$(VIEW_STAGE).odb flow/spe_slice/abstract.tcl
+	for corner in slow fast; do \
+	  $(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE)/$(VIEW_STAGE).odb VIEW_DIR=$(SLICE_VIEWS) \
+	    VIEW_TREE=$(if $(filter 4_% 5_% 6_%,$(VIEW_STAGE)),1,0) run || exit 1; \
+	done
+
+REPORT_STAGE ?= 3_place
+
+.PHONY: slice-report
+slice-report:
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+	  REPORT_DB=$(SLICE)/$(REPORT_STAGE).odb REPORT_TREE=$(if $(filter 4_% 5_% 6_%,$(REPORT_STAGE)),1,0) run
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf $(BUILD)/spe_slice
+
+# ============================================================================
+# Top level
+# ============================================================================
+# The top places against the slice's placed abstract, so its flow starts
+# once the slice views exist.
+TOP          := $(BUILD)/spe/results
+TOP_JSON     ?= design.json
+SLICES       ?= 8
+TOP_FLOW     = $(call level_flow,spe) TOP_JSON=$(abspath $(TOP_JSON)) SLICES=$(SLICES) \
+               SLICE_VIEWS=$(SLICE_VIEWS)
+TOP_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+TOP_CONFIG   = flow/spe/config.mk flow/spe/setup.tcl $(COMMON_SOURCES)
+TOP_SDC      = flow/constraints/spe.func.sdc
+
+.PHONY: top-synth top-floorplan top-place top-report
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place:     $(TOP)/3_place.odb
+
+$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_JSON) $(SLICE_VIEWS)/spe_slice.lef
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(TOP)/1_2_yosys.v $@
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SCAN_SOURCES) flow/spe/floorplan.tcl \
+                        flow/spe/macros.tcl flow/spe/pins.tcl flow/spe/pdn.tcl
+	$(TOP_FLOW) do-floorplan do-2_floorplan.sdc
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(PLACE_SOURCES)
+	$(TOP_FLOW) do-place
+
+top-report:
+	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+	  REPORT_DB=$(TOP)/$(REPORT_STAGE).odb REPORT_TREE=$(if $(filter 4_% 5_% 6_%,$(REPORT_STAGE)),1,0) run
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(BUILD)/spe
+
+# ============================================================================
+# Early sign-off inputs
+# ============================================================================
+# signoff run signoff/spe_slice.toml --early build/flow/spe_slice/results/3_place.odb
+# signoff run signoff/spe.toml --early build/flow/spe/results/1_synth.v
+.PHONY: slice-early top-early
+slice-early: $(SLICE)/3_place.odb
+top-early:   $(TOP)/1_synth.v
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The slice from RTL through global placement, then the constraint, macro and
+# supply checks in both modes and the floorplan check on that database.
+CI_DB = $(SLICE)/3_3_place_gp.odb
+
+.PHONY: ci
+ci: $(SLICE)/2_floorplan.odb
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_func \
+	  CHECK_MODE=func CHECK_DB=$(CI_DB) run
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_shift \
+	  CHECK_MODE=shift CHECK_DB=$(CI_DB) run
+	$(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB)
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+# CHECK_EDIT alters the database in memory before the checks, for the
+# failing cases in tests/cases.
+LEVEL      ?= spe_slice
+CHECK_DB   ?= $(BUILD)/$(LEVEL)/results/3_place.odb
+CHECK_EDIT ?=
+
+.PHONY: check-floorplan
+check-floorplan:
+	$($(if $(filter spe,$(LEVEL)),TOP_FLOW,SLICE_FLOW)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB)) \
+	  CHECK_EDIT=$(if $(CHECK_EDIT),$(abspath $(CHECK_EDIT))) run
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+# runs/spe_slice_placed.png is generated by this rule from the placed slice.
+.PHONY: picture
+picture: $(SLICE)/3_place.odb
+	DB=$(SLICE)/3_place.odb DEF=$(BUILD)/spe_slice/picture.def $(OPENROAD) scripts/layout_picture.tcl
+	klayout -zz -rd def=$(BUILD)/spe_slice/picture.def -rd png=$(CURDIR)/runs/spe_slice_placed.png -r scripts/layout_picture.py
+
+# ============================================================================
+# Test command
+# ============================================================================
+# The function checks and the flow run side by side, each on its own cores.
+# The floorplan check must fail on the rotated SRAM of tests/cases.
+.PHONY: test test-function test-flow
+test:
+	$(MAKE) --no-print-directory -j2 test-function test-flow
+
+test-function:
+	python3 -m pytest -q model
+	signoff run signoff/spe.toml --only lock,design,bench,mutants -j 6
+
+test-flow:
+	$(MAKE) --no-print-directory ci
+	if $(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB) \
+	  CHECK_EDIT=tests/cases/floorplan_rotated_sram.tcl > $(BUILD)/bad_floorplan.log 2>&1; then \
+	  echo "the floorplan check passed a rotated SRAM"; exit 1; fi
+	grep "FLOORPLAN orientation   FAIL" $(BUILD)/bad_floorplan.log
+	signoff run signoff/spe_slice.toml --early $(CI_DB) -j 4
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/spe.toml --early $(TOP)/1_synth.v -j 4

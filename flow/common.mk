@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# common.mk: kit, corner and synthesis settings of both levels
+# ----------------------------------------------------------------------------
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ============================================================================
+# Kit
+# ============================================================================
+# LVT comes first, so flops, ties and clock buffers are LVT. The SLVT share
+# is measured at each stage against the specification's cap.
+export PLATFORM      = asap7
+export ASAP7_USE_VT  = LVT RVT SLVT
+
+KIT_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+SRAM_NAMES   = fakeram_256x128 fakeram7_256x32
+SRAM_LEFS    = $(foreach name,$(SRAM_NAMES),$(KIT_LEF_DIR)/$(name).lef)
+SRAM_LIBS    = $(foreach name,$(SRAM_NAMES),$(KIT_LIB_DIR)/$(name).lib)
+
+# ============================================================================
+# Corners
+# ============================================================================
+# Synthesis maps at SS. Placement and repair see SS and FF together; the
+# SRAMs have a typical view only, which serves both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# ============================================================================
+# Cells
+# ============================================================================
+# DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN, which
+# the scan swap turns into SDFH. The platform sets this list after the
+# design, hence the override.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The stock adder map and abc's fast pre-pass give slow 64-bit adders at SS.
+export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_ARGS           = -noabc
+export ADDER_MAP_FILE       =
+export DFF_LIB_FILE         = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+export SCAN_ENABLE_PORT     = scan_en
+export CLK_PERIOD          ?= 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD)
+
+# ============================================================================
+# Timing in the flow
+# ============================================================================
+# The flow reads the functional constraints with scan enable free, so that
+# hold repair also sees the shift paths.
+export SCAN_EN_FREE           = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The slice outline is shared by both levels. It is sized from the first
+# synthesis for 53% utilization at placement, and is wider than tall by about
+# half the spine, so that the die comes out at 2:1. Widths are whole
+# placement sites, heights whole rows.
+export SLICE_WIDTH   = 167.886
+export SLICE_HEIGHT  = 153.630
+
+# ============================================================================
+# Placement
+# ============================================================================
+export MACRO_ROWS_HALO_X     = 2.0
+export MACRO_ROWS_HALO_Y     = 2.0
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl

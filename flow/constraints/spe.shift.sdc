@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# spe.shift.sdc: top-level constraints in scan shift mode
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+# Both clocks shift at 100 MHz and stay asynchronous to each other.
+set shift_period 10000.0
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name tb_clk -period $shift_period [get_ports tb_clk]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks tb_clk]
+set_clock_uncertainty -hold 8 [get_clocks tb_clk]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAMs have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Scan enable is held high for the whole of the shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Port environment
+# ============================================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {evt_valid evt_data[*]}]
+
+set outside [at_mean_arrival clk]
+
+# ============================================================================
+# Descriptor input from the parser
+# ============================================================================
+# The functional ports keep their shares of the shift period.
+set din_ps [expr {0.40 * $shift_period}]
+set_input_delay {*}$outside -max $din_ps [get_ports {din_valid din_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {din_valid din_data[*]}]
+set_output_delay {*}$outside -max $din_ps [get_ports din_ready]
+set_output_delay {*}$outside -min 0 [get_ports din_ready]
+
+# ============================================================================
+# Descriptor output to the packet editor
+# ============================================================================
+set dout_ps [expr {0.45 * $shift_period}]
+set_input_delay {*}$outside -max $dout_ps [get_ports dout_ready]
+set_input_delay {*}$outside -min 0 [get_ports dout_ready]
+set_output_delay {*}$outside -max $dout_ps [get_ports {dout_valid dout_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {dout_valid dout_data[*]}]
+
+# ============================================================================
+# Event output to the flow manager
+# ============================================================================
+set evt_ps [expr {0.50 * $shift_period}]
+set_input_delay {*}$outside -max $evt_ps [get_ports evt_ready]
+set_input_delay {*}$outside -min 0 [get_ports evt_ready]
+set_output_delay {*}$outside -max $evt_ps [get_ports {evt_valid evt_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {evt_valid evt_data[*]}]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+set scan_ps [expr {0.50 * $shift_period}]
+set_input_delay {*}$outside -max $scan_ps [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_ps [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# ============================================================================
+# Timebase into the core clock
+# ============================================================================
+# The Gray-coded count and the timebase-in-reset flag reach the core only
+# through the first stage of their two-flop synchronizers. Bounding them to
+# one functional core period (1000 ps), as in functional mode, keeps the skew
+# between bits far below the timebase period, so the core never samples two
+# Gray steps at once. The clocks are asynchronous, so hold is not checked
+# there.
+set timebase_sync [get_pins {u_time.u_sync.first_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tb_clk] -to $timebase_sync
+set_false_path -hold -from [get_clocks tb_clk] -to $timebase_sync
+
+# ============================================================================
+# Raw resets
+# ============================================================================
+# Each reset pin is asynchronous to its clock and reaches only the first stage
+# of its synchronizer, bounded to one functional core period (1000 ps). Hold
+# is not checked there.
+set core_reset_sync [get_pins {u_reset.u_sync.first_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
+
+set timebase_reset_sync [get_pins {u_timebase.u_reset.u_sync.first_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports tb_rst_n] -to $timebase_reset_sync
+set_false_path -hold -from [get_ports tb_rst_n] -to $timebase_reset_sync

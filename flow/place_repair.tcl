@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# place_repair.tcl: setup repair before legalization
+# ----------------------------------------------------------------------------
+# The stock flow repairs setup only once the tree stands. Repairing here
+# keeps the placed figures close to those after the tree, and leaves the
+# legalizer to absorb the new cells.
+estimate_parasitics -placement
+repair_timing_helper -setup

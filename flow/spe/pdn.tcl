@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl: top power grid, from M1 rails to the M8 and M9 mesh
+# ----------------------------------------------------------------------------
+# The spine's rows get M1 rails and M5 straps, as in the slices. M6 and M7
+# straps run over the whole die, the slices included, and carry the current
+# from the M8 and M9 mesh, which takes it from bumps at a 50 um pitch for
+# each rail. Each slice joins the grid where its M5 supply pins meet the M6
+# straps.
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Die grid
+# ============================================================================
+# Via arrays between M6 and M7 and between M8 and M9 keep the deck's cut
+# spacing only with these cut pitches.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Slices
+# ============================================================================
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells spe_slice \
+  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid slices -layers {M5 M6}

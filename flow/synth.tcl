@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# synth.tcl: synthesis with clock gates and scan-ready flops
+# ----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+
+set top $::env(DESIGN_NAME)
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $top
+
+# ============================================================================
+# Coarse synthesis
+# ============================================================================
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -top $top -run :fine {*}$synth_args
+
+# ============================================================================
+# Clock gates on register enables
+# ============================================================================
+# Yosys leaves the new gates' SE open. It is joined to scan enable, so that
+# every flop behind a gate shifts. Registers whose reset overrides the enable
+# are left ungated by clockgate, so resets still act with the enable low.
+set gate_cell $::env(CLOCK_GATE_CELL)
+clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+yosys cd $top
+set gates [tee -q -s result.string select -list t:$gate_cell]
+foreach gate [split [string trim $gates] "\n"] {
+  if { $gate eq "" } {
+    continue
+  }
+  connect -port [lindex [split $gate /] end] SE $::env(SCAN_ENABLE_PORT)
+}
+yosys cd ..
+puts "Clock gates inserted: [llength [split [string trim $gates] "\n"]]"
+
+# ============================================================================
+# Fine synthesis
+# ============================================================================
+synth -top $top -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# ============================================================================
+# Flops and logic
+# ============================================================================
+# The flop library is LVT alone, and DFFHQx4 is barred, so every flop maps to
+# DFFHQN, which has the scan twin SDFH.
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+
+# ============================================================================
+# Netlist
+# ============================================================================
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst: table of the implementation and verification runs
+.. ----------------------------------------------------------------------------
+
+===========================
+SYN-proxy engine: run table
+===========================
+
+1. Runs
+=======
+
+Each run that decided something is listed below with its record. Timing is at
+SS with 5% OCV and 30 ps of setup uncertainty, in ps, with ideal clocks before
+the clock tree. Areas are standard-cell areas without macros.
+
+=====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
+Run    Level       Stage reached       WNS       TNS       Hold WNS  Overflow  DRC    Area um2  Record
+=====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
+R01    both        RTL bench, mutants  \-        \-        \-        \-        \-     \-        r01_bench.rst
+R02    spe_slice   detailed placement  -3.7      -14.7     -6.7      \-        \-     6,919     r02_slice_place.rst
+R03    spe         floorplan           \-        \-        \-        \-        \-     \-        r03_top_floorplan.rst
+=====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
+
+No run has reached global routing, so overflow and DRC counts are not
+available.
