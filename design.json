@@ -88,7 +88,8 @@
   "model": "model/spe_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "spe_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -18,7 +18,8 @@ Run    Level       Stage reached       WNS       TNS       Hold WNS  Overflow  D
 =====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
 R01    both        RTL bench, mutants  \-        \-        \-        \-        \-     \-        r01_bench.rst
 R02    spe_slice   detailed placement  -3.7      -14.7     -6.7      \-        \-     6,919     r02_slice_place.rst
-R03    spe         floorplan           \-        \-        \-        \-        \-     \-        r03_top_floorplan.rst
+R03    spe         global placement    -668.5    \-        \-        \-        \-     \-        r03_top_floorplan.rst
+R04    both        RTL mutants         \-        \-        \-        \-        \-     \-        r04_mutants.rst
 =====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
 
 No run has reached global routing, so overflow and DRC counts are not

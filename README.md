@@ -27,15 +27,15 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 | R01 |
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
 | Bench runs passing on the RTL | all 11 | 11 | R01 |
-| Mutants caught, all modules | at least 85% of 30 | 70% (21 of 30) | R01 |
-| Mutants caught, control logic | at least 70% of 20 | 70% (14 of 20) | R01 |
+| Mutants caught, all modules | at least 85% of 30 | 90% (27 of 30) | R04 |
+| Mutants caught, control logic | at least 70% of 20 | 75% (15 of 20) | R04 |
 | Slice placed timing at SS, 1.000 ns (WNS, TNS) | 0 (within 50 ps while placing) | -3.7 ps, -14.7 ps | R02 |
 | Slice utilization | 53% | 56% after placement | R02 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 39,706 | R02 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | 54,203 | R03 |
 | Instances in all | about 209,000 | about 372,000 (8 slices) | R02, R03 |
 | Die outline | 2:1, channels at most 12 um | 716.6 x 358.3 um, 10.8 um channels | R03 |
-| Top placed timing at SS, 1.000 ns | within 50 ps while placing | see R03 | R03 |
+| Top timing at global placement, SS, 1.000 ns | within 50 ps while placing | -668 ps, on `scan_en` paths | R03 |
 | Clock 1.04 GHz, SLVT share, clock skew, idle power, IR drop, DRC, LVS | specification | not measured yet | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -78,8 +78,11 @@ slice placed at 1.000 ns on its designed floorplan.
 
 Open, each listed in `signoff/pending`:
 
-- Mutants over all modules are caught at 70% against 85%. Most survivors sit
-  in slices other than slice 0 and in displacement and forwarding corners.
+- The top misses 1.000 ns at global placement by 668 ps, on paths from
+  `scan_en`, which the flow leaves free in the functional mode; its own
+  functional paths are not measured yet.
+- The bench avoids expiries that race inserts into full slots in the hazards
+  run, because the model cannot order them.
 - Both levels are well over their planned cell counts (39,706 against 24,000
   per slice, 54,203 against 17,000 at the top), so eight slices give about
   372,000 instances against about 209,000. Six slices come nearest, but the
