@@ -10,6 +10,33 @@ synth = "build/flow/spe/results/1_synth.v"
 odb   = "build/flow/spe/results/6_final.odb"
 gds   = "build/flow/spe/results/6_final.gds"
 
+# Scan ports in the functional mode, held still there: half the period
+# outside, as for the event port across the die
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Every port in scan shift keeps its functional share of the shift period
+[[timing.port]]
+name       = ["din_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["dout_*"]
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["evt_*", "scan_*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
 # Hardened slice, placed eight times
 [[macro]]
 name = "spe_slice"

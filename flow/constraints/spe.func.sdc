@@ -102,6 +102,8 @@ set core_reset_sync [get_pins {u_reset.u_sync.first_q*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 
+# The timebase reset pin is asynchronous to tb_clk and reaches only the
+# first stage of its own synchronizer. Hold is not checked there either.
 set timebase_reset_sync [get_pins {u_timebase.u_reset.u_sync.first_q*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports tb_rst_n] -to $timebase_reset_sync
 set_false_path -hold -from [get_ports tb_rst_n] -to $timebase_reset_sync
