@@ -23,7 +23,6 @@ proc report_check {name ok detail} {
 # check_setup must find no unconstrained endpoint, unclocked register or
 # loop.
 set sdc $::env(ROOT_DIR)/flow/constraints/$::env(DESIGN_NAME).$::env(CHECK_MODE).sdc
-unset -nocomplain ::env(SCAN_EN_FREE)
 utl::teeStringBegin
 read_sdc $sdc
 set read_log [utl::teeStringEnd]

@@ -55,9 +55,6 @@ export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD)
 # ============================================================================
 # Timing in the flow
 # ============================================================================
-# The flow reads the functional constraints with scan enable free, so that
-# hold repair also sees the shift paths.
-export SCAN_EN_FREE           = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
@@ -70,8 +67,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # synthesis for 53% utilization at placement, and is wider than tall by about
 # half the spine, so that the die comes out at 2:1. Widths are whole
 # placement sites, heights whole rows.
-export SLICE_WIDTH   = 167.886
-export SLICE_HEIGHT  = 153.630
+export SLICE_WIDTH   = 172.476
+export SLICE_HEIGHT  = 158.220
 
 # ============================================================================
 # Placement

@@ -8,7 +8,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
 source $::env(LAYER_PARASITICS_FILE)
-unset -nocomplain ::env(SCAN_EN_FREE)
 if { [info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE) } {
   set ::clock_tree_built 1
 }

@@ -25,11 +25,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # ============================================================================
 # Mode
 # ============================================================================
-# Scan enable is low in functional mode. The flow leaves it free
-# (SCAN_EN_FREE), so that hold repair also sees the shift paths.
-if {![info exists ::env(SCAN_EN_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is low in functional mode. The SI pins keep their hold checks,
+# so the flow repairs the shift paths with these constraints too.
+set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
 # Port environment
