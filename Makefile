@@ -19,8 +19,10 @@ help:
 # ============================================================================
 # Each level builds in build/flow/LEVEL. A stage rule names the scripts that
 # it runs, so an edit restarts the flow from that stage.
+# The flow's own goals run one at a time, since its stage rules do not
+# order goals named together on one command line.
 define level_flow
-$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(NUM_CORES) \
   WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results \
   LOG_DIR=$(BUILD)/$(1)/logs REPORTS_DIR=$(BUILD)/$(1)/reports \
@@ -57,8 +59,11 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(SCAN_SOURCES) flow/spe_slice/floo
                           flow/spe_slice/macros.tcl flow/spe_slice/pins.tcl flow/spe_slice/pdn.tcl
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
 
-$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(PLACE_SOURCES)
-	$(SLICE_FLOW) do-place
+$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb $(PLACE_SOURCES)
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
+	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/spe_slice/clock.tcl
 	$(SLICE_FLOW) do-cts
@@ -150,8 +155,7 @@ top-early:   $(TOP)/1_synth.v
 CI_DB = $(SLICE)/3_3_place_gp.odb
 
 .PHONY: ci
-ci: $(SLICE)/2_floorplan.odb
-	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+ci: $(CI_DB)
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_func \
 	  CHECK_MODE=func CHECK_DB=$(CI_DB) run
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_shift \
@@ -202,5 +206,5 @@ test-flow:
 	  echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	grep "FLOORPLAN orientation   FAIL" $(BUILD)/bad_floorplan.log
 	signoff run signoff/spe_slice.toml --early $(CI_DB) -j 4
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth VIEW_STAGE=3_3_place_gp
 	signoff run signoff/spe.toml --early $(TOP)/1_synth.v -j 4
