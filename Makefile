@@ -30,8 +30,24 @@ $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 endef
 
 COMMON_SOURCES = flow/common.mk flow/synth.tcl
-SCAN_SOURCES   = flow/scan_swap.tcl
-PLACE_SOURCES  = flow/scan_stitch.tcl flow/place_repair.tcl
+
+# ============================================================================
+# Stages by content
+# ============================================================================
+# A stage depends on a stamp that holds the hashes of its inputs and the
+# settings that shape its result. The stamp is rewritten only when that text
+# changes, so a touched but unchanged file redoes nothing.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
 
 # ============================================================================
 # Slice
@@ -40,53 +56,69 @@ SLICE         := $(BUILD)/spe_slice/results
 SLICE_FLOW    = $(call level_flow,spe_slice) SLICE_JSON=$(abspath $(SLICE_JSON))
 SLICE_JSON    ?= designs/spe_slice.json
 SLICE_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON))
-SLICE_CONFIG  = flow/spe_slice/config.mk flow/spe_slice/setup.tcl $(COMMON_SOURCES)
-SLICE_SDC     = flow/constraints/spe_slice.func.sdc
+SLICE_SDCS    = flow/constraints/spe_slice.func.sdc flow/constraints/spe_slice.shift.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-gp:        $(SLICE)/3_3_place_gp.odb
 slice-place:     $(SLICE)/3_place.odb
 slice-cts:       $(SLICE)/4_cts.odb
 slice-route:     $(SLICE)/5_route.odb
-slice-finish:    $(SLICE)/6_final.odb
+slice-finish:    $(SLICE)/6_final.gds
 
-$(SLICE)/1_synth.v: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_JSON)
+$(eval $(call content_stamp,slice_synth,$(SLICE_RTL) $(SLICE_JSON) $(SLICE_SDCS) $(COMMON_SOURCES) \
+  flow/spe_slice/config.mk flow/spe_slice/setup.tcl,$(CLK_PERIOD)))
+$(SLICE)/1_synth.v: $(STAMPS)/slice_synth.sha256
 	$(SLICE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(SLICE)/1_2_yosys.v $@
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(SCAN_SOURCES) flow/spe_slice/floorplan.tcl \
-                          flow/spe_slice/macros.tcl flow/spe_slice/pins.tcl flow/spe_slice/pdn.tcl
+$(eval $(call content_stamp,slice_floorplan,$(SLICE)/1_synth.v flow/scan_swap.tcl \
+  $(addprefix flow/spe_slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
+$(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
 
-$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb $(PLACE_SOURCES)
+$(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.tcl))
+$(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
+$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb flow/place_repair.tcl))
+$(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/spe_slice/clock.tcl
+$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
+  flow/spe_slice/clock.tcl))
+$(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) do-cts
 
-$(SLICE)/5_route.odb: $(SLICE)/4_cts.odb
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb))
+$(SLICE)/5_route.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) do-route
 
-$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+$(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))
+$(SLICE)/6_final.gds: $(STAMPS)/slice_finish.sha256
 	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-gds
+
+$(SLICE)/6_final.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.gds
+	test -f $@
 
 # Views for the top: the LEF and one Liberty file per corner, each corner in
-# a session of its own. VIEW_STAGE picks the database.
-VIEW_STAGE ?= 3_place
+# a session of its own, from constraints without a driver on the clock.
+# VIEW_STAGE picks the database.
+VIEW_STAGE ?= 6_final
 SLICE_VIEWS = $(BUILD)/spe_slice/views
+VIEW_TREE   = $(if $(filter 4_% 5_% 6_%,$(VIEW_STAGE)),1,0)
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)/spe_slice.lef
 
-$(SLICE_VIEWS)/spe_slice.lef: $(SLICE)/$(VIEW_STAGE).odb flow/spe_slice/abstract.tcl
-	for corner in slow fast; do \
+$(eval $(call content_stamp,slice_views,$(SLICE)/$(VIEW_STAGE).odb flow/spe_slice/abstract.tcl,$(VIEW_STAGE)))
+$(SLICE_VIEWS)/spe_slice.lef: $(STAMPS)/slice_views.sha256
+	for corner in slow typical fast; do \
 	  $(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE)/$(VIEW_STAGE).odb VIEW_DIR=$(SLICE_VIEWS) \
-	    VIEW_TREE=$(if $(filter 4_% 5_% 6_%,$(VIEW_STAGE)),1,0) run || exit 1; \
+	    VIEW_TREE=$(VIEW_TREE) VIEW_SPEF=$(SLICE)/$(VIEW_STAGE).spef run || exit 1; \
 	done
 
 REPORT_STAGE ?= 3_place
@@ -98,37 +130,65 @@ slice-report:
 
 .PHONY: clean-slice
 clean-slice:
-	rm -rf $(BUILD)/spe_slice
+	rm -rf $(BUILD)/spe_slice $(STAMPS)/slice_*
 
 # ============================================================================
 # Top level
 # ============================================================================
-# The top places against the slice's placed abstract, so its flow starts
-# once the slice views exist.
+# The top places against the slice's abstract, so its flow starts once the
+# slice views exist.
 TOP          := $(BUILD)/spe/results
 TOP_JSON     ?= design.json
 SLICES       ?= 8
 TOP_FLOW     = $(call level_flow,spe) TOP_JSON=$(abspath $(TOP_JSON)) SLICES=$(SLICES) \
-               SLICE_VIEWS=$(SLICE_VIEWS)
+               SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(SLICE)/6_final.gds
 TOP_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
-TOP_CONFIG   = flow/spe/config.mk flow/spe/setup.tcl $(COMMON_SOURCES)
-TOP_SDC      = flow/constraints/spe.func.sdc
+TOP_SDCS     = flow/constraints/spe.func.sdc flow/constraints/spe.shift.sdc
 
-.PHONY: top-synth top-floorplan top-place top-report
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-finish top-report
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
+top-gp:        $(TOP)/3_3_place_gp.odb
 top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-route:     $(TOP)/5_route.odb
+top-finish:    $(TOP)/6_final.gds
 
-$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_JSON) $(SLICE_VIEWS)/spe_slice.lef
+$(eval $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_JSON) $(TOP_SDCS) $(COMMON_SOURCES) \
+  flow/spe/config.mk flow/spe/setup.tcl $(SLICE_VIEWS)/spe_slice.lef,$(SLICES) $(CLK_PERIOD)))
+$(TOP)/1_synth.v: $(STAMPS)/top_synth.sha256
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP)/1_2_yosys.v $@
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SCAN_SOURCES) flow/spe/floorplan.tcl \
-                        flow/spe/macros.tcl flow/spe/pins.tcl flow/spe/pdn.tcl
+$(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v flow/scan_swap.tcl \
+  $(addprefix flow/spe/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
+$(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sha256
 	$(TOP_FLOW) do-floorplan do-2_floorplan.sdc
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(PLACE_SOURCES)
-	$(TOP_FLOW) do-place
+$(eval $(call content_stamp,top_gp,$(TOP)/2_floorplan.odb flow/scan_stitch.tcl))
+$(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb flow/place_repair.tcl))
+$(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
+  flow/spe/clock.tcl))
+$(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
+	$(TOP_FLOW) do-cts
+
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb))
+$(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
+	$(TOP_FLOW) do-route
+
+$(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds))
+$(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
+$(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds
+	test -f $@
 
 top-report:
 	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
@@ -136,7 +196,7 @@ top-report:
 
 .PHONY: clean-top
 clean-top:
-	rm -rf $(BUILD)/spe
+	rm -rf $(BUILD)/spe $(STAMPS)/top_*
 
 # ============================================================================
 # Early sign-off inputs

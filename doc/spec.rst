@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 .. |latency| replace:: 13
-.. |window| replace:: 8
+.. |window| replace:: 9
 .. |fill| replace:: 68.1% (697.5 flows, 517 at the least, over 200 fills of the reference model)
 
 =================================

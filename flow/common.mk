@@ -27,6 +27,7 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # ============================================================================
 # Cells
@@ -79,3 +80,16 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Large LVT buffers on M5 keep insertion delay short. The SRAM clock pins
+# leave the tree builder's sinks and are hung on the register tree after it.
+export CTS_BUF_LIST    = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL     = $(FLOW_DIR)/clock_hang.tcl
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -42,6 +42,7 @@ output_pct = [0, 50]
 name = "spe_slice"
 lef  = "build/flow/spe_slice/views/spe_slice.lef"
 gds  = "build/flow/spe_slice/results/6_final.gds"
+lib  = { slow = "build/flow/spe_slice/views/spe_slice_slow.lib", typical = "build/flow/spe_slice/views/spe_slice_typical.lib", fast = "build/flow/spe_slice/views/spe_slice_fast.lib" }
 
 # SRAM views of the kit
 [[macro]]

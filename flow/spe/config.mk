@@ -22,12 +22,16 @@ export VERILOG_FILES   = $(shell cd $(ROOT_DIR) && python3 -c \
    if not re.search(r"^\s*module\s+spe_slice\b", open(f).read(), re.M)))' $(TOP_JSON))
 export SDC_FILE        = $(ROOT_DIR)/flow/constraints/spe.func.sdc
 export FLOW_SDC        = $(SDC_FILE)
+export SHIFT_SDC       = $(ROOT_DIR)/flow/constraints/spe.shift.sdc
 
 SLICE_VIEWS ?= $(ROOT_DIR)/build/flow/spe_slice/views
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_VIEWS)/spe_slice.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/spe_slice_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/spe_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/spe_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/spe_slice_typical.lib
+SLICE_GDS ?= $(ROOT_DIR)/build/flow/spe_slice/results/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 # ============================================================================
 # Floorplan

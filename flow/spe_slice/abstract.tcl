@@ -18,7 +18,11 @@ create_clock -name clk -period $core_period [get_ports clk]
 if { [info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE) } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)] } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name spe_slice_$corner $::env(VIEW_DIR)/spe_slice_$corner.lib

@@ -16,6 +16,7 @@ export VERILOG_FILES   = $(addprefix $(ROOT_DIR)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON)))
 export SDC_FILE        = $(ROOT_DIR)/flow/constraints/spe_slice.func.sdc
 export FLOW_SDC        = $(SDC_FILE)
+export SHIFT_SDC       = $(ROOT_DIR)/flow/constraints/spe_slice.shift.sdc
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
