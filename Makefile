@@ -87,11 +87,11 @@ $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
-  flow/spe_slice/clock.tcl))
+  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb))
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) do-route
 
@@ -174,11 +174,11 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
-  flow/spe/clock.tcl))
+  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) do-cts
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb))
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR)))
 $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
 	$(TOP_FLOW) do-route
 

@@ -318,23 +318,26 @@ tall, 147 x 133 um, and the die is 4 x 147 + 36 + 8 = 632 um by
 ---------------
 
 The planned cell counts are compared below with those of the first synthesis
-of both levels. ``SLICES`` is then set so that the total comes
-nearest 209,000 instances.
+of both levels (runs R05 and R06). Standard-cell area leaves out the macros.
 
 ================================  ==================  =================
 Item                              Planned             First synthesis
 ================================  ==================  =================
-slice cells                       24,000
-slice cell area                   3,340 um2
-top cells                         17,000
-unique cells (slice and top)      41,000
-instances with eight slices       209,000
-SRAM macros                       64
+slice cells                       24,000              39,706
+slice cell area                   3,340 um2           6,004 um2
+top cells                         17,000              54,203
+unique cells (slice and top)      41,000              93,909
+instances with eight slices       209,000             371,851
+SRAM macros                       64                  64
 ================================  ==================  =================
 
-The top's registers may take the top to 25,000 to 27,000 cells, within its
-ceiling of 34,000. The delay line carries only what the output needs, and the
-output buffer is sized to the stages that cannot stall.
+Both levels exceed the plan. A slice holds 9,934 flops, most of them in the
+24-entry insert queue, the 22-entry write queue and the forwarding registers,
+and the top holds 12,420, most of them in the output buffer, the descriptor
+delay line and the SipHash stages. ``SLICES`` stays at 8, the planned count,
+because it sets the 64 macros and the 8,192 flows of the table. Six slices
+would come nearest 209,000 instances (292,439), so the instance count is an
+open item rather than a reason to drop capacity.
 
 8. Timing budgets
 =================

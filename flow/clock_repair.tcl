@@ -80,7 +80,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+if { [info exists ::env(SKIP_SETUP_REPAIR)] && $::env(SKIP_SETUP_REPAIR) } {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 
 # ============================================================================
 # Shift repair

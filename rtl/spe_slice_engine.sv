@@ -65,7 +65,7 @@ module spe_slice_engine
   logic [7:0]  held_return;
   logic        held_inserted;
   logic        held_load;
-  logic        held_change;
+  logic        held_open;
   logic        held_fixed_clk;
   logic        held_dynamic_clk;
 
@@ -86,10 +86,12 @@ module spe_slice_engine
   logic [3:0]  expired;
   logic [1:0]  free_bank;
   logic [1:0]  expired_bank;
-  logic [1:0]  victim_bank;
+  logic [3:0]  expired_first;
+  logic [1:0]  displace_bank;
   logic [1:0]  move_free_bank;
   logic        move_free;
-  entry_t      victim;
+  entry_t      displaced;
+  entry_t      expired_entry;
   logic        insert_place;
   logic        insert_fail;
   logic        insert_displace;
@@ -162,18 +164,22 @@ module spe_slice_engine
 
   // The way toggle picks the victim in bank 0 or 1 for an insert, and in bank
   // 2 or 3 for a held flow bound for the upper pair. A sweep takes the first
-  // expired slot through the same select.
+  // expired slot, or bank 3 when none is, through a select of its own, so that
+  // the age compares stay off the displacement path.
+  assign displace_bank = {step_move & held_pair, toggle};
+  assign displaced     = read[displace_bank];
+
+  assign expired_first[0] = expired[0];
+  assign expired_first[1] = expired[1] & ~expired[0];
+  assign expired_first[2] = expired[2] & ~|expired[1:0];
+  assign expired_first[3] = ~|expired[2:0];
+
   always_comb begin
-    if (step_sweep) begin
-      victim_bank = expired_bank;
-    end else if (step_move) begin
-      victim_bank = {held_pair, toggle};
-    end else begin
-      victim_bank = {1'b0, toggle};
+    expired_entry = '0;
+    for (int b = 0; b < 4; b++) begin
+      expired_entry = expired_entry | ({$bits(entry_t){expired_first[b]}} & read[b]);
     end
   end
-
-  assign victim = read[victim_bank];
 
   // ---------------------------------------------------------------------------
   // Step decisions
@@ -202,17 +208,17 @@ module spe_slice_engine
     write.state_write = 1'b1;
     write.moved       = ~step_sweep;
     if (step_insert) begin
-      write.slot.bank = insert_place ? free_bank : victim_bank;
+      write.slot.bank = insert_place ? free_bank : displace_bank;
       write.slot.row  = write.slot.bank[1] ? insert.row_b : insert.row_a;
       write.entry     = place(insert.flow, write.slot.bank[1] ? insert.row_a : insert.row_b);
     end else if (step_move) begin
-      write.slot.bank = move_place ? move_free_bank : victim_bank;
+      write.slot.bank = move_place ? move_free_bank : displace_bank;
       write.slot.row  = held_row;
       write.entry     = place(held, held_return);
     end else begin
-      write.slot.bank        = victim_bank;
+      write.slot.bank        = expired_bank;
       write.slot.row         = sweep_row;
-      write.entry            = victim;
+      write.entry            = expired_entry;
       write.entry.word.valid = 1'b0;
     end
   end
@@ -230,7 +236,7 @@ module spe_slice_engine
       event_record.flow = held;
     end else begin
       event_record.kind = EVENT_EXPIRY;
-      event_record.flow = flow_of(victim);
+      event_record.flow = flow_of(expired_entry);
     end
   end
 
@@ -247,10 +253,12 @@ module spe_slice_engine
     end
   end
 
-  // The fixed fields change only with a new victim; the fields that an install
-  // or an age refresh changes have a second gate.
-  assign held_load   = take_victim;
-  assign held_change = take_victim | held_update;
+  // The fixed fields change only with a new victim. The fields that an install
+  // or an age refresh changes have a second gate, which stays open while a flow
+  // is held because the lookup decides on the update too late for a gate
+  // enable. The fields keep their value unless the update is for them.
+  assign held_load = take_victim;
+  assign held_open = take_victim | held_valid;
 
   spe_clock_gate held_fixed_gate (
     .clk         (clk),
@@ -261,31 +269,34 @@ module spe_slice_engine
 
   spe_clock_gate held_dynamic_gate (
     .clk         (clk),
-    .enable      (held_change),
+    .enable      (held_open),
     .test_enable (scan_en),
     .gated_clk   (held_dynamic_clk)
   );
 
   always_ff @(posedge held_fixed_clk) begin
-    held_key      <= victim.key;
-    held_ws_proxy <= victim.word.ws_proxy;
-    held_pair     <= ~victim_bank[1];
-    held_row      <= victim.word.other_row;
+    held_key      <= displaced.key;
+    held_ws_proxy <= displaced.word.ws_proxy;
+    held_pair     <= ~displace_bank[1];
+    held_row      <= displaced.word.other_row;
     held_return   <= victim_row;
-    held_inserted <= step_move & inserted_valid & (inserted_slot == {victim_bank, victim_row});
+    held_inserted <= step_move & inserted_valid & (inserted_slot == {displace_bank, victim_row});
   end
 
+  // The hold is written as an AND-OR, which synthesis keeps in the data path.
+  // A mux would be read as a register enable, which clock gating could turn
+  // back into a gate on the late update.
   always_ff @(posedge held_dynamic_clk) begin
     if (take_victim) begin
-      held_offset    <= victim.offset;
-      held_state     <= victim.word.state;
-      held_ws_server <= victim.word.ws_server;
-      held_age       <= victim.word.age;
+      held_offset    <= displaced.offset;
+      held_state     <= displaced.word.state;
+      held_ws_server <= displaced.word.ws_server;
+      held_age       <= displaced.word.age;
     end else begin
-      held_offset    <= held_updated.offset;
-      held_state     <= held_updated.state;
-      held_ws_server <= held_updated.ws_server;
-      held_age       <= held_updated.age;
+      held_offset    <= ({32{held_update}} & held_updated.offset) | ({32{~held_update}} & held_offset);
+      held_state     <= ({2{held_update}} & held_updated.state) | ({2{~held_update}} & held_state);
+      held_ws_server <= ({4{held_update}} & held_updated.ws_server) | ({4{~held_update}} & held_ws_server);
+      held_age       <= ({8{held_update}} & held_updated.age) | ({8{~held_update}} & held_age);
     end
   end
 
@@ -311,7 +322,7 @@ module spe_slice_engine
       moves  <= step_insert ? 4'd1 : moves + 4'd1;
       if (step_insert || held_inserted) begin
         inserted_valid <= 1'b1;
-      end else if (inserted_slot == {victim_bank, victim_row}) begin
+      end else if (inserted_slot == {displace_bank, victim_row}) begin
         inserted_valid <= 1'b0;
       end
     end else if (step_move) begin
@@ -321,7 +332,7 @@ module spe_slice_engine
 
   always_ff @(posedge clk) begin
     if (take_victim && (step_insert || held_inserted)) begin
-      inserted_slot <= {victim_bank, victim_row};
+      inserted_slot <= {displace_bank, victim_row};
     end
   end
 

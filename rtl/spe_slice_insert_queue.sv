@@ -42,38 +42,44 @@ module spe_slice_insert_queue
   logic [1:0]              state     [INSERT_DEPTH];
   logic [3:0]              ws_server [INSERT_DEPTH];
   logic [7:0]              age       [INSERT_DEPTH];
-  logic [4:0]              head_index;
-  logic [4:0]              tail_index;
+  logic [INSERT_DEPTH-1:0] head_position;
+  logic [INSERT_DEPTH-1:0] tail_position;
 
   logic [INSERT_DEPTH-1:0] match;
-  logic [INSERT_DEPTH-1:0] head_select;
   logic [INSERT_DEPTH-1:0] selected;
   logic [INSERT_DEPTH-1:0] load;
-  logic [INSERT_DEPTH-1:0] change;
+  logic [INSERT_DEPTH-1:0] dynamic_enable;
   logic [INSERT_DEPTH-1:0] fixed_clk;
   logic [INSERT_DEPTH-1:0] dynamic_clk;
 
   // ---------------------------------------------------------------------------
   // Pointers
   // ---------------------------------------------------------------------------
-  assign head_valid = valid[head_index];
-  assign head_row_a = row_a[head_index];
-  assign head_row_b = row_b[head_index];
+  // Head and tail positions are one-hot, so no index is decoded on the way to
+  // the entry selects and gate enables.
+  always_comb begin
+    head_valid = |(valid & head_position);
+    head_row_a = '0;
+    head_row_b = '0;
+    for (int i = 0; i < INSERT_DEPTH; i++) begin
+      head_row_a = head_row_a | ({8{head_position[i]}} & row_a[i]);
+      head_row_b = head_row_b | ({8{head_position[i]}} & row_b[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid      <= '0;
-      head_index <= '0;
-      tail_index <= '0;
-      count      <= '0;
+      valid         <= '0;
+      head_position <= INSERT_DEPTH'(1);
+      tail_position <= INSERT_DEPTH'(1);
+      count         <= '0;
     end else begin
+      valid <= (valid & ~({INSERT_DEPTH{take}} & head_position)) | ({INSERT_DEPTH{push}} & tail_position);
       if (take) begin
-        valid[head_index] <= 1'b0;
-        head_index        <= (head_index == 5'(LAST)) ? 5'd0 : head_index + 5'd1;
+        head_position <= {head_position[LAST-1:0], head_position[LAST]};
       end
       if (push) begin
-        valid[tail_index] <= 1'b1;
-        tail_index        <= (tail_index == 5'(LAST)) ? 5'd0 : tail_index + 5'd1;
+        tail_position <= {tail_position[LAST-1:0], tail_position[LAST]};
       end
       count <= count + 5'(push) - 5'(take);
     end
@@ -91,13 +97,7 @@ module spe_slice_insert_queue
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < INSERT_DEPTH; i++) begin
-      head_select[i] = head_index == 5'(i);
-    end
-  end
-
-  assign selected = take ? head_select : (match & valid);
+  assign selected = take ? head_position : (match & valid);
   assign found    = |(match & valid);
 
   always_comb begin
@@ -119,11 +119,16 @@ module spe_slice_insert_queue
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
-  // The key and rows are written once; the fields that an install or an age
-  // refresh changes have a second gate.
+  // The key and rows are written once. The fields that an install or an age
+  // refresh changes have a second gate, which opens for every selected entry
+  // because the lookup decides on the write too late for a gate enable. The
+  // fields then keep their value unless the update is for them.
   for (genvar i = 0; i < INSERT_DEPTH; i++) begin : entries
-    assign load[i]   = push & (tail_index == 5'(i));
-    assign change[i] = load[i] | (update & selected[i]);
+    logic rewrite;
+
+    assign load[i]           = push & tail_position[i];
+    assign dynamic_enable[i] = load[i] | selected[i];
+    assign rewrite           = update & selected[i];
 
     spe_clock_gate fixed_gate (
       .clk         (clk),
@@ -134,7 +139,7 @@ module spe_slice_insert_queue
 
     spe_clock_gate dynamic_gate (
       .clk         (clk),
-      .enable      (change[i]),
+      .enable      (dynamic_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (dynamic_clk[i])
     );
@@ -155,6 +160,9 @@ module spe_slice_insert_queue
       stored_ws_proxy <= pushed.flow.ws_proxy;
     end
 
+    // The hold is written as an AND-OR, which synthesis keeps in the data
+    // path. A mux would be read as a register enable, which clock gating could
+    // turn back into a gate on the late update.
     always_ff @(posedge dynamic_clk[i]) begin
       if (load[i]) begin
         stored_offset    <= pushed.flow.offset;
@@ -162,10 +170,10 @@ module spe_slice_insert_queue
         stored_ws_server <= pushed.flow.ws_server;
         stored_age       <= pushed.flow.age;
       end else begin
-        stored_offset    <= updated.offset;
-        stored_state     <= updated.state;
-        stored_ws_server <= updated.ws_server;
-        stored_age       <= updated.age;
+        stored_offset    <= ({32{rewrite}} & updated.offset) | ({32{~rewrite}} & stored_offset);
+        stored_state     <= ({2{rewrite}} & updated.state) | ({2{~rewrite}} & stored_state);
+        stored_ws_server <= ({4{rewrite}} & updated.ws_server) | ({4{~rewrite}} & stored_ws_server);
+        stored_age       <= ({8{rewrite}} & updated.age) | ({8{~rewrite}} & stored_age);
       end
     end
 

@@ -52,7 +52,7 @@ module spe_slice_lookup
 );
 
   entry_t      base [4];
-  entry_t      current [4];
+  entry_t      resident [4];
   logic [3:0]  back_match;
   logic        moved_key;
   logic        back_key;
@@ -68,13 +68,18 @@ module spe_slice_lookup
   logic [31:0] held_offset;
   logic [31:0] queued_offset;
 
-  flow_t       found;
-  logic [7:0]  found_other_row;
-  logic [31:0] found_offset_new;
-  logic [1:0]  found_bank;
+  logic [3:0]  slot_pending;
+  logic [3:0]  slot_stale;
+  logic [3:0]  slot_install;
+  logic [3:0]  slot_later;
+  logic        held_install;
+  logic        queued_install;
 
-  logic        pending;
-  logic        stale;
+  logic [3:0]  found_ws_proxy;
+  logic [7:0]  found_other_row;
+  logic [1:0]  found_bank;
+  logic        found_later;
+
   logic        install_now;
   logic        refresh;
   logic [1:0]  state_out;
@@ -107,18 +112,7 @@ module spe_slice_lookup
       valid_now      = later_hit[b] ? later_valid[b] : slot_base.word.valid;
       slot_hit[b]    = valid & (back_match[b] ? back.entry.word.valid & back_key : valid_now & key_equal);
       base[b]        = slot_base;
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      if (back_match[b]) begin
-        current[b] = back.entry;
-      end else if (later_hit[b]) begin
-        current[b] = entry_of(fixed_of(base[b]), later);
-      end else begin
-        current[b] = base[b];
-      end
+      resident[b]    = back_match[b] ? back.entry : slot_base;
     end
   end
 
@@ -153,53 +147,13 @@ module spe_slice_lookup
   assign queued_offset    = queued.offset - seq;
 
   // ---------------------------------------------------------------------------
-  // Selection
-  // ---------------------------------------------------------------------------
-  assign pick[0]     = slot_hit[0];
-  assign pick[1]     = slot_hit[1] & ~slot_hit[0];
-  assign pick[2]     = slot_hit[2] & ~|slot_hit[1:0];
-  assign pick[3]     = slot_hit[3] & ~|slot_hit[2:0];
-  assign pick_held   = held_hit & ~|slot_hit;
-  assign pick_queued = queued_hit & ~held_hit & ~|slot_hit;
-  assign hit         = |slot_hit | held_hit | queued_hit;
-
-  always_comb begin
-    found            = '0;
-    found_other_row  = '0;
-    found_offset_new = '0;
-    found_bank       = '0;
-    for (int b = 0; b < 4; b++) begin
-      entry_t slot_current;
-      slot_current = current[b];
-      if (pick[b]) begin
-        found            = found | flow_of(slot_current);
-        found_other_row  = found_other_row | slot_current.word.other_row;
-        found_offset_new = found_offset_new | slot_offset[b];
-        found_bank       = found_bank | 2'(b);
-      end
-    end
-    if (pick_held) begin
-      found = found | held;
-    end
-    if (pick_queued) begin
-      found = found | queued;
-    end
-    if (pick_held) begin
-      found_offset_new = found_offset_new | held_offset;
-    end
-    if (pick_queued) begin
-      found_offset_new = found_offset_new | queued_offset;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Install and age refresh
   // ---------------------------------------------------------------------------
   // An install writes only a pending flow. Any hit whose age differs from the
-  // tick count writes the new age, so a flow costs one write per tick.
+  // tick count writes the new age, so a flow costs one write per tick. Both
+  // are decided for every place before the hit is known, and the hit only
+  // selects.
   always_comb begin
-    pending = 1'b0;
-    stale   = 1'b0;
     for (int b = 0; b < 4; b++) begin
       entry_t     slot_base;
       logic [1:0] slot_state;
@@ -215,18 +169,82 @@ module spe_slice_lookup
         slot_state = slot_base.word.state;
         slot_age   = slot_base.word.age;
       end
-      pending = pending | (pick[b] & (slot_state == STATE_PENDING));
-      stale   = stale | (pick[b] & (slot_age != age_now));
+      slot_pending[b] = slot_state == STATE_PENDING;
+      slot_stale[b]   = slot_age != age_now;
+      slot_install[b] = install & slot_pending[b];
+      slot_later[b]   = ~slot_install[b] & ~back_match[b] & later_hit[b];
     end
-    pending = pending | (pick_held & (held.state == STATE_PENDING)) | (pick_queued & (queued.state == STATE_PENDING));
-    stale   = stale | (pick_held & (held.age != age_now)) | (pick_queued & (queued.age != age_now));
   end
 
-  assign install_now   = install & pending;
-  assign refresh       = stale;
-  assign state_out     = install_now ? STATE_ESTABLISHED : found.state;
-  assign offset_out    = install_now ? found_offset_new : found.offset;
-  assign ws_server_out = install_now ? ws : found.ws_server;
+  assign held_install   = install & (held.state == STATE_PENDING);
+  assign queued_install = install & (queued.state == STATE_PENDING);
+
+  // ---------------------------------------------------------------------------
+  // Selection
+  // ---------------------------------------------------------------------------
+  assign pick[0]     = slot_hit[0];
+  assign pick[1]     = slot_hit[1] & ~slot_hit[0];
+  assign pick[2]     = slot_hit[2] & ~|slot_hit[1:0];
+  assign pick[3]     = slot_hit[3] & ~|slot_hit[2:0];
+  assign pick_held   = held_hit & ~|slot_hit;
+  assign pick_queued = queued_hit & ~held_hit & ~|slot_hit;
+  assign hit         = |slot_hit | held_hit | queued_hit;
+
+  // The fields that a queued write changes come from the write queue after the
+  // hit, so they are merged last, and only for a slot that no install writes.
+  always_comb begin
+    found_ws_proxy  = '0;
+    found_other_row = '0;
+    found_bank      = '0;
+    found_later     = 1'b0;
+    install_now     = 1'b0;
+    refresh         = 1'b0;
+    state_out       = '0;
+    offset_out      = '0;
+    ws_server_out   = '0;
+    for (int b = 0; b < 4; b++) begin
+      entry_t slot_resident;
+      slot_resident = resident[b];
+      if (pick[b]) begin
+        found_ws_proxy  = found_ws_proxy | slot_resident.word.ws_proxy;
+        found_other_row = found_other_row | slot_resident.word.other_row;
+        found_bank      = found_bank | 2'(b);
+        found_later     = found_later | slot_later[b];
+        install_now     = install_now | slot_install[b];
+        refresh         = refresh | slot_stale[b];
+        if (slot_install[b]) begin
+          state_out     = state_out | STATE_ESTABLISHED;
+          offset_out    = offset_out | slot_offset[b];
+          ws_server_out = ws_server_out | ws;
+        end else if (!slot_later[b]) begin
+          state_out     = state_out | slot_resident.word.state;
+          offset_out    = offset_out | slot_resident.offset;
+          ws_server_out = ws_server_out | slot_resident.word.ws_server;
+        end
+      end
+    end
+    if (pick_held) begin
+      found_ws_proxy = found_ws_proxy | held.ws_proxy;
+      install_now    = install_now | held_install;
+      refresh        = refresh | (held.age != age_now);
+      state_out      = state_out | (held_install ? STATE_ESTABLISHED : held.state);
+      offset_out     = offset_out | (held_install ? held_offset : held.offset);
+      ws_server_out  = ws_server_out | (held_install ? ws : held.ws_server);
+    end
+    if (pick_queued) begin
+      found_ws_proxy = found_ws_proxy | queued.ws_proxy;
+      install_now    = install_now | queued_install;
+      refresh        = refresh | (queued.age != age_now);
+      state_out      = state_out | (queued_install ? STATE_ESTABLISHED : queued.state);
+      offset_out     = offset_out | (queued_install ? queued_offset : queued.offset);
+      ws_server_out  = ws_server_out | (queued_install ? ws : queued.ws_server);
+    end
+    if (found_later) begin
+      state_out     = state_out | later.state;
+      offset_out    = offset_out | later.offset;
+      ws_server_out = ws_server_out | later.ws_server;
+    end
+  end
 
   assign updated.valid     = 1'b1;
   assign updated.state     = state_out;
@@ -245,7 +263,7 @@ module spe_slice_lookup
     write.entry.offset         = offset_out;
     write.entry.word.valid     = 1'b1;
     write.entry.word.state     = state_out;
-    write.entry.word.ws_proxy  = found.ws_proxy;
+    write.entry.word.ws_proxy  = found_ws_proxy;
     write.entry.word.ws_server = ws_server_out;
     write.entry.word.age       = age_now;
     write.entry.word.other_row = found_other_row;
@@ -272,7 +290,7 @@ module spe_slice_lookup
       rsp_state     <= state_out;
       rsp_bank      <= found_bank;
       rsp_offset    <= offset_out;
-      rsp_ws_proxy  <= found.ws_proxy;
+      rsp_ws_proxy  <= found_ws_proxy;
       rsp_ws_server <= ws_server_out;
     end
   end

@@ -39,12 +39,13 @@ module spe_slice_write_queue
   localparam int LAST = WRITE_DEPTH - 1;
 
   logic [WRITE_DEPTH-1:0] valid;
+  logic [WRITE_DEPTH-1:0] valid_next;
   slot_t                  slot        [WRITE_DEPTH];
   entry_t                 entry       [WRITE_DEPTH];
   logic [WRITE_DEPTH-1:0] key_write;
   logic [WRITE_DEPTH-1:0] state_write;
-  logic [4:0]             head_index;
-  logic [4:0]             tail_index;
+  logic [WRITE_DEPTH-1:0] head_position;
+  logic [WRITE_DEPTH-1:0] tail_position;
 
   logic                   moved_valid;
   logic                   moved_clk;
@@ -57,7 +58,14 @@ module spe_slice_write_queue
   logic [1:0]             entry_bank  [WRITE_DEPTH];
   logic [7:0]             entry_row   [WRITE_DEPTH];
   dynamic_t               entry_later [WRITE_DEPTH];
+  dynamic_t               later_bank  [4];
 
+  logic [7:0]             lookup_row_a;
+  logic [7:0]             lookup_row_b;
+  logic [WRITE_DEPTH-1:0] same_row_next;
+  logic [3:0]             slot_queued_next;
+  logic [WRITE_DEPTH-1:0] same_row;
+  logic [3:0]             slot_queued;
   logic [WRITE_DEPTH-1:0] coalesce;
   logic                   append;
   logic [WRITE_DEPTH-1:0] load;
@@ -79,41 +87,81 @@ module spe_slice_write_queue
   end
 
   // ---------------------------------------------------------------------------
-  // Queue
+  // Coalescing
   // ---------------------------------------------------------------------------
   // A queue holds at most one write per slot. A later write to the same slot
   // carries the whole newer entry, so it replaces the queued one in place.
+  //
+  // The slot compare is made a cycle ahead, in the merge stage, on the entries
+  // as they will be after the edge, so that the entry gates see only registers
+  // and the bank. Only a lookup can find its slot queued, because a background
+  // step starts with the queue empty and its write finds it still empty. A
+  // lookup writes at its own row of the bank pair, so each entry compares its
+  // row with the lookup's row of its pair.
+  always_ff @(posedge clk) begin
+    lookup_row_a <= read_row_a;
+    lookup_row_b <= read_row_b;
+  end
+
+  assign valid_next = (valid & ~({WRITE_DEPTH{issue}} & head_position)) | ({WRITE_DEPTH{append}} & tail_position);
+
   always_comb begin
+    slot_queued_next = '0;
     for (int i = 0; i < WRITE_DEPTH; i++) begin
-      coalesce[i] = back_valid & valid[i] & (slot[i] == back.slot);
+      slot_t next_slot;
+      next_slot        = load[i] ? back.slot : slot[i];
+      same_row_next[i] = next_slot.row == (next_slot.bank[1] ? lookup_row_b : lookup_row_a);
+      for (int b = 0; b < 4; b++) begin
+        slot_queued_next[b] = slot_queued_next[b] | (valid_next[i] & same_row_next[i] & (next_slot.bank == 2'(b)));
+      end
     end
   end
 
-  assign append = back_valid & ~|coalesce;
+  always_ff @(posedge clk) begin
+    same_row    <= same_row_next;
+    slot_queued <= slot_queued_next;
+  end
 
-  // The head is held back for a cycle in which the write-back stage replaces
-  // it, so that the newer entry is the one written.
-  assign head.slot        = slot[head_index];
-  assign head.entry       = entry[head_index];
-  assign head.key_write   = key_write[head_index];
-  assign head.state_write = state_write[head_index];
-  assign head.moved       = 1'b0;
-  assign head_ready       = valid[head_index] & ~coalesce[head_index];
+  always_comb begin
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      coalesce[i] = back_valid & valid[i] & same_row[i] & (slot[i].bank == back.slot.bank);
+    end
+  end
+
+  assign append = back_valid & ~slot_queued[back.slot.bank];
+
+  // ---------------------------------------------------------------------------
+  // Queue
+  // ---------------------------------------------------------------------------
+  // Head and tail positions are one-hot. The head is held back for a cycle in
+  // which the write-back stage replaces it, so that the newer entry is the one
+  // written.
+  always_comb begin
+    head       = '0;
+    head_ready = |(head_position & valid & ~coalesce);
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      if (head_position[i]) begin
+        head.slot        = head.slot | slot[i];
+        head.entry       = head.entry | entry[i];
+        head.key_write   = head.key_write | key_write[i];
+        head.state_write = head.state_write | state_write[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid      <= '0;
-      head_index <= '0;
-      tail_index <= '0;
-      count      <= '0;
+      valid         <= '0;
+      head_position <= WRITE_DEPTH'(1);
+      tail_position <= WRITE_DEPTH'(1);
+      count         <= '0;
     end else begin
+      valid <= valid_next;
       if (issue) begin
-        valid[head_index] <= 1'b0;
-        head_index        <= (head_index == 5'(LAST)) ? 5'd0 : head_index + 5'd1;
+        head_position <= {head_position[LAST-1:0], head_position[LAST]};
       end
       if (append) begin
-        valid[tail_index] <= 1'b1;
-        tail_index        <= (tail_index == 5'(LAST)) ? 5'd0 : tail_index + 5'd1;
+        tail_position <= {tail_position[LAST-1:0], tail_position[LAST]};
       end
       count <= count + 5'(append) - 5'(issue);
     end
@@ -122,7 +170,7 @@ module spe_slice_write_queue
   // Each entry has its own clock gate, since an entry is loaded only by a
   // write to it. A coalesced write keeps the macro enables of the older one.
   for (genvar i = 0; i < WRITE_DEPTH; i++) begin : entries
-    assign load[i] = coalesce[i] | (append & (tail_index == 5'(i)));
+    assign load[i] = coalesce[i] | (append & tail_position[i]);
 
     spe_clock_gate entry_gate (
       .clk         (clk),
@@ -199,9 +247,7 @@ module spe_slice_write_queue
     for (int i = 0; i < WRITE_DEPTH; i++) begin
       match_next[i] = valid[i] & (entry_row[i] == (entry_bank[i][1] ? read_row_b : read_row_a));
     end
-    if (append && back_mine) begin
-      match_next[tail_index] = 1'b1;
-    end
+    match_next = match_next | ({WRITE_DEPTH{append & back_mine}} & tail_position);
   end
 
   // The moved slot is compared in the read stage, as the lookup saw it there,
@@ -225,12 +271,15 @@ module spe_slice_write_queue
     moved_match <= moved_match_next;
   end
 
+  // The fields of each bank's marked writes are gathered from the registers,
+  // and the hit of the merge stage picks among the four banks last.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       later_hit[b]   = 1'b0;
       later_valid[b] = 1'b0;
       later_state[b] = '0;
       later_age[b]   = '0;
+      later_bank[b]  = '0;
       for (int i = 0; i < WRITE_DEPTH; i++) begin
         dynamic_t fields;
         logic     in_bank;
@@ -240,14 +289,15 @@ module spe_slice_write_queue
         later_valid[b] = later_valid[b] | (in_bank & fields.valid);
         later_state[b] = later_state[b] | ({2{in_bank}} & fields.state);
         later_age[b]   = later_age[b] | ({8{in_bank}} & fields.age);
+        later_bank[b]  = later_bank[b] | ({$bits(dynamic_t){in_bank}} & fields);
       end
     end
   end
 
   always_comb begin
     later = '0;
-    for (int i = 0; i < WRITE_DEPTH; i++) begin
-      later = later | ({$bits(dynamic_t){match[i] & hit[entry_bank[i]]}} & entry_later[i]);
+    for (int b = 0; b < 4; b++) begin
+      later = later | ({$bits(dynamic_t){hit[b]}} & later_bank[b]);
     end
   end
 

@@ -10,13 +10,13 @@ synth = "build/flow/spe/results/1_synth.v"
 odb   = "build/flow/spe/results/6_final.odb"
 gds   = "build/flow/spe/results/6_final.gds"
 
-# Scan ports in the functional mode, held still there: half the period
-# outside, as for the event port across the die
+# Scan ports in the functional mode, held still there, with 10% of the
+# period outside for the wire along the spine to each chain's slice
 [[timing.port]]
 name       = ["scan_*"]
 modes      = ["func"]
-input_pct  = [0, 50]
-output_pct = [0, 50]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 
 # Every port in scan shift keeps its functional share of the shift period
 [[timing.port]]

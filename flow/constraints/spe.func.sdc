@@ -73,7 +73,10 @@ set_output_delay {*}$outside -min 0 [get_ports {evt_valid evt_data[*]}]
 # ============================================================================
 # Scan ports
 # ============================================================================
-set scan_ps [expr {0.50 * $core_period}]
+# The scan ports are quiet in functional mode, and a chain starts and ends at
+# its slice, up to 700 um along the spine from the edge pins, so they keep
+# only 10% of the period outside.
+set scan_ps [expr {0.10 * $core_period}]
 set_input_delay {*}$outside -max $scan_ps [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_ps [get_ports {scan_out[*]}]
