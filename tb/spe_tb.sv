@@ -145,6 +145,7 @@ module spe_tb;
   longint measure_accepts = 0;
   longint last_output_cycle = 0;
   longint last_event_cycle = 0;
+  bit     idle_watch = 1'b0;
   int     event_kinds [8] = '{default: 0};
 
   // ==========================================================================
@@ -327,6 +328,8 @@ module spe_tb;
       end
 
       // Descriptor input
+      if (idle_watch && din_valid)
+        model.error("descriptor offered in the idle window");
       if (din_valid && din_ready && rst_state != 2 && offers.size() == 0)
         model.error("descriptor accepted while the bench offered none");
       else if (din_valid && din_ready && rst_state != 2) begin
@@ -738,6 +741,22 @@ module spe_tb;
     return traffic.server_data(k, dice.next32(), dice.next32());
   endfunction
 
+  function automatic bit [95:0] key_in_row(int s, int row);
+    bit [95:0] k;
+    forever begin
+      bit [31:0] h;
+      k = traffic.fresh_key();
+      h = toeplitz(model.toep, k);
+      if (int'(slice_of(h)) == s && int'(h[7:0]) == row)
+        return k;
+    end
+  endfunction
+
+  // A lookup that misses in slice s
+  function automatic stimulus_t miss_in(int s);
+    return traffic.server_data(key_in_slice(s), dice.next32(), dice.next32());
+  endfunction
+
   function automatic int slice_of_key(bit [95:0] k);
     return int'(slice_of(toeplitz(model.toep, k)));
   endfunction
@@ -747,15 +766,20 @@ module spe_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    longint window;
+    longint  window;
+    realtime load_start, load_end;
     power_on();
     configure(KEY_A, 32'd1024, {19'd0, 5'd6, 8'd3}, RESET_TABLE);
     traffic_on = 1'b1;
     measure_from = cycle + 1000;
     measure_to = measure_from + 16000;
     window = measure_to - measure_from;
+    while (cycle < measure_from)
+      @(posedge clk);
+    load_start = $realtime;
     while (cycle < measure_to)
       @(posedge clk);
+    load_end = $realtime;
     traffic_on = 1'b0;
     wait_drained();
     wait_cycles(2000);
@@ -764,6 +788,10 @@ module spe_tb;
     $display("BENCH INFO workload: %0d accepted in a window of %0d cycles, %0d epoch steps, %0d moves",
              measure_accepts, window, model.epoch_steps, model.stat_moves);
     $display("FIGURE accept_per_kcycle %0d", measure_accepts * 1000 / window);
+
+    // Power window: the measured stretch of full-rate offers
+    $display("FIGURE load_start_ns %0d", longint'($ceil(load_start)));
+    $display("FIGURE load_end_ns %0d", longint'($floor(load_end)));
   endtask
 
   // ==========================================================================
@@ -1465,6 +1493,36 @@ module spe_tb;
         wait_drained();
       end
 
+    // Lookups and an install of a flow that a displacement holds. Lookups take
+    // bank cycles ahead of displacement steps, so bursts of requests to the
+    // slice between short gaps keep the victim held while lookups find it.
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 4; i++) begin
+        int install_at;
+        g = displacing_key(s, f, 1'b0);
+        pg = plan_flow(g);
+        plans[g] = pg;
+        install_at = (4 * s + i) % 15;
+        push(ack_of(pg));
+        for (int j = 0; j < 15; j++) begin
+          if (j % 3 == 0)
+            for (int k = 0; k < 6; k++)
+              push(filler(s));
+          if (j == install_at)
+            push(synack_of(plans[f]));
+          else
+            push((j % 2 == 0) ? client_of(plans[f]) : server_of(plans[f]));
+          push(miss_in(s));
+          push(miss_in(s));
+        end
+        wait_drained();
+        push(client_of(plans[f]));
+        push(server_of(plans[f]));
+        push(synack_of(pg));
+        push(server_of(pg));
+        wait_drained();
+      end
+
     // With one move allowed the displaced flow leaves: its install and its age survive
     cfg_write(A_TABLE, 32'h0000_0081);
     wait_drained();
@@ -1534,6 +1592,33 @@ module spe_tb;
       @(posedge clk);
   endtask
 
+  // Admits a flow into row 0 of a bank. Flows for banks 2 and 3 have row B 0,
+  // and others fill their slots in banks 0 and 1 first.
+  task automatic place_in_row0(int s, int bank, output flow_plan_t p);
+    bit [95:0] k;
+    bit [31:0] h;
+    for (int tries = 0; tries < 8; tries++) begin
+      if (bank < 2)
+        k = key_in_row(s, 0);
+      else begin
+        do begin
+          k = traffic.fresh_key();
+          h = toeplitz(model.toep, k);
+        end while (int'(slice_of(h)) != s || h[15:8] != 8'd0 || h[7:0] == 8'd0);
+        for (int b = 0; b < 2; b++)
+          if (!model.slot_used[s][b][h[7:0]])
+            push(ack_of(plan_flow(key_in_row(s, int'(h[7:0])))));
+        wait_drained();
+      end
+      p = plan_flow(k);
+      push(ack_of(p));
+      wait_drained();
+      if (model.flows.exists(k) && model.flows[k].bank == bank && model.flows[k].row == 0)
+        return;
+    end
+    model.error($sformatf("no flow placed in row 0 of bank %0d in slice %0d", bank, s));
+  endtask
+
   task automatic run_aging();
     flow_plan_t alive [$];
     flow_plan_t idle [$];
@@ -1541,6 +1626,9 @@ module spe_tb;
     flow_plan_t p;
     int         tick_counts;
     longint     race_end;
+    realtime    idle_start, idle_end;
+    int         idle_from_now;
+    longint     idle_from_events;
 
     power_on();
     configure(KEY_A, RESET_EPOCH_LEN, {19'd0, 5'd6, 8'd2}, RESET_TABLE);
@@ -1576,8 +1664,25 @@ module spe_tb;
     for (int i = 0; i < 8; i++)
       push(server_of(alive[i * 5]));
     wait_drained();
+
+    // Power window: nothing offered for 2.5 us while the ticks sweep the slices
+    wait_cycles(64);
+    idle_start = $realtime;
+    idle_from_now = core_now;
+    idle_from_events = events_total;
+    idle_watch = 1'b1;
     wait_now(((core_now / tick_counts) + 1) * tick_counts + 40);
     wait_cycles(2 * 8 * tick_counts);
+    while ($realtime - idle_start < 2500.0)
+      @(posedge clk);
+    idle_watch = 1'b0;
+    idle_end = $realtime;
+    $display("BENCH INFO aging: idle window of %0d ticks and %0d events", core_now / tick_counts
+             - idle_from_now / tick_counts, events_total - idle_from_events);
+    if (core_now / tick_counts - idle_from_now / tick_counts < 2)
+      model.error("fewer than two aging ticks in the idle window");
+    $display("FIGURE idle_start_ns %0d", longint'($ceil(idle_start)));
+    $display("FIGURE idle_end_ns %0d", longint'($floor(idle_end)));
 
     // Many flows of every slice fall due together; lookups run through their sweeps
     for (int i = 0; i < 400; i++) begin
@@ -1602,6 +1707,42 @@ module spe_tb;
     wait_events_quiet(2 * 8 * tick_counts, 12000);
     $display("BENCH INFO aging: %0d expiries, the last %0d cycles after the race began",
              model.stat_expiry, last_event_cycle - race_end);
+
+    // Sweeps of a 64-count tick run back to back, so aging is turned off until
+    // they have ended
+    cfg_write(A_AGING, {19'd0, 5'd6, 8'd0});
+    wait_drained();
+    wait_cycles(2 * 8 * 128);
+
+    // Lookups right behind the sweep step that expires their flow. With a limit
+    // of one tick, flows admitted in one tick period expire at the next tick.
+    // The tick comes every 1,024 cycles, longer than a sweep, so the first sweep
+    // steps after it read row 0, where a flow stands in each bank. Misses keep
+    // the slice busy across the tick. Short gaps then let the sweep take one
+    // step at a time, expiring these flows in bank order, and three lookups of
+    // each flow follow its gap.
+    tick_counts = 128;
+    cfg_write(A_AGING, {19'd0, 5'd7, 8'd1});
+    wait_drained();
+    wait_now(((core_now / tick_counts) + 1) * tick_counts + 4);
+    for (int s = 0; s < 8; s++) begin
+      flow_plan_t row0 [4];
+      for (int b = 0; b < 4; b++)
+        place_in_row0(s, b, row0[b]);
+      wait_now(((core_now / tick_counts) + 1) * tick_counts - 6);
+      repeat (120)
+        push(miss_in(s));
+      foreach (row0[b]) begin
+        repeat (3)
+          push(filler(s));
+        repeat (3)
+          push(server_of(row0[b]));
+      end
+      wait_drained();
+    end
+    wait_cycles(2 * 8 * tick_counts);
+    wait_events_quiet(2 * 8 * tick_counts, 12000);
+    $display("BENCH INFO aging: %0d expiries after the lookups behind the sweep", model.stat_expiry);
     model.final_check(core_now - 2 * tick_counts, 1'b1);
   endtask
 
@@ -1832,6 +1973,7 @@ module spe_tb;
       "workload": watchdog_cycles = 40000;
       "fill":     watchdog_cycles = 200000;
       "hazards":  watchdog_cycles = 120000;
+      "aging":    watchdog_cycles = 40000;
       default:    watchdog_cycles = 30000;
     endcase
     $display("BENCH INFO test %s seed %0d period %0.4f ns", test, seed, period_ns);
