@@ -146,6 +146,17 @@ module spe_tb;
   longint last_output_cycle = 0;
   longint last_event_cycle = 0;
   bit     idle_watch = 1'b0;
+
+  // Idle-cycle request: the tagged descriptor whose write starts the wait,
+  // and the cycle by which din_ready must have fallen
+  int     idle_request_tag = 0;
+  int     idle_request_bound = 0;
+  longint idle_request_from = 0;
+  longint idle_request_due = 0;
+  int     idle_request_longest = 0;
+
+  // Sweep watch: no expiry may leave while it is set
+  bit     expiry_barred = 1'b0;
   int     event_kinds [8] = '{default: 0};
 
   // ==========================================================================
@@ -343,11 +354,31 @@ module spe_tb;
         inflight.push_back(a);
         if (a.tag != 0)
           accepted_at[a.tag] = cycle;
+        if (a.tag != 0 && a.tag == idle_request_tag) begin
+          idle_request_from = cycle;
+          idle_request_due = cycle + idle_request_bound;
+        end
         void'(offers.pop_front());
         din_taken = 1'b1;
         accepted_total++;
         if (cycle >= measure_from && cycle < measure_to)
           measure_accepts++;
+      end
+
+      // A write that has waited makes the intake leave a cycle idle
+      if (idle_request_due != 0 && cycle > idle_request_from) begin
+        if (!din_ready) begin
+          if (cycle - idle_request_from > idle_request_longest)
+            idle_request_longest = int'(cycle - idle_request_from);
+          idle_request_due = 0;
+        end else if (!din_valid) begin
+          model.error("lookups ran out before din_ready fell for the waiting write");
+          idle_request_due = 0;
+        end else if (cycle >= idle_request_due) begin
+          model.error($sformatf("din_ready still high %0d cycles after an install that lookups keep from its bank",
+                                cycle - idle_request_from));
+          idle_request_due = 0;
+        end
       end
 
       // Results
@@ -391,6 +422,9 @@ module spe_tb;
           if (!evt_data[127])
             model.error($sformatf("event beat without its first beat: %032h", evt_data));
           else begin
+            if (expiry_barred && evt_data[126:124] == E_EXPIRY)
+              model.error($sformatf("expiry of flow %024h between the end of a sweep and the next aging tick",
+                                    evt_data[95:0]));
             beat_open = 1'b1;
             beat_first = evt_data;
             events_started++;
@@ -1556,6 +1590,34 @@ module spe_tb;
   // Test: back-pressure on both outputs
   // ==========================================================================
 
+  // An install's write is made in cycle 7 and queued in cycle 8, so it has
+  // waited the write wait in cycle 8 + wait. The slice's request for an idle
+  // cycle then passes the slice output register, the top's register at the
+  // spine centre and the din_ready register, and the bench samples din_ready
+  // one edge later. One cycle is added because the wait may count from the
+  // edge after the queueing.
+  localparam int IDLE_WAIT    = 3;
+  localparam int IDLE_LATENCY = 8 + 3 + 1 + 1;
+
+  // An install in slice s, followed by misses of the same slice in every
+  // cycle, so that lookups take every bank cycle of the slice
+  task automatic check_idle_request(int s, int write_wait);
+    flow_plan_t p;
+    p = plan_flow(key_in_slice(s));
+    push(ack_of(p));
+    wait_drained();
+    wait_cycles(40);
+    idle_request_bound = IDLE_LATENCY + write_wait;
+    idle_request_tag = push_tagged(synack_of(p));
+    repeat (IDLE_LATENCY + write_wait + 24)
+      push(miss_in(s));
+    wait_drained();
+    if (idle_request_due != 0 || !accepted_at.exists(idle_request_tag))
+      model.error($sformatf("slice %0d: the idle-cycle watch did not end", s));
+    idle_request_tag = 0;
+    wait_cycles(40);
+  endtask
+
   task automatic run_backpressure();
     power_on();
     configure(KEY_B, 32'd512, {19'd0, 5'd5, 8'd2}, RESET_TABLE);
@@ -1581,6 +1643,19 @@ module spe_tb;
     wait_cycles(1500);
     wait_events_quiet(512, 8000);
     model.final_check(core_now - 64, 1'b1);
+
+    // Installs held from their bank by lookups, in every slice. Aging is
+    // turned off first and the sweeps under way are left to end, so that the
+    // install is the only work that waits.
+    cfg_write(A_AGING, {19'd0, 5'd5, 8'd0});
+    cfg_write(A_TABLE, {24'd0, 4'(IDLE_WAIT), 4'd8});
+    wait_drained();
+    wait_cycles(2000);
+    for (int s = 0; s < 8; s++)
+      check_idle_request(s, IDLE_WAIT);
+    $display("BENCH INFO backpressure: din_ready fell at most %0d cycles after an install held from its bank",
+             idle_request_longest);
+    model.final_check(core_now, 1'b0);
   endtask
 
   // ==========================================================================
@@ -1744,6 +1819,42 @@ module spe_tb;
     wait_events_quiet(2 * 8 * tick_counts, 12000);
     $display("BENCH INFO aging: %0d expiries after the lookups behind the sweep", model.stat_expiry);
     model.final_check(core_now - 2 * tick_counts, 1'b1);
+
+    // A limit lowered between ticks acts in the sweep of the next tick
+    check_limit_between_ticks();
+  endtask
+
+  // Flows admitted in one tick period are one tick behind after the next
+  // tick, which a limit of 3 keeps. The limit falls to 1 well after that
+  // tick's sweep has ended (192 counts, 1,536 cycles of an idle engine), so
+  // the flows are due, but no sweep runs until the tick after.
+  localparam int SWEEP_TICK_BIT   = 9;
+  localparam int SWEEP_END_COUNTS = 192;
+
+  task automatic check_limit_between_ticks();
+    int period;
+    int boundary;
+    int expiries;
+    period = 1 << SWEEP_TICK_BIT;
+    cfg_write(A_AGING, {19'd0, 5'(SWEEP_TICK_BIT), 8'd3});
+    wait_drained();
+    wait_now(((core_now / period) + 1) * period + 8);
+    for (int i = 0; i < 16; i++)
+      push(ack_of(plan_flow(key_in_slice(i % 8))));
+    wait_drained();
+    boundary = ((core_now / period) + 1) * period;
+    wait_now(boundary + SWEEP_END_COUNTS);
+    expiry_barred = 1'b1;
+    cfg_write(A_AGING, {19'd0, 5'(SWEEP_TICK_BIT), 8'd1});
+    wait_drained();
+    expiries = model.stat_expiry;
+    wait_now(boundary + period - model.tolerance - 2);
+    expiry_barred = 1'b0;
+    wait_now(boundary + period + SWEEP_END_COUNTS);
+    wait_events_quiet(256, 8000);
+    $display("BENCH INFO aging: %0d expiries in the sweep after a limit lowered between ticks",
+             model.stat_expiry - expiries);
+    model.final_check(core_now - SWEEP_END_COUNTS, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1973,7 +2084,7 @@ module spe_tb;
       "workload": watchdog_cycles = 40000;
       "fill":     watchdog_cycles = 200000;
       "hazards":  watchdog_cycles = 120000;
-      "aging":    watchdog_cycles = 40000;
+      "aging":    watchdog_cycles = 60000;
       default:    watchdog_cycles = 30000;
     endcase
     $display("BENCH INFO test %s seed %0d period %0.4f ns", test, seed, period_ns);
