@@ -31,6 +31,12 @@ endef
 
 COMMON_SOURCES = flow/common.mk flow/synth.tcl
 
+# Once the tree stands, setup repair works through the worst tenth of the
+# failing endpoints. Each repair step retimes the whole level, and a full pass
+# over a thousand endpoints takes hours; what is left goes to the timing ECO
+# on the routed database.
+REPAIR_TNS_PERCENT = 10
+
 # ============================================================================
 # Stages by content
 # ============================================================================
@@ -87,13 +93,13 @@ $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
-  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR)))
+  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
-	$(SLICE_FLOW) do-cts
+	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR)))
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_route.sha256
-	$(SLICE_FLOW) do-route
+	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-route
 
 $(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))
 $(SLICE)/6_final.gds: $(STAMPS)/slice_finish.sha256
@@ -174,13 +180,13 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
-  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR)))
+  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
-	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR)))
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
-	$(TOP_FLOW) do-route
+	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-route
 
 $(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds))
 $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
@@ -257,7 +263,7 @@ test:
 
 test-function:
 	python3 -m pytest -q model
-	signoff run signoff/spe.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/spe.toml --only lock,design,bench,coverage,mutants -j 6
 
 test-flow:
 	$(MAKE) --no-print-directory ci

@@ -74,7 +74,11 @@ bank is one ``fakeram_256x128`` (key and offset) and one ``fakeram7_256x32``
 (state word). A lookup reads all four banks in one cycle. Bank cycles go, in
 order of priority, to lookups, queued writes, insert and displacement steps,
 and the aging sweep. A write that has waited the configured number of cycles
-makes the slice ask the intake for an idle cycle.
+makes the slice ask the intake for an idle cycle. A write that lookups keep
+from its bank is queued in cycle 8 after its descriptor's acceptance, and
+``din_ready`` is low by cycle 11 plus the ``TABLE`` write wait. A sweep starts
+only on an aging tick, so a flow that becomes due between ticks, through a
+lower ``AGING`` limit, leaves in the sweep of the next tick.
 
 A cuckoo table fails its first insert well before it is full, and the earlier
 the shorter its displacement chains are. With ``TABLE.moves`` = 8, the reset
@@ -218,8 +222,11 @@ The slice's pending-work flag and the registers that form an enable are on
 the ungated clock, because a register behind the gate could never open it.
 ``wake`` is raised by a top register two cycles before a request or insert
 reaches the slice. A reset opens every root gate until the bank clear has
-ended and the slice outputs are back at zero. Synthesis adds fine-grained gates
-on register enables, so the data registers of a stage load only with a valid.
+ended and the slice outputs are back at zero. Inside the slice, the queue
+entries, the held entry, the bank read registers and the event entries have
+gates of their own in the RTL. The gating pass of synthesis is meant to add
+fine-grained gates on the top's register enables, but it finds none in the
+current flow, which is listed as open.
 
 5.3 Clock tree
 --------------
@@ -431,9 +438,12 @@ the testbench's activity.
 
 The root gates keep idle power down. With no descriptor accepted, ``wake``
 stays low and every slice gate is closed except during an aging sweep. A sweep
-takes about 256 cycles once per tick, which is every 8.4 ms at the reset value of
-``AGING``. The cookie unit and the delay line are gated in the same way, and
-the other stages hold their data registers through their fine-grained gates.
+takes about 768 cycles once per tick (three cycles a row, because a background
+step waits for the read and merge stages to empty), and a tick comes every
+8.4 ms at the reset value of ``AGING``. The cookie unit and the delay line are
+gated in the same way. Synthesis inserts no fine-grained gates in the current
+flow (the gating pass of ``flow/synth.tcl`` reports none), so the other
+stages' registers are clocked while the top's clock runs.
 What runs in idle is the clock tree up to the gates, the registers of the
 time, the epoch and the gate enables, the timebase domain and leakage.
 
