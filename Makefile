@@ -92,7 +92,7 @@ $(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb flow/place_rep
 $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
+$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl \
   flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
@@ -179,7 +179,7 @@ $(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb flow/place_repair.
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_hang.tcl flow/clock_repair.tcl \
+$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl \
   flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts

@@ -84,10 +84,11 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Large LVT buffers on M5 keep insertion delay short. The SRAM clock pins
-# leave the tree builder's sinks and are hung on the register tree after it.
+# Large LVT buffers on M5 keep insertion delay short. The SRAMs stay on the
+# tree builder's macro tree, which clocks them ahead of the flops around
+# them. That costs setup on their registered inputs, which have time to
+# spare, and keeps the hold buffers on their inputs few.
 export CTS_BUF_LIST    = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export PRE_CTS_TCL     = $(FLOW_DIR)/clock_hang.tcl
 
 # ============================================================================
 # Routing and finish
