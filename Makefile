@@ -88,12 +88,12 @@ $(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.t
 $(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb flow/place_repair.tcl))
+$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb flow/place_prepare.tcl flow/place_repair.tcl))
 $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl \
-  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(REPAIR_TNS_PERCENT)))
+  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
 
@@ -175,12 +175,12 @@ $(eval $(call content_stamp,top_gp,$(TOP)/2_floorplan.odb flow/scan_stitch.tcl))
 $(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb flow/place_repair.tcl))
+$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb flow/place_prepare.tcl flow/place_repair.tcl))
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl \
-  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(REPAIR_TNS_PERCENT)))
+  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
 
@@ -242,6 +242,26 @@ check-floorplan:
 	$($(if $(filter spe,$(LEVEL)),TOP_FLOW,SLICE_FLOW)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB)) \
 	  CHECK_EDIT=$(if $(CHECK_EDIT),$(abspath $(CHECK_EDIT))) run
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# Each check also runs its failing case from tests/cases and requires it to
+# fail. The four-state simulation reads the synthesized netlists, because
+# Icarus stops on the RTL.
+.PHONY: reset-sim reset-sim-rtl scan-sim
+reset-sim: $(SLICE)/1_synth.v $(TOP)/1_synth.v
+	NETLIST_DIR=$(BUILD) scripts/four_state/run.sh
+
+reset-sim-rtl:
+	scripts/four_state/run.sh
+
+SCAN_STAGE    ?= 6_final
+SCAN_DB       ?= $(BUILD)/$(LEVEL)/results/$(SCAN_STAGE).odb
+SCAN_SLICE_DB ?= $(SLICE)/$(VIEW_STAGE).odb
+
+scan-sim:
+	scripts/scan_shift/run.sh $(LEVEL) $(SCAN_DB) $(if $(filter spe,$(LEVEL)),$(SCAN_SLICE_DB))
 
 # ============================================================================
 # Layout picture

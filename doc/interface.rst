@@ -79,6 +79,10 @@ Reset          Minimum length       Effect
                                     value, so epochs and ages never step back.
 =============  ===================  ====================================================
 
+When both resets are asserted together, ``rst_n`` must be held for at least
+67 ``clk`` cycles (8 ``tb_clk`` cycles and 3 ``clk`` cycles), so that the
+core is still in reset when the timebase's in-reset flag reaches it.
+
 The clock of the domain must run during its reset. While ``rst_n`` is
 asserted, and until the bank clear has ended, ``din_ready``, ``dout_valid`` and
 ``evt_valid`` are low. A core reset discards every descriptor in flight and

@@ -279,6 +279,14 @@ sum                                         9            8
 minimum length in the contract              16           8
 ==========================================  ===========  ==============
 
+When both resets are asserted together, the core must still be in reset
+when the timebase's flag arrives, or it takes its time from a count that is
+not yet cleared. ``rst_n`` is then held for at least the timebase reset's 8
+``tb_clk`` cycles and 3 ``clk`` cycles after them, 67 ``clk`` cycles at the
+nominal clocks. A four-state simulation of both synthesized netlists with
+``rst_n`` held for 16 cycles showed the core's time unknown after reset, and
+36 cycles were enough.
+
 The core reset's seven spare cycles allow the tree to gain stages after
 placement without a change to the contract. The flag's sampling and its two
 ``clk`` stages take at most 3 ns, less than the ``tb_clk`` cycle counted for

@@ -79,6 +79,7 @@ export MACRO_ROWS_HALO_Y     = 2.0
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/place_prepare.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
 # ============================================================================

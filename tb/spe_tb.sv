@@ -19,8 +19,9 @@ module spe_tb;
   localparam int READY_TIMEOUT  = 1200;
   localparam int STALL_TIMEOUT  = 3000;
   localparam int ERROR_LIMIT    = 5;
-  localparam int CORE_RESET_MIN = 16;
-  localparam int TB_RESET_MIN   = 8;
+  localparam int CORE_RESET_MIN  = 16;
+  localparam int TB_RESET_MIN    = 8;
+  localparam int JOINT_RESET_MIN = 67;
 
   string  test;
   int     seed;
@@ -1998,9 +1999,9 @@ module spe_tb;
       traffic_on = 1'b1;
       $display("BENCH INFO both resets, case %0d at cycle %0d", v, cycle);
       case (v)
-        0: both_resets(0.0, CORE_RESET_MIN, 0.0, TB_RESET_MIN, 1);
-        1: both_resets(0.0, 8 * TB_RESET_MIN, 0.0, TB_RESET_MIN, 4);
-        2: both_resets(3.0 * period_ns, CORE_RESET_MIN, 0.0, TB_RESET_MIN, 6);
+        0: both_resets(0.0, JOINT_RESET_MIN, 0.0, TB_RESET_MIN, 1);
+        1: both_resets(0.0, JOINT_RESET_MIN + 16, 0.0, TB_RESET_MIN, 4);
+        2: both_resets(3.0 * period_ns, JOINT_RESET_MIN, 0.0, TB_RESET_MIN, 6);
         default: both_resets(0.0, CORE_RESET_MIN, 100.0 * period_ns, TB_RESET_MIN, 3);
       endcase
       traffic_on = 1'b0;
