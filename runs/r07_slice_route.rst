@@ -55,12 +55,37 @@ Clock nets                   1,807
 ``scan_en`` terminals        10,113, unbuffered
 ===========================  ==============
 
-3. Next
+3. Fixes tried
+==============
+
+Two fixes followed, each judged at global routing or before it.
+
+The first gives every memory input that reaches memories in several bank
+channels one buffer per channel, placed at the channel's foot below the
+macro row (``flow/place_prepare.tcl``, 501 buffers), and releases
+``scan_en`` for the design repair, which then buffered it (383 buffers in 3
+nets). Placement met timing (WNS +0.6 ps with ideal clocks), and the tree
+without repair read -144.7 ps setup and -116.6 ps hold. Global routing still
+overflowed, in 11,928 GCells after 5 extra iterations, again over the
+memories. The nets named now were buffer trees of the resizer whose nodes
+stand high in two different channels:
+
+::
+
+   net10181 place10180 BUFx2  32.508 126.63
+   net10181 place10181 BUFx2  105.678 126.63
+   net10181 place10182 BUFx2  37.962 102.33
+
+The second blocked each channel for cells above its lowest 20 um, and the
+room below the shorter state memory with it. Detailed placement then failed
+(DPL-0036) with buffers and cells next to the state memories left in the
+blocked parts, and the blockage was taken out again.
+
+4. Next
 =======
 
-Each shared memory input must be fed from the logic band below its own
-channel: one buffer per channel at the channel's foot, placed by a floorplan
-script, or a driver per bank in the RTL. ``scan_en`` must be buffered
-explicitly, because the resizer skips an input held by case analysis. Hold
-repair then needs its margin counted against the channel area. Neither has
-been done, so the slice has no routed database, GDS or views yet.
+Buffer trees must be kept out of the channels, or built with the channels
+in view: a partial blockage that lets the legalizer finish, or the trees
+rebuilt after placement with their nodes in the logic band. Hold repair then
+needs its buffers counted against the channel area. The slice has no routed
+database, GDS or views yet.

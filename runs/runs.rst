@@ -20,7 +20,12 @@ R01    both        RTL bench, mutants  \-        \-        \-        \-        \
 R02    spe_slice   detailed placement  -3.7      -14.7     -6.7      \-        \-     6,919     r02_slice_place.rst
 R03    spe         global placement    -668.5    \-        \-        \-        \-     \-        r03_top_floorplan.rst
 R04    both        RTL mutants         \-        \-        \-        \-        \-     \-        r04_mutants.rst
+R05    spe_slice   clock tree          -25.0     -3,997    \-        \-        \-     \-        r05_slice_clock_tree.rst
+R06    spe         global placement    -891.2    \-        \-        \-        \-     \-        r06_top_place.rst
+R07    spe_slice   global routing      -144.7    \-        -116.6    11,928    \-     \-        r07_slice_route.rst
 =====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
 
-No run has reached global routing, so overflow and DRC counts are not
-available.
+Overflow is the count of overflowing GCells in the global router's last
+report. No run has reached detailed routing, so DRC counts are not
+available. R05 gives the worst slack after repair on the clock tree, and R07
+the figures of the tree without repair, before global routing stopped.

@@ -87,24 +87,3 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ============================================================================
-# Channel blockages
-# ============================================================================
-# The memories block M1 to M4 and M5 runs vertically, so no route can cross a
-# memory inside the slice's layers. A cell placed high in a bank channel that
-# talks to another channel would need such a crossing. Each channel therefore
-# takes cells only in its lowest 20 um, next to the logic band, and keeps the
-# rest for the routes that climb to the memory pins. The blockage also covers
-# the room below the shorter state memory, which the next key memory closes
-# off to the east.
-set foot_height 20.0
-foreach bank $banks {
-  set key [dict get $key_memories $bank]
-  set state [dict get $state_memories $bank]
-  set left [expr {[[$key getBBox] xMax] / double($dbu) + 2.0}]
-  set right [expr {[[$state getBBox] xMax] / double($dbu)}]
-  set bottom [expr {[[$key getBBox] yMin] / double($dbu) + $foot_height}]
-  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [$core yMax]
-  utl::info FLW 915 [format "Channel %d blocked above %.1f um, %.2f to %.2f um." $bank $bottom $left $right]
-}

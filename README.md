@@ -27,16 +27,21 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 | R01 |
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
 | Bench runs passing on the RTL | all 11 | 11 | R01 |
-| Mutants caught, all modules | at least 85% of 30 | 90% (27 of 30) | R04 |
-| Mutants caught, control logic | at least 70% of 20 | 75% (15 of 20) | R04 |
-| Slice placed timing at SS, 1.000 ns (WNS, TNS) | 0 (within 50 ps while placing) | -3.7 ps, -14.7 ps | R02 |
-| Slice utilization | 53% | 56% after placement | R02 |
-| Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 39,706 | R02 |
-| Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | 54,203 | R03 |
-| Instances in all | about 209,000 | about 372,000 (8 slices) | R02, R03 |
-| Die outline | 2:1, channels at most 12 um | 716.6 x 358.3 um, 10.8 um channels | R03 |
-| Top timing at global placement, SS, 1.000 ns | within 50 ps while placing | -668 ps, on `scan_en` paths | R03 |
-| Clock 1.04 GHz, SLVT share, clock skew, idle power, IR drop, DRC, LVS | specification | not measured yet | |
+| Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
+| Mutants caught, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants` |
+| Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
+| Slice placed timing at SS, 1.000 ns | 0 | -4.6 ps (ideal clock) | R07 |
+| Slice timing after the clock tree | 0 | -25.0 ps after repair (R05); -144.7 ps setup, -116.6 ps hold without repair (R07) | R05, R07 |
+| Slice routing | no overflow | 11,928 GCells overflow over the macro row; not routed | R07 |
+| Slice utilization | 53% | 53.9% after placement | R07 |
+| Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
+| Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | 54,203 | R06 |
+| Instances in all | about 209,000 | 383,371 (8 slices) | R05, R06 |
+| Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
+| Top timing at placement, SS, 1.000 ns | 0 | stalled at -416.3 ps | R06 |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops: pass; top 17 chains: pass on an earlier placement | `make scan-sim` |
+| Four-state reset simulation | no unknown control output | netlists of both levels; RTL not readable by Icarus | `make reset-sim` |
+| Clock 1.04 GHz, SLVT share, clock skew, idle power, IR drop, DRC, LVS | specification | not measured on routed levels | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
 ## Test command
@@ -44,7 +49,7 @@ figure. Runs are recorded in `runs/runs.rst`.
     make test
 
 It runs the reference model's tests, `signoff run signoff/spe.toml --only
-lock,design,bench,mutants`, the slice flow from RTL through global placement
+lock,design,bench,coverage,mutants`, the slice flow from RTL through global placement
 with its constraint, macro, supply and floorplan checks (`make ci`), the
 floorplan check on a bad input that must fail, and `signoff run --early` on
 the placed slice and the synthesized top. CI calls it through `.ci/run`.
@@ -53,8 +58,9 @@ the placed slice and the synthesized top. CI calls it through `.ci/run`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD, OpenROAD-flow-scripts (in `/opt/orfs/flow`, the engine of the flow),
-the ASAP7 platform, Yosys with `read_slang`, Verilator 5, KLayout and Python 3
-with pytest. Nothing from the kit is copied into the repository.
+the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
+KLayout and Python 3 with pytest. Nothing from the kit is copied into the
+repository.
 
 ## Layout of the repository
 
@@ -70,27 +76,42 @@ with pytest. Nothing from the kit is copied into the repository.
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records |
 
+## Other targets
+
+| Target | What it does |
+|---|---|
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes |
+| `make slice-abstract` | the slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
+| `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views |
+| `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
+| `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
+| `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
+
 ## Status
 
-Closed: the specification, interface and review table; the whole RTL at full
-size; the bench, whose eleven runs pass; the throughput and latency goals; the
-slice placed at 1.000 ns on its designed floorplan.
+The design is not signed off. Closed: the specification, interface and
+review table, the whole RTL at full size, the bench with 100% line and branch
+coverage, the throughput and latency goals, the slice placed at 1.000 ns
+on its designed floorplan, scan chains stitched and shifted at both levels,
+and the clock tree of the slice.
 
 Open, each listed in `signoff/pending`:
 
-- The top misses 1.000 ns at global placement by 668 ps, on paths from
-  `scan_en`, which the flow leaves free in the functional mode; its own
-  functional paths are not measured yet.
-- The bench avoids expiries that race inserts into full slots in the hazards
-  run, because the model cannot order them.
-- Both levels are well over their planned cell counts (39,706 against 24,000
-  per slice, 54,203 against 17,000 at the top), so eight slices give about
-  372,000 instances against about 209,000. Six slices come nearest, but the
-  slice count stays at 8 until the counts have been brought down, because
-  synthesis does not yet infer fine-grained clock gates at the top.
+- The slice does not route. Buffer trees whose nodes stand in two bank
+  channels cross the memories, where none of the slice's layers runs
+  horizontally (run R07). Without a routed slice there are no GDS, views,
+  top clock tree, whole `signoff` runs, flat timing, skew, idle power or
+  timing ECO.
+- The slice misses timing after its clock tree by 25 ps with repair, and
+  hold needs more buffers than the channels hold (runs R05 and R07).
+- The top's placement stalls at -416 ps on an event counter fed by
+  `evt_ready`, the admission-window compare and a SipHash adder (run R06).
+- Both levels exceed their planned cell counts, so eight slices give about
+  383,000 instances against about 209,000. Eight slices are kept for the 64
+  macros and 8,192 flows.
 - A slice reports its first eviction at about 68% occupancy, not the 90% of
   the plan, because the displacement rule keeps a chain to one way in each
   pair of banks.
-- Scan stitching, clock trees, routing, GDS, the whole `signoff` run at both
-  levels, the project's own checks (flat timing, skew, SLVT share, idle power,
-  scan shift, four-state reset) and the timing ECO are not done.
+- Icarus 13 stops on the RTL, so the four-state reset check reads the
+  synthesized netlists. Synthesis inserts no fine-grained clock gates at the
+  top.
