@@ -40,7 +40,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | stalled at -416.3 ps | R06 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops: pass; top 17 chains: pass on an earlier placement | `make scan-sim` |
-| Four-state reset simulation | no unknown control output | netlists of both levels; RTL not readable by Icarus | `make reset-sim` |
+| Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs); the RTL is not readable by Icarus | `make reset-sim` |
 | Clock 1.04 GHz, SLVT share, clock skew, idle power, IR drop, DRC, LVS | specification | not measured on routed levels | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
