@@ -41,7 +41,8 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top timing at placement, SS, 1.000 ns | 0 | stalled at -416.3 ps | R06 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops: pass; top 17 chains: pass on an earlier placement | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs); the RTL is not readable by Icarus | `make reset-sim` |
-| Clock 1.04 GHz, SLVT share, clock skew, idle power, IR drop, DRC, LVS | specification | not measured on routed levels | |
+| SLVT share of logic cells | at most 32% | 16.5% in the placed slice; the top not measured | R07 |
+| Clock 1.04 GHz, clock skew, flat timing, idle power, IR drop, DRC, LVS | specification | not measured, no routed level | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
 ## Test command
