@@ -448,7 +448,8 @@ Addr     Name                 Access  Reset           Fields
 =======  ===================  ======  ==============  ============================================
 
 Writes to read-only registers and reads of write-only ones return 0 and change
-nothing. Statistics counters wrap. The Toeplitz key can be written only until
+nothing. Statistics counters wrap. ``COUNT_EVENT`` includes an event from the
+second cycle after the transfer of its second beat. The Toeplitz key can be written only until
 the first admission after a core reset, because it moves every flow; later
 writes are refused with reason 8. The aging tick is each change of bit
 ``AGING[12:8]`` of ``now``.

@@ -17,22 +17,10 @@ synth -flatten -top $top -run :fine {*}$synth_args
 # ============================================================================
 # Clock gates on register enables
 # ============================================================================
-# Yosys leaves the new gates' SE open. It is joined to scan enable, so that
-# every flop behind a gate shifts. Registers whose reset overrides the enable
-# are left ungated by clockgate, so resets still act with the enable low.
+# Registers whose reset overrides the enable are left ungated by clockgate,
+# so resets still act with the enable low.
 set gate_cell $::env(CLOCK_GATE_CELL)
 clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-
-yosys cd $top
-set gates [tee -q -s result.string select -list t:$gate_cell]
-foreach gate [split [string trim $gates] "\n"] {
-  if { $gate eq "" } {
-    continue
-  }
-  connect -port [lindex [split $gate /] end] SE $::env(SCAN_ENABLE_PORT)
-}
-yosys cd ..
-puts "Clock gates inserted: [llength [split [string trim $gates] "\n"]]"
 
 # ============================================================================
 # Fine synthesis
@@ -52,7 +40,28 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# ABC's area recovery lets every cone of a module grow to the module's longest
+# path, which in one flat module turns adders into carry chains. Instances and
+# modules that the RTL marks keep_hierarchy are therefore mapped on their own,
+# and are flattened only once mapped.
 abc {*}$abc_args
+setattr -unset keep_hierarchy
+setattr -mod -unset keep_hierarchy
+flatten
+
+# Yosys leaves the new gates' SE open. It is joined to scan enable, so that
+# every flop behind a gate shifts.
+yosys cd $top
+set gates [tee -q -s result.string select -list t:$gate_cell]
+foreach gate [split [string trim $gates] "\n"] {
+  if { $gate eq "" } {
+    continue
+  }
+  connect -port [lindex [split $gate /] end] SE $::env(SCAN_ENABLE_PORT)
+}
+yosys cd ..
+puts "Clock gates inserted: [llength [split [string trim $gates] "\n"]]"
 
 # ============================================================================
 # Netlist

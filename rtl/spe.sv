@@ -2,6 +2,8 @@
 // spe.sv: SYN-proxy engine top level
 // ----------------------------------------------------------------------------
 
+// Each unit instance carries keep_hierarchy, so that synthesis maps it on its
+// own and the longest paths of one unit do not set the length of another's.
 module spe
     import spe_pkg::*;
 #(
@@ -28,6 +30,10 @@ module spe
     input  logic [2*SLICES:0] scan_in,
     output logic [2*SLICES:0] scan_out
 );
+
+    // The intake counts each transfer on dout_* a cycle late, so the output
+    // buffer gets one entry more than the descriptors in flight need.
+    localparam int BUFFER_DEPTH = 15;
 
     // --------------------------------------------------------------------------
     // Declarations
@@ -163,6 +169,7 @@ module spe
     // --------------------------------------------------------------------------
     // Leaves 0 to 2 serve the west, centre and east of the spine, leaf 3 + s
     // serves slice s.
+    (* keep_hierarchy *)
     spe_reset #(
         .LEAVES (SLICES + 3)
     ) u_reset (
@@ -175,6 +182,7 @@ module spe
     assign reset_centre_n = reset_n[1];
     assign reset_east_n   = reset_n[2];
 
+    (* keep_hierarchy *)
     spe_timebase u_timebase (
         .tb_clk   (tb_clk),
         .tb_rst_n (tb_rst_n),
@@ -182,6 +190,7 @@ module spe
         .in_reset (tb_in_reset)
     );
 
+    (* keep_hierarchy *)
     spe_time u_time (
         .clk            (clk),
         .reset_n        (reset_west_n),
@@ -215,7 +224,10 @@ module spe
     // --------------------------------------------------------------------------
     // Intake, cycles 0 and 1
     // --------------------------------------------------------------------------
-    spe_intake u_intake (
+    (* keep_hierarchy *)
+    spe_intake #(
+        .BUFFER_DEPTH (BUFFER_DEPTH)
+    ) u_intake (
         .clk           (clk),
         .reset_n       (reset_west_n),
         .din_valid     (din_valid),
@@ -230,6 +242,7 @@ module spe
 
     assign accepted_desc = descriptor_t'(accepted_data);
 
+    (* keep_hierarchy *)
     spe_classify u_classify (
         .valid         (accepted),
         .desc          (accepted_desc),
@@ -241,6 +254,7 @@ module spe
         .needs_cookie  (needs_cookie)
     );
 
+    (* keep_hierarchy *)
     spe_config u_config (
         .clk               (clk),
         .reset_n           (reset_west_n),
@@ -279,6 +293,7 @@ module spe
         .write_wait        (write_wait)
     );
 
+    (* keep_hierarchy *)
     spe_epoch u_epoch (
         .clk                (clk),
         .reset_n            (reset_west_n),
@@ -303,6 +318,7 @@ module spe
     // --------------------------------------------------------------------------
     // Cookie unit, cycles 1 to 11
     // --------------------------------------------------------------------------
+    (* keep_hierarchy *)
     spe_cookie u_cookie (
         .clk                (clk),
         .gated_clk          (cookie_clk),
@@ -343,6 +359,7 @@ module spe
         end
     end
 
+    (* keep_hierarchy *)
     spe_delay #(
         .WIDTH ($bits(stage_t)),
         .DEPTH (8)
@@ -359,6 +376,7 @@ module spe
     // --------------------------------------------------------------------------
     // Index hash and steering, cycles 1 to 3 and 8
     // --------------------------------------------------------------------------
+    (* keep_hierarchy *)
     spe_steer #(
         .SLICES (SLICES)
     ) u_steer (
@@ -398,6 +416,7 @@ module spe
         .slices_idle     (slices_idle)
     );
 
+    (* keep_hierarchy *)
     spe_fanout u_fanout (
         .clk            (clk),
         .reset_n        (reset_centre_n),
@@ -416,6 +435,7 @@ module spe
     // --------------------------------------------------------------------------
     // Rewrite and verdict, cycles 9 to 12
     // --------------------------------------------------------------------------
+    (* keep_hierarchy *)
     spe_rewrite u_rewrite (
         .clk             (clk),
         .gated_clk       (delay_clk),
@@ -439,6 +459,7 @@ module spe
         .verdict_cookie  (verdict_cookie)
     );
 
+    (* keep_hierarchy *)
     spe_verdict #(
         .SLICES (SLICES)
     ) u_verdict (
@@ -468,7 +489,10 @@ module spe
         .ins_ws         (ins_ws)
     );
 
-    spe_outbuf u_outbuf (
+    (* keep_hierarchy *)
+    spe_outbuf #(
+        .DEPTH (BUFFER_DEPTH)
+    ) u_outbuf (
         .clk         (clk),
         .reset_n     (reset_east_n),
         .write_valid (result_valid),
@@ -482,6 +506,7 @@ module spe
     // --------------------------------------------------------------------------
     // Events
     // --------------------------------------------------------------------------
+    (* keep_hierarchy *)
     spe_events #(
         .SLICES (SLICES)
     ) u_events (

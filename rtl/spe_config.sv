@@ -5,8 +5,9 @@
 // Registers that a descriptor reads at classification are written at cycle 1,
 // the others at cycle 11, so that a write acts on every descriptor accepted
 // after it and on none before. Each register is read in the cycle in which it
-// is written. Statistics count at cycle 12 from the verdict of cycle 11, so a
-// read counts exactly the descriptors accepted before it.
+// is written. Statistics count at cycle 13 from the verdict of cycle 11, and a
+// read adds the step still on its way, so it counts exactly the descriptors
+// accepted before it.
 module spe_config
     import spe_pkg::*;
 (
@@ -34,7 +35,7 @@ module spe_config
     input  descriptor_t  read_desc,
     output logic [31:0]  read_data,
 
-    // Statistics, cycle 12
+    // Statistics, verdicts at cycle 11 and registered event steps
     input  logic         result_valid,
     input  logic [3:0]   result_verdict,
     input  logic         admitted,
@@ -78,16 +79,12 @@ module spe_config
     logic        early_write;
     logic [7:0]  late_address;
     logic        late_write;
-    logic [7:0]  read_address;
-    logic        read_write;
 
     assign early_address = early_desc.src_ip[19:12];
     assign early_write   = early_valid & (early_desc.kind == 2'd1) & early_desc.dir;
     assign write_data    = {early_desc.checksum[11:0], early_desc.mss, early_desc.wscale};
     assign late_address  = late_desc.src_ip[19:12];
     assign late_write    = late_valid & (late_desc.kind == 2'd1) & late_desc.dir;
-    assign read_address  = read_desc.src_ip[19:12];
-    assign read_write    = read_desc.dir;
 
     // --------------------------------------------------------------------------
     // Early registers
@@ -211,15 +208,25 @@ module spe_config
     // Statistics
     // --------------------------------------------------------------------------
     // Counters 0 to 6 follow verdicts SYNACK, ADMIT, DROP, SPLICE, HOLD,
-    // INSTALL and PASS, and counter 7 counts events.
-    logic [7:0] count_step;
+    // INSTALL and PASS, and counter 7 counts events. The verdict steps are
+    // registered before they count, which keeps the verdict logic off the
+    // incrementers, and the event step comes registered from the event merge.
+    logic [6:0]  verdict_step_q;
+    logic [7:0]  step;
+    logic [31:0] incremented [8];
+    logic [31:0] counted [8];
 
-    always_comb begin
-        for (int i = 0; i < 7; i++) begin
-            count_step[i] = result_valid & (result_verdict == 4'((i + 1) % 7));
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            verdict_step_q <= '0;
+        end else begin
+            for (int i = 0; i < 7; i++) begin
+                verdict_step_q[i] <= result_valid & (result_verdict == 4'((i + 1) % 7));
+            end
         end
-        count_step[7] = event_sent;
     end
+
+    assign step = {event_sent, verdict_step_q};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -227,53 +234,88 @@ module spe_config
         end else if (admitted) begin
             flow_admitted_q <= 1'b1;
         end
+    end
+
+    always_comb begin
         for (int i = 0; i < 8; i++) begin
-            if (!reset_n || count_step[i]) begin
-                count_q[i] <= reset_n ? count_q[i] + 32'd1 : 32'd0;
+            incremented[i] = count_q[i] + 32'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 8; i++) begin
+            if (!reset_n || step[i]) begin
+                count_q[i] <= reset_n ? incremented[i] : 32'd0;
             end
         end
+    end
+
+    // A read sees each verdict count with the step of the cycle before. The
+    // event count is read as it stands, which keeps the event merge at the
+    // east end off the read path, so it includes an event from the second
+    // cycle after its second beat.
+    always_comb begin
+        for (int i = 0; i < 7; i++) begin
+            counted[i] = step[i] ? incremented[i] : count_q[i];
+        end
+        counted[7] = count_q[7];
     end
 
     // --------------------------------------------------------------------------
     // Read data
     // --------------------------------------------------------------------------
-    logic [31:0] value;
+    // The address is decoded from the late writes' descriptor, a cycle ahead
+    // of the read, so that the read's own cycle only selects the value.
+    // Registers written at cycle 1 answer with the value that the descriptor
+    // carries, and a write to a read-only register answers 0.
+    localparam int SOURCES = 14;
 
-    logic [31:0] carried;
-
-    assign carried = {read_desc.checksum[11:0], read_desc.mss, read_desc.wscale};
+    logic [SOURCES-1:0] select;
+    logic [SOURCES-1:0] select_q;
+    logic [31:0]        source [SOURCES];
 
     always_comb begin
-        value = '0;
-        case (read_address)
-            8'h00:   value = carried;
-            8'h01:   value = carried;
-            8'h06:   value = carried;
-            8'h07:   value = carried;
-            8'h08:   value = carried;
-            8'h09:   value = carried;
-            8'h0A:   value = {12'd0, synack_scale, synack_window};
-            8'h0B:   value = {19'd0, tick_bit, age_limit};
-            8'h0C:   value = {24'd0, write_wait, move_limit};
-            8'h0D:   value = carried;
-            8'h0E:   value = carried;
-            8'h0F:   value = carried;
-            8'h10:   value = carried;
-            8'h11:   value = {epoch_count, 13'd0, flow_admitted_q, staged, key_valid};
-            8'h12:   value = now;
-            8'h20:   value = count_q[0];
-            8'h21:   value = count_q[1];
-            8'h22:   value = count_q[2];
-            8'h23:   value = count_q[3];
-            8'h24:   value = count_q[4];
-            8'h25:   value = count_q[5];
-            8'h26:   value = count_q[6];
-            8'h27:   value = count_q[7];
-            default: value = '0;
+        select = '0;
+        case (late_address)
+            8'h00, 8'h01, 8'h06, 8'h07, 8'h08, 8'h09,
+            8'h0D, 8'h0E, 8'h0F, 8'h10: select[0] = 1'b1;
+            8'h0A:                      select[1] = 1'b1;
+            8'h0B:                      select[2] = 1'b1;
+            8'h0C:                      select[3] = 1'b1;
+            8'h11:                      select[4] = 1'b1;
+            8'h12:                      select[5] = 1'b1;
+            default: begin
+                for (int i = 0; i < 8; i++) begin
+                    select[6+i] = late_address == ADDR_COUNT_SYNACK + 8'(i);
+                end
+            end
         endcase
+        if (late_desc.dir && read_only(late_address)) begin
+            select = '0;
+        end
     end
 
-    // A write to a read-only register answers 0
-    assign read_data = (read_write && read_only(read_address)) ? 32'd0 : value;
+    always_ff @(posedge clk) begin
+        select_q <= select;
+    end
+
+    always_comb begin
+        source[0] = {read_desc.checksum[11:0], read_desc.mss, read_desc.wscale};
+        source[1] = {12'd0, synack_scale, synack_window};
+        source[2] = {19'd0, tick_bit, age_limit};
+        source[3] = {24'd0, write_wait, move_limit};
+        source[4] = {epoch_count, 13'd0, flow_admitted_q, staged, key_valid};
+        source[5] = now;
+        for (int i = 0; i < 8; i++) begin
+            source[6+i] = counted[i];
+        end
+    end
+
+    always_comb begin
+        read_data = '0;
+        for (int i = 0; i < SOURCES; i++) begin
+            read_data = read_data | ({32{select_q[i]}} & source[i]);
+        end
+    end
 
 endmodule

@@ -174,6 +174,9 @@ module spe_cookie
             assign half_in[h] = state_q[h];
         end
 
+        // The half is mapped on its own, so that both adds keep a
+        // parallel-prefix carry.
+        (* keep_hierarchy *)
         spe_siphalf #(
             .SECOND (h % 2 == 0)
         ) u_half (

@@ -2,8 +2,10 @@
 // spe_events.sv: round-robin merge of the slice event ports
 // ----------------------------------------------------------------------------
 
-// sev_ready is a register, so a beat can be granted only when the event
-// register is sure to be free in the next cycle. A slice shows a waiting beat
+// A taken beat is captured at the spine centre and moves to the event register
+// at the east end in the next free cycle. sev_ready is a register, so a beat
+// can be granted only when the capture register is sure to be free in the
+// next cycle, which is decided without evt_ready. A slice shows a waiting beat
 // every second cycle, so a grant stands for two cycles unless a beat is taken.
 // After a first beat only its slice is granted until the second beat is taken.
 module spe_events #(
@@ -26,6 +28,10 @@ module spe_events #(
     logic              take;
     logic [2:0]        taken_slice;
     logic [127:0]      beat;
+    logic              capture_valid_q;
+    logic [127:0]      capture_q;
+    logic              event_free;
+    logic              move;
     logic              free_next;
     logic              hold_q;
     logic              lock_q;
@@ -69,7 +75,9 @@ module spe_events #(
     end
 
     // Next grant
-    assign free_next = ~take & (~evt_valid | evt_ready);
+    assign event_free = ~evt_valid | evt_ready;
+    assign move       = capture_valid_q & event_free;
+    assign free_next  = ~take & (~capture_valid_q | ~evt_valid);
 
     always_comb begin
         grant     = '0;
@@ -90,13 +98,14 @@ module spe_events #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            seen_q       <= '0;
-            sev_ready    <= '0;
-            hold_q       <= 1'b0;
-            lock_q       <= 1'b0;
-            lock_slice_q <= '0;
-            last_q       <= '0;
-            evt_valid    <= 1'b0;
+            seen_q          <= '0;
+            sev_ready       <= '0;
+            hold_q          <= 1'b0;
+            lock_q          <= 1'b0;
+            lock_slice_q    <= '0;
+            last_q          <= '0;
+            capture_valid_q <= 1'b0;
+            evt_valid       <= 1'b0;
         end else begin
             seen_q    <= sev_valid;
             sev_ready <= grant;
@@ -108,20 +117,27 @@ module spe_events #(
                 lock_q       <= beat[127];
                 lock_slice_q <= taken_slice;
             end
-            if (take) begin
-                evt_valid <= 1'b1;
-            end else if (evt_ready) begin
-                evt_valid <= 1'b0;
-            end
+            capture_valid_q <= take | (capture_valid_q & ~event_free);
+            evt_valid       <= move | (evt_valid & ~evt_ready);
         end
     end
 
     always_ff @(posedge clk) begin
         if (take) begin
-            evt_data <= beat;
+            capture_q <= beat;
+        end
+        if (move) begin
+            evt_data <= capture_q;
         end
     end
 
-    assign event_sent = evt_valid & evt_ready & ~evt_data[127];
+    // Second beats taken, a cycle late, for the event counter
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            event_sent <= 1'b0;
+        end else begin
+            event_sent <= evt_valid & evt_ready & ~evt_data[127];
+        end
+    end
 
 endmodule

@@ -31,7 +31,6 @@ module spe_outbuf #(
     logic                   push;
     logic                   pop;
 
-    assign sent  = dout_valid & dout_ready;
     assign free  = ~dout_valid | dout_ready;
     assign empty = count_q == '0;
     assign pop   = free & ~empty;
@@ -55,9 +54,12 @@ module spe_outbuf #(
         end
     end
 
+    // Every result is written at the tail, and it joins the queue only when it
+    // does not go straight to the result register. The tail entry is free
+    // then, and dout_ready stays off the entries' enables.
     always_ff @(posedge clk) begin
         for (int i = 0; i < ENTRIES; i++) begin
-            if (push && tail_q[i]) begin
+            if (write_valid && tail_q[i]) begin
                 entry_q[i] <= write_data;
             end
         end
@@ -70,6 +72,16 @@ module spe_outbuf #(
         end
     end
 
+    // Transfers reach the intake at the west end a cycle late, which keeps
+    // dout_ready off the long wire.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            sent <= 1'b0;
+        end else begin
+            sent <= dout_valid & dout_ready;
+        end
+    end
+
     // Result register
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -79,11 +91,11 @@ module spe_outbuf #(
         end
     end
 
+    // The queue goes first, so the choice of data rests on the count alone and
+    // dout_ready only enables the load.
     always_ff @(posedge clk) begin
-        if (pop) begin
-            dout_data <= head_data;
-        end else if (free && write_valid) begin
-            dout_data <= write_data;
+        if (free && (!empty || write_valid)) begin
+            dout_data <= empty ? write_data : head_data;
         end
     end
 

@@ -70,19 +70,46 @@ module spe_verdict
     // --------------------------------------------------------------------------
     // Admission window
     // --------------------------------------------------------------------------
+    // The keys are compared at the checksum stage, a cycle ahead of the
+    // verdict, and the matches are registered. The entry that the verdict
+    // directly ahead writes is compared with that verdict's key instead, and
+    // counts only once that admission is known.
     logic [95:0]            window_key_q   [WINDOW];
     logic [COUNT_WIDTH-1:0] window_count_q [WINDOW];
     logic [INDEX_WIDTH-1:0] window_next_q;
+    logic [95:0]            checked_key;
+    logic [WINDOW-1:0]      match_q;
+    logic                   match_ahead_q;
+    logic [WINDOW-1:0]      replaced_q;
+    logic [WINDOW-1:0]      live;
     logic                   in_window;
 
-    always_comb begin
-        in_window = 1'b0;
+    assign checked_key = flow_key(checked_stage.desc);
+
+    always_ff @(posedge clk) begin
         for (int i = 0; i < WINDOW; i++) begin
-            if (window_count_q[i] != '0 && window_key_q[i] == key) begin
-                in_window = 1'b1;
+            match_q[i] <= window_key_q[i] == checked_key;
+        end
+        match_ahead_q <= key == checked_key;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            replaced_q <= '0;
+        end else begin
+            for (int i = 0; i < WINDOW; i++) begin
+                replaced_q[i] <= admitted & (window_next_q == INDEX_WIDTH'(i));
             end
         end
     end
+
+    always_comb begin
+        for (int i = 0; i < WINDOW; i++) begin
+            live[i] = window_count_q[i] != '0;
+        end
+    end
+
+    assign in_window = (|(live & match_q & ~replaced_q)) | ((|replaced_q) & match_ahead_q);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -104,9 +131,12 @@ module spe_verdict
         end
     end
 
+    // Every verdict writes its key into the next entry, which is free from the
+    // next cycle on unless this verdict admits. The admission then only sets
+    // the entry's count, which keeps it off the keys' enables.
     always_ff @(posedge clk) begin
         for (int i = 0; i < WINDOW; i++) begin
-            if (admitted && window_next_q == INDEX_WIDTH'(i)) begin
+            if (valid && window_next_q == INDEX_WIDTH'(i)) begin
                 window_key_q[i] <= key;
             end
         end
