@@ -349,9 +349,10 @@ SRAM macros                       64                  64
 Both levels exceed the plan. A slice holds 9,934 flops, most of them in the
 24-entry insert queue, the 22-entry write queue and the forwarding registers,
 and the top holds 12,420, most of them in the output buffer, the descriptor
-delay line and the SipHash stages. ``SLICES`` stays at 8, the planned count,
+delay line and the SipHash stages. Mapping the top's units apart for timing (run R08) took the top to about
+66,900 cells. ``SLICES`` stays at 8, the planned count,
 because it sets the 64 macros and the 8,192 flows of the table. Six slices
-would come nearest 209,000 instances (292,439), so the instance count is an
+would come nearest 209,000 instances (about 314,000), so the instance count is an
 open item rather than a reason to drop capacity.
 
 8. Timing budgets

@@ -23,6 +23,7 @@ R04    both        RTL mutants         \-        \-        \-        \-        \
 R05    spe_slice   clock tree          -25.0     -3,997    \-        \-        \-     \-        r05_slice_clock_tree.rst
 R06    spe         global placement    -891.2    \-        \-        \-        \-     \-        r06_top_place.rst
 R07    spe_slice   global routing      -144.7    \-        -116.6    11,928    \-     \-        r07_slice_route.rst
+R08    spe         detailed placement  +54.5     0         \-        \-        \-     9,121     r08_top_units.rst
 =====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last

@@ -35,13 +35,13 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Slice routing | no overflow | 11,928 GCells overflow over the macro row; not routed | R07 |
 | Slice utilization | 53% | 53.9% after placement | R07 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
-| Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | 54,203 | R06 |
-| Instances in all | about 209,000 | 383,371 (8 slices) | R05, R06 |
+| Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
+| Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
-| Top timing at placement, SS, 1.000 ns | 0 | stalled at -416.3 ps | R06 |
+| Top timing at placement, SS, 1.000 ns | 0 | +54.5 ps (ideal clock) | R08 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops: pass; top 17 chains: pass on an earlier placement | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs); the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 16.5% in the placed slice; the top not measured | R07 |
+| SLVT share of logic cells | at most 32% | 16.5% in the placed slice, 19.1% at the placed top | R07, R08 |
 | Clock 1.04 GHz, clock skew, flat timing, idle power, IR drop, DRC, LVS | specification | not measured, no routed level | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -92,8 +92,8 @@ repository.
 
 The design is not signed off. Closed: the specification, interface and
 review table, the whole RTL at full size, the bench with 100% line and branch
-coverage, the throughput and latency goals, the slice placed at 1.000 ns
-on its designed floorplan, scan chains stitched and shifted at both levels,
+coverage, the throughput and latency goals, both levels placed at 1.000 ns
+on their designed floorplans, scan chains stitched and shifted at both levels,
 and the clock tree of the slice.
 
 Open, each listed in `signoff/pending`:
@@ -105,10 +105,11 @@ Open, each listed in `signoff/pending`:
   timing ECO.
 - The slice misses timing after its clock tree by 25 ps with repair, and
   hold needs more buffers than the channels hold (runs R05 and R07).
-- The top's placement stalls at -416 ps on an event counter fed by
-  `evt_ready`, the admission-window compare and a SipHash adder (run R06).
-- Both levels exceed their planned cell counts, so eight slices give about
-  383,000 instances against about 209,000. Eight slices are kept for the 64
+- The top meets 1.000 ns after placement with ideal clocks (+54.5 ps, run
+  R08), but has no clock tree or routing yet.
+- Both levels exceed their planned cell counts, and the top its ceiling of
+  34,000 (about 66,900), so eight slices give about 396,000 instances
+  against about 209,000. Eight slices are kept for the 64
   macros and 8,192 flows.
 - A slice reports its first eviction at about 68% occupancy, not the 90% of
   the plan, because the displacement rule keeps a chain to one way in each
