@@ -57,7 +57,7 @@ if { [dict size $channels] > 0 } {
     dict for {bank iterms} $by_bank {
       set name "feed_[incr feeds]"
       set feed [odb::dbInst_create $block $feed_master $name]
-      set feed_net [odb::dbNet_create $block $name]
+      set feed_net [odb::dbNet_create $block "${name}_out"]
       [$feed findITerm A] connect $net
       [$feed findITerm Y] connect $feed_net
       foreach iterm $iterms {

@@ -18,13 +18,13 @@ if { $block eq "NULL" } {
 # ============================================================================
 # Count by flavor
 # ============================================================================
-# Fill, decap and tap cells (LEF classes CORE SPACER and CORE WELLTAP) are
-# left out of the judged share. They carry no signal, their flavor is a flow
-# setting rather than a timing choice, and their number grows with the free
-# area, so counting them would only lower the share. Tie cells count.
-# Macros (SRAMs, hardened slices) are not standard cells.
-set physical_types {CORE_SPACER CORE_WELLTAP}
-set logic_types    {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}
+# Fill, decap, tap and antenna cells (LEF classes CORE SPACER, WELLTAP and
+# ANTENNACELL) are left out of the judged share. They carry no signal, their
+# flavor is a flow setting rather than a timing choice, and their number
+# grows with the free area, so counting them would only lower the share.
+# Tie cells count. Macros (SRAMs, hardened slices) are not standard cells.
+set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+set logic_types    {CORE CORE_TIEHIGH CORE_TIELOW}
 set flavors        {SL L R SRAM}
 
 foreach flavor [concat $flavors other] {

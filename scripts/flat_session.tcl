@@ -65,9 +65,10 @@ puts [format "FLAT %-14s %s" top $::env(FLAT_TOP_NETLIST)]
 puts [format "FLAT %-14s %s, under %d instances" slice $::env(FLAT_SLICE_NETLIST) [llength $flat_slices]]
 puts [format "FLAT %-14s %s and %s" parasitics $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF)]
 
-# Drivers without parasitics whose net has a load are timed with no wire.
-# The tree builder's dummy loads and unused SRAM outputs drive nothing and
-# are not counted.
+# Pins that the parasitics leave out, on a net with a load, are timed with
+# too little wire. The tree builder's dummy loads and unused SRAM outputs
+# drive nothing and are not counted. An instance that shares its name with a
+# net breaks that net's parasitics, because its nodes (NET:N) read as pins.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set lines [split [sta::redirect_string_end] \n]
@@ -90,6 +91,6 @@ foreach line $lines {
     lappend flat_unannotated $name
   }
 }
-puts [format "FLAT %-14s %d loaded nets without parasitics%s" parasitic_gaps [llength $flat_unannotated] \
+puts [format "FLAT %-14s %d pins on loaded nets without parasitics%s" parasitic_gaps [llength $flat_unannotated] \
         [expr {[llength $flat_unannotated] ? ", first [lindex $flat_unannotated 0]" : ""}]]
 puts [format "FLAT %-14s %s" constraints $::env(FLAT_SDC)]
