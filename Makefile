@@ -84,7 +84,8 @@ $(eval $(call content_stamp,slice_floorplan,$(SLICE)/1_synth.v flow/scan_swap.tc
 $(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
 
-$(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.tcl))
+$(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.tcl \
+  flow/spe_slice/pockets.tcl flow/spe_slice/place_release.tcl))
 $(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -212,6 +213,32 @@ clean-top:
 .PHONY: slice-early top-early
 slice-early: $(SLICE)/3_place.odb
 top-early:   $(TOP)/1_synth.v
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from RTL to GDS, the slice's views from its final database,
+# then the sign-off command on each level (both modes, every corner that the
+# specification lists) and the project's own checks. Every step runs even
+# when an earlier one fails; the target fails if any of them failed, and
+# build/signoff/summary.txt lists each step's exit status.
+SIGNOFF_CORES ?= 8
+SIGNOFF_SUMMARY = $(abspath $(BUILD)/..)/signoff/summary.txt
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@: > $(SIGNOFF_SUMMARY)
+	@for step in "$(MAKE) slice-finish" "$(MAKE) slice-abstract VIEW_STAGE=6_final" \
+	    "$(MAKE) top-finish VIEW_STAGE=6_final" \
+	    "signoff run signoff/spe_slice.toml -j $(SIGNOFF_CORES)" \
+	    "signoff run signoff/spe.toml -j $(SIGNOFF_CORES)" \
+	    "$(MAKE) check-physical" "$(MAKE) reset-sim" \
+	    "$(MAKE) scan-sim LEVEL=spe_slice" "$(MAKE) scan-sim LEVEL=spe"; do \
+	  echo "== $$step"; $$step; echo "$$? $$step" >> $(SIGNOFF_SUMMARY); \
+	done
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -qv '^0 ' $(SIGNOFF_SUMMARY)
 
 # ============================================================================
 # Continuous integration

@@ -41,8 +41,10 @@ export MAX_ROUTING_LAYER     = M5
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.66
 export SCAN_CHAINS   = 2
+export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/pockets.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_release.tcl
 
 # ============================================================================
 # Clock tree
