@@ -30,15 +30,15 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
 | Mutants caught, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants` |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
-| Slice placed timing at SS, 1.000 ns | 0 | -4.6 ps (ideal clock) | R07 |
-| Slice timing after the clock tree | 0 | -25.0 ps after repair (R05); -144.7 ps setup, -116.6 ps hold without repair (R07) | R05, R07 |
+| Slice placed timing at SS, 1.000 ns | 0 | -9.5 ps (ideal clock), pockets cleared | R09 |
+| Slice timing after the clock tree | 0 | setup +0.009 ps after repair; hold repair stopped at its buffer limit (9,811 buffers, 6,193 endpoints) at -40.6 ps | R09 |
 | Slice routing | no overflow | 11,928 GCells overflow over the macro row; not routed | R07 |
-| Slice utilization | 53% | 53.9% after placement | R07 |
+| Slice utilization | 53% | 53.9% after global placement | R09 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
-| Top timing at placement, SS, 1.000 ns | 0 | +54.5 ps (ideal clock) | R08 |
+| Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops: pass; top 17 chains: pass on an earlier placement | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs); the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 16.5% in the placed slice, 19.1% at the placed top | R07, R08 |
@@ -87,6 +87,7 @@ repository.
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. It has not yet completed: the slice's hold repair stops at its buffer limit (run R09) |
 
 ## Status
 
