@@ -92,7 +92,32 @@ run (run R07 found scan inputs behind clock skew and memory inputs). A
 second tree without repair was built to judge routing: -111.6 ps setup and
 -121.0 ps hold, with placement parasitics.
 
-5. Next
+5. Global routing of the flow's placement
+==========================================
+
+``make slice-route`` on the tree without repair (repairs after the tree and
+at global routing switched off), stopped during the extra iterations. The
+count of overflowing GCells fell from 11,928 (R07) to 6,344 after 15 extra
+iterations (total overflow 35,371), again over the memories, now in the
+upper parts of the pockets. The nets named most were buffer trees whose
+nodes stood high in two channels and fed the memory feed buffers at the
+channel feet:
+
+::
+
+   place9842 drives net9841
+      feed_514/A 25.16 72.90
+      feed_513/A 71.77 72.09
+      place9842/Y 73.98 128.79
+
+The timing-driven global placer had built and kept these buffers while the
+nets still went to the memories' write pins high in every channel; the
+feed buffers of the placement repair came after them and left the old
+nodes in place. The flow now has the placer drop its buffers
+(``GPL_KEEP_OVERFLOW`` = 0), so that the repair builds the trees once the
+feeds stand at the channel feet; that run is run R11.
+
+6. Next
 =======
 
 Hold: balance the gated branches against each other, so that scan inputs
