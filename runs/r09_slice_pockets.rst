@@ -115,7 +115,8 @@ nets still went to the memories' write pins high in every channel; the
 feed buffers of the placement repair came after them and left the old
 nodes in place. The flow now has the placer drop its buffers
 (``GPL_KEEP_OVERFLOW`` = 0), so that the repair builds the trees once the
-feeds stand at the channel feet; that run is run R11.
+feeds stand at the channel feet; run R11 shows that this alone does not
+clear the overflow.
 
 6. Next
 =======

@@ -26,6 +26,7 @@ R07    spe_slice   global routing      -144.7    \-        -116.6    11,928    \
 R08    spe         detailed placement  +54.5     0         \-        \-        \-     9,121     r08_top_units.rst
 R09    spe_slice   clock tree          +0.009    \-        -40.6     \-        \-     \-        r09_slice_pockets.rst
 R10    spe         detailed placement  +44.3     0         \-        \-        \-     10,610    r10_top_place.rst
+R11    spe_slice   global routing      -144.8    \-        -123.9    6,208     \-     \-        r11_slice_feeds.rst
 =====  ==========  ==================  ========  ========  ========  ========  =====  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -35,4 +36,5 @@ the figures of the tree without repair, before global routing stopped. R09
 gives setup after the repair on the tree and the hold slack where the hold
 repair stopped at its buffer limit; its placement ideas, judged at global
 routing, are in its record. R10's slack rests on the slice's placement
-abstract without a clock tree, and is an estimate.
+abstract without a clock tree, and is an estimate. R11 gives the tree without
+repair, before global routing was stopped.

@@ -30,10 +30,10 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
 | Mutants caught, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants` |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
-| Slice placed timing at SS, 1.000 ns | 0 | -9.5 ps (ideal clock), pockets cleared | R09 |
+| Slice placed timing at SS, 1.000 ns | 0 | -16.9 ps (ideal clock), pockets cleared; -9.5 ps with the placer's buffers kept (R09) | R11 |
 | Slice timing after the clock tree | 0 | setup +0.009 ps after repair; hold repair stopped at its buffer limit (9,811 buffers, 6,193 endpoints) at -40.6 ps | R09 |
-| Slice routing | no overflow | 11,928 GCells overflow over the macro row; not routed | R07 |
-| Slice utilization | 53% | 53.9% after global placement | R09 |
+| Slice routing | no overflow | 6,208 GCells overflow at the bank pockets (11,928 in R07); not routed | R11 |
+| Slice utilization | 53% | 52.6% after global placement | R11 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
@@ -99,15 +99,16 @@ and the clock tree of the slice.
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route. Buffer trees whose nodes stand in two bank
-  channels cross the memories, where none of the slice's layers runs
-  horizontally (run R07). Without a routed slice there are no GDS, views,
-  top clock tree, whole `signoff` runs, flat timing, skew, idle power or
-  timing ECO.
-- The slice misses timing after its clock tree by 25 ps with repair, and
-  hold needs more buffers than the channels hold (runs R05 and R07).
-- The top meets 1.000 ns after placement with ideal clocks (+54.5 ps, run
-  R08), but has no clock tree or routing yet.
+- The slice does not route. Its bank pockets open only downwards; with
+  logic kept out of them and the read registers beside their pins, global
+  routing still overflows in about 6,200 GCells at the pocket mouths (runs
+  R09 and R11). Without a routed slice there are no GDS, views, top clock
+  tree, whole `signoff` runs, flat timing, skew, idle power or timing ECO.
+- After the slice's clock tree, setup repair meets 1.000 ns (+0.009 ps),
+  but hold repair stops at its buffer limit after 9,811 buffers (run R09).
+- The top meets 1.000 ns after placement with ideal clocks (+44.3 ps, run
+  R10, an estimate on the slice's placement abstract), but has no clock
+  tree or routing yet.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
