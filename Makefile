@@ -37,6 +37,27 @@ COMMON_SOURCES = flow/common.mk flow/synth.tcl
 # on the routed database.
 REPAIR_TNS_PERCENT = 10
 
+# Clock tree builder flags of both levels. No non-default rule on the tree:
+# on the slice's tree each gated branch's root nets got one (242 nets,
+# doubled spacing), and global routing overflowed by 65,928 around the
+# clustered clock gates, against 3,367 for the same tree without the rules
+# (run R12).
+CTS_FLAGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {$(CTS_BUFFERS)} -apply_ndr none
+CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# The repair with global-routing parasitics is left out: it routes the nets
+# that it changes incrementally, which with overflow left stops the stage
+# (GRT-0116, run R12), and it takes long. Setup and hold that remain after
+# the clock tree's repair go to the timing ECO on the routed database.
+SKIP_INCREMENTAL_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR
+
+# Global routing goes on to detailed routing with overflow left, which the
+# detailed router then clears or reports as violations; the overflow of
+# each run is recorded.
+GRT_FLAGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # ============================================================================
 # Stages by content
 # ============================================================================
@@ -93,14 +114,15 @@ $(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb flow/place_pre
 $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl \
-  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT)))
+$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
-	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
+	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT)))
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_route.sha256
-	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-route
+	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-route
 
 $(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))
 $(SLICE)/6_final.gds: $(STAMPS)/slice_finish.sha256
@@ -180,14 +202,15 @@ $(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb flow/place_prepare
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl \
-  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT)))
+$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
-	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-cts
+	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT)))
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS)))
 $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
-	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) do-route
+	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-route
 
 $(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds))
 $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256

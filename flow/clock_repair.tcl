@@ -8,6 +8,11 @@ proc skipped {name} {
 }
 
 # ============================================================================
+# Scan order
+# ============================================================================
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# ============================================================================
 # Functional repair
 # ============================================================================
 # Port budgets count from the tree's mean arrival, which exists only now, so
@@ -16,9 +21,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+# The balance moved the mean arrival that the port budgets count from.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 if { ![skipped SKIP_SETUP_REPAIR] } {
   repair_timing_helper -setup
 }
+# The platform's list bars every *xp* cell, the hold buffers HBnxp67 among
+# them. Hold repair may use them: one holds as much delay as several small
+# buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if { ![skipped SKIP_HOLD_REPAIR] } {
   repair_timing_helper -hold
 }

@@ -85,11 +85,11 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Large LVT buffers on M5 keep insertion delay short. The SRAMs stay on the
-# tree builder's macro tree, which clocks them ahead of the flops around
-# them. That costs setup on their registered inputs, which have time to
-# spare, and keeps the hold buffers on their inputs few.
-export CTS_BUF_LIST    = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Large LVT buffers on M5 keep insertion delay short. The tree builder's
+# flags, its buffer list among them, are CTS_FLAGS in the Makefile. The
+# SRAMs' clock pins come off the builder's tree of their own about 50 ps
+# ahead of the registers; clock_balance.tcl delays them, and each early
+# gated branch, to the registers' latency once the tree stands.
 
 # ============================================================================
 # Routing and finish

@@ -44,10 +44,9 @@ export MAX_ROUTING_LAYER     = M5
 export PLACE_DENSITY = 0.66
 export SCAN_CHAINS   = 2
 export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/pockets.tcl
-# The timing-driven placer's buffers are not kept: kept, they were built to
-# the memories' pins before place_prepare.tcl splits those nets by bank, and
-# left tree nodes high in two channels whose wires crossed the memories.
-export GPL_KEEP_OVERFLOW     = 0
+# The timing-driven placer keeps its buffers (the platform's default): run
+# R11 took them out, for an overflow that run R12 traced to the clock tree's
+# routing rules instead, and lost placement slack (-16.9 against +0.1 ps).
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_release.tcl
 
 # ============================================================================

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# route_prepare.tcl: global routing that goes on with overflow left
+# ----------------------------------------------------------------------------
+# The flow's global routing step routes once with the project's flags
+# (-allow_congestion among them), then routes again the nets that its later
+# steps change, incrementally and without those flags; with overflow left,
+# that incremental run stops the stage (GRT-0116). Every global_route call of
+# the stage gets -allow_congestion here, so that the stage writes its
+# database and the detailed router takes the overflow on. The overflow of
+# each run is recorded in its run record.
+#
+# With the incremental repair skipped and no power recovery, nothing changes
+# between the incremental start and end, and an incremental end with
+# overflow left lost the global routes (EST-0005 at the next parasitics
+# estimate): the pair is then skipped.
+proc route_prepare_changes_nothing {} {
+  set skip_repair [expr {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPAIR) ne "" && $::env(SKIP_INCREMENTAL_REPAIR)}]
+  set recover [expr {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne "" && $::env(RECOVER_POWER) != 0}]
+  return [expr {$skip_repair && !$recover}]
+}
+
+if { [info commands ::flow_global_route] eq "" } {
+  rename ::global_route ::flow_global_route
+  proc ::global_route { args } {
+    set incremental [expr {[lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0}]
+    if { $incremental && [route_prepare_changes_nothing] } {
+      puts "route_prepare: nothing changed since global routing; skipping global_route $args"
+      return
+    }
+    if { [lsearch -exact $args -allow_congestion] < 0 && [lsearch -exact $args -start_incremental] < 0 } {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::flow_global_route {*}$args]
+  }
+}
+
+# The platform has no cell of LEF class CORE ANTENNACELL, so the antenna
+# repair of this stage inserts nothing (GRT-0246); with overflow left it
+# still dropped the global routes, and the parasitics estimate after it
+# stopped the stage (EST-0005). Antennas are checked and repaired after
+# detailed routing.
+if { [info commands ::flow_repair_antennas] eq "" } {
+  rename ::repair_antennas ::flow_repair_antennas
+  proc ::repair_antennas { args } {
+    puts "route_prepare: antenna repair left to detailed routing; skipping repair_antennas $args"
+  }
+}
