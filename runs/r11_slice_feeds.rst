@@ -35,6 +35,11 @@ Total overflow, extra iteration 15         35,371            66,325
 3. Diagnosis
 ============
 
+Correction (run R12): most of this run's overflow lay on the clock nets of
+the gated branches, which the tree builder had given routing rules of
+their own; without them the same tree overflowed by 3,367 in total. The
+reading below, made from the GCells' positions alone, is superseded.
+
 The change did not clear the overflow: the count of overflowing GCells
 stayed near 6,300 and the total overflow rose. The congestion moved from
 the upper pockets to their lower parts and to the band just below the

@@ -63,8 +63,9 @@ chain that drive nothing. On R11's tree it left 1,180 steps between leaves
 in 10,032 flops and removed 24 buffers. Hold repair may also use the hold
 cells HBnxp67, which the platform's list of cells not to use bars.
 
-Clock tree with the new flags, hold repair after the tree (setup repair
-skipped), R11's placement:
+Clock tree with the new flags, before the clock balance of section 4
+existed, hold repair after the tree (setup repair skipped), R11's
+placement:
 
 ==========================================  =========================  =========================
 Figure                                      R09                        R12
@@ -123,21 +124,20 @@ with the incremental repair at global routing left out), on R11's placement
 the worst tenth of the failing endpoints), the second in an experiment
 folder. Clock balance includes the SRAMs in both.
 
-==========================================  =================  =================
-Figure                                      R11 placement      buffers kept
-==========================================  =================  =================
-Placement WNS, ideal clocks, SS             -16.9 ps           +0.096 ps
-Balance buffers; branch medians to the      118; -5.9 to       93; -5.6 to
-reference                                   +25.5 ps           +37.7 ps
-Setup after the balance, before repair      -127.0 ps          -93.9 ps
-Setup repair after the tree                 skipped            1,951 s
-Hold buffers                                1,266              1,166
-Setup after the stage                       -127.0 ps          -30.2 ps
-Hold after the stage                        +6.1 ps            +7.9 ps
-Global routing, total overflow              5,591              see section 6
-Overflow on M2 / M3 / M4 / M5               3,293 / 219 /      \-
-                                            1,882 / 197
-==========================================  =================  =================
+======================================  =========================  ========================
+Figure                                  R11 placement              buffers kept
+======================================  =========================  ========================
+Placement WNS, ideal clocks, SS         -16.9 ps                   +0.096 ps
+Balance buffers                         118                        93
+Branch medians against the reference    -5.9 to +25.5 ps           -5.6 to +37.7 ps
+Setup after the balance, before repair  -127.0 ps                  -93.9 ps
+Setup repair after the tree             skipped                    1,951 s
+Hold buffers                            1,266                      1,166
+Setup after the stage                   -127.0 ps                  -30.2 ps
+Hold after the stage                    +6.1 ps                    +7.9 ps
+Global routing, total overflow          5,591                      4,641
+Overflow on M2 / M3 / M4 / M5           3,293 / 219 / 1,882 / 197  2,974 / 188 / 1,390 / 89
+======================================  =========================  ========================
 
 Setup after the stage is the flow's own report with placement parasitics,
 both corners loaded. Branches that the tree builder had made late cannot be
@@ -158,7 +158,60 @@ overflowed by 9,271 at global routing on the same kind of tree (against
 3,367); and a soft blockage over the whole pocket, foot included, ended
 placement at -27.4 ps (against -9.7 ps for R11's setting).
 
+``make scan-sim LEVEL=spe_slice`` on the second placement's tree database
+(chains reordered by leaf, balance buffers in place) traced and shifted both
+chains of 5,016 flops (pass, 163 s in Icarus) and caught its broken-chain
+case.
+
+``runs/spe_slice_placed.png`` (``make picture`` with ``PICTURE_DB`` set to
+the experiment's ``4_cts.odb``) shows the second placement after the clock
+tree: the read registers stand in columns beside the memories' read pins in
+each channel, and the logic fills the band below the memories.
+
 6. Routing
 ==========
 
-To be completed.
+The second placement (the placer's buffers kept) went on to routing in the
+experiment folder, with the step's hook described in section 5:
+
+=========================================  ==========================
+Figure                                     Value
+=========================================  ==========================
+Global routing, total overflow             4,641 (M2 2,974, M3 188,
+                                           M4 1,390, M5 89)
+Global routing, time                       about 20 minutes
+Detailed routing, violations after         65,969 / 27,635 / 27,195 /
+iterations 0 / 1 / 2 / 3                   26,752
+Detailed routing, time per iteration       about 10 minutes (8 threads)
+=========================================  ==========================
+
+After iteration 2 the violations were shorts (M2 2,331, M3 1,405, M4
+2,425), end-of-line keep-outs (M2 4,317, M3 2,936, M4 4,205) and spacing;
+the count no longer fell, so detailed routing was stopped after iteration 3.
+It confirms that global routing must reach no overflow first.
+
+Where the overflow lies: the congestion report lists 4,479 of overflow,
+nearly all horizontal and between x = 30 and 60 um, both in the whole lower band (y = 0
+to 73 um) and over state memory 0 and key memory 1 (GCells of capacity 0,
+y = 110 to 157 um). Nets whose pins lie on both sides of a vertical line,
+counted on this database:
+
+==========  ============  ==========================================
+x (um)      Nets across   What the line crosses above the band
+==========  ============  ==========================================
+25          1,890         pocket 0, open full height
+45          2,112         state memory 0 and key memory 1
+65          1,851         pocket 1, open full height
+86          1,532         key memory 2
+108         1,897         pocket 2, open full height
+129         1,611         key memory 3
+==========  ============  ==========================================
+
+At x = 45 um the most nets cross where only the lower band carries
+horizontal wires (about 2,500 tracks on M2 and M4 after the router's
+derating, shared with the band's own nets); 363 of those nets come from the
+insert queue's entries, whose fixed fields the placer spread over x = 10 to
+80 um. The next run judges, at global routing, a partial placement blockage
+under key memory 1 (x = 43.7 to 60.5 um, lower band) that leaves tracks to
+the nets that cross there, and keeping the compare logic of bank 0 out of
+bank 1's pocket foot.

@@ -30,16 +30,16 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
 | Mutants caught, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants` |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
-| Slice placed timing at SS, 1.000 ns | 0 | -16.9 ps (ideal clock), pockets cleared; -9.5 ps with the placer's buffers kept (R09) | R11 |
-| Slice timing after the clock tree | 0 | setup +0.009 ps after repair; hold repair stopped at its buffer limit (9,811 buffers, 6,193 endpoints) at -40.6 ps | R09 |
-| Slice routing | no overflow | 6,208 GCells overflow at the bank pockets (11,928 in R07); not routed | R11 |
-| Slice utilization | 53% | 52.6% after global placement | R11 |
+| Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
+| Slice timing after the clock tree | 0 | setup -30.2 ps after repair of the worst tenth, hold +7.9 ps with 1,166 hold buffers (placement parasitics, the flow's report) | R12 |
+| Slice routing | no overflow | global routing total overflow 4,641 (65,928 in R11, whose tree carried routing rules); detailed routing stopped at 26,752 violations after 4 iterations, no longer falling | R12 |
+| Slice utilization | 53% | 54% after global placement, 56% after the clock tree | R12 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops: pass; top 17 chains: pass on an earlier placement | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops, reordered by clock leaf after the tree: pass (R12); top 17 chains: pass on an earlier placement | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs); the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 16.5% in the placed slice, 19.1% at the placed top | R07, R08 |
 | Clock 1.04 GHz, clock skew, flat timing, idle power, IR drop, DRC, LVS | specification | not measured, no routed level | |
@@ -87,7 +87,7 @@ repository.
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. It has not yet completed: the slice's hold repair stops at its buffer limit (run R09) |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. It has not yet completed: the slice does not route clean (run R12) |
 
 ## Status
 
@@ -99,13 +99,18 @@ and the clock tree of the slice.
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route. Its bank pockets open only downwards; with
-  logic kept out of them and the read registers beside their pins, global
-  routing still overflows in about 6,200 GCells at the pocket mouths (runs
-  R09 and R11). Without a routed slice there are no GDS, views, top clock
-  tree, whole `signoff` runs, flat timing, skew, idle power or timing ECO.
-- After the slice's clock tree, setup repair meets 1.000 ns (+0.009 ps),
-  but hold repair stops at its buffer limit after 9,811 buffers (run R09).
+- The slice does not yet route clean. Global routing leaves a total
+  overflow of 4,641 (run R12; R11's 65,928 came from the clock tree's
+  routing rules, now off), between x = 30 and 60 um: under and over key
+  memory 1, where the most nets cross (2,112) and only the band below the
+  memories carries horizontal wires. Detailed routing stalled at about
+  27,000 violations and was stopped.
+  Without a routed slice there are no GDS, views, top clock tree, whole
+  `signoff` runs, flat timing, skew, idle power or timing ECO.
+- After the slice's clock tree, with gated branches and SRAMs delayed to
+  the registers' latency and scan chains reordered by clock leaf, hold
+  repair needs 1,166 buffers and setup stands at -30.2 ps (run R12); the
+  worst paths run from the merge registers into the insert queue.
 - The top meets 1.000 ns after placement with ideal clocks (+44.3 ps, run
   R10, an estimate on the slice's placement abstract), but has no clock
   tree or routing yet.
