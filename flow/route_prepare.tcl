@@ -1,6 +1,20 @@
 # ----------------------------------------------------------------------------
-# route_prepare.tcl: global routing that goes on with overflow left
+# route_prepare.tcl: layer capacity and overflow handling at global routing
 # ----------------------------------------------------------------------------
+# ============================================================================
+# Layer capacity
+# ============================================================================
+# GRT_ADJUSTMENTS lists layers and the share of their capacity that global
+# routing keeps back, in place of the platform's setting.
+if { [info exists ::env(GRT_ADJUSTMENTS)] && $::env(GRT_ADJUSTMENTS) ne "" } {
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ============================================================================
+# Overflow left to the detailed router
+# ============================================================================
 # The flow's global routing step routes once with the project's flags
 # (-allow_congestion among them), then routes again the nets that its later
 # steps change, incrementally and without those flags; with overflow left,
