@@ -1585,6 +1585,156 @@ module spe_tb;
     $display("BENCH INFO hazards: %0d admission-window hits, %0d moves, %0d evictions", model.window_hits,
              model.stat_moves, model.stat_evict);
     model.final_check(core_now, 1'b0);
+
+    // Writes and inserts that wait in the queues of a busy slice
+    check_queued_writes();
+    check_queued_inserts();
+  endtask
+
+  // Slice 0 is kept busy with a lookup in every cycle, so its writes wait in
+  // the write queue for idle cycles. A tick in every count makes most hits
+  // refresh an age, and these writes move the installs through every entry of
+  // the queue. Each install is looked up while it waits, also a tick later,
+  // when the age refresh joins the queued install. Lookups of two flows in one
+  // row of a bank pair follow each other too. The installed offsets are read
+  // back from the banks at the end.
+  localparam int QUEUE_ROUNDS = 360;
+
+  task automatic check_queued_writes();
+    flow_plan_t waiting [4][$];
+    flow_plan_t settled [$];
+    flow_plan_t pair_low [$];
+    flow_plan_t pair_high [$];
+    flow_plan_t installed [$];
+    flow_plan_t p, q;
+    int         rounds;
+
+    cfg_write(A_AGING, {19'd0, 5'd0, 8'd0});
+    wait_drained();
+
+    // Pending and established flows of slice 0, by bank
+    foreach (plans[k])
+      if (model.flows.exists(k) && model.flows[k].slice == 3'd0 && model.flows[k].bank >= 0) begin
+        if (model.flows[k].state == 2'd1)
+          waiting[model.flows[k].bank].push_back(plans[k]);
+        else
+          settled.push_back(plans[k]);
+      end
+    for (int r = 0; r < 256; r++)
+      for (int b = 0; b < 4; b += 2) begin
+        bit [95:0] low, high;
+        low = model.slot_key[0][b][r];
+        high = model.slot_key[0][b + 1][r];
+        if (model.slot_used[0][b][r] && model.slot_used[0][b + 1][r]
+            && plans.exists(low) && plans.exists(high)) begin
+          pair_low.push_back(plans[low]);
+          pair_high.push_back(plans[high]);
+        end
+      end
+    if (settled.size() == 0 || pair_low.size() == 0)
+      model.error("slice 0 holds no established flow or no pair of flows in one row");
+
+    rounds = 0;
+    for (int i = 0; i < QUEUE_ROUNDS && settled.size() > 0 && pair_low.size() > 0; i++) begin
+      int b;
+      int j;
+      b = i % 4;
+      for (int k = 0; k < 4 && waiting[b].size() == 0; k++)
+        b = (b + 1) % 4;
+      if (waiting[b].size() == 0)
+        break;
+      p = waiting[b].pop_front();
+
+      // Age refreshes ahead of the install
+      repeat (dice.below(4))
+        push(client_of(settled[dice.below(settled.size())]));
+
+      // The install and its lookups while it waits
+      push(synack_of(p));
+      repeat (dice.below(3))
+        push(miss_in(0));
+      push(server_of(p));
+      repeat (dice.below(4))
+        push(miss_in(0));
+      push(client_of(p));
+      repeat (4 + dice.below(6))
+        push(miss_in(0));
+      push(server_of(p));
+      installed.push_back(p);
+
+      // Two flows in one row of a bank pair
+      j = dice.below(pair_low.size());
+      if (dice.chance(50)) begin
+        p = pair_low[j];
+        q = pair_high[j];
+      end else begin
+        p = pair_high[j];
+        q = pair_low[j];
+      end
+      push(client_of(p));
+      repeat (dice.below(3))
+        push(miss_in(0));
+      push(server_of(q));
+      rounds++;
+    end
+    wait_drained();
+    wait_cycles(100);
+
+    // Offsets from the banks
+    foreach (installed[i])
+      push(server_of(installed[i]));
+    wait_drained();
+    $display("BENCH INFO hazards: %0d installs looked up while their writes waited in slice 0", rounds);
+    model.final_check(core_now, 1'b0);
+  endtask
+
+  // Admissions wait in the insert queue of slice 0 while a lookup comes in
+  // every cycle. Each admitted flow is looked up at least 19 cycles later, a
+  // tick or more after its insert was queued, which rewrites the age of the
+  // queued entry, and again after that. Burst lengths vary, so that the flows
+  // pass through every entry of the queue.
+  localparam int INSERT_BURSTS = 24;
+
+  task automatic check_queued_inserts();
+    flow_plan_t fresh [$];
+    flow_plan_t admitted [$];
+    flow_plan_t p;
+
+    for (int burst = 0; burst < INSERT_BURSTS; burst++) begin
+      int count;
+      count = 5 + dice.below(3);
+      fresh.delete();
+      for (int i = 0; i < count; i++) begin
+        p = plan_flow(key_in_slice(0));
+        fresh.push_back(p);
+        admitted.push_back(p);
+        push(ack_of(p));
+        push(miss_in(0));
+        push(miss_in(0));
+      end
+      repeat (8)
+        push(miss_in(0));
+      foreach (fresh[i]) begin
+        push(client_of(fresh[i]));
+        push(miss_in(0));
+      end
+      repeat (10)
+        push(miss_in(0));
+      foreach (fresh[i])
+        push(server_of(fresh[i]));
+      wait_drained();
+      wait_cycles(200);
+    end
+
+    // States from the banks
+    foreach (admitted[i])
+      push(client_of(admitted[i]));
+    wait_drained();
+    cfg_write(A_AGING, {19'd0, 5'd8, 8'd200});
+    wait_drained();
+    wait_cycles(300);
+    $display("BENCH INFO hazards: %0d admissions looked up while they waited in slice 0", admitted.size());
+    model.final_check(core_now, 1'b0);
   endtask
 
   // ==========================================================================
@@ -1823,6 +1973,10 @@ module spe_tb;
 
     // A limit lowered between ticks acts in the sweep of the next tick
     check_limit_between_ticks();
+
+    // A tick during a sweep, and a limit of 32 ticks
+    check_sweep_again();
+    check_limit_32();
   endtask
 
   // Flows admitted in one tick period are one tick behind after the next
@@ -1856,6 +2010,66 @@ module spe_tb;
     $display("BENCH INFO aging: %0d expiries in the sweep after a limit lowered between ticks",
              model.stat_expiry - expiries);
     model.final_check(core_now - SWEEP_END_COUNTS, 1'b1);
+  endtask
+
+  // A tick that comes while a sweep is under way makes the slice sweep again
+  // once it ends. The event port is held back from before tick T - 1, so the
+  // sweep of that tick stops at the expiries in rows 200 and up, and is still
+  // there at tick T. Flows admitted after tick T - 1 into rows that the sweep
+  // had passed fall due at tick T. Once the port is released, about 75 rows
+  // and 28 expiries lie ahead up to row 32 of the next sweep, some 50 counts,
+  // so the flows must have left 160 counts after the release, well before
+  // tick T + 1.
+  localparam int AGAIN_TICK_BIT = 8;
+  localparam int AGAIN_DEADLINE = 160;
+
+  task automatic check_sweep_again();
+    int period;
+    int boundary;
+    int expiries;
+    period = 1 << AGAIN_TICK_BIT;
+    core_reset(CORE_RESET_MIN, 0, 1'b1);
+    configure(KEY_A, RESET_EPOCH_LEN, {19'd0, 5'(AGAIN_TICK_BIT), 8'd1}, RESET_TABLE);
+
+    // Flows due at tick T - 1, in bank 0 of slice 0
+    boundary = ((core_now / period) + 1) * period;
+    wait_now(boundary + 8);
+    for (int i = 0; i < 12; i++)
+      push(ack_of(plan_flow(key_in_row(0, 200 + 4 * i))));
+    wait_drained();
+
+    // Flows due at tick T, behind the sweep of tick T - 1
+    evt_percent = 0;
+    wait_now(boundary + period + 24);
+    for (int i = 0; i < 16; i++)
+      push(ack_of(plan_flow(key_in_row(0, 2 + 2 * i))));
+    wait_drained();
+
+    // Tick T comes while the sweep waits for the event port
+    wait_now(boundary + 2 * period + 16);
+    expiries = model.stat_expiry;
+    evt_percent = 100;
+    wait_now(boundary + 2 * period + 16 + AGAIN_DEADLINE);
+    $display("BENCH INFO aging: %0d expiries after a tick during a sweep", model.stat_expiry - expiries);
+    model.final_check(boundary + 2 * period + model.tolerance, 1'b1);
+  endtask
+
+  // A limit of 32 ticks, whose only set bit is bit 5. A tick comes every 4
+  // counts, so sweeps run back to back, and a flow has left at most two sweep
+  // lengths (192 counts) after it falls due.
+  task automatic check_limit_32();
+    int start;
+    int expiries;
+    cfg_write(A_AGING, {19'd0, 5'd2, 8'd32});
+    wait_drained();
+    start = core_now;
+    expiries = model.stat_expiry;
+    for (int i = 0; i < 32; i++)
+      push(ack_of(plan_flow(key_in_slice(i % 8))));
+    wait_drained();
+    wait_now(start + 4 * 32 + 16 + 240);
+    $display("BENCH INFO aging: %0d expiries with a limit of 32 ticks", model.stat_expiry - expiries);
+    model.final_check(start + 4 * 32 + 16, 1'b1);
   endtask
 
   // ==========================================================================
