@@ -28,6 +28,8 @@ R09    spe_slice   clock tree          +0.009    \-        -40.6     \-        \
 R10    spe         detailed placement  +44.3     0         \-        \-        \-      10,610    r10_top_place.rst
 R11    spe_slice   global routing      -144.8    \-        -123.9    6,208     \-      \-        r11_slice_feeds.rst
 R12    spe_slice   detailed routing    -30.2     \-        +7.9      4,641     26,752  7,979     r12_slice_tree.rst
+R13    spe_slice   GDS, sign-off run   -476.0    -541,000  -29.1     1,247     2,849   8,005     r13_slice_route.rst
+R14    spe         clock tree          -374.6    \-        +3.0      86        \-      \-        r14_top_tree.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -40,4 +42,9 @@ routing, are in its record. R10's slack rests on the slice's placement
 abstract without a clock tree, and is an estimate. R11 gives the tree without
 repair, before global routing was stopped. R12's slack is the flow's report
 after the clock tree's repair with placement parasitics; its overflow is the
-total overflow of global routing, not a count of GCells.
+total overflow of global routing, not a count of GCells. R13's figures are the
+sign-off command's, with extracted parasitics: WNS and TNS at SS, hold at
+FF (its worst corner), DRC the detailed router's violations left after its
+last iteration, and area the standard cells without macros. R14's slack is
+the flow's report after the tree's repair with placement parasitics, on
+the slice's views from its clock tree database, and is an estimate.

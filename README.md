@@ -15,7 +15,7 @@ The design is implemented in ASAP7 as a top level around eight copies of one
 hardened slice, at 1.000 ns, with a timing ECO to 0.9615 ns to follow. It is
 not signed off.
 
-![Placed slice: eight macros along the north edge, logic band to the south](runs/spe_slice_placed.png)
+![Routed slice: eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
 ## Targets and results
 
@@ -30,19 +30,23 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
 | Mutants caught, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants` |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
+| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
-| Slice timing after the clock tree | 0 | setup -30.2 ps after repair of the worst tenth, hold +7.9 ps with 1,166 hold buffers (placement parasitics, the flow's report) | R12 |
-| Slice routing | no overflow | global routing total overflow 4,641 (65,928 in R11, whose tree carried routing rules); detailed routing stopped at 26,752 violations after 4 iterations, no longer falling | R12 |
-| Slice utilization | 53% | 54% after global placement, 56% after the clock tree | R12 |
+| Slice timing after the clock tree | 0 | setup -30.2 ps after repair of the worst tenth, hold +7.9 ps with 1,166 hold buffers (placement parasitics, the flow's report) | R12, R13 |
+| Slice timing, routed, extracted (`signoff`) | 0 | setup -476.0 ps at SS, -242.2 at TT, -104.2 at FF; hold -5.6 ps at SS, -29.1 at FF; no repair after routing yet | R13 |
+| Slice routing | no overflow, no violation | global routing total overflow 1,247 with M4's capacity freed (4,641 in R12); detailed routing left 2,849 violations after 11 iterations, still falling | R13 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 11 rules broken where the router's violations lie; 238 shorts | R13 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 1.60% VDD, 1.61% VSS | R13 |
+| Slice utilization | 53% | 54% after global placement, 57% routed | R12, R13 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops, reordered by clock leaf after the tree: pass (R12); top 17 chains: pass on an earlier placement | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13); top 17 chains: pass on an earlier placement | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs); the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 16.5% in the placed slice, 19.1% at the placed top | R07, R08 |
-| Clock 1.04 GHz, clock skew, flat timing, idle power, IR drop, DRC, LVS | specification | not measured, no routed level | |
+| SLVT share of logic cells | at most 32% | 15.95% in the routed slice, 19.1% at the placed top | R13, R08 |
+| Clock 1.04 GHz, clock skew, flat timing, idle power, top IR drop, DRC, LVS | specification | not measured, the top is not routed | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
 ## Test command
@@ -87,7 +91,7 @@ repository.
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. It has not yet completed: the slice does not route clean (run R12) |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. It has not yet completed: the slice is routed with violations (run R13) and the top is not routed |
 
 ## Status
 
@@ -95,25 +99,22 @@ The design is not signed off. Closed: the specification, interface and
 review table, the whole RTL at full size, the bench with 100% line and branch
 coverage, the throughput and latency goals, both levels placed at 1.000 ns
 on their designed floorplans, scan chains stitched and shifted at both levels,
-and the clock tree of the slice.
+and the slice's clock tree. The slice is routed and streamed to GDS, and
+`signoff` has run whole on it (run R13).
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not yet route clean. Global routing leaves a total
-  overflow of 4,641 (run R12; R11's 65,928 came from the clock tree's
-  routing rules, now off), between x = 30 and 60 um: under and over key
-  memory 1, where the most nets cross (2,112) and only the band below the
-  memories carries horizontal wires. Detailed routing stalled at about
-  27,000 violations and was stopped.
-  Without a routed slice there are no GDS, views, top clock tree, whole
-  `signoff` runs, flat timing, skew, idle power or timing ECO.
-- After the slice's clock tree, with gated branches and SRAMs delayed to
-  the registers' latency and scan chains reordered by clock leaf, hold
-  repair needs 1,166 buffers and setup stands at -30.2 ps (run R12); the
-  worst paths run from the merge registers into the insert queue.
-- The top meets 1.000 ns after placement with ideal clocks (+44.3 ps, run
-  R10, an estimate on the slice's placement abstract), but has no clock
-  tree or routing yet.
+- The routed slice (run R13) fails routing, DRC and LVS with the detailed
+  router's 2,849 violations after 11 iterations, left between x = 20 and
+  60 um below the memories, where only that band carries horizontal wires.
+  Its timing collapsed from -30.2 ps after the tree to -476.0 ps at SS once
+  extracted, since the flow has no repair after global routing yet and
+  nets through that band reach slews of up to 1.06 ns. Hold fails by up to
+  29.1 ps at FF, and the static drop is 1.6% against the slice's 0.5%.
+- The top has a clock tree and a global route (run R14), on the slice's
+  early views, but no detailed route, GDS or `signoff` run. Without it
+  there is no flat timing, skew through the hierarchy, idle power or timing
+  ECO.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
