@@ -182,9 +182,11 @@ from it (``make slice-abstract VIEW_STAGE=6_final``).
 
 A detailed route of 64 iterations (the router's default) on the same
 global route ran in the experiment folder for comparison (7 threads):
-it had reached iteration 2 (63,701 and 31,477 violations after
-iterations 0 and 1, the flow run's figures) when this record was written,
-and its result is not part of this record.
+it repeated the flow run's counts exactly up to iteration 10 and went
+on to 2,212 after iteration 11 and 1,894 after iteration 12 (6 to 7
+minutes an iteration), still falling by about 15% an iteration. It was
+stopped there at the end of the working session, and its database is not
+part of this record.
 
 Next: the routed slice needs a repair of slew and timing after global
 routing (now skipped) or as a scripted step on the routed database, a grid
