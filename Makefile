@@ -58,6 +58,11 @@ export SKIP_INCREMENTAL_REPAIR
 # each run is recorded.
 GRT_FLAGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# The top's global routing takes ten extra iterations. In run R14 its 30
+# took 1 h 30 of the stage's 1 h 47 (each slower than the last) for a total
+# overflow of 86 in 13 million tracks, which the detailed router takes on.
+TOP_GRT_FLAGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Routing capacity kept back per layer at global routing. Inside a slice
 # the horizontal layers are the scarce ones, since M1 to M4 stop at the
 # memories and only the band below them carries horizontal wires. M4 holds
@@ -72,6 +77,16 @@ SLICE_GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.05 M5 0.25
 # what is left to the run record and the pending list. The slice took 65
 # minutes for its 11 iterations at 10 threads (run R13).
 DRT_ITERATIONS = 10
+
+# The top's detailed routing stops after iteration 1, so that its GDS and
+# its sign-off run come first: 45,315 and 6,214 violations after iterations
+# 0 and 1, 13 and 12 minutes at 9 threads (run R16). More iterations are
+# open in the pending list (top_route).
+TOP_DRT_ITERATIONS = 1
+
+# The routed database's ECO repairs setup through this share of the failing
+# endpoints.
+ECO_TNS_PERCENT = 10
 
 # ============================================================================
 # Stages by content
@@ -135,10 +150,27 @@ $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
 
 $(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS)))
-$(SLICE)/5_route.odb: $(STAMPS)/slice_route.sha256
+$(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
 	  GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-route
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt do-5_2_route
+	cp $(SLICE)/5_2_route.odb $@
+
+# The routed database's ECO: repair with the routed wires' parasitics
+# (flow/route_eco.tcl), then every signal net routed again from the repaired
+# placement with the route stage's settings (flow/route_again.tcl), which
+# writes the database that the flow's fill-cell step reads.
+$(eval $(call content_stamp,slice_eco,$(SLICE)/5_2_route_drt.odb flow/route_eco.tcl,$(ECO_TNS_PERCENT)))
+$(SLICE)/5_2_route_eco.odb: $(STAMPS)/slice_eco.sha256
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  ECO_DB=5_2_route_drt.odb ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) run
+
+$(eval $(call content_stamp,slice_again,$(SLICE)/5_2_route_eco.odb flow/route_again.tcl,$(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS)))
+$(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_2_route_again \
+	  ECO_DB=5_2_route_eco.odb GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' \
+	  DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))
 $(SLICE)/6_final.gds: $(STAMPS)/slice_finish.sha256
@@ -205,7 +237,12 @@ $(TOP)/1_synth.v: $(STAMPS)/top_synth.sha256
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP)/1_2_yosys.v $@
 
-$(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v flow/scan_swap.tcl \
+# The floorplan takes the slice's LEF into its database, and every later
+# stage times against the slice's Liberty views: a change of any view
+# restarts the top from its floorplan.
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/spe_slice,.lef _slow.lib _typical.lib _fast.lib)
+
+$(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scan_swap.tcl \
   $(addprefix flow/spe/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sha256
 	$(TOP_FLOW) do-floorplan do-2_floorplan.sdc
@@ -223,10 +260,16 @@ $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flo
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(DRT_ITERATIONS)))
-$(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
-	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
-	  DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-route
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS)))
+$(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
+	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(TOP_GRT_FLAGS)' \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt
+
+# Detailed routing of the top is a stage of its own, so that its bound
+# redoes only this stage.
+$(eval $(call content_stamp,top_drt,$(TOP)/5_1_grt.odb,$(TOP_DRT_ITERATIONS)))
+$(TOP)/5_route.odb: $(STAMPS)/top_drt.sha256
+	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds))
 $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
@@ -389,6 +432,15 @@ check-idle-power: $(FLAT_INPUTS)
 	  echo "the idle power check passed a busy window"; exit 1; fi
 	grep -E "^POWER idle_share +FAIL" $(CHECKS)/bad_idle_power.log
 	$(FLAT_ENV) POWER_WORK=$(BUILD)/idle_power tclsh scripts/idle_power/run.tcl
+
+# ============================================================================
+# Bump feed points
+# ============================================================================
+# The [power] sources of signoff/spe.toml are generated from the top's final
+# database by scripts/bump_sources.tcl, between markers in that file.
+.PHONY: bump-sources
+bump-sources: $(TOP)/6_final.odb
+	SOURCES_DB=$(TOP)/6_final.odb SOURCES_TOML=signoff/spe.toml $(OPENROAD) scripts/bump_sources.tcl
 
 # ============================================================================
 # Layout picture

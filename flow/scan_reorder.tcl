@@ -80,8 +80,13 @@ proc reorder_find_si {net} {
 }
 
 # What the chain's last output feeds: a scan_out port, or a slice's scan
-# input, directly or through buffers. Returns the pin on the last output's
-# net that leads there (the port, the slice pin or the first buffer's input).
+# input, directly or through buffers. Returns the pin that the new last
+# output takes: the first buffer's input where the buffers on the way feed
+# nothing else, else the port or the slice pin itself. A buffer that repair
+# put on the way may also drive the last flop's functional loads; moving its
+# input to another flop rewired those loads (a gate of the top's timebase
+# counter took another flop's output, found by the equivalence check after
+# the clock tree in run R16), so such a buffer is left to its loads.
 proc reorder_find_end {net} {
   foreach bterm [$net getBTerms] {
     if { [string match {scan_out*} [$bterm getName]] } {
@@ -102,11 +107,46 @@ proc reorder_find_end {net} {
       continue
     }
     set out [[[$iterm getInst] findITerm Y] getNet]
-    if { $out ne "NULL" && [llength [reorder_find_end $out]] > 0 } {
+    if { $out eq "NULL" } {
+      continue
+    }
+    set end [reorder_find_end $out]
+    if { [llength $end] == 0 } {
+      continue
+    }
+    if { [reorder_scan_only $out] } {
       return [list iterm $iterm]
     }
+    return $end
   }
   return {}
+}
+
+# True when a net feeds only scan outputs, slice scan inputs and buffers that
+# themselves feed only those.
+proc reorder_scan_only {net} {
+  foreach bterm [$net getBTerms] {
+    if { ![string match {scan_out*} [$bterm getName]] } {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    if { ![reorder_is_buffer $inst] } {
+      return 0
+    }
+    set out [[$inst findITerm Y] getNet]
+    if { $out eq "NULL" || ![reorder_scan_only $out] } {
+      return 0
+    }
+  }
+  return 1
 }
 
 # The chain from a port's net: the net that the first scan input hangs on,

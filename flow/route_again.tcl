@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# route_again.tcl: routing of the repaired database from its placement
+# ----------------------------------------------------------------------------
+# Reads the ECO's database (ECO_DB), destroys the wires of every signal net,
+# routes all of them again, globally and in detail, with the route stage's
+# settings, reports the timing of the new wires and writes 5_2_route.odb,
+# which the flow's fill-cell step reads.
+#
+# Only the changed nets' wires were destroyed at first, and the detailed
+# router then saw 3.9 million violations after its first iteration and
+# stopped with a segmentation fault (run R15), so every signal net is routed
+# again, as in the route stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_DB) 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } { continue }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO wires destroyed $destroyed"
+
+# ============================================================================
+# Global routing
+# ============================================================================
+if { [env_var_exists_and_non_empty GRT_ADJUSTMENTS] } {
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_again.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# ============================================================================
+# Detailed routing, with the flow's own arguments
+# ============================================================================
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_again_drc.rpt -verbose 1 -drc_report_iter_step 5]
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$drt_args
+
+# ============================================================================
+# Timing of the new wires
+# ============================================================================
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_again.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_again.spef
+}
+puts [format "ECO rerouted setup %9.1f ps  tns %12.1f ps  hold %7.1f ps  slew %5d  cap %5d" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
