@@ -376,8 +376,9 @@ scan-sim:
 # Own physical checks
 # ============================================================================
 # Each check first runs on its bad input from tests/cases, which it must
-# fail, and then on the design. CHECK_STAGE picks the databases of the SLVT
-# and channel checks; the flat checks read the final netlists and SPEF.
+# fail, and then on the design, at every corner even when one fails.
+# CHECK_STAGE picks the databases of the SLVT and channel checks; the flat
+# checks read the final netlists and SPEF.
 CHECK_STAGE ?= 6_final
 CHECKS      := $(BUILD)/checks
 STA         := sta -no_init -no_splash -threads 4 -exit
@@ -413,8 +414,10 @@ check-skew: $(FLAT_INPUTS)
 	  $(STA) scripts/clock_skew.tcl > $(CHECKS)/bad_skew.log 2>&1; then \
 	  echo "the skew check passed a late slice"; exit 1; fi
 	grep -E "^SKEW skew +FAIL" $(CHECKS)/bad_skew.log
-	$(FLAT_ENV) FLAT_CORNER=slow $(STA) scripts/clock_skew.tcl
-	$(FLAT_ENV) FLAT_CORNER=fast $(STA) scripts/clock_skew.tcl
+	status=0; \
+	$(FLAT_ENV) FLAT_CORNER=slow $(STA) scripts/clock_skew.tcl || status=1; \
+	$(FLAT_ENV) FLAT_CORNER=fast $(STA) scripts/clock_skew.tcl || status=1; \
+	exit $$status
 
 check-flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)
@@ -422,8 +425,10 @@ check-flat-timing: $(FLAT_INPUTS)
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/bad_flat_timing.log 2>&1; then \
 	  echo "flat timing passed a late clock"; exit 1; fi
 	grep -E "^TIMING top_to_slice +FAIL" $(CHECKS)/bad_flat_timing.log
-	$(FLAT_ENV) FLAT_CORNER=slow $(STA) scripts/flat_timing.tcl
-	$(FLAT_ENV) FLAT_CORNER=fast $(STA) scripts/flat_timing.tcl
+	status=0; \
+	$(FLAT_ENV) FLAT_CORNER=slow $(STA) scripts/flat_timing.tcl || status=1; \
+	$(FLAT_ENV) FLAT_CORNER=fast $(STA) scripts/flat_timing.tcl || status=1; \
+	exit $$status
 
 check-idle-power: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)
