@@ -460,6 +460,14 @@ picture: $(PICTURE_DB)
 	DB=$(PICTURE_DB) DEF=$(BUILD)/spe_slice/picture.def $(OPENROAD) scripts/layout_picture.tcl
 	klayout -zz -rd def=$(BUILD)/spe_slice/picture.def -rd png=$(CURDIR)/runs/spe_slice.png -r scripts/layout_picture.py
 
+# runs/spe.png: the top from its final database, the slices as their
+# abstract.
+.PHONY: picture-top
+picture-top: $(TOP)/6_final.odb
+	DB=$(TOP)/6_final.odb DEF=$(BUILD)/spe/picture.def $(OPENROAD) scripts/layout_picture.tcl
+	klayout -zz -rd def=$(BUILD)/spe/picture.def -rd lef=$(SLICE_VIEWS)/spe_slice.lef -rd size=800x400 \
+	  -rd png=$(CURDIR)/runs/spe.png -r scripts/layout_picture.py
+
 # ============================================================================
 # Test command
 # ============================================================================

@@ -490,3 +490,16 @@ instances (about 480 in a slice of 24,000 cells) and adds no flops. Each round
 has its own sign-off configuration with the same limits, is proved equivalent
 to the frozen netlist and is signed off at 0.9615 ns. A record of each round
 lists the instances that it changed.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 043a9ee, its last change (the top's units mapped
+on their own, with the counter steps, the window compare and the output
+buffer's transfer registered, which closed the top's placement at 1.000 ns).
+At the freeze the bench passes all its runs on it, with 100% of lines and
+branches covered, and catches every mutant of the slice. A later change to
+``rtl/`` needs a reason from a timing or sign-off report, a review finding
+or a failing test, and is listed below with that reason and its commit.
+
+No change has been made since the freeze.

@@ -30,6 +30,9 @@ R11    spe_slice   global routing      -144.8    \-        -123.9    6,208     \
 R12    spe_slice   detailed routing    -30.2     \-        +7.9      4,641     26,752  7,979     r12_slice_tree.rst
 R13    spe_slice   GDS, sign-off run   -476.0    -541,000  -29.1     1,247     2,849   8,005     r13_slice_route.rst
 R14    spe         clock tree          -374.6    \-        +3.0      86        \-      \-        r14_top_tree.rst
+R15    spe_slice   routed ECO          -4.1      -5.8      +10.0     2,185     \-      \-        r15_slice_eco.rst
+R16    spe         GDS, sign-off run   -412.4    -148,700  -155.1    741       5,621   229,898   r16_top_route.rst
+R17    spe         GDS, sign-off run   -405.4    -143,400  -112.4    727       5,867   229,898   r17_top_reorder.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -47,4 +50,9 @@ sign-off command's, with extracted parasitics: WNS and TNS at SS, hold at
 FF (its worst corner), DRC the detailed router's violations left after its
 last iteration, and area the standard cells without macros. R14's slack is
 the flow's report after the tree's repair with placement parasitics, on
-the slice's views from its clock tree database, and is an estimate.
+the slice's views from its clock tree database, and is an estimate. R15's
+slack is the flow's after the routed database's repair, with the changed
+nets on placement estimates (an estimate), and its overflow the global
+route of every net from that placement. R16's and R17's slack and DRC
+figures are the sign-off command's, as R13's; their area is the flow's
+design area, the eight slices included.

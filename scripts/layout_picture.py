@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # layout_picture.py: PNG of a placed DEF, drawn by KLayout
 # ----------------------------------------------------------------------------
-# Usage: klayout -zz -rd def=FILE -rd png=FILE -r scripts/layout_picture.py
+# Usage: klayout -zz -rd def=FILE -rd png=FILE [-rd lef=FILE] [-rd size=WxH]
+#        -r scripts/layout_picture.py
+# lef adds a LEF of the project's own (the slice's abstract for the top).
 import pya
 
 platform = "/opt/orfs/flow/platforms/asap7/lef/"
@@ -15,7 +17,8 @@ lefs = [
 ]
 
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = [platform + name for name in lefs]
+extra = [globals()["lef"]] if "lef" in globals() else []
+options.lefdef_config.lef_files = [platform + name for name in lefs] + extra
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
 
@@ -23,4 +26,5 @@ view = pya.LayoutView()
 view.load_layout(def_file := globals()["def"], options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 640, 600)
+width, height = (int(v) for v in globals().get("size", "640x600").split("x"))
+view.save_image(png, width, height)
