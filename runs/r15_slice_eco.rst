@@ -67,9 +67,9 @@ for the same settings before the repair (run R13), and 808,148 um of wire
 against 793,329, in 12 min 41 s. The repair's cells went into the band
 below the memories where the overflow already was.
 
-Detailed routing gave 66,651, 33,915 and 33,293 violations after iterations
-0 to 2 (R13: 63,701, 31,477 and 31,388), 16 to 18 minutes an iteration at 6
-threads. It had not reached its last iteration when the work stopped, so
+Detailed routing gave 66,651, 33,915, 33,293, 14,615 and 10,573 violations
+after iterations 0 to 4 (R13: 63,701, 31,477, 31,388, 12,920 and 8,896),
+12 to 18 minutes an iteration at 6 threads. It had not reached its last iteration when the work stopped, so
 there is no routed database, extraction or sign-off run of the repaired
 slice yet, and the top's runs R16 and R17 use the slice of run R13.
 

@@ -36,7 +36,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -30.2 ps after repair of the worst tenth, hold +7.9 ps with 1,166 hold buffers (placement parasitics, the flow's report) | R12, R13 |
 | Slice timing, routed, extracted (`signoff`) | 0 | setup -476.0 ps at SS, -242.2 at TT, -104.2 at FF; hold -5.6 ps at SS, -29.1 at FF; no repair after routing | R13 |
-| Slice ECO on the routed database | 0 | setup -4.1 ps, hold +10.0 ps after repair (estimate: the 4,192 changed nets on placement estimates); the reroute of every net from that placement had not ended | R15 |
+| Slice ECO on the routed database | 0 | setup -4.1 ps, hold +10.0 ps after repair (estimate: the 4,192 changed nets on placement estimates); the reroute of every net from that placement reached 10,573 violations after iteration 4 (R13: 8,896) and had not ended | R15 |
 | Slice routing | no overflow, no violation | global routing total overflow 1,247 with M4's capacity freed (4,641 in R12); detailed routing left 2,849 violations after 11 iterations, still falling | R13 |
 | Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 11 rules broken where the router's violations lie; 238 shorts | R13 |
 | Slice static IR drop (`signoff`) | 0.5% share of 3% | 1.60% VDD, 1.61% VSS | R13 |
