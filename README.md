@@ -51,7 +51,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | SLVT share of logic cells | at most 32% | 15.95% in the routed slice, 18.34% at the routed top | R13, R16 |
 | Top routing | no overflow, no violation | global routing total overflow 727 in 10 extra iterations (11 min); detailed routing bounded at iteration 1: 44,853 and 6,451 violations | R17 |
 | Top timing, routed, extracted (`signoff`) | 0 | setup -405.4 ps at SS, -133.6 at TT; hold -41.0 ps at SS, -112.4 at FF | R17 |
-| Top equivalence and gate-level runs (`signoff`) | pass | every register equal, every gate-level run passes (R17; both failed in R16 from the scan reorder, since mended); the 16 rewired slice scan inputs are a listed miss | R17 |
+| Top equivalence and gate-level runs (`signoff`) | pass | every register equal, every gate-level run passes (R17; both failed in R16 from the scan reorder, since mended); equivalence and the RTL comparison pass on R17's files with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles | R17 |
 | Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | VDD 2.04%, VSS 2.81% | R17 |
 | Top DRC and LVS (`signoff`) | no error beyond a stock block's | 17 rules where the router's violations lie; 278 shorts | R16 |
 | Top sign-off run, whole | SIGNOFF PASS | SIGNOFF FAIL; R17 ran the layout checks again without drc | R16, R17 |
