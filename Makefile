@@ -46,6 +46,16 @@ CTS_FLAGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CTS_BUFFERS)} -apply_ndr none
 CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# The top's registers crowd at the spine's east end, where the output
+# buffer's 3,634 lie. The builder splits the sinks at each level with at most
+# 60% on one side by default, so clusters from the east end went to western
+# branches: one branch point at x = 322 um drove leaves at x = 701 um through
+# repair buffers, and those registers came 200 to 360 ps after the others on
+# the routed top (run R17), which set its port timing and its skew. With up
+# to 90% on one side the top's register branches spread 966 to 1,099 ps at
+# the tree stage, against 982 to 1,182 ps (estimates, SS).
+TOP_CTS_FLAGS = $(CTS_FLAGS) -clustering_unbalance_ratio 0.9
+
 # The repair with global-routing parasitics is left out: it routes the nets
 # that it changes incrementally, which with overflow left stops the stage
 # (GRT-0116, run R12), and it takes long. Setup and hold that remain after
@@ -78,11 +88,11 @@ SLICE_GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.05 M5 0.25
 # minutes for its 11 iterations at 10 threads (run R13).
 DRT_ITERATIONS = 10
 
-# The top's detailed routing stops after iteration 1, so that its GDS and
-# its sign-off run come first: 45,315 and 6,214 violations after iterations
-# 0 and 1, 13 and 12 minutes at 9 threads (run R16). More iterations are
-# open in the pending list (top_route).
-TOP_DRT_ITERATIONS = 1
+# The top's detailed routing stops after iteration 6. Bounded at iteration
+# 1 so that its GDS and first sign-off runs came first, it left 6,214 and
+# 6,451 violations (runs R16, R17; 13 and 12 minutes an iteration at 9
+# threads for the first two).
+TOP_DRT_ITERATIONS = 6
 
 # The routed database's ECO repairs setup through this share of the failing
 # endpoints.
@@ -256,9 +266,9 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
-  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
+  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
-	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
+	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
 
 $(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS)))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
