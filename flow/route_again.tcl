@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 # Reads the ECO's database (ECO_DB), destroys the wires of every signal net,
 # routes all of them again, globally and in detail, with the route stage's
-# settings, reports the timing of the new wires and writes 5_2_route.odb,
-# which the flow's fill-cell step reads.
+# settings, writes 5_2_route.odb, which the flow's fill-cell step reads, and
+# then reports the timing of the new wires.
 #
 # Only the changed nets' wires were destroyed at first, and the detailed
 # router then saw 3.9 million violations after its first iteration and
@@ -52,6 +52,11 @@ append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$drt_args
 
+# The database is written before extraction: extract_parasitics drops the
+# wires' patches, and in run R18 four M2 wires, vias or pins of the database
+# were missing from the GDS (signoff's drc and lvs, gds/wires).
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # ============================================================================
 # Timing of the new wires
 # ============================================================================
@@ -66,5 +71,3 @@ puts [format "ECO rerouted setup %9.1f ps  tns %12.1f ps  hold %7.1f ps  slew %5
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
