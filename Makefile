@@ -140,8 +140,12 @@ $(SLICE)/1_synth.v: $(STAMPS)/slice_synth.sha256
 	$(SLICE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(SLICE)/1_2_yosys.v $@
 
-$(eval $(call content_stamp,slice_floorplan,$(SLICE)/1_synth.v flow/scan_swap.tcl \
-  $(addprefix flow/spe_slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
+# The outline and the level's settings (flow/common.mk, the level's
+# config.mk) shape the floorplan as well: a new outline leaves the
+# synthesized netlist as it is, so without them the floorplan would keep the
+# old die.
+$(eval $(call content_stamp,slice_floorplan,$(SLICE)/1_synth.v flow/scan_swap.tcl flow/common.mk \
+  $(addprefix flow/spe_slice/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
 $(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
 
@@ -252,8 +256,8 @@ $(TOP)/1_synth.v: $(STAMPS)/top_synth.sha256
 # restarts the top from its floorplan.
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/spe_slice,.lef _slow.lib _typical.lib _fast.lib)
 
-$(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scan_swap.tcl \
-  $(addprefix flow/spe/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
+$(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scan_swap.tcl flow/common.mk \
+  $(addprefix flow/spe/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sha256
 	$(TOP_FLOW) do-floorplan do-2_floorplan.sdc
 
