@@ -64,12 +64,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The slice outline is shared by both levels. It is sized from the first
-# synthesis for 53% utilization at placement, and is wider than tall by about
+# The slice outline is shared by both levels. It is wider than tall by about
 # half the spine, so that the die comes out at 2:1. Widths are whole
-# placement sites, heights whole rows.
-export SLICE_WIDTH   = 172.476
-export SLICE_HEIGHT  = 158.220
+# placement sites, heights whole rows. Sized first for 53% at placement
+# (172.476 x 158.220 um), the slice came to 57% routed and its global
+# routing overflowed by 1,247 in the band below the memories, where only M2
+# and M4 run across (run R13); each ECO there made it worse (run R18). Both
+# sides grew by 3.4%, for 53% routed as the specification asks: 50.4% after
+# global placement, overflow 118 (M2 6, M4 101, M5 11) and setup -2.3 ps
+# after the tree's repair, against -30.2 ps (trial run R20).
+export SLICE_WIDTH   = 178.308
+export SLICE_HEIGHT  = 163.620
 
 # ============================================================================
 # Placement
