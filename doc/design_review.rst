@@ -112,8 +112,9 @@ run that covers it.
      - Each bump is fed as points spread over its pad on dense M9 straps.
        The 3% is shared as 0.5% for the slice and 2.5% for the top.
      - ``signoff`` ir at both levels, the top with the bump map as sources
-       (``make bump-sources``): slice 1.60% against 0.5% in run R13, top
-       VDD 2.04% and VSS 2.81% against 2.5% in run R17; both open
+       (``make bump-sources``): slice 1.56% VDD and 1.58% VSS against 0.5%
+       in run R18, top VDD within 2.5% and VSS 2.86% against 2.5% in run
+       R19; both open
    * - DR10
      - A keyed 32 x 32 multiply, a multiply-high by the slice count and a
        decode take about 1.03 ns at SS, against about 0.86 ns in one cycle.

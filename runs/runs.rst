@@ -33,6 +33,9 @@ R14    spe         clock tree          -374.6    \-        +3.0      86        \
 R15    spe_slice   routed ECO          -4.1      -5.8      +10.0     2,185     \-      \-        r15_slice_eco.rst
 R16    spe         GDS, sign-off run   -412.4    -148,700  -155.1    741       5,621   229,898   r16_top_route.rst
 R17    spe         GDS, sign-off run   -405.4    -143,400  -112.4    727       5,867   229,898   r17_top_reorder.rst
+R18    spe_slice   GDS, sign-off run   -456.1    -450,300  -23.8     2,185     4,202   8,098     r18_slice_reroute.rst
+R19    spe         GDS, sign-off run   -292.5    -189,000  -85.8     692       208     230,171   r19_top_tree.rst
+R20    spe_slice   global routing      -2.3      \-        +7.5      118       \-      \-        r20_slice_outline.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -55,4 +58,9 @@ slack is the flow's after the routed database's repair, with the changed
 nets on placement estimates (an estimate), and its overflow the global
 route of every net from that placement. R16's and R17's slack and DRC
 figures are the sign-off command's, as R13's; their area is the flow's
-design area, the eight slices included.
+design area, the eight slices included. R18's and R19's figures are the
+sign-off command's (R19's hold is its worst, at SS; R19's run was ended by
+the machine's memory limit after its timing checks, and its layout checks
+ran again on their own); R18's DRC is the router's count after iteration
+10. R20 is a trial of a larger slice outline in a scratch build, its slack
+the flow's after the tree's repair (an estimate).
