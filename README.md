@@ -15,9 +15,9 @@ The design is implemented in ASAP7 as a top level around eight copies of one
 hardened slice, at 1.000 ns, with a timing ECO to 0.9615 ns to follow. It is
 not signed off.
 
-![Routed slice: eight macros along the north edge, logic band to the south](runs/spe_slice.png)
+![Routed slice (run R18): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R17): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R19): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -35,30 +35,30 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -30.2 ps after repair of the worst tenth, hold +7.9 ps with 1,166 hold buffers (placement parasitics, the flow's report) | R12, R13 |
-| Slice timing, routed, extracted (`signoff`) | 0 | setup -476.0 ps at SS, -242.2 at TT, -104.2 at FF; hold -5.6 ps at SS, -29.1 at FF; no repair after routing | R13 |
-| Slice ECO on the routed database | 0 | setup -4.1 ps, hold +10.0 ps after repair (estimate: the 4,192 changed nets on placement estimates); the reroute of every net from that placement reached 10,573 violations after iteration 4 (R13: 8,896) and had not ended | R15 |
-| Slice routing | no overflow, no violation | global routing total overflow 1,247 with M4's capacity freed (4,641 in R12); detailed routing left 2,849 violations after 11 iterations, still falling | R13 |
-| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 11 rules broken where the router's violations lie; 238 shorts | R13 |
-| Slice static IR drop (`signoff`) | 0.5% share of 3% | 1.60% VDD, 1.61% VSS | R13 |
-| Slice utilization | 53% | 54% after global placement, 57% routed | R12, R13 |
+| Slice timing, routed, extracted (`signoff`) | 0 | setup -456.1 ps at SS, -218.3 at TT, -76.1 at FF; hold -23.8 ps at FF, met at SS and TT (R13: -476.0 and -29.1) | R18 |
+| Slice ECO on the routed database | 0 | setup -4.1 ps, hold +10.0 ps after repair (estimate: the 4,192 changed nets on placement estimates, R15); routing every net again from that placement lost it: -456.1 ps and -23.8 ps at sign-off, 4,202 router violations (R18) | R15, R18 |
+| Slice routing | no overflow, no violation | first outline: global overflow 1,247, 2,849 violations left after 11 iterations (R13); 2,185 and 4,202 after the ECO (R18); the outline for 53% routed: global overflow 118 (trial, not yet routed in detail) | R13, R18, R20 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 15 rules and 222 shorts where the router's violations lie, and 4 wires missing from the GDS, the patches that the reroute's extraction dropped (mended since); R13: 11 rules, 238 shorts | R18 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 1.56% VDD, 1.58% VSS | R18 |
+| Slice utilization | 53% | first outline 54% after global placement, 57% routed (R13); outline grown 3.4% a side: 50.4% after global placement, for 53% routed | R13, R20 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
-| Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels | R06 |
+| Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels (R06 to R19); about 756.5 x 378.3 um with the new slice outline, at the top's next build | R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, 35 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19; 41 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 15.95% in the routed slice, 18.34% at the routed top | R13, R16 |
-| Top routing | no overflow, no violation | global routing total overflow 727 in 10 extra iterations (11 min); detailed routing bounded at iteration 1: 44,853 and 6,451 violations | R17 |
-| Top timing, routed, extracted (`signoff`) | 0 | setup -405.4 ps at SS, -133.6 at TT; hold -41.0 ps at SS, -112.4 at FF | R17 |
-| Top equivalence and gate-level runs (`signoff`) | pass | every register equal, every gate-level run passes (R17; both failed in R16 from the scan reorder, since mended); equivalence and the RTL comparison pass on R17's files with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles | R17 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | VDD 2.04%, VSS 2.81% | R17 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 17 rules where the router's violations lie; 278 shorts | R16 |
-| Top sign-off run, whole | SIGNOFF PASS | SIGNOFF FAIL; R17 ran the layout checks again without drc | R16, R17 |
-| Clock skew through the hierarchy | at most 100 ps | 437.3 ps at SS (top registers spread 359 ps) | R17, `make check-skew` |
-| Flat timing across the hierarchy | 0 | setup -781.8 ps at SS | R16, `make check-flat-timing` |
-| Idle power against full load, standard cells | at most 15% | 39.9% (66.8 of 167.5 mW) | R16, `make check-idle-power` |
-| Channels between slices | at most 12 um | 10.836 um widest | R16, `make check-channels` |
+| SLVT share of logic cells | at most 32% | 17.79% in the routed slice, 18.06% at the routed top | R18, R19 |
+| Top routing | no overflow, no violation | global routing total overflow 692; detailed routing to iteration 6: 208 violations, all M5 at the spine's edges | R19 |
+| Top timing, routed, extracted (`signoff`) | 0 | setup -292.5 ps at SS, -57.1 at TT, -3.3 at FF; hold -85.8 ps at SS, -81.6 at FF; 293 slew pins at SS (R17: -405.4, -112.4, 708) | R19 |
+| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R19 |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | VDD within it, VSS 2.86% | R19 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 15 rules, most of the markers from the slice's dropped patches (R18); 1 short (R16: 17 rules, 278 shorts) | R19 |
+| Top sign-off run, whole | SIGNOFF PASS | R19: every check that judges the design ran, in two runs (the whole run was ended by the machine's memory limit after its timing checks, the rest ran on their own), none failing outside the pending list; no record was written, so `runs/signoff.csv` keeps R16's top figures | R16, R19 |
+| Clock skew through the hierarchy | at most 100 ps | 300.8 ps at SS, 232.6 ps at FF (top registers spread 259 ps; R17 437.3 ps) | R19, `make check-skew` |
+| Flat timing across the hierarchy | 0 | setup -456.1 ps at SS (the slice's own), top to slice -422.9 ps; hold -87.2 ps at FF (R16: -781.8 ps setup) | R19, `make check-flat-timing` |
+| Idle power against full load, standard cells | at most 15% | 39.6% (67.2 of 169.4 mW) | R19, `make check-idle-power` |
+| Channels between slices | at most 12 um | 10.836 um widest | R19, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -106,7 +106,7 @@ repository.
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R17), not yet as one call from a clean checkout |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R19), not yet as one call from a clean checkout: from RTL, the slice alone takes longer than a working session here (about 5 h to GDS with its ECO) |
 
 ## Status
 
@@ -115,30 +115,34 @@ review table, the whole RTL at full size, the bench with 100% line and branch
 coverage, the throughput and latency goals, both levels placed at 1.000 ns
 on their designed floorplans, scan chains stitched and shifted at both levels,
 and the four-state reset check. Both levels are routed and streamed to GDS,
-and `signoff` has run whole on each (slice run R13, top run R16).
+and `signoff` has run whole on each (slice runs R13 and R18, top runs R16
+and R19; R19's whole run was ended by the machine's memory limit after its
+timing checks, and the rest ran on their own). Equivalence, the RTL
+comparison, gate-level runs, power, crossings and structure pass at both
+levels.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
 
 Open, each listed in `signoff/pending`:
 
-- The routed slice (run R13) fails routing, DRC and LVS with the detailed
-  router's 2,849 violations, left between x = 20 and 60 um below the
-  memories, where only that band carries horizontal wires, and its timing
-  (setup -476.0 ps at SS) had no repair after routing. The routed
-  database's ECO (run R15) repairs it to -4.1 ps of setup and +10.0 ps of
-  hold on estimates, with about 900 buffers; routing every net again from
-  that placement raised the global overflow from 1,247 to 2,185, and its
-  detailed route had not ended. The static drop is 1.6% against the slice's
-  0.5%.
-- The top (runs R16 and R17) is routed with detailed routing bounded at
-  iteration 1. Its first whole sign-off run found the scan reorder had
-  rewired a gate at the end of a chain (equivalence and every gate-level
-  run failed); the reorder is mended and the top was rebuilt from its clock
-  tree (R17). Timing misses by -412 ps of setup at SS and -155 ps of hold at
-  FF, from hold cells on the `dout_ready` paths and the output buffer's
-  late clock; skew through the hierarchy is 457 ps against 100 ps and flat
-  setup -782 ps (R16).
+- The slice of the first outline (runs R13, R18) keeps thousands of the
+  detailed router's violations in the band below the memories, where only
+  M2 and M4 run across, and its timing misses by -456 ps at SS on long
+  wires through that band. Repair on the routed database reached -4.1 ps on
+  estimates (R15), but routing every net again undid it (R18). The outline
+  has grown 3.4% on each side for the specification's 53% routed: global
+  overflow 118 against 1,247 and -2.3 ps after the tree (trial R20); its
+  detailed routing, views and sign-off, and the top on it, are the next
+  build. The slice's static drop is 1.6% against 0.5%.
+- The top (run R19: its tree split by place, slew margins, routing to the
+  end) misses setup by -292 ps at SS, from the verdict's insert key into a
+  slice's input, and hold by -86 ps, from the intake into the delay line;
+  it has no repair after routing yet. 208 router violations and one short
+  remain at the spine's edges. Skew through the hierarchy is 301 ps against
+  100 ps; port registers sit up to 122 ps from the mean arrival. The top's
+  own scan chain (the timebase's tb_clk flops) takes its port budgets from
+  clk, which sets scan_out[0]'s output hold miss.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
@@ -148,5 +152,7 @@ Open, each listed in `signoff/pending`:
   pair of banks.
 - Icarus 13 stops on the RTL, so the four-state reset check reads the
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
-  top.
+  top, and idle power is 39.6% of full load against 15% (R19), half of it
+  in the clock.
+- `make signoff` has not run as one call from a clean checkout.
 - The timing ECO to 1.04 GHz has not started.
