@@ -106,7 +106,7 @@ repository.
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R19), not yet as one call from a clean checkout: from RTL, the slice alone takes longer than a working session here (about 5 h to GDS with its ECO) |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R19), not yet as one call from a clean checkout: from RTL, the slice alone takes about 5 h to GDS with its ECO |
 
 ## Status
 
