@@ -77,10 +77,25 @@ set_output_delay {*}$outside -min 0 [get_ports {evt_valid evt_data[*]}]
 # its slice, up to 700 um along the spine from the edge pins, so they keep
 # only 10% of the period outside.
 set scan_ps [expr {0.10 * $core_period}]
-set_input_delay {*}$outside -max $scan_ps [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $scan_ps [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chain 0 holds the timebase's tb_clk registers, so its two ports take
+# their budgets from tb_clk's mean arrival; the other chains are clk's.
+set timebase_outside [at_mean_arrival tb_clk]
+set core_scan_in  [get_ports scan_en]
+set core_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  switch -- [get_full_name $port] {
+    {scan_in[0]} - {scan_out[0]} {}
+    default { if {[string match scan_in* [get_full_name $port]]} { lappend core_scan_in $port } else { lappend core_scan_out $port } }
+  }
+}
+set_input_delay {*}$outside -max $scan_ps $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max $scan_ps $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$timebase_outside -max $scan_ps [get_ports {scan_in[0]}]
+set_input_delay {*}$timebase_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$timebase_outside -max $scan_ps [get_ports {scan_out[0]}]
+set_output_delay {*}$timebase_outside -min 0 [get_ports {scan_out[0]}]
 
 # ============================================================================
 # Timebase into the core clock

@@ -26,7 +26,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
+# Each rail's bumps stand 50 um apart, VDD's at 25 um plus 50 um steps and
+# VSS's at 50 um plus 50 um steps. With M9 at a 12.5 um pitch the VSS pads
+# had one strap under them and VDD's two, and VSS dropped 2.86% (run R19).
+# At a 10 um pitch, VSS's straps centred at 5 um plus 10 um steps and VDD's
+# at 10 um steps (the core starts at 1.08 um), every pad of either rail has
+# two of its straps 5 um either side of its centre.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.92
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
