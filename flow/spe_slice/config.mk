@@ -44,6 +44,7 @@ export MAX_ROUTING_LAYER     = M5
 export PLACE_DENSITY = 0.66
 export SCAN_CHAINS   = 2
 export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/pockets.tcl
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pin_keepout.tcl
 # The timing-driven placer keeps its buffers (the platform's default): run
 # R11 took them out, for an overflow that run R12 traced to the clock tree's
 # routing rules instead, and lost placement slack (-16.9 against +0.1 ps).
