@@ -46,15 +46,12 @@ CTS_FLAGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CTS_BUFFERS)} -apply_ndr none
 CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# The top's registers crowd at the spine's east end, where the output
-# buffer's 3,634 lie. The builder splits the sinks at each level with at most
-# 60% on one side by default, so clusters from the east end went to western
-# branches: one branch point at x = 322 um drove leaves at x = 701 um through
-# repair buffers, and those registers came 200 to 360 ps after the others on
-# the routed top (run R17), which set its port timing and its skew. With up
-# to 90% on one side the top's register branches spread 966 to 1,099 ps at
-# the tree stage, against 982 to 1,182 ps (estimates, SS).
-TOP_CTS_FLAGS = $(CTS_FLAGS) -clustering_unbalance_ratio 0.9
+# The top's trunk (flow/spe/clock_trunk.tcl) leaves the builder only the
+# compact trees below its taps, which the default split of at most 60% on one
+# side suits. The builder's own tree of the whole spine sent east-end clusters
+# to western branch points with it (run R17), and with up to 90% gave its
+# last branch buffers 1 to 31 leaf buffers each (run R19).
+TOP_CTS_FLAGS = $(CTS_FLAGS)
 
 # The repair with global-routing parasitics is left out: it routes the nets
 # that it changes incrementally, which with overflow left stops the stage
@@ -271,7 +268,7 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
-  flow/spe/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
+  $(addprefix flow/spe/,clock.tcl clock_trunk.tcl clock_taps.tcl),$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
 

@@ -232,12 +232,17 @@ current flow, which is listed as open.
 --------------
 
 The clock enters on the west edge at the spine. The slice's tree runs from its
-clock pin through the root gate to its registers and macros. The top's tree
-drives its own registers and the slices' clock pins, and balances its
-registers against the slice pins plus the slice's insertion delay. At SS the
-slice's insertion delay is estimated at 230 ps and the top's wire to the
-farthest slice pin at 230 ps, so the top's registers are balanced at about
-460 ps.
+clock pin through the root gate to its registers and macros. The top's clock
+runs from the port to the die centre and on along the spine in symmetric
+binary trunks: one to the four slice columns, where one buffer drives the
+north and the south slice's clock pins, one to sixteen equal bands for the
+top's ungated registers, and one from each root gate's output for that gate's
+registers. In each band a tap drives a tree that the tree builder grows over
+the band's registers. Delay buffers in front of the taps and the trunks then
+bring the top's registers to the slices' clock pins plus the slice's latency
+from its clock pin to its registers, which its Liberty view gives (505 ps at
+SS in the views of run R13's slice). The top's registers are then balanced at
+about 1,050 ps.
 
 The skew between any two registers of the design, through the hierarchy, is
 at most 100 ps. It is shared out as 30 ps inside a slice, 40 ps inside the top,

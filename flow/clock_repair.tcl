@@ -21,7 +21,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/clock_balance.tcl
+# The top's trunk taps are balanced by flow/spe/clock_taps.tcl instead.
+if { ![skipped SKIP_CLOCK_BALANCE] } {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+}
 
 # The balance moved the mean arrival that the port budgets count from.
 read_sdc $::env(FLOW_SDC)

@@ -75,4 +75,6 @@ export SCAN_CHAINS   = $(shell echo $$((1 + 2 * $(SLICES))))
 # ============================================================================
 # Clock tree
 # ============================================================================
-export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export PRE_CTS_TCL        = $(BLOCK_DIR)/clock_trunk.tcl
+export POST_CTS_TCL       = $(BLOCK_DIR)/clock.tcl
+export SKIP_CLOCK_BALANCE = 1

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The top's tree runs on M4 to M7, well below the platform's clock wire
-# average of 51 ohm/um.
-set_wire_rc -clock -layer M6
+# The top's clock trunks route on M4 and M5 (55% and 41% of their length in
+# run R19, 20 ohm/um), so the estimate takes M4. Estimated on M6 (12 ohm/um),
+# R19's tree came out 115 ps later once routed and the slices' pins 53 ps
+# later. On M4 the estimate of the same tree falls 64 and 13 ps short.
+set_wire_rc -clock -layer M4
