@@ -242,6 +242,7 @@ foreach bterm [$block getBTerms] {
   foreach inst $flops {
     [$inst findITerm SI] disconnect
   }
+  set end_net [$end_pin getNet]
   $end_pin disconnect
   set net $source
   foreach inst $order {
@@ -249,6 +250,15 @@ foreach bterm [$block getBTerms] {
     set net [reorder_output_net $inst]
   }
   $end_pin connect $net
+
+  # A port's old net can keep other loads, as where a repair buffer drove
+  # the port and a functional gate. Under the port's name it would stand for
+  # the port in the written netlist, beside the port's new driver (run R21:
+  # two drivers on scan_out[1], and eight memory inputs that differed from
+  # the RTL), so it is renamed.
+  if { $end_kind eq "bterm" && [$end_net getName] eq [$end_pin getName] } {
+    $end_net rename "scan_end_[incr ::scan_leaf_nets]"
+  }
   incr steps [expr {[dict size $leaves] - 1}]
   incr chains_done
 }
