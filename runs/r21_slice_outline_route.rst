@@ -27,7 +27,7 @@ keep-outs.
 =========================================  ============  ============
 Figure                                     R13 outline   R21
 =========================================  ============  ============
-Utilization, placement / routed           54% / 57%     51% / see 4
+Utilization, placement / routed           54% / 57%     51% / \-
 Clock balance buffers, branch spread, ps   93            134, -3.6/+28.0
 Setup after the tree's repair, ps          -30.2         -60.8
 Hold after the tree's repair, ps           +7.9          +7.8
@@ -90,3 +90,74 @@ pins over the slew limit: worse in setup than the route before the ECO
 estimates want them, and routing every net again from that placement lays
 long wires on other tracks, so the estimate that the repair closed on does
 not hold for the new wires. Hold kept most of its repair (-79.8 to -3.1 ps).
+
+5. Sign-off run
+===============
+
+``signoff run signoff/spe_slice.toml -j 8 --record``, whole, both modes,
+every corner: SIGNOFF FAIL, 13 minutes.
+
+==============  ============================================================
+Check           Result
+==============  ============================================================
+structure       two drivers on scan_out[1] in the netlist (section 6)
+equiv           2 registers and 8 memory inputs differ from the synthesized
+                netlist (section 6)
+rtl, gatesim    fail from the same netlist defect
+slack           setup -373.7 ps at SS (1,835 of 20,844 endpoints), -100.8
+                ps at TT, met at FF; hold -3.1 ps at FF (2 endpoints)
+electrical      730 pins over the slew limit at SS (worst 1.136 ns), 2 over
+                the capacitance limit
+clocks          pass; the pending row for the clock slew is removed
+routing         966 violations in 24 rule items, 891 of them between x =
+                40 and 60 um
+drc             7 rules (V1.S.3 69, M4.AUX.3 26, M4.S.1 24, M4.S.2 20,
+                V4.S.1-2-3 6, M5.S.2 2, V3.S.2 2); R18: 15 rules
+lvs             107 shorts (R18: 222 and 4 missing wires)
+ir              0.743% VDD, 0.871% VSS against 0.5% (R18: 1.56%, 1.58%)
+others          lock, grid, placement, size, macros, crossings, design,
+                parasitics, corners, coverage, bench, exceptions,
+                constrained, sdc, power, mutants: pass
+==============  ============================================================
+
+The slice's scan shift check (``make scan-sim LEVEL=spe_slice``) did not
+build its testbench on this netlist.
+
+6. The netlist defect
+=====================
+
+The clock tree stage's scan reorder (``flow/scan_reorder.tcl``) moves each
+chain's end to the chain's new last flop. On this placement a repair buffer
+drove a net that carried both the port scan_out[1] and a buffer to
+functional logic, and that net bore the port's name. The reorder took the
+port off it, and the net kept its name and its load. In the database the
+two nets stay apart, but in the written netlist the net named scan_out[1]
+is the port: the repair buffer and the new last flop both drive it, and the
+functional logic behind the old net reads the port's value. The sign-off
+command's equivalence check on each stage's database located it: the
+placed database passes, the tree's fails. The reorder now renames such a
+net; on this run's placed database the old script leaves a second driver
+of scan_out[1] in the written netlist and the new one does not. The layout
+itself is not affected, but the slice is rebuilt from its clock tree with
+the fix before the top uses it.
+
+7. What it showed
+=================
+
+The outline for 53% routes: 190 violations on the first route against
+2,849, static drop down to 0.74% and 0.87% from 1.56% and 1.58% (still over
+the slice's 0.5%), and pins clear of the straps. Timing does not close. The estimates after the tree (-60.8 ps,
+hold +7.8 ps) miss the routed figures by 280 ps of setup and 88 ps of hold,
+because long nets and clock leaves are routed on M2 and M3, and the ECO's
+repair again did not survive routing every net anew (-340.2 ps routed,
+-16.4 ps repaired on estimates, -373.7 ps rerouted). ``runs/spe_slice.png``
+is this run's final database.
+
+8. Next
+=======
+
+- Rebuild the slice from its clock tree with the reorder's fix.
+- Route only the nets that the ECO changes, on the first route's wires.
+- Estimate clock and long signal nets on the layers that the router uses,
+  or steer them to M4 and M5, so that the tree stage's repair sees the
+  routed delays.

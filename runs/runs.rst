@@ -36,6 +36,8 @@ R17    spe         GDS, sign-off run   -405.4    -143,400  -112.4    727       5
 R18    spe_slice   GDS, sign-off run   -456.1    -450,300  -23.8     2,185     4,202   8,098     r18_slice_reroute.rst
 R19    spe         GDS, sign-off run   -292.5    -189,000  -85.8     692       208     230,171   r19_top_tree.rst
 R20    spe_slice   global routing      -2.3      \-        +7.5      118       \-      \-        r20_slice_outline.rst
+R21    spe_slice   GDS, sign-off run   -373.7    -343,700  -3.1      631       1,056   8,164     r21_slice_outline_route.rst
+R22    spe         clock tree          -0.7      \-        +10.1     \-        \-      \-        r22_top_trunk.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -63,4 +65,8 @@ sign-off command's (R19's hold is its worst, at SS; R19's run was ended by
 the machine's memory limit after its timing checks, and its layout checks
 ran again on their own); R18's DRC is the router's count after iteration
 10. R20 is a trial of a larger slice outline in a scratch build, its slack
-the flow's after the tree's repair (an estimate).
+the flow's after the tree's repair (an estimate). R21's figures are the
+sign-off command's (hold at FF), its overflow and DRC those of the reroute
+after the ECO; its netlist is not the layout's (see its record). R22 is a
+trial of the top's clock trunk on R19's placement in a scratch build, its
+slack the flow's after the tree's repair (an estimate).

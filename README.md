@@ -15,7 +15,7 @@ The design is implemented in ASAP7 as a top level around eight copies of one
 hardened slice, at 1.000 ns, with a timing ECO to 0.9615 ns to follow. It is
 not signed off.
 
-![Routed slice (run R18): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
+![Routed slice (run R21): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
 ![Routed top (run R19): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
@@ -35,18 +35,18 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -30.2 ps after repair of the worst tenth, hold +7.9 ps with 1,166 hold buffers (placement parasitics, the flow's report) | R12, R13 |
-| Slice timing, routed, extracted (`signoff`) | 0 | setup -456.1 ps at SS, -218.3 at TT, -76.1 at FF; hold -23.8 ps at FF, met at SS and TT (R13: -476.0 and -29.1) | R18 |
-| Slice ECO on the routed database | 0 | setup -4.1 ps, hold +10.0 ps after repair (estimate: the 4,192 changed nets on placement estimates, R15); routing every net again from that placement lost it: -456.1 ps and -23.8 ps at sign-off, 4,202 router violations (R18) | R15, R18 |
-| Slice routing | no overflow, no violation | first outline: global overflow 1,247, 2,849 violations left after 11 iterations (R13); 2,185 and 4,202 after the ECO (R18); the outline for 53% routed: global overflow 118 (trial, not yet routed in detail) | R13, R18, R20 |
-| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 15 rules and 222 shorts where the router's violations lie, and 4 wires missing from the GDS, the patches that the reroute's extraction dropped (mended since); R13: 11 rules, 238 shorts | R18 |
-| Slice static IR drop (`signoff`) | 0.5% share of 3% | 1.56% VDD, 1.58% VSS | R18 |
-| Slice utilization | 53% | first outline 54% after global placement, 57% routed (R13); outline grown 3.4% a side: 50.4% after global placement, for 53% routed | R13, R20 |
+| Slice timing, routed, extracted (`signoff`) | 0 | setup -373.7 ps at SS, -100.8 at TT, met at FF; hold -3.1 ps at FF (R18 on the first outline: -456.1 ps, -23.8 ps) | R21 |
+| Slice ECO on the routed database | 0 | setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed; routing every net again gave -373.7 ps (R21; R15 and R18 alike on the first outline) | R21 |
+| Slice routing | no overflow, no violation | 53% outline: global overflow 129 and 190 violations after 11 iterations on the first route; after the ECO's reroute 631 and 1,056 (R21); first outline 1,247 and 2,849 (R13) | R21 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 7 rules and 107 shorts where the router's violations lie (R18: 15 rules, 222 shorts) | R21 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.74% VDD, 0.87% VSS (R18: 1.56%, 1.58%) | R21 |
+| Slice utilization | 53% | first outline 54% after global placement, 57% routed (R13); outline grown 3.4% a side: 51% after detailed placement, routed figure not measured | R13, R21 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels (R06 to R19); about 756.5 x 378.3 um with the new slice outline, at the top's next build | R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19; 41 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18), testbench does not build on R21's netlist (its netlist defect); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19; 41 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 17.79% in the routed slice, 18.06% at the routed top | R18, R19 |
 | Top routing | no overflow, no violation | global routing total overflow 692; detailed routing to iteration 6: 208 violations, all M5 at the spine's edges | R19 |
@@ -55,7 +55,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | VDD within it, VSS 2.86% | R19 |
 | Top DRC and LVS (`signoff`) | no error beyond a stock block's | 15 rules, most of the markers from the slice's dropped patches (R18); 1 short (R16: 17 rules, 278 shorts) | R19 |
 | Top sign-off run, whole | SIGNOFF PASS | R19: every check that judges the design ran, in two runs (the whole run was ended by the machine's memory limit after its timing checks, the rest ran on their own), none failing outside the pending list; no record was written, so `runs/signoff.csv` keeps R16's top figures | R16, R19 |
-| Clock skew through the hierarchy | at most 100 ps | 300.8 ps at SS, 232.6 ps at FF (top registers spread 259 ps; R17 437.3 ps) | R19, `make check-skew` |
+| Clock skew through the hierarchy | at most 100 ps | 300.8 ps at SS, 232.6 ps at FF (top registers spread 259 ps; R17 437.3 ps); the top's new trunk spreads its registers 37.5 ps at the tree stage (trial R22, estimate, not routed) | R19, R22, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -456.1 ps at SS (the slice's own), top to slice -422.9 ps; hold -87.2 ps at FF (R16: -781.8 ps setup) | R19, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 39.6% (67.2 of 169.4 mW) | R19, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.836 um widest | R19, `make check-channels` |
@@ -115,34 +115,36 @@ review table, the whole RTL at full size, the bench with 100% line and branch
 coverage, the throughput and latency goals, both levels placed at 1.000 ns
 on their designed floorplans, scan chains stitched and shifted at both levels,
 and the four-state reset check. Both levels are routed and streamed to GDS,
-and `signoff` has run whole on each (slice runs R13 and R18, top runs R16
+and `signoff` has run whole on each (slice runs R13, R18 and R21, top runs R16
 and R19; R19's whole run was ended by the machine's memory limit after its
 timing checks, and the rest ran on their own). Equivalence, the RTL
-comparison, gate-level runs, power, crossings and structure pass at both
-levels.
+comparison, gate-level runs, power, crossings and structure pass at the top
+(R19) and passed on the slice through R18; on R21's slice netlist the first
+four fail (a naming defect of the scan reorder, fixed since).
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
 
 Open, each listed in `signoff/pending`:
 
-- The slice of the first outline (runs R13, R18) keeps thousands of the
-  detailed router's violations in the band below the memories, where only
-  M2 and M4 run across, and its timing misses by -456 ps at SS on long
-  wires through that band. Repair on the routed database reached -4.1 ps on
-  estimates (R15), but routing every net again undid it (R18). The outline
-  has grown 3.4% on each side for the specification's 53% routed: global
-  overflow 118 against 1,247 and -2.3 ps after the tree (trial R20); its
-  detailed routing, views and sign-off, and the top on it, are the next
-  build. The slice's static drop is 1.6% against 0.5%.
+- The slice on the outline for 53% (run R21) routes with 190 violations
+  left on its first route, but its timing misses by -374 ps at SS after the
+  routed ECO and a reroute of every net, which undid the repair again
+  (-16.4 ps on estimates). Its written netlist is not its layout's: the
+  scan reorder left a net under the name of scan_out[1], so sign-off's
+  structure, equivalence, RTL and gate-level checks fail and the scan shift
+  check does not build. The reorder is fixed and the slice is rebuilt from
+  its clock tree next; the top is then rebuilt on its views. Static drop is
+  0.74% and 0.87% against 0.5%.
 - The top (run R19: its tree split by place, slew margins, routing to the
   end) misses setup by -292 ps at SS, from the verdict's insert key into a
   slice's input, and hold by -86 ps, from the intake into the delay line;
-  it has no repair after routing yet. 208 router violations and one short
-  remain at the spine's edges. Skew through the hierarchy is 301 ps against
-  100 ps; port registers sit up to 122 ps from the mean arrival. The top's
-  own scan chain (the timebase's tb_clk flops) takes its port budgets from
-  clk, which sets scan_out[0]'s output hold miss.
+  it has no repair after routing yet. Skew through the hierarchy is 301 ps
+  against 100 ps; port registers sit up to 122 ps from the mean arrival.
+  Fixes that take effect at its next build: a clock trunk with balanced
+  taps (trial R22), chain 0's scan ports timed against tb_clk, M9 straps
+  under every bump pad, and slice pins clear of the slices' supply straps,
+  which caused the 208 router violations at the spine's edges.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
