@@ -168,20 +168,21 @@ $(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256
 	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt do-5_2_route
 	cp $(SLICE)/5_2_route.odb $@
 
-# The routed database's ECO: repair with the routed wires' parasitics
-# (flow/route_eco.tcl), then every signal net routed again from the repaired
-# placement with the route stage's settings (flow/route_again.tcl), which
-# writes the database that the flow's fill-cell step reads.
-$(eval $(call content_stamp,slice_eco,$(SLICE)/5_2_route_drt.odb flow/route_eco.tcl,$(ECO_TNS_PERCENT)))
+# The routed database's ECO: repair with the routed wires' parasitics and
+# global routes for the nets that it changed (flow/route_eco.tcl), then
+# every signal net routed again in detail along the global routes that the
+# database holds (flow/route_again.tcl), which writes the database that the
+# flow's fill-cell step reads.
+$(eval $(call content_stamp,slice_eco,$(SLICE)/5_2_route_drt.odb flow/route_eco.tcl,$(ECO_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS)))
 $(SLICE)/5_2_route_eco.odb: $(STAMPS)/slice_eco.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	  ECO_DB=5_2_route_drt.odb ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) run
+	  ECO_DB=5_2_route_drt.odb ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) \
+	  GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' run
 
-$(eval $(call content_stamp,slice_again,$(SLICE)/5_2_route_eco.odb flow/route_again.tcl,$(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS)))
+$(eval $(call content_stamp,slice_again,$(SLICE)/5_2_route_eco.odb flow/route_again.tcl,$(DRT_ITERATIONS)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_2_route_again \
-	  ECO_DB=5_2_route_eco.odb GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' \
-	  DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
+	  ECO_DB=5_2_route_eco.odb DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))

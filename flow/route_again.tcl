@@ -1,15 +1,20 @@
 # ----------------------------------------------------------------------------
-# route_again.tcl: routing of the repaired database from its placement
+# route_again.tcl: detailed routing of the repaired database
 # ----------------------------------------------------------------------------
-# Reads the ECO's database (ECO_DB), destroys the wires of every signal net,
-# routes all of them again, globally and in detail, with the route stage's
-# settings, writes 5_2_route.odb, which the flow's fill-cell step reads, and
-# then reports the timing of the new wires.
+# Reads the ECO's database (ECO_DB), destroys the wires of every signal net
+# and routes all of them again in detail along the global routes that the
+# database holds: the route stage's for the nets that the ECO left alone,
+# the ECO's own for the nets that it changed (flow/route_eco.tcl). It writes
+# 5_2_route.odb, which the flow's fill-cell step reads, and then reports the
+# timing of the new wires.
 #
 # Only the changed nets' wires were destroyed at first, and the detailed
 # router then saw 3.9 million violations after its first iteration and
-# stopped with a segmentation fault (run R15), so every signal net is routed
-# again, as in the route stage.
+# stopped with a segmentation fault (run R15); with the other nets' wires
+# kept, a later trial stalled at 17,149 violations. Routing every net again
+# globally as well lost the repair (run R21: -16.4 ps estimated after the
+# repair, -373.7 ps on the new route). Every net is therefore routed again
+# in detail, but along the global routes that the repair was timed against.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) 5_1_grt.sdc
 
@@ -27,16 +32,19 @@ foreach net [$block getNets] {
 }
 puts "ECO wires destroyed $destroyed"
 
-# ============================================================================
-# Global routing
-# ============================================================================
-if { [env_var_exists_and_non_empty GRT_ADJUSTMENTS] } {
-  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
+# A net with two pins or more and no global route would get no guide: the
+# stage fails rather than leave it open.
+set unguided 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } { continue }
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    puts "ECO net without a global route: [$net getName]"
+    incr unguided
   }
 }
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_again.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+if { $unguided > 0 } {
+  error "ECO: $unguided nets have no global route"
+}
 
 # ============================================================================
 # Detailed routing, with the flow's own arguments

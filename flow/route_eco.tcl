@@ -2,7 +2,7 @@
 # route_eco.tcl: electrical and timing repair on the routed database
 # ----------------------------------------------------------------------------
 # Runs on the detailed router's database (ECO_DB, in the results folder) and
-# writes 5_2_route_eco.odb, which flow/route_again.tcl then routes again:
+# writes 5_2_route_eco.odb, which flow/route_again.tcl then routes in detail:
 #   1. parasitics of the routed wires (OpenRCX, the platform's rules), read
 #      for every corner;
 #   2. a port buffer on each scan output that a flop drives straight;
@@ -11,9 +11,16 @@
 #      flow's hold margin, nets that the repair changes being estimated from
 #      placement;
 #   4. legalisation of the new and resized cells only (the others are locked
-#      meanwhile).
-# The nets whose pins changed or moved are counted. The wires stay in the
-# database that this writes; they are not valid for the changed nets.
+#      meanwhile);
+#   5. global routes for the changed nets only: every other net keeps the
+#      global route of the route stage, so that the detailed route that
+#      follows lays the unchanged nets along the same paths.
+# The wires stay in the database that this writes; they are not valid for
+# the changed nets, and flow/route_again.tcl destroys them all.
+#
+# Before, every net was routed again globally from the repaired placement,
+# and the new paths undid the repair: setup -340.2 ps routed, -16.4 ps after
+# the repair (estimated), -373.7 ps on the new route (run R21; R18 alike).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) 5_1_grt.sdc
 
@@ -109,14 +116,83 @@ repair_design -verbose
 eco_report "design"
 
 set tns_percent [expr {[env_var_exists_and_non_empty ECO_TNS_PERCENT] ? $::env(ECO_TNS_PERCENT) : 10}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent -verbose
-eco_report "setup"
+# A share of 0 leaves setup as it is (a hold and electrical ECO only).
+if { $tns_percent > 0 } {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent -verbose
+  eco_report "setup"
+} else {
+  puts "ECO setup repair left out (ECO_TNS_PERCENT = 0)"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "hold"
 
 # ============================================================================
-# 4. Legalisation
+# 4. Legalisation, with the changed nets' global routes followed
 # ============================================================================
+# The global router follows changes only once its incremental mode has
+# started, and the repair above runs before it (its timing works on
+# placement estimates). Each net that the repair changed is marked for the
+# router by taking one of its pins off before the start and putting it back
+# after; the legalisation's moves are followed directly.
+proc eco_pin_shapes { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    lappend shapes [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Nets with a pin on a new, moved or differently shaped cell, and nets whose
+# pins differ from the snapshot.
+proc eco_changed_nets { block } {
+  global before_master before_place before_pins
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if { [dict exists $before_place $name] && [dict get $before_place $name] eq [$inst getLocation] } {
+      set old_master [[ord::get_db] findMaster [dict get $before_master $name]]
+      if { $old_master eq $master || [eco_pin_shapes $old_master] eq [eco_pin_shapes $master] } { continue }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } { continue }
+    set name [$net getName]
+    if { ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [eco_net_pins $net] } {
+      dict set changed $name $net
+    }
+  }
+  return $changed
+}
+
+if { [env_var_exists_and_non_empty GRT_ADJUSTMENTS] } {
+  foreach { layer adjustment } $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+set detached {}
+dict for { name net } [eco_changed_nets $block] {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    lappend detached $iterm $net
+  }
+}
+global_route -start_incremental
+foreach { iterm net } $detached {
+  $iterm connect $net
+}
+unset detached
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -132,24 +208,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $before_place $name] || [dict get $before_place $name] ne [$inst getLocation]
-                   || [dict get $before_master $name] ne [[$inst getMaster] getName]}]
-  if { !$moved } { continue }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } { dict set changed [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } { continue }
-  set name [$net getName]
-  if { ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [eco_net_pins $net] } {
-    dict set changed $name $net
-  }
-}
+set changed [eco_changed_nets $block]
 puts "ECO nets changed [dict size $changed] of [llength [$block getNets]]"
+
+# ============================================================================
+# 5. Global routes of the changed nets
+# ============================================================================
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# A changed net with two pins or more and no global route would be left to
+# the detailed router without a guide: the stage fails.
+set unguided 0
+dict for { name net } $changed {
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    puts "ECO changed net without a global route: $name"
+    incr unguided
+  }
+}
+if { $unguided > 0 } {
+  error "ECO: $unguided changed nets have no global route"
+}
+puts "ECO changed nets without a global route: 0"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -98,7 +98,7 @@ repository.
 
 | Target | What it does |
 |---|---|
-| `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; `slice-route` ends with the routed database's ECO (repair with the routed wires' parasitics, then every net routed again from that placement) |
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; `slice-route` ends with the routed database's ECO (repair with the routed wires' parasitics, global routes for the changed nets only, then every net routed again in detail along the global routes) |
 | `make slice-abstract` | the slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
