@@ -38,6 +38,7 @@ R19    spe         GDS, sign-off run   -292.5    -189,000  -85.8     692       2
 R20    spe_slice   global routing      -2.3      \-        +7.5      118       \-      \-        r20_slice_outline.rst
 R21    spe_slice   GDS, sign-off run   -373.7    -343,700  -3.1      631       1,056   8,164     r21_slice_outline_route.rst
 R22    spe         clock tree          -0.7      \-        +10.1     \-        \-      \-        r22_top_trunk.rst
+R23    spe         GDS, sign-off run   -193.1    -52,540   -60.4     575       5       245,420   r23_top_outline.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -69,4 +70,6 @@ the flow's after the tree's repair (an estimate). R21's figures are the
 sign-off command's (hold at FF), its overflow and DRC those of the reroute
 after the ECO; its netlist is not the layout's (see its record). R22 is a
 trial of the top's clock trunk on R19's placement in a scratch build, its
-slack the flow's after the tree's repair (an estimate).
+slack the flow's after the tree's repair (an estimate). R23's figures are the
+sign-off command's (hold at FF, its worst corner), on the slice views of R21,
+its area the flow's design area with the eight slices.

@@ -5,18 +5,19 @@ spe,bench_idle_start_ns,4262
 spe,bench_latency_cycles,13
 spe,bench_load_end_ns,17516
 spe,bench_load_start_ns,1517
-spe,cell_area_um2,11159.6
-spe,core_area_um2,267692
-spe,die_area_um2,270068
+spe,cell_area_um2,11582.3
+spe,core_area_um2,283730
+spe,die_area_um2,286176
 spe,excepted_endpoints,140
 spe,exceptions,14
-spe,hold_slack_ns,-0.24241
+spe,hold_slack_ns,-0.060375
 spe,max_delays_ns,1
 spe,period_ns,1
-spe,setup_slack_ns,-0.412353
+spe,power_mw,451.85
+spe,setup_slack_ns,-0.193129
 spe,synth_cells,66900
 spe,timed_endpoints,57670
-spe,wire_length_um,1.16092e+06
+spe,wire_length_um,1.17541e+06
 spe_slice,bench_accept_per_kcycle,1000
 spe_slice,bench_idle_end_ns,6761
 spe_slice,bench_idle_start_ns,4262

@@ -78,8 +78,10 @@ set_output_delay {*}$outside -min 0 [get_ports {evt_valid evt_data[*]}]
 # only 10% of the period outside.
 set scan_ps [expr {0.10 * $core_period}]
 # Chain 0 holds the timebase's tb_clk registers, so its two ports take
-# their budgets from tb_clk's mean arrival; the other chains are clk's.
+# their budgets from tb_clk's mean arrival and 10% of tb_clk's period; the
+# other chains are clk's.
 set timebase_outside [at_mean_arrival tb_clk]
+set timebase_scan_ps [expr {0.10 * $timebase_period}]
 set core_scan_in  [get_ports scan_en]
 set core_scan_out {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
@@ -92,9 +94,9 @@ set_input_delay {*}$outside -max $scan_ps $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max $scan_ps $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
-set_input_delay {*}$timebase_outside -max $scan_ps [get_ports {scan_in[0]}]
+set_input_delay {*}$timebase_outside -max $timebase_scan_ps [get_ports {scan_in[0]}]
 set_input_delay {*}$timebase_outside -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$timebase_outside -max $scan_ps [get_ports {scan_out[0]}]
+set_output_delay {*}$timebase_outside -max $timebase_scan_ps [get_ports {scan_out[0]}]
 set_output_delay {*}$timebase_outside -min 0 [get_ports {scan_out[0]}]
 
 # ============================================================================

@@ -17,7 +17,7 @@ not signed off.
 
 ![Routed slice (run R21): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R19): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R23): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -44,18 +44,18 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
-| Die outline | 2:1, channels at most 12 um | 734.9 x 367.5 um, 10.8 um channels (R06 to R19); about 756.5 x 378.3 um with the new slice outline, at the top's next build | R06 |
+| Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18), testbench does not build on R21's netlist (its netlist defect); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19; 41 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 17.79% in the routed slice, 18.06% at the routed top | R18, R19 |
-| Top routing | no overflow, no violation | global routing total overflow 692; detailed routing to iteration 6: 208 violations, all M5 at the spine's edges | R19 |
-| Top timing, routed, extracted (`signoff`) | 0 | setup -292.5 ps at SS, -57.1 at TT, -3.3 at FF; hold -85.8 ps at SS, -81.6 at FF; 293 slew pins at SS (R17: -405.4, -112.4, 708) | R19 |
-| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R19 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | VDD within it, VSS 2.86% | R19 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 15 rules, most of the markers from the slice's dropped patches (R18); 1 short (R16: 17 rules, 278 shorts) | R19 |
-| Top sign-off run, whole | SIGNOFF PASS | R19: every check that judges the design ran, in two runs (the whole run was ended by the machine's memory limit after its timing checks, the rest ran on their own), none failing outside the pending list; no record was written, so `runs/signoff.csv` keeps R16's top figures | R16, R19 |
-| Clock skew through the hierarchy | at most 100 ps | 300.8 ps at SS, 232.6 ps at FF (top registers spread 259 ps; R17 437.3 ps); the top's new trunk spreads its registers 37.5 ps at the tree stage (trial R22, estimate, not routed) | R19, R22, `make check-skew` |
+| Top routing | no overflow, no violation | global routing total overflow 575; detailed routing to iteration 6: 5 violations on M2, one of them a short to VSS (R19: 692 and 208, all M5 at the spine's edges) | R23 |
+| Top timing, routed, extracted (`signoff`) | 0 | setup -193.1 ps at SS, -24.2 at TT, met at FF; hold -38.5 ps at SS, -60.4 at FF; 250 slew pins at SS, on R21's slice views, no repair after routing (R19: -292.5, -81.6, 293) | R23 |
+| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R23 |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.83% VDD, 2.04% VSS with two M9 straps of each rail under every pad (R19: VSS 2.86%) | R23 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules, most of them the rules that R21's slice breaks in its own run; 1 short, VDD to VSS through a signal net on M2 (R19: 15 rules, 1 short) | R23 |
+| Top sign-off run, whole | SIGNOFF PASS | R23: SIGNOFF FAIL, whole in one run (70 minutes, record written); failed crossings (a stale entry), ir (its pending row still stood while it passed) and sdc (chain 0's scan budget), each fixed and passing again on their own on its database; open size, routing, drc, lvs, slack, clocks, electrical, levels | R23 |
+| Clock skew through the hierarchy | at most 100 ps | 300.8 ps at SS, 232.6 ps at FF (R19; top registers spread 259 ps); with the trunk the top's port registers lie within 54.0 ps of their mean at SS (`signoff` clocks, R23; R19: 122.3 ps) | R19, R23, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -456.1 ps at SS (the slice's own), top to slice -422.9 ps; hold -87.2 ps at FF (R16: -781.8 ps setup) | R19, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 39.6% (67.2 of 169.4 mW) | R19, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.836 um widest | R19, `make check-channels` |
