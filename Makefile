@@ -80,6 +80,31 @@ TOP_GRT_FLAGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbos
 # was left with more violations on M2.
 SLICE_GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.05 M5 0.25
 
+# Clock nets' layers at global routing, and so at detailed routing, which
+# follows the guides; empty leaves the clock on the signal layers. The tree
+# is built and repaired with M5's resistance (flow/spe_slice/setup.tcl), but
+# the router laid 54% of the slice's clock wire on M2 and M3 (36 to 46
+# ohm/um; run R21), so the routed leaves came later than estimated, and
+# unevenly: hold fell from +7.8 ps estimated to -79.8 ps extracted.
+SLICE_CLOCK_LAYERS ?=
+
+# Global routing that counts wire resistance in its layer choice (the
+# router's -resistance_aware), 1 or 0. Run R21's first route read -340.2 ps
+# against -60.8 ps estimated after the tree, since long nets to the memories
+# and the lookup ran on the resistive M2 and M3.
+GRT_RESISTANCE_AWARE ?= 0
+
+# With the repair at global routing, its setup repair stops after this many
+# iterations (empty: no bound). In run R21's routed ECO the worst endpoint
+# alone, a key memory's write data, took about a thousand iterations at some
+# five seconds each without gain.
+GRT_REPAIR_ITERATIONS ?=
+
+# The routed database's ECO, 1 or 0. With 0 the detailed route goes to fill
+# and the final report as it is; the repair at global routing
+# (SKIP_INCREMENTAL_REPAIR = 0) then stands in for it.
+SLICE_ECO ?= 1
+
 # Detailed routing stops after this iteration (counted from 0) and hands
 # what is left to the run record and the pending list. The slice took 65
 # minutes for its 11 iterations at 10 threads (run R13).
@@ -161,10 +186,12 @@ $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS)))
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
 	  GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
+	  CLOCK_ROUTING_LAYERS='$(SLICE_CLOCK_LAYERS)' ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
+	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' \
 	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt do-5_2_route
 	cp $(SLICE)/5_2_route.odb $@
 
@@ -179,11 +206,19 @@ $(SLICE)/5_2_route_eco.odb: $(STAMPS)/slice_eco.sha256
 	  ECO_DB=5_2_route_drt.odb ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) \
 	  GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' run
 
+ifeq ($(SLICE_ECO),1)
 $(eval $(call content_stamp,slice_again,$(SLICE)/5_2_route_eco.odb flow/route_again.tcl,$(DRT_ITERATIONS)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_2_route_again \
 	  ECO_DB=5_2_route_eco.odb DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+else
+# Without the ECO, fill goes on the detailed route itself.
+$(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_drt.odb,$(SLICE_ECO)))
+$(SLICE)/5_route.odb: $(STAMPS)/slice_fill.sha256
+	cp $(SLICE)/5_2_route_drt.odb $(SLICE)/5_2_route.odb
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 $(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))
 $(SLICE)/6_final.gds: $(STAMPS)/slice_finish.sha256

@@ -59,3 +59,36 @@ if { [info commands ::flow_repair_antennas] eq "" } {
     puts "route_prepare: antenna repair left to detailed routing; skipping repair_antennas $args"
   }
 }
+
+# ============================================================================
+# Clock layers
+# ============================================================================
+# CLOCK_ROUTING_LAYERS (such as M4-M5) keeps the clock nets on the layers
+# whose resistance the tree was built with; the detailed router follows the
+# guides. Empty leaves the clock on the signal layers.
+if { [info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne "" } {
+  puts "route_prepare: clock nets on $::env(CLOCK_ROUTING_LAYERS)"
+  set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+
+# ============================================================================
+# Bound on the setup repair at global routing
+# ============================================================================
+# With the repair at global routing (SKIP_INCREMENTAL_REPAIR = 0), the flow
+# repairs setup and hold in one repair_timing call. GRT_REPAIR_ITERATIONS
+# splits that call in two: setup with at most that many iterations, then hold
+# without a bound, as the single call would have done in that order.
+if { [info exists ::env(GRT_REPAIR_ITERATIONS)] && $::env(GRT_REPAIR_ITERATIONS) ne ""
+     && [info commands ::flow_repair_timing] eq "" } {
+  rename ::repair_timing ::flow_repair_timing
+  proc ::repair_timing { args } {
+    set own [expr {[lsearch -exact $args -setup] >= 0 || [lsearch -exact $args -hold] >= 0
+                   || [lsearch -exact $args -recover_power] >= 0 || [lsearch -exact $args -max_iterations] >= 0}]
+    if { $own } {
+      return [uplevel 1 [list ::flow_repair_timing {*}$args]]
+    }
+    puts "route_prepare: setup repair bounded at $::env(GRT_REPAIR_ITERATIONS) iterations, then hold repair"
+    uplevel 1 [list ::flow_repair_timing {*}$args -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)]
+    uplevel 1 [list ::flow_repair_timing {*}$args -hold]
+  }
+}
