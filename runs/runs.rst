@@ -39,6 +39,9 @@ R20    spe_slice   global routing      -2.3      \-        +7.5      118       \
 R21    spe_slice   GDS, sign-off run   -373.7    -343,700  -3.1      631       1,056   8,164     r21_slice_outline_route.rst
 R22    spe         clock tree          -0.7      \-        +10.1     \-        \-      \-        r22_top_trunk.rst
 R23    spe         GDS, sign-off run   -193.1    -52,540   -60.4     575       5       245,420   r23_top_outline.rst
+R24    spe_slice   detailed reroute    -336.8    \-        -80.6     129       5,262   \-        r24_slice_rebuild.rst
+R25    spe_slice   GDS, sign-off run   -1,599.9  -162,400  -11.6     83        8,437   8,164     r25_slice_grt_repair.rst
+R26    spe         detailed routing    -388.2    -66,845   -43.3     471       1       245,347   r26_top_tree_views.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -72,4 +75,10 @@ after the ECO; its netlist is not the layout's (see its record). R22 is a
 trial of the top's clock trunk on R19's placement in a scratch build, its
 slack the flow's after the tree's repair (an estimate). R23's figures are the
 sign-off command's (hold at FF, its worst corner), on the slice views of R21,
-its area the flow's design area with the eight slices.
+its area the flow's design area with the eight slices. R24 was cut off in its
+reroute by the machine's shutdown: its slack is the ECO's extraction of the
+first route before repair, its DRC the reroute's count after iteration 9,
+and its build and logs were lost. R25's figures are the sign-off command's (hold at FF), its overflow that of the first global route and its DRC the router's count after iteration 10. R26's figures are the
+flow's final report (extracted) on the slice's tree-stage views of run R25,
+an estimate, with hold at its fast corner; its partial sign-off run on the
+final views is in its record.
