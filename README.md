@@ -17,7 +17,7 @@ not signed off.
 
 ![Routed slice (run R25): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R23): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R26): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
