@@ -18,7 +18,9 @@ slice's tree database of run R25::
   make -o .../spe_slice/views/spe_slice.lef top-route VIEW_STAGE=4_cts
 
 then the flow's final report (``do-finish`` at 6 threads, on the same views)
-and, once run R25's slice had its GDS, the GDS merge (``do-gds``). This is
+and, once run R25's slice had its GDS, the GDS merge (``do-gds``) and the
+picture (``make picture-top``, ``runs/spe.png``, from this run's final
+database). This is
 the first top built with chain 0's scan budgets at 10% of tb_clk's period
 (run R23's fix of the constraints). Its tree was balanced against the
 slice's Liberty latency of the tree-stage views (445.4 ps), which is an
