@@ -161,5 +161,12 @@ Open, each listed in `signoff/pending`:
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
   top, and idle power is 39.6% of full load against 15% (R19), half of it
   in the clock.
-- `make signoff` has not run as one call from a clean checkout.
+- The top's whole run R23 passed its mutant check with 6 survivors (the
+  write queue's bank match, the classification's install bit, the delay
+  gate's enable, the configuration's candidate reset, the arbiter's
+  background capture, the lookup's held pick); the bench has no check for
+  them yet. The slice's run R25 caught all of its 30 and 20.
+- `make signoff` has not run as one call from a clean checkout; in runs R25
+  and R26 its steps ran one by one from an empty build, the slice's route
+  with the options of run R25.
 - The timing ECO to 1.04 GHz has not started.
