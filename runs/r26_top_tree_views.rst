@@ -91,6 +91,29 @@ exceptions,
 constrained
 ==============  ============================================================
 
+Own checks (``make check-slvt check-channels check-skew``, with ``-o`` on
+both levels' final GDS so that nothing was rebuilt), each first failing on
+its bad input as it must:
+
+==============  ============================================================
+Check           Result
+==============  ============================================================
+SLVT share      pass: slice 18.56% (8,882 of 47,868 logic cells), top
+                18.02% (13,441 of 74,599)
+channels        pass: widest 10.812 um between slices
+skew            fail: 213.3 ps at SS against 100 ps (R19: 300.8 ps); the
+                top's registers 1,054.5 to 1,169.9 ps (spread 115.4 ps,
+                R19: 259 ps), the slices' 1,097.9 to 1,267.8 ps, the top's
+                mean 56.6 ps before the slices'; each slice alone spreads
+                147.8 ps (R21's slice: 92.6 ps)
+                At FF: 160.9 ps (R19: 232.6 ps), the top's registers
+                spread 86.4 ps, the slices' 131.0 ps
+==============  ============================================================
+
+Flat timing was started and stopped in its bad-input run for time, and
+idle power was not run on this build; their figures stay those of runs R19
+and R18.
+
 4. What it showed
 =================
 

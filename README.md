@@ -48,17 +48,17 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19; 41 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 17.79% in the routed slice, 18.06% at the routed top | R18, R19 |
+| SLVT share of logic cells | at most 32% | 18.56% in the routed slice (R25), 18.02% at the routed top (R26) | R25, R26 |
 | Top routing | no overflow, no violation | global routing total overflow 471; detailed routing to iteration 6: 1 violation, M3 spacing to VSS (R26; R23: 575 and 5) | R26 |
 | Top timing, routed, extracted (`signoff`) | 0 | on R25's slice: setup -1,574.0 ps at SS (into the slice's detoured input net), -951.4 at TT, -631.5 at FF; hold -181.4 ps at SS, -150.5 at FF; 324 slew pins at SS (R26, partial run); on R21's slice: setup -193.1 ps, hold -60.4 ps (R23); no repair after routing | R26, R23 |
 | Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R23 |
 | Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.83% VDD, 2.04% VSS with two M9 straps of each rail under every pad (R19: VSS 2.86%) | R23 |
 | Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules, most of them the rules that R21's slice breaks in its own run; 1 short, VDD to VSS through a signal net on M2 (R19: 15 rules, 1 short) | R23 |
 | Top sign-off run, whole | SIGNOFF PASS | R23: SIGNOFF FAIL, whole in one run (70 minutes, record written); failed crossings (a stale entry), ir (its pending row still stood while it passed) and sdc (chain 0's scan budget), each fixed since; R26's partial run (timing, routing, structure, levels): sdc passes, open routing, slack, clocks, electrical, levels | R23, R26 |
-| Clock skew through the hierarchy | at most 100 ps | 300.8 ps at SS, 232.6 ps at FF (R19; top registers spread 259 ps); with the trunk the top's port registers lie within 50.4 ps of their mean at SS (`signoff` clocks, R26; R23: 54.0 ps, R19: 122.3 ps) | R19, R26, `make check-skew` |
+| Clock skew through the hierarchy | at most 100 ps | 213.3 ps at SS, 160.9 ps at FF (R26; top registers spread 115.4 ps; R19: 300.8 ps, 232.6 ps); with the trunk the top's port registers lie within 50.4 ps of their mean at SS (`signoff` clocks, R26; R23: 54.0 ps, R19: 122.3 ps) | R26, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -456.1 ps at SS (the slice's own), top to slice -422.9 ps; hold -87.2 ps at FF (R16: -781.8 ps setup) | R19, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 39.6% (67.2 of 169.4 mW) | R19, `make check-idle-power` |
-| Channels between slices | at most 12 um | 10.836 um widest | R19, `make check-channels` |
+| Channels between slices | at most 12 um | 10.812 um widest | R26, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -148,8 +148,9 @@ Open, each listed in `signoff/pending`:
   by up to 181 ps, first at chain 0's scan input, which has no port buffer.
   It has no repair after routing yet. On R21's slice (run R23, whole) it
   missed setup by -193 ps and hold by -60 ps. Skew through the hierarchy
-  was 301 ps against 100 ps (R19, before the trunk); port registers now sit
-  within 50.4 ps of their mean arrival, one over the 50 ps bar.
+  is 213 ps against 100 ps (R26; 301 ps in R19, before the trunk); port
+  registers sit within 50.4 ps of their mean arrival, one over the 50 ps
+  bar.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
