@@ -172,7 +172,7 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
 
 $(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.tcl \
-  flow/spe_slice/pockets.tcl flow/spe_slice/pin_keepout.tcl flow/spe_slice/place_release.tcl \
+  flow/spe_slice/pockets.tcl flow/spe_slice/pin_keepout.tcl flow/spe_slice/pin_spread.tcl flow/spe_slice/place_release.tcl \
   flow/spe_slice/config.mk flow/common.mk))
 $(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -182,9 +182,10 @@ $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
-  flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
+  flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
-	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' do-cts
+	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' \
+	  PRE_CTS_TCL=$(CURDIR)/flow/spe_slice/clock_spacing.tcl do-cts
 
 $(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256

@@ -49,3 +49,8 @@ foreach span $merged {
 }
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excludes]
 utl::info FLW 933 "Pin keep-out: [llength $merged] stretches of the south edge beside the M5 straps."
+
+# ============================================================================
+# Even spread along the edge
+# ============================================================================
+source $::env(FLOW_DIR)/spe_slice/pin_spread.tcl
