@@ -53,12 +53,16 @@ CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # last branch buffers 1 to 31 leaf buffers each (run R19).
 TOP_CTS_FLAGS = $(CTS_FLAGS)
 
-# The repair with global-routing parasitics is left out: it routes the nets
-# that it changes incrementally, which with overflow left stops the stage
-# (GRT-0116, run R12), and it takes long. Setup and hold that remain after
-# the clock tree's repair go to the timing ECO on the routed database.
+# At the top the repair with global-routing parasitics is left out: it
+# routes the nets that it changes incrementally, which with overflow left
+# stopped the stage (GRT-0116, run R12), and it takes long. The slice is
+# repaired there (SLICE_SKIP_INCREMENTAL_REPAIR): with its pins spread, the
+# repaired nets' incremental routes kept to -58.0 ps and the detailed router
+# left 286 violations (run R27), where the routed ECO's reroute had given
+# the repair back (R21).
 SKIP_INCREMENTAL_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR
+SLICE_SKIP_INCREMENTAL_REPAIR ?= 0
 
 # Global routing goes on to detailed routing with overflow left, which the
 # detailed router then clears or reports as violations; the overflow of
@@ -86,24 +90,24 @@ SLICE_GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.05 M5 0.25
 # the router laid 54% of the slice's clock wire on M2 and M3 (36 to 46
 # ohm/um; run R21), so the routed leaves came later than estimated, and
 # unevenly: hold fell from +7.8 ps estimated to -79.8 ps extracted.
-SLICE_CLOCK_LAYERS ?=
+SLICE_CLOCK_LAYERS ?= M4-M5
 
 # Global routing that counts wire resistance in its layer choice (the
 # router's -resistance_aware), 1 or 0. Run R21's first route read -340.2 ps
 # against -60.8 ps estimated after the tree, since long nets to the memories
 # and the lookup ran on the resistive M2 and M3.
-GRT_RESISTANCE_AWARE ?= 0
+GRT_RESISTANCE_AWARE ?= 1
 
 # With the repair at global routing, its setup repair stops after this many
 # iterations (empty: no bound). In run R21's routed ECO the worst endpoint
 # alone, a key memory's write data, took about a thousand iterations at some
 # five seconds each without gain.
-GRT_REPAIR_ITERATIONS ?=
+GRT_REPAIR_ITERATIONS ?= 300
 
 # The routed database's ECO, 1 or 0. With 0 the detailed route goes to fill
 # and the final report as it is; the repair at global routing
-# (SKIP_INCREMENTAL_REPAIR = 0) then stands in for it.
-SLICE_ECO ?= 1
+# (SLICE_SKIP_INCREMENTAL_REPAIR = 0) then stands in for it.
+SLICE_ECO ?= 0
 
 # Detailed routing stops after this iteration (counted from 0) and hands
 # what is left to the run record and the pending list. The slice took 65
@@ -187,12 +191,12 @@ $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' \
 	  PRE_CTS_TCL=$(CURDIR)/flow/spe_slice/clock_spacing.tcl do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SLICE_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
 	  GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
 	  CLOCK_ROUTING_LAYERS='$(SLICE_CLOCK_LAYERS)' ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
-	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' \
+	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' SKIP_INCREMENTAL_REPAIR=$(SLICE_SKIP_INCREMENTAL_REPAIR) \
 	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt do-5_2_route
 	cp $(SLICE)/5_2_route.odb $@
 

@@ -24,15 +24,15 @@ spe_slice,bench_idle_start_ns,4262
 spe_slice,bench_latency_cycles,13
 spe_slice,bench_load_end_ns,17516
 spe_slice,bench_load_start_ns,1517
-spe_slice,cell_area_um2,8163.58
+spe_slice,cell_area_um2,8083.41
 spe_slice,core_area_um2,28440.9
 spe_slice,die_area_um2,29174.8
 spe_slice,excepted_endpoints,0
 spe_slice,exceptions,2
-spe_slice,hold_slack_ns,-0.011646
+spe_slice,hold_slack_ns,-0.003461
 spe_slice,period_ns,1
-spe_slice,power_mw,49.7669
-spe_slice,setup_slack_ns,-1.59994
+spe_slice,power_mw,49.7152
+spe_slice,setup_slack_ns,-0.143931
 spe_slice,synth_cells,41138
 spe_slice,timed_endpoints,42024
-spe_slice,wire_length_um,673711
+spe_slice,wire_length_um,640443
