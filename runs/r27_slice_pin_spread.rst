@@ -44,7 +44,7 @@ final database).
 2. Pins and placement
 =====================
 
-The spread left no stretch of 10 um of the edge with more than 36 pins
+The spread left no stretch of 10 um of the edge with more than 34 pins
 (R25: 95 between x = 60 and 70 um). The I/O nets' half-perimeter fell from
 42,339 to 36,237 um, and a global route of the placement (a scratch
 session, the route stage's layer settings, before the tree) from 643,210 to

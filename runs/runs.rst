@@ -42,6 +42,8 @@ R23    spe         GDS, sign-off run   -193.1    -52,540   -60.4     575       5
 R24    spe_slice   detailed reroute    -336.8    \-        -80.6     129       5,262   \-        r24_slice_rebuild.rst
 R25    spe_slice   GDS, sign-off run   -1,599.9  -162,400  -11.6     83        8,437   8,164     r25_slice_grt_repair.rst
 R26    spe         detailed routing    -388.2    -66,845   -43.3     471       1       245,347   r26_top_tree_views.rst
+R27    spe_slice   GDS, sign-off run   -143.9    -94,910   -3.5      64        286     8,083     r27_slice_pin_spread.rst
+R28    spe         GDS, sign-off run   -164.1    -95,720   -144.6    576       0       245,356   r28_top_spread_slice.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -81,4 +83,7 @@ first route before repair, its DRC the reroute's count after iteration 9,
 and its build and logs were lost. R25's figures are the sign-off command's (hold at FF), its overflow that of the first global route and its DRC the router's count after iteration 10. R26's figures are the
 flow's final report (extracted) on the slice's tree-stage views of run R25,
 an estimate, with hold at its fast corner; its partial sign-off run on the
-final views is in its record.
+final views is in its record. R27's and R28's figures are the sign-off command's (R27's
+hold at FF, R28's at SS, each level's worst corner), their overflow that of
+the first global route and their DRC the router's count after its last
+iteration.
