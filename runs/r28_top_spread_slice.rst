@@ -135,8 +135,8 @@ Flat timing     fail at SS: -190.3 ps, evt_ready into the event unit's
                 reset synchronizer; 346 endpoints by 3.3 ns; top to slice
                 +17.6 ps, slice to top -4.3 ps (1 endpoint) (R19: -87.2
                 ps from the slices into the top, 165 endpoints)
-Idle power      not finished when this record was written; run R19's
-                figure (39.6%) stands
+Idle power      fail: 40.8% of full load (70.2 of 172.2 mW, standard
+                cells; 35.1 mW of the idle power in the clock; R19: 39.6%)
 ==============  ============================================================
 
 5. Mutant survivors

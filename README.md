@@ -57,7 +57,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top sign-off run, whole | SIGNOFF PASS | R28: SIGNOFF FAIL, whole in one run (about 65 minutes); failed routing and lvs (their pending rows still stood while they passed, removed since) and macros (the top was built on the slice's tree-stage LEF, pending); open size, drc, slack, clocks, electrical, levels. R23: SIGNOFF FAIL | R28, R23 |
 | Clock skew through the hierarchy | at most 100 ps | 141.6 ps at SS, 113.5 ps at FF (R28; top registers spread 101.9 ps, a slice alone 81.1 ps; R26: 213.3 ps, 160.9 ps; R19: 300.8 ps); the top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R28; R26: 50.4 ps) | R28, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -190.3 ps at SS (evt_ready into the event unit), top to slice -181.3 ps, slice to top -168.8 ps; hold -105.3 ps at FF at chain 0's scan input, top to slice +17.6 ps, slice to top -4.3 ps (R28; R19: -456.1 ps setup, -87.2 ps hold) | R28, `make check-flat-timing` |
-| Idle power against full load, standard cells | at most 15% | 39.6% (67.2 of 169.4 mW) | R19, `make check-idle-power` |
+| Idle power against full load, standard cells | at most 15% | 40.8% (70.2 of 172.2 mW; R19: 39.6%) | R28, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.812 um widest | R28, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
@@ -148,8 +148,8 @@ Open, each listed in `signoff/pending`:
   chain 0's scan input, whose synchronizer is clocked 168 ps after tb_clk's
   mean through two long-wire buffers. It has no repair after routing yet.
   It was built on the slice's tree-stage views, so its slice LEF differs
-  from the routed slice's (the macros check fails) and its tree was
-  balanced to a latency 46 ps short of the routed slice's. Skew through
+  from the routed slice's (the macros check fails), and its registers are
+  clocked 46 ps ahead of the slices' in the mean. Skew through
   the hierarchy is 141.6 ps against 100 ps (R28; 213 ps in R26).
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
@@ -160,7 +160,7 @@ Open, each listed in `signoff/pending`:
   pair of banks.
 - Icarus 13 stops on the RTL, so the four-state reset check reads the
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
-  top, and idle power is 39.6% of full load against 15% (R19), half of it
+  top, and idle power is 40.8% of full load against 15% (R28), half of it
   in the clock.
 - The top's mutant check passes with 6 survivors (runs R23 and R28, 27 of
   30 and 17 of 20), and the bench has no check that catches them. Each was
