@@ -53,16 +53,17 @@ CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # last branch buffers 1 to 31 leaf buffers each (run R19).
 TOP_CTS_FLAGS = $(CTS_FLAGS)
 
-# At the top the repair with global-routing parasitics is left out: it
-# routes the nets that it changes incrementally, which with overflow left
-# stopped the stage (GRT-0116, run R12), and it takes long. The slice is
-# repaired there (SLICE_SKIP_INCREMENTAL_REPAIR): with its pins spread, the
-# repaired nets' incremental routes kept to -58.0 ps and the detailed router
-# left 286 violations (run R27), where the routed ECO's reroute had given
-# the repair back (R21).
-SKIP_INCREMENTAL_REPAIR ?= 1
-export SKIP_INCREMENTAL_REPAIR
+# Both levels repair setup and hold with global-routing parasitics, 1 to
+# leave it out. The repair routes the nets that it changes incrementally,
+# which with overflow left once stopped the stage (GRT-0116, run R12);
+# flow/route_prepare.tcl now lets every global route of the stage go on with
+# overflow. On the slice, with its pins spread, the repaired nets'
+# incremental routes kept to -58.0 ps and the detailed router left 286
+# violations (run R27), where the routed ECO's reroute had given the repair
+# back (R21). The top, routed without it, read setup -164.1 ps and hold
+# -144.6 ps at sign-off (R28).
 SLICE_SKIP_INCREMENTAL_REPAIR ?= 0
+TOP_SKIP_INCREMENTAL_REPAIR ?= 0
 
 # Global routing goes on to detailed routing with overflow left, which the
 # detailed router then clears or reports as violations; the overflow of
@@ -104,10 +105,20 @@ GRT_RESISTANCE_AWARE ?= 1
 # five seconds each without gain.
 GRT_REPAIR_ITERATIONS ?= 300
 
-# The routed database's ECO, 1 or 0. With 0 the detailed route goes to fill
-# and the final report as it is; the repair at global routing
-# (SLICE_SKIP_INCREMENTAL_REPAIR = 0) then stands in for it.
-SLICE_ECO ?= 0
+# The routed database's ECO: vt, 1 or 0. With vt (flow/route_vt_eco.tcl)
+# cells on failing paths only change threshold voltage, within the same
+# footprint and pin shapes, so the routed wires stay as they are. With 1
+# (flow/route_eco.tcl, then flow/route_again.tcl) the ECO sizes and
+# buffers, and every net is routed again (run R21). With 0 the detailed
+# route goes to fill and the final report as it is.
+SLICE_ECO ?= vt
+
+# The top's routed database's ECO: vt (as the slice's) or 0.
+TOP_ECO ?= vt
+
+# A hold swap of the threshold ECO keeps this much setup slack (ps) through
+# its cell.
+VT_ECO_SETUP_GUARD ?= 10
 
 # Detailed routing stops after this iteration (counted from 0) and hands
 # what is left to the run record and the pending list. The slice took 65
@@ -217,6 +228,18 @@ $(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_2_route_again \
 	  ECO_DB=5_2_route_eco.odb DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+else ifeq ($(SLICE_ECO),vt)
+$(eval $(call content_stamp,slice_vt,$(SLICE)/5_2_route_drt.odb flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
+$(SLICE)/5_2_route_vt.odb: $(STAMPS)/slice_vt.sha256
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
+	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) run
+	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
+	  ECO_DB=5_2_route_drt.odb run
+
+$(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_vt.odb,$(SLICE_ECO)))
+$(SLICE)/5_route.odb: $(STAMPS)/slice_fill.sha256
+	cp $(SLICE)/5_2_route_vt.odb $(SLICE)/5_2_route.odb
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 else
 # Without the ECO, fill goes on the detailed route itself.
 $(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_drt.odb,$(SLICE_ECO)))
@@ -313,16 +336,40 @@ $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flo
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS)))
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(TOP_GRT_FLAGS)' \
+	  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
+	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' \
 	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt
 
 # Detailed routing of the top is a stage of its own, so that its bound
 # redoes only this stage.
 $(eval $(call content_stamp,top_drt,$(TOP)/5_1_grt.odb,$(TOP_DRT_ITERATIONS)))
-$(TOP)/5_route.odb: $(STAMPS)/top_drt.sha256
-	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP)/5_2_route_drt.odb: $(STAMPS)/top_drt.sha256
+	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route
+	cp $(TOP)/5_2_route.odb $@
+
+# The top's routed database gets the same threshold ECO as the slice
+# (TOP_ECO = vt, or 0 for none).
+ifeq ($(TOP_ECO),vt)
+$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
+$(TOP)/5_2_route_vt.odb: $(STAMPS)/top_vt.sha256
+	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
+	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) run
+	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
+	  ECO_DB=5_2_route_drt.odb run
+
+$(eval $(call content_stamp,top_fill,$(TOP)/5_2_route_vt.odb,$(TOP_ECO)))
+$(TOP)/5_route.odb: $(STAMPS)/top_fill.sha256
+	cp $(TOP)/5_2_route_vt.odb $(TOP)/5_2_route.odb
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+else
+$(eval $(call content_stamp,top_fill,$(TOP)/5_2_route_drt.odb,$(TOP_ECO)))
+$(TOP)/5_route.odb: $(STAMPS)/top_fill.sha256
+	cp $(TOP)/5_2_route_drt.odb $(TOP)/5_2_route.odb
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 $(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds))
 $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
