@@ -60,8 +60,9 @@ TOP_CTS_FLAGS = $(CTS_FLAGS)
 # overflow. On the slice, with its pins spread, the repaired nets'
 # incremental routes kept to -58.0 ps and the detailed router left 286
 # violations (run R27), where the routed ECO's reroute had given the repair
-# back (R21). The top, routed without it, read setup -164.1 ps and hold
-# -144.6 ps at sign-off (R28).
+# back (R21). The top, routed without it, read setup -164.1 ps and 456
+# slew pins at sign-off (R28); with it, -106.3 ps and 56 (R30, before its
+# threshold ECO).
 SLICE_SKIP_INCREMENTAL_REPAIR ?= 0
 TOP_SKIP_INCREMENTAL_REPAIR ?= 0
 
@@ -113,7 +114,8 @@ GRT_REPAIR_ITERATIONS ?= 300
 # route goes to fill and the final report as it is.
 SLICE_ECO ?= vt
 
-# The top's routed database's ECO: vt (as the slice's) or 0.
+# The top's routed database's ECO: vt (as the slice's) or 0. On run R30's
+# top it took sign-off setup from -106.3 to -90.6 ps at SS.
 TOP_ECO ?= vt
 
 # A hold swap of the threshold ECO keeps this much setup slack (ps) through

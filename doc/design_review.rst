@@ -56,7 +56,10 @@ run that covers it.
        tree and the gate enable.
      - ``spe_tb +test=aging`` sends a lookup and a tick to a sleeping slice,
        and ``spe_tb +test=resets`` resets with the gates closed. Both pass in
-       run R01. The four-state reset simulation is not written yet.
+       run R01. The four-state reset simulation (``make reset-sim``, Icarus)
+       leaves no control output unknown after reset on the synthesized
+       netlists that runs R27 and R30 were built from, and fails as it must
+       on an unknown request input.
    * - DR4
      - A synchronous clear of the timebase count can change two Gray bits at
        once. The core may then decode a wrong time for a cycle or two, issue
@@ -112,9 +115,9 @@ run that covers it.
      - Each bump is fed as points spread over its pad on dense M9 straps.
        The 3% is shared as 0.5% for the slice and 2.5% for the top.
      - ``signoff`` ir at both levels, the top with the bump map as sources
-       (``make bump-sources``): slice 1.56% VDD and 1.58% VSS against 0.5%
-       in run R18, top VDD within 2.5% and VSS 2.86% against 2.5% in run
-       R19; both open
+       (``make bump-sources``): slice 0.66% VDD and 0.67% VSS against 0.5%
+       in run R29 (1.56% and 1.58% in run R18), open; top 1.84% VDD and
+       2.05% VSS against 2.5% in run R30 (VSS 2.86% in run R19), pass
    * - DR10
      - A keyed 32 x 32 multiply, a multiply-high by the slice count and a
        decode take about 1.03 ns at SS, against about 0.86 ns in one cycle.

@@ -8,9 +8,13 @@
 # than before where it was below, and the level's worst setup slack does not
 # fall. Up to four passes; each cell is tried once.
 # Registers are left alone: on run R27's slice, eight launching scan flops
-# moved to the slow threshold passed this test, and the setup slack of the
-# whole slice then read -1,320.7 ps (from -143.9 ps), which the test of the
-# cell's own output did not see.
+# moved to the slow threshold passed this test, and the session's report of
+# the slice's worst setup slack then read -1,320.7 ps (from -143.9 ps).
+# Whether the flops or this session's timing after the swaps made that
+# figure was not found: on the top (run R30) the report after this step read
+# -1,637.1 ps with only combinational cells swapped, while sign-off of the
+# applied database read -90.6 ps. The swaps are judged by sign-off of the
+# applied database, not by this session's figures.
 # Expects $block (the odb block) and vt_report from the caller.
 # The platform names its three thresholds by suffix; a cell goes one step
 # slower at a time.

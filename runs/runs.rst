@@ -44,6 +44,8 @@ R25    spe_slice   GDS, sign-off run   -1,599.9  -162,400  -11.6     83        8
 R26    spe         detailed routing    -388.2    -66,845   -43.3     471       1       245,347   r26_top_tree_views.rst
 R27    spe_slice   GDS, sign-off run   -143.9    -94,910   -3.5      64        286     8,083     r27_slice_pin_spread.rst
 R28    spe         GDS, sign-off run   -164.1    -95,720   -144.6    576       0       245,356   r28_top_spread_slice.rst
+R29    spe_slice   threshold ECO, GDS  -69.5     -32,020   -3.5      64        286     8,083     r29_slice_vt_eco.rst
+R30    spe         threshold ECO, GDS  -90.6     -10,310   -157.9    546       0       245,467   r30_top_final_views.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -87,3 +89,6 @@ final views is in its record. R27's and R28's figures are the sign-off command's
 hold at FF, R28's at SS, each level's worst corner), their overflow that of
 the first global route and their DRC the router's count after its last
 iteration.
+R29's and R30's figures are the sign-off command's in the same way (R29's
+hold at FF, R30's at SS); R29's overflow and DRC are those of R27, whose
+wires it keeps, and R30's area is the flow's design area with the slices.

@@ -15,9 +15,9 @@ The design is implemented in ASAP7 as a top level around eight copies of one
 hardened slice, at 1.000 ns, with a timing ECO to 0.9615 ns to follow. It is
 not signed off.
 
-![Routed slice (run R27): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
+![Routed slice (run R27, whose wires run R29 keeps): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R28): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R30): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -35,30 +35,30 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R27 |
-| Slice timing, routed, extracted (`signoff`) | 0 | pins spread, repaired at global routing: setup -143.9 ps at SS (1,758 endpoints), met at TT and FF; hold -3.5 ps at FF (10 endpoints) (R27). Packed pins: -1,599.9 ps, hold -11.6 ps (R25); after the routed ECO -373.7 ps (R21) | R27, R25, R21 |
-| Slice ECO on the routed database | 0 | setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed; routing every net again gave -373.7 ps (R21; R15 and R18 alike on the first outline); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and, with the pins spread, reached -143.9 ps at SS (R27); four attempts missed (`signoff/pending`, slice_eco) | R21, R24, R25, R27 |
+| Slice timing, routed, extracted (`signoff`) | 0 | threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R29, R27, R25, R21 |
+| Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); five attempts missed (`signoff/pending`, slice_eco) | R29, R21, R24, R25, R27 |
 | Slice routing | no overflow, no violation | pins spread: global overflow 64 and 286 violations after 11 iterations, 273 at sign-off (R27); packed pins: 83 and 8,437 (R25); first route without repair 129 and 190 (R21); first outline 1,247 and 2,849 (R13) | R27, R25, R21 |
-| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules and 42 shorts where the router's violations lie (R27; R25: 10 rules, 169 shorts) | R27 |
-| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.66% VDD, 0.67% VSS (R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R27 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules and 42 shorts where the router's violations lie (R27, and R29 on the same wires; R25: 10 rules, 169 shorts) | R29, R27 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.66% VDD, 0.67% VSS (R27, and R29 on the same grid; R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R29, R27 |
 | Slice utilization | 53% | first outline 54% after global placement, 57% routed (R13); outline grown 3.4% a side: 50.5% after global placement and 54% routed (R27, the floorplan check and the flow's figure) | R13, R27 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19; 41 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30; 34 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 18.30% in the routed slice (R27), 18.08% at the routed top (R28) | R27, R28 |
-| Top routing | no overflow, no violation | global routing total overflow 576; detailed routing clean after iteration 5, and sign-off's routing check passes (R28; R26: 471 and 1) | R28 |
-| Top timing, routed, extracted (`signoff`) | 0 | on R27's slice: setup -164.1 ps at SS (1,556 endpoints), met at TT and FF; hold -144.6 ps at SS, -105.4 ps at FF, first at chain 0's scan input, whose synchronizer is clocked 168 ps after tb_clk's mean; 456 slew pins at SS (R28); on R25's slice -1,574.0 ps (R26); no repair after routing | R28, R26 |
-| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R28, R23 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 2.00% VDD, 1.52% VSS with two M9 straps of each rail under every pad (R23: 1.83%, 2.04%; R19: VSS 2.86%) | R28 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules, the rules that R27's slice breaks in its own run; LVS passes at the top's level (R28; R23: 8 rules, 1 short) | R28 |
-| Top sign-off run, whole | SIGNOFF PASS | R28: SIGNOFF FAIL, whole in one run (about 65 minutes); failed routing and lvs (their pending rows still stood while they passed, removed since) and macros (the top was built on the slice's tree-stage LEF, pending); open size, drc, slack, clocks, electrical, levels. R23: SIGNOFF FAIL | R28, R23 |
-| Clock skew through the hierarchy | at most 100 ps | 141.6 ps at SS, 113.5 ps at FF (R28; top registers spread 101.9 ps, a slice alone 81.1 ps; R26: 213.3 ps, 160.9 ps; R19: 300.8 ps); the top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R28; R26: 50.4 ps) | R28, `make check-skew` |
-| Flat timing across the hierarchy | 0 | setup -190.3 ps at SS (evt_ready into the event unit), top to slice -181.3 ps, slice to top -168.8 ps; hold -105.3 ps at FF at chain 0's scan input, top to slice +17.6 ps, slice to top -4.3 ps (R28; R19: -456.1 ps setup, -87.2 ps hold) | R28, `make check-flat-timing` |
+| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.85% at the routed top after its own (R30) | R29, R30 |
+| Top routing | no overflow, no violation | global routing total overflow 546; detailed routing clean after iteration 5, and sign-off's routing check passes (R30; R28: 576 and clean) | R30 |
+| Top timing, routed, extracted (`signoff`) | 0 | on the routed slice's views, repaired at global routing, threshold ECO: setup -90.6 ps at SS (403 endpoints, 10.3 ns), a root clock gate's enable first, met at TT and FF; hold -157.9 ps at SS, -113.3 ps at FF (7 endpoints), all at chain 0's scan input into the timebase's reset synchronizer; 56 slew pins at SS (R30; before the ECO -106.3 ps; R28, no repair after the tree: -164.1 ps, hold -144.6 ps, 456 slew pins) | R30, R28 |
+| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R30, R28, R23 |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.84% VDD, 2.05% VSS with two M9 straps of each rail under every pad (R30; R28: 2.00%, 1.52%; R19: VSS 2.86%) | R30 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (454 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R30; R23: 8 rules, 1 short) | R30 |
+| Top sign-off run, whole | SIGNOFF PASS | R30: SIGNOFF FAIL, whole in one run (about 60 minutes); failed only macros, whose pending row no longer failed (the top is built on the routed slice's LEF now; removed); open size, drc, slack, clocks, electrical, levels; 22 checks pass. R28: SIGNOFF FAIL | R30, R28 |
+| Clock skew through the hierarchy | at most 100 ps | 102.0 ps at SS, 82.1 ps at FF (R30; top registers spread 94.9 ps, a slice alone 81.1 ps, the top's mean 7.0 ps after the slices'; R28: 141.6 ps, 113.5 ps; R19: 300.8 ps); the top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R30) | R30, `make check-skew` |
+| Flat timing across the hierarchy | 0 | setup -171.5 ps at SS (the steering unit's request rows into slice 7), top to slice -171.5 ps, slice to top -2.5 ps; hold -113.3 ps at FF at chain 0's scan input, top to slice +64.7 ps, slice to top -6.9 ps (R30; R28: -190.3 ps setup, -105.3 ps hold) | R30, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.8% (70.2 of 172.2 mW; R19: 39.6%) | R28, `make check-idle-power` |
-| Channels between slices | at most 12 um | 10.812 um widest | R28, `make check-channels` |
+| Channels between slices | at most 12 um | 10.812 um widest | R30, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -98,16 +98,16 @@ repository.
 
 | Target | What it does |
 |---|---|
-| `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; `slice-route` repairs setup and hold at global routing (setup bounded at 300 iterations), with the clock on M4 and M5 and resistance-aware global routing, and goes to fill without a routed ECO (run R27) |
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; `slice-route` repairs setup and hold at global routing (setup bounded at 300 iterations), with the clock on M4 and M5 and resistance-aware global routing, and `slice-finish` then runs the threshold ECO on the routed database (`SLICE_ECO = vt`: cells to another threshold voltage of the same footprint, applied to the router's database in a session that fails if any wire changes; run R29) before fill; `SLICE_ECO=0` goes to fill without it (run R27) |
 | `make slice-abstract` | the slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
 | `make slice-finish SLICE_SKIP_INCREMENTAL_REPAIR=1 SLICE_CLOCK_LAYERS= GRT_RESISTANCE_AWARE=0 GRT_REPAIR_ITERATIONS= SLICE_ECO=1` | the earlier route of run R21: no repair at global routing, then the routed database's ECO (repair with the routed wires' parasitics, global routes for the changed nets only, every net routed again in detail along the global routes) |
-| `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views |
+| `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views; `top-route` repairs setup and hold at global routing as the slice does (`TOP_SKIP_INCREMENTAL_REPAIR=1` leaves it out, as in run R28), and `top-finish` runs the threshold ECO before fill (`TOP_ECO = vt`, or 0) |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
 | `make check-physical` | the project's SLVT, channel, skew, flat timing and idle power checks, each first on its bad input |
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R28), not yet as one call from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R30), not yet as one call from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
 
 ## Status
 
@@ -116,41 +116,53 @@ review table, the whole RTL at full size, the bench with 100% line and branch
 coverage, the throughput and latency goals, both levels placed at 1.000 ns
 on their designed floorplans, scan chains stitched and shifted at both levels,
 and the four-state reset check. Both levels are routed and streamed to GDS,
-and `signoff` has run whole on each (slice runs R13, R18, R21, R25 and R27,
-top runs R16, R19, R23 and R28; R19's whole run was ended by the machine's memory
-limit after its timing checks, and the rest ran on their own). Equivalence,
-the RTL comparison, gate-level runs, power, crossings and structure pass at
-the top (R28) and on the slice (R27; R21's netlist had a naming defect of the
-scan reorder, fixed since). The top routes clean and passes LVS at its level
-(R28). Both levels were rebuilt from synthesis on a new machine from the
-committed files (R25, R26), the slice's tree to the buffer as before.
+and `signoff` has run whole on each (slice runs R13, R18, R21, R25, R27 and
+R29, top runs R16, R19, R23, R28 and R30; R19's whole run was ended by the
+machine's memory limit after its timing checks, and the rest ran on their
+own). Equivalence, the RTL comparison, gate-level runs, power, crossings
+and structure pass at the top (R30) and on the slice (R29; R21's netlist
+had a naming defect of the scan reorder, fixed since). The top routes
+clean, passes LVS at its level, its IR drop and the check of the slice's
+views (R30). Both levels were rebuilt from synthesis on a new machine from
+the committed files (R25, R26), the slice's tree to the buffer as before.
+Both levels' routed databases take a threshold-voltage ECO that keeps
+every wire (R29, R30).
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
 
 Open, each listed in `signoff/pending`:
 
-- The slice's routed timing has missed in four attempts, each on a
+- The slice's routed timing has missed in five attempts, each on a
   different cause: the routed ECO with a reroute of every net (R21: -374 ps
   at SS), the ECO with the other nets' global routes kept (R24: cut off at
   5,262 router violations), repair at global routing on packed pins (R25:
-  -1.6 ns on detoured port nets, 8,437 violations), and the same repair
-  with the pins spread in the order of their logic and room beside the
-  clock gates (R27: -143.9 ps at SS over 1,758 endpoints, met at TT and FF,
-  hold -3.5 ps, 286 router violations and 42 LVS shorts). What limits R27
-  is the extracted delay of the insert and event queues' long nets, 86 ps
-  worse than the global routes' estimate, and the write queue's gated
-  branches, whose trees share their branch points at x = 48 to 50 um, where
-  the remaining overflow and violations lie. The flow's defaults now follow
-  R27. Static drop is 0.66% and 0.67% against 0.5%.
-- The top (run R28, on R27's slice) routes clean; its setup is -164.1 ps at
-  SS and met at TT and FF, and it misses hold by up to 145 ps, first at
-  chain 0's scan input, whose synchronizer is clocked 168 ps after tb_clk's
-  mean through two long-wire buffers. It has no repair after routing yet.
-  It was built on the slice's tree-stage views, so its slice LEF differs
-  from the routed slice's (the macros check fails), and its registers are
-  clocked 46 ps ahead of the slices' in the mean. Skew through
-  the hierarchy is 141.6 ps against 100 ps (R28; 213 ps in R26).
+  -1.6 ns on detoured port nets), the same repair with the pins spread in
+  the order of their logic (R27: -143.9 ps), and a threshold-voltage ECO on
+  R27's routed database that keeps every wire (R29: -69.5 ps at SS over
+  1,147 endpoints, met at TT and FF, hold -3.5 ps at FF on 2 endpoints).
+  What limits R29 is a long path from a key entry of bank 3 through the key
+  compare and the lookup into the insert queue, whose cells are at the
+  fastest threshold already, with weak drivers on long nets; larger drivers
+  and buffers change placement and routing, whose reroutes did not hold in
+  R21 and R24. The slice's 273 router violations, 42 LVS shorts and 8 DRC
+  rules lie beside the M5 strap at x = 50 um, where the write queue's gated
+  branches share their branch points. Static drop is 0.66% and 0.67%
+  against 0.5%.
+- The top (run R30, on the routed slice's views) reads setup -90.6 ps at
+  SS, met at TT and FF. Its worst path ends at the enable of the delay
+  unit's root clock gate, which sits where the trunk feeds its bands, about
+  600 ps before the leaves. It misses hold by up to 158 ps at chain 0's
+  scan input into the timebase's reset synchronizer, whose clock comes late
+  through two long-wire buffers; the flow's constraints time that input as
+  a failing scan setup path, so neither repair adds delay there. Clock slew
+  on the timebase tree is 104 ps against 60 ps, and skew through the
+  hierarchy 102.0 ps at SS against 100 ps (R30; 141.6 ps in R28).
+- The threshold ECO's analysis session reports timing after its hold swaps
+  that sign-off of the applied database does not bear out (the top: setup
+  -1,637.1 ps in the session, -90.6 ps at sign-off; R30), and the cause was
+  not found; its hold step's accept test rests on that session's timing.
+  The applied database is judged by sign-off only.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
@@ -162,7 +174,7 @@ Open, each listed in `signoff/pending`:
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
   top, and idle power is 40.8% of full load against 15% (R28), half of it
   in the clock.
-- The top's mutant check passes with 6 survivors (runs R23 and R28, 27 of
+- The top's mutant check passes with 6 survivors (runs R23, R28 and R30, 27 of
   30 and 17 of 20), and the bench has no check that catches them. Each was
   traced in the RTL, and the unchanged bench was run on the mutated netlist
   against the design without the mutant, in every bench run, with up to
@@ -179,6 +191,7 @@ Open, each listed in `signoff/pending`:
   from it can catch the mutant. The slice's check catches 30 of 30 and 20
   of 20.
 - `make signoff` has not run as one call from a clean checkout; in runs R27
-  and R28 its steps ran one by one from the slice's synthesized netlist,
-  the top's on the slice's tree-stage views.
+  to R30 its steps ran one by one through the flow engine, from the slice's
+  synthesized netlist, and the top on R27's final slice views, with R29's
+  slice merged into its GDS and timed at sign-off.
 - The timing ECO to 1.04 GHz has not started.
