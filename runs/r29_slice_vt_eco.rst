@@ -42,10 +42,11 @@ The first form of the stage wrote the analysis session's database itself.
 Its final report read setup -2.5 ps where the analysis had read -69.5 ps,
 and the final SPEF, GDS and DEF were smaller than R27's by 16%, 19% and
 57%. A net-by-net comparison showed that every multi-pin net's wire
-differed from the router's (the wire encoding of each net about half as
-long; 20 nets left without a wire). In a session that only reads the
-router's database and swaps the same 1,301 masters, every net's wire is
-as routed. The analysis session's database is therefore dropped, and only
+differed from the router's: each net's wire encoding was about half as
+long, and 20 nets had no wire where the router's database has 3,178 (nets
+of one pin among them), two of the 20 with 10 and 13 pins. In a session
+that only reads the router's database and swaps the same 1,301 masters,
+every net's wire is as routed. The analysis session's database is therefore dropped, and only
 its swap list goes on; for this run the list was taken from that first
 database (the masters that differ from the router's database), which is
 what the analysis session now writes.

@@ -43,8 +43,8 @@ builder, 187 tap and delay buffers; reference 1,070.1 ps (slice latency
 tree-stage views), register tap medians 1,052.8 to 1,083.3 ps. The scan
 reorder left 17 chains with 967 steps between leaves and removed 41
 buffers. Hold repair inserted 1,620 buffers; after the slew repair the
-estimate read setup -275.6 ps (the flow's scan max-delay group) and hold
--22.8 ps.
+estimate read setup -275.6 ps and hold -22.8 ps (R28: -238.1 and -15.1
+ps).
 
 Global routing (44 minutes): total overflow 546 (M2 235, M4 257, M6 54;
 R28: 576), the first route 11 min 19 s and the repair 22 min 21 s. On the
@@ -150,6 +150,9 @@ flat timing     setup -171.5 ps at SS, the steering unit's request rows into
 scan shift      top: pass, 17 chains (69 top flops, then 5,818 to 5,819
                 through the slices), the copy with broken chains caught,
                 34 minutes in Icarus; slice: pass (R29)
+idle power      40.85% of full load against 15% (70.6 of 172.9 mW,
+                standard cells, 35.2 mW of the idle power in the clock;
+                R28: 40.8%); the busy window fails as it must
 four-state      pass on both synthesized netlists
 ==============  ============================================================
 

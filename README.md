@@ -57,7 +57,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top sign-off run, whole | SIGNOFF PASS | R30: SIGNOFF FAIL, whole in one run (about 60 minutes); failed only macros, whose pending row no longer failed (the top is built on the routed slice's LEF now; removed); open size, drc, slack, clocks, electrical, levels; 22 checks pass. R28: SIGNOFF FAIL | R30, R28 |
 | Clock skew through the hierarchy | at most 100 ps | 102.0 ps at SS, 82.1 ps at FF (R30; top registers spread 94.9 ps, a slice alone 81.1 ps, the top's mean 7.0 ps after the slices'; R28: 141.6 ps, 113.5 ps; R19: 300.8 ps); the top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R30) | R30, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -171.5 ps at SS (the steering unit's request rows into slice 7), top to slice -171.5 ps, slice to top -2.5 ps; hold -113.3 ps at FF at chain 0's scan input, top to slice +64.7 ps, slice to top -6.9 ps (R30; R28: -190.3 ps setup, -105.3 ps hold) | R30, `make check-flat-timing` |
-| Idle power against full load, standard cells | at most 15% | 40.8% (70.2 of 172.2 mW; R19: 39.6%) | R28, `make check-idle-power` |
+| Idle power against full load, standard cells | at most 15% | 40.85% (70.6 of 172.9 mW, 35.2 mW of it in the clock; R28: 40.8%; R19: 39.6%) | R30, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.812 um widest | R30, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
@@ -172,7 +172,7 @@ Open, each listed in `signoff/pending`:
   pair of banks.
 - Icarus 13 stops on the RTL, so the four-state reset check reads the
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
-  top, and idle power is 40.8% of full load against 15% (R28), half of it
+  top, and idle power is 40.85% of full load against 15% (R30), half of it
   in the clock.
 - The top's mutant check passes with 6 survivors (runs R23, R28 and R30, 27 of
   30 and 17 of 20), and the bench has no check that catches them. Each was
