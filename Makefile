@@ -187,6 +187,7 @@ $(eval $(call content_stamp,slice_floorplan,$(SLICE)/1_synth.v flow/scan_swap.tc
   $(addprefix flow/spe_slice/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
 $(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
+	tclsh scripts/sdc_exceptions.tcl $(SLICE)/2_floorplan.sdc || { rm -f $@; exit 1; }
 
 $(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.tcl \
   flow/spe_slice/pockets.tcl flow/spe_slice/pin_keepout.tcl flow/spe_slice/pin_spread.tcl flow/spe_slice/place_release.tcl \
@@ -324,6 +325,7 @@ $(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v $(SLICE_VIEW_FILES) f
   $(addprefix flow/spe/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sha256
 	$(TOP_FLOW) do-floorplan do-2_floorplan.sdc
+	tclsh scripts/sdc_exceptions.tcl $(TOP)/2_floorplan.sdc || { rm -f $@; exit 1; }
 
 $(eval $(call content_stamp,top_gp,$(TOP)/2_floorplan.odb flow/scan_stitch.tcl))
 $(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
@@ -337,6 +339,7 @@ $(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flo
   $(addprefix flow/spe/,clock.tcl clock_trunk.tcl clock_taps.tcl),$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
+	tclsh scripts/sdc_exceptions.tcl $(TOP)/4_cts.sdc || { rm -f $@; exit 1; }
 
 $(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
@@ -589,6 +592,10 @@ test-flow:
 	  CHECK_EDIT=tests/cases/floorplan_rotated_sram.tcl > $(BUILD)/bad_floorplan.log 2>&1; then \
 	  echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	grep "FLOORPLAN orientation   FAIL" $(BUILD)/bad_floorplan.log
+	if tclsh scripts/sdc_exceptions.tcl tests/cases/sdc_exception_broadened.sdc > $(BUILD)/bad_sdc_exceptions.log; then \
+	  echo "the exception check passed an exception without endpoints"; exit 1; fi
+	grep "SDC exceptions  FAIL  2 of 3" $(BUILD)/bad_sdc_exceptions.log
+	tclsh scripts/sdc_exceptions.tcl $(SLICE)/2_floorplan.sdc
 	signoff run signoff/spe_slice.toml --early $(CI_DB) -j 4
 	$(MAKE) --no-print-directory top-synth VIEW_STAGE=3_3_place_gp
 	signoff run signoff/spe.toml --early $(TOP)/1_synth.v -j 4
