@@ -142,7 +142,9 @@ ECO_TNS_PERCENT = 10
 # ============================================================================
 # A stage depends on a stamp that holds the hashes of its inputs and the
 # settings that shape its result. The stamp is rewritten only when that text
-# changes, so a touched but unchanged file redoes nothing.
+# changes, so a touched but unchanged file redoes nothing. The files are
+# named relative to the checkout, so that a build folder reached by another
+# path (build/ is a link) keeps its stamps.
 STAMPS := $(BUILD)/stamps
 
 .PHONY: FORCE
@@ -151,7 +153,7 @@ FORCE:
 define content_stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@{ cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(2)); echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
