@@ -142,9 +142,11 @@ ECO_TNS_PERCENT = 10
 # ============================================================================
 # A stage depends on a stamp that holds the hashes of its inputs and the
 # settings that shape its result. The stamp is rewritten only when that text
-# changes, so a touched but unchanged file redoes nothing. The files are
-# named relative to the checkout, so that a build folder reached by another
-# path (build/ is a link) keeps its stamps.
+# changes, so a touched but unchanged file redoes nothing. A stage's inputs
+# are its database and the constraints that the flow wrote beside it, which
+# can change while the database stays the same (run R31's top floorplan).
+# The files are named relative to the checkout, so that a build folder
+# reached by another path (build/ is a link) keeps its stamps.
 STAMPS := $(BUILD)/stamps
 
 .PHONY: FORCE
@@ -191,23 +193,23 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	$(SLICE_FLOW) do-floorplan do-2_floorplan.sdc
 	tclsh scripts/sdc_exceptions.tcl $(SLICE)/2_floorplan.sdc || { rm -f $@; exit 1; }
 
-$(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb flow/scan_stitch.tcl \
+$(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.sdc flow/scan_stitch.tcl \
   flow/spe_slice/pockets.tcl flow/spe_slice/pin_keepout.tcl flow/spe_slice/pin_spread.tcl flow/spe_slice/place_release.tcl \
   flow/spe_slice/config.mk flow/common.mk))
 $(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb flow/place_prepare.tcl flow/place_repair.tcl))
+$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb $(SLICE)/2_floorplan.sdc flow/place_prepare.tcl flow/place_repair.tcl))
 $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' \
 	  PRE_CTS_TCL=$(CURDIR)/flow/spe_slice/clock_spacing.tcl do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb flow/route_prepare.tcl,$(SLICE_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb $(SLICE)/4_cts.sdc flow/route_prepare.tcl,$(SLICE_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
 	  GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
@@ -234,7 +236,7 @@ $(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
 	  ECO_DB=5_2_route_eco.odb DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 else ifeq ($(SLICE_ECO),vt)
-$(eval $(call content_stamp,slice_vt,$(SLICE)/5_2_route_drt.odb flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
+$(eval $(call content_stamp,slice_vt,$(SLICE)/5_2_route_drt.odb $(SLICE)/5_1_grt.sdc flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
 $(SLICE)/5_2_route_vt.odb: $(STAMPS)/slice_vt.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
 	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) run
@@ -259,6 +261,16 @@ $(SLICE)/6_final.gds: $(STAMPS)/slice_finish.sha256
 	$(SLICE_FLOW) do-gds
 
 $(SLICE)/6_final.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.gds
+	test -f $@
+
+# The constraints that each stage writes beside its database.
+$(SLICE)/2_floorplan.sdc: $(SLICE)/2_floorplan.odb
+	test -f $@
+$(SLICE)/3_place.sdc: $(SLICE)/3_place.odb
+	test -f $@
+$(SLICE)/4_cts.sdc: $(SLICE)/4_cts.odb
+	test -f $@
+$(SLICE)/5_1_grt.sdc: $(SLICE)/5_2_route_drt.odb
 	test -f $@
 
 # Views for the top: the LEF and one Liberty file per corner, each corner in
@@ -329,21 +341,21 @@ $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sha256
 	$(TOP_FLOW) do-floorplan do-2_floorplan.sdc
 	tclsh scripts/sdc_exceptions.tcl $(TOP)/2_floorplan.sdc || { rm -f $@; exit 1; }
 
-$(eval $(call content_stamp,top_gp,$(TOP)/2_floorplan.odb flow/scan_stitch.tcl))
+$(eval $(call content_stamp,top_gp,$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.sdc flow/scan_stitch.tcl))
 $(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb flow/place_prepare.tcl flow/place_repair.tcl))
+$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb $(TOP)/2_floorplan.sdc flow/place_prepare.tcl flow/place_repair.tcl))
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb $(TOP)/3_place.sdc flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   $(addprefix flow/spe/,clock.tcl clock_trunk.tcl clock_taps.tcl),$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
 	tclsh scripts/sdc_exceptions.tcl $(TOP)/4_cts.sdc || { rm -f $@; exit 1; }
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb flow/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(TOP_GRT_FLAGS)' \
 	  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
@@ -352,7 +364,7 @@ $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
 
 # Detailed routing of the top is a stage of its own, so that its bound
 # redoes only this stage.
-$(eval $(call content_stamp,top_drt,$(TOP)/5_1_grt.odb,$(TOP_DRT_ITERATIONS)))
+$(eval $(call content_stamp,top_drt,$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc,$(TOP_DRT_ITERATIONS)))
 $(TOP)/5_2_route_drt.odb: $(STAMPS)/top_drt.sha256
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route
 	cp $(TOP)/5_2_route.odb $@
@@ -360,7 +372,7 @@ $(TOP)/5_2_route_drt.odb: $(STAMPS)/top_drt.sha256
 # The top's routed database gets the same threshold ECO as the slice
 # (TOP_ECO = vt, or 0 for none).
 ifeq ($(TOP_ECO),vt)
-$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
+$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb $(TOP)/5_1_grt.sdc flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
 $(TOP)/5_2_route_vt.odb: $(STAMPS)/top_vt.sha256
 	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
 	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) run
@@ -384,6 +396,15 @@ $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
 	$(TOP_FLOW) do-gds
 
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds
+	test -f $@
+
+$(TOP)/2_floorplan.sdc: $(TOP)/2_floorplan.odb
+	test -f $@
+$(TOP)/3_place.sdc: $(TOP)/3_place.odb
+	test -f $@
+$(TOP)/4_cts.sdc: $(TOP)/4_cts.odb
+	test -f $@
+$(TOP)/5_1_grt.sdc: $(TOP)/5_1_grt.odb
 	test -f $@
 
 top-report:
