@@ -127,11 +127,14 @@ VT_ECO_SETUP_GUARD ?= 10
 # minutes for its 11 iterations at 10 threads (run R13).
 DRT_ITERATIONS = 10
 
-# The top's detailed routing stops after iteration 6. Bounded at iteration
+# The top's detailed routing stops after iteration 10. Bounded at iteration
 # 1 so that its GDS and first sign-off runs came first, it left 6,214 and
 # 6,451 violations (runs R16, R17; 13 and 12 minutes an iteration at 9
-# threads for the first two).
-TOP_DRT_ITERATIONS = 6
+# threads for the first two). At 6 it was clean after iteration 5 in run
+# R30, but run R31 was left with one M3 spacing violation after iterations
+# 5 and 6, which sign-off's routing check fails; an iteration with a
+# handful of violations takes well under a minute.
+TOP_DRT_ITERATIONS = 10
 
 # The routed database's ECO repairs setup through this share of the failing
 # endpoints.

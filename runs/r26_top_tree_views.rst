@@ -42,6 +42,13 @@ sign-off modes hold it); hold repair inserted 1,522 buffers in the
 functional mode and 8 in shift, and after the slew repair's 900 buffers
 hold read -8.9 ps (estimates).
 
+Correction (run R31): the scan enable was not the cause. The flow's
+constraints from the floorplan on held the top's exceptions without their
+endpoints (the scan swap had rebuilt the flops that they named), so
+set_max_delay 1000 covered every path from tb_clk, scan_in[0]'s among them,
+and set_false_path -hold every tb_clk path, which is why hold repair left
+that input alone.
+
 Global routing (16 min 21 s): total overflow 471 (M2 214, M4 228, M6 29;
 R23: 575), 1,342,071 um. Detailed routing at 7 threads, 47 min 41 s: 43,052
 violations after iteration 0, then 6,093, 4,250, 137, 13, 1 and 1 after

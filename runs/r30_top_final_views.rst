@@ -57,6 +57,14 @@ flow's scan constraints, which time that input with the scan enable free;
 sign-off holds the enable. Hold repair took the worst hold from -92.6 to
 -26.4 ps.
 
+Correction (run R31): that reading was wrong. The flow's constraints from
+the floorplan on held the top's exceptions without their endpoints, since
+the scan swap had rebuilt the flops that they named: set_max_delay 1000
+from all of tb_clk, rst_n and tb_rst_n, and set_false_path -hold from the
+same. The -210.8 ps is that bound on the scan input's path, and no stage
+checked hold on a tb_clk path. The same holds for the last point of
+section 5 below.
+
 Detailed routing at 8 threads, 45 min 36 s: 47,911 violations after
 iteration 0, then 6,390, 5,239, 286, 17 and 0 after iteration 5 (R28:
 44,125, 6,174, 4,667, 120, 1, 0).

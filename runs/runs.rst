@@ -46,6 +46,8 @@ R27    spe_slice   GDS, sign-off run   -143.9    -94,910   -3.5      64        2
 R28    spe         GDS, sign-off run   -164.1    -95,720   -144.6    576       0       245,356   r28_top_spread_slice.rst
 R29    spe_slice   threshold ECO, GDS  -69.5     -32,020   -3.5      64        286     8,083     r29_slice_vt_eco.rst
 R30    spe         threshold ECO, GDS  -90.6     -10,310   -157.9    546       0       245,467   r30_top_final_views.rst
+R31    spe_slice   make, ECO, GDS      -69.5     -32,020   -3.5      64        286     8,083     r31_make_top_exceptions.rst
+R31    spe         make, sign-off run  -106.9    -823      -10.9     641       1       245,441   r31_make_top_exceptions.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -92,3 +94,8 @@ iteration.
 R29's and R30's figures are the sign-off command's in the same way (R29's
 hold at FF, R30's at SS); R29's overflow and DRC are those of R27, whose
 wires it keeps, and R30's area is the flow's design area with the slices.
+R31's figures are the sign-off command's in the same way (the slice's hold
+at FF, the top's at SS). Its slice is R29's database, rebuilt by make byte
+for byte, with R27's overflow and router count; the top's overflow is that
+of its first global route and its DRC the router's count after its last
+iteration, its area the flow's design area with the slices.

@@ -17,7 +17,7 @@ not signed off.
 
 ![Routed slice (run R27, whose wires run R29 keeps): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R30): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R31): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -46,19 +46,19 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30; 34 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30, R31; about 30 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.85% at the routed top after its own (R30) | R29, R30 |
-| Top routing | no overflow, no violation | global routing total overflow 546; detailed routing clean after iteration 5, and sign-off's routing check passes (R30; R28: 576 and clean) | R30 |
-| Top timing, routed, extracted (`signoff`) | 0 | on the routed slice's views, repaired at global routing, threshold ECO: setup -90.6 ps at SS (403 endpoints, 10.3 ns), a root clock gate's enable first, met at TT and FF; hold -157.9 ps at SS, -113.3 ps at FF (7 endpoints), all at chain 0's scan input into the timebase's reset synchronizer; 56 slew pins at SS (R30; before the ECO -106.3 ps; R28, no repair after the tree: -164.1 ps, hold -144.6 ps, 456 slew pins) | R30, R28 |
+| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.90% at the routed top after its own (R31; R30: 18.85%) | R29, R31 |
+| Top routing | no overflow, no violation | global routing total overflow 641; the detailed router left 1 violation after iterations 5 and 6, where its bound stopped it, and sign-off's routing check fails on it (an M3 spacing to VSS; R31). R30: overflow 546, clean after iteration 5, check passed. The bound is 10 iterations since | R31, R30 |
+| Top timing, routed, extracted (`signoff`) | 0 | with the constraints' exceptions kept through the scan swap: setup -106.9 ps at SS over 74 endpoints (0.82 ns), the delay unit's root clock gate enable first, then the cookie unit's (-41.9 ps) and the request rows into slices 7 and 3 (-40.1 ps), met at TT and FF; hold -10.9 ps at SS, -10.2 ps at FF (17 endpoints) at din_data[88]; 31 slew pins at SS (R31). R30, under exceptions without endpoints: -90.6 ps over 403 endpoints (10.3 ns), hold -157.9 ps at chain 0's scan input, 56 slew pins | R31, R30 |
 | Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R30, R28, R23 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.84% VDD, 2.05% VSS with two M9 straps of each rail under every pad (R30; R28: 2.00%, 1.52%; R19: VSS 2.86%) | R30 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (454 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R30; R23: 8 rules, 1 short) | R30 |
-| Top sign-off run, whole | SIGNOFF PASS | R30: SIGNOFF FAIL, whole in one run (about 60 minutes); failed only macros, whose pending row no longer failed (the top is built on the routed slice's LEF now; removed); open size, drc, slack, clocks, electrical, levels; 22 checks pass. R28: SIGNOFF FAIL | R30, R28 |
-| Clock skew through the hierarchy | at most 100 ps | 102.0 ps at SS, 82.1 ps at FF (R30; top registers spread 94.9 ps, a slice alone 81.1 ps, the top's mean 7.0 ps after the slices'; R28: 141.6 ps, 113.5 ps; R19: 300.8 ps); the top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R30) | R30, `make check-skew` |
-| Flat timing across the hierarchy | 0 | setup -171.5 ps at SS (the steering unit's request rows into slice 7), top to slice -171.5 ps, slice to top -2.5 ps; hold -113.3 ps at FF at chain 0's scan input, top to slice +64.7 ps, slice to top -6.9 ps (R30; R28: -190.3 ps setup, -105.3 ps hold) | R30, `make check-flat-timing` |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.55% VDD, 1.55% VSS with two M9 straps of each rail under every pad (R31; R30: 1.84%, 2.05%; R19: VSS 2.86%) | R31 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (469 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R31; R30: 454 markers) | R31 |
+| Top sign-off run, whole | SIGNOFF PASS | R31: SIGNOFF FAIL, whole in one run (54 minutes); failed routing (1 violation, no pending row then); open size, drc, slack, clocks, electrical, levels; 22 checks pass. R30: SIGNOFF FAIL on a stale macros row | R31, R30 |
+| Clock skew through the hierarchy | at most 100 ps | 114.6 ps at SS, 78.9 ps at FF (R31; top registers 1,006.3 to 1,115.0 ps, spread 108.7 ps, the earliest a delay-unit register; slice registers spread 99.0 ps, a slice alone 81.1 ps; the means 0.3 ps apart). R30: 102.0 ps and 82.1 ps; R28: 141.6 ps, 113.5 ps; R19: 300.8 ps. The top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R31) | R31, `make check-skew` |
+| Flat timing across the hierarchy | 0 | setup -158.7 ps at SS (the steering unit's request rows into slices 7 and 3), top to slice -158.7 ps (424 endpoints), slice to top -2.7 ps; hold -15.6 ps at FF at the descriptor input, top to slice +66.2 ps, slice to top -8.2 ps (R31; R30: -171.5 ps setup, -113.3 ps hold at chain 0's scan input) | R31, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.85% (70.6 of 172.9 mW, 35.2 mW of it in the clock; R28: 40.8%; R19: 39.6%) | R30, `make check-idle-power` |
-| Channels between slices | at most 12 um | 10.812 um widest | R30, `make check-channels` |
+| Channels between slices | at most 12 um | 10.812 um widest | R31, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -69,15 +69,19 @@ figure. Runs are recorded in `runs/runs.rst`.
 It runs the reference model's tests, `signoff run signoff/spe.toml --only
 lock,design,bench,coverage,mutants`, the slice flow from RTL through global placement
 with its constraint, macro, supply and floorplan checks (`make ci`), the
-floorplan check on a bad input that must fail, and `signoff run --early` on
-the placed slice and the synthesized top. CI calls it through `.ci/run`.
+floorplan check on a bad input that must fail, the check that every timing
+exception of a written constraint file keeps its endpoints
+(`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
+slice's floorplan constraints, and `signoff run --early` on the placed
+slice and the synthesized top. CI calls it through `.ci/run`, which
+installs Tcl if `tclsh` is missing.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD, OpenROAD-flow-scripts (in `/opt/orfs/flow`, the engine of the flow),
 the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
-KLayout and Python 3 with pytest. Nothing from the kit is copied into the
+KLayout, Tcl 8.6 (`tclsh`) and Python 3 with pytest. Nothing from the kit is copied into the
 repository.
 
 ## Layout of the repository
@@ -116,8 +120,8 @@ review table, the whole RTL at full size, the bench with 100% line and branch
 coverage, the throughput and latency goals, both levels placed at 1.000 ns
 on their designed floorplans, scan chains stitched and shifted at both levels,
 and the four-state reset check. Both levels are routed and streamed to GDS,
-and `signoff` has run whole on each (slice runs R13, R18, R21, R25, R27 and
-R29, top runs R16, R19, R23, R28 and R30; R19's whole run was ended by the
+and `signoff` has run whole on each (slice runs R13, R18, R21, R25, R27,
+R29 and R31, top runs R16, R19, R23, R28, R30 and R31; R19's whole run was ended by the
 machine's memory limit after its timing checks, and the rest ran on their
 own). Equivalence, the RTL comparison, gate-level runs, power, crossings
 and structure pass at the top (R30) and on the slice (R29; R21's netlist
@@ -126,7 +130,10 @@ clean, passes LVS at its level, its IR drop and the check of the slice's
 views (R30). Both levels were rebuilt from synthesis on a new machine from
 the committed files (R25, R26), the slice's tree to the buffer as before.
 Both levels' routed databases take a threshold-voltage ECO that keeps
-every wire (R29, R30).
+every wire (R29, R30). In run R31 both levels' databases and GDS came from
+`make top-finish` with no stage by hand: the slice's last stages
+reproduced R29's database and views byte for byte, and the top was rebuilt
+from placement with its timing exceptions kept through the scan swap.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -149,20 +156,31 @@ Open, each listed in `signoff/pending`:
   rules lie beside the M5 strap at x = 50 um, where the write queue's gated
   branches share their branch points. Static drop is 0.66% and 0.67%
   against 0.5%.
-- The top (run R30, on the routed slice's views) reads setup -90.6 ps at
-  SS, met at TT and FF. Its worst path ends at the enable of the delay
-  unit's root clock gate, which sits where the trunk feeds its bands, about
-  600 ps before the leaves. It misses hold by up to 158 ps at chain 0's
-  scan input into the timebase's reset synchronizer, whose clock comes late
-  through two long-wire buffers; the flow's constraints time that input as
-  a failing scan setup path, so neither repair adds delay there. Clock slew
-  on the timebase tree is 104 ps against 60 ps, and skew through the
-  hierarchy 102.0 ps at SS against 100 ps (R30; 141.6 ps in R28).
+- The top (run R31) reads setup -106.9 ps at SS over 74 endpoints, met at
+  TT and FF. Its two worst paths end at the enables of the delay and cookie
+  units' root clock gates, which sit where the trunk feeds their bands,
+  about 650 ps before the leaves that launch the enable; next come the
+  request rows into the farthest slices. Hold misses by up to 10.9 ps at
+  the descriptor input. Until R31 the flow's constraints held the top's
+  exceptions without their endpoints after the scan swap, which took every
+  tb_clk path out of hold repair (R30: -157.9 ps at chain 0's scan input);
+  the floorplan now reads them again, and a check fails a written
+  constraint file with such an exception. The detailed router left one
+  spacing violation, which fails sign-off's routing check. Clock slew on
+  the timebase tree is 97.9 ps against 60 ps, and skew through the
+  hierarchy 114.6 ps at SS against 100 ps (R31; R30: 102.0 ps), its
+  earliest leaf a delay-unit register below the root gate.
 - The threshold ECO's analysis session reports timing after its hold swaps
   that sign-off of the applied database does not bear out (the top: setup
-  -1,637.1 ps in the session, -90.6 ps at sign-off; R30), and the cause was
-  not found; its hold step's accept test rests on that session's timing.
-  The applied database is judged by sign-off only.
+  -1,637.1 ps in the session, -90.6 ps at sign-off; R30). Run again on
+  R30's routed top with each trial logged, the jump came with one trial,
+  an AO21 on the slice port net `ins_cookie[3]` moved to a slower threshold
+  and back (-200.4 ps before, -1,637.1 ps after the trial and after its
+  undo). The same swap and undo alone, on the same extracted parasitics,
+  changed nothing, with or without a repair pass before it (record of run
+  R31), so the cause was not found; the hold step's later trials and their
+  accept test rest on that session's timing. The applied database is
+  judged by sign-off only.
 - Both levels exceed their planned cell counts, and the top its ceiling of
   34,000 (about 66,900), so eight slices give about 396,000 instances
   against about 209,000. Eight slices are kept for the 64
@@ -190,8 +208,10 @@ Open, each listed in `signoff/pending`:
   hazards run) but no verdict; the specification bounds neither, so no test
   from it can catch the mutant. The slice's check catches 30 of 30 and 20
   of 20.
-- `make signoff` has not run as one call from a clean checkout; in runs R27
-  to R30 its steps ran one by one through the flow engine, from the slice's
-  synthesized netlist, and the top on R27's final slice views, with R29's
-  slice merged into its GDS and timed at sign-off.
+- `make signoff` has not run as one call from a clean checkout. In run R31
+  its build steps ran as `make top-finish` calls on the build of runs R27
+  to R30 (the slice from its threshold ECO on, the top from placement on),
+  and its sign-off runs and own checks ran one by one with the Makefile's
+  targets and commands. From a clean checkout the slice's flow alone takes
+  about three hours and the top's about two.
 - The timing ECO to 1.04 GHz has not started.
