@@ -197,8 +197,9 @@ flat timing     setup -158.7 ps at SS, the steering unit's request rows into
 scan shift      top: pass, 17 chains (69 top flops, then 5,818 to 5,819
                 through the slices), the copy with broken chains caught, 31
                 minutes in Icarus beside the sign-off run
-idle power      not run on R31's netlists by the time this record was
-                written (R30: 40.85% of full load against 15%)
+idle power      40.85% of full load against 15% (70.6 of 172.9 mW,
+                standard cells, 35.2 mW of the idle power in the clock;
+                R30: 40.85%); the busy window fails as it must (101.61%)
 four-state      pass on both synthesized netlists (the same as R30's)
 ==============  ============================================================
 

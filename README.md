@@ -57,7 +57,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top sign-off run, whole | SIGNOFF PASS | R31: SIGNOFF FAIL, whole in one run (54 minutes); failed routing (1 violation, no pending row then); open size, drc, slack, clocks, electrical, levels; 22 checks pass. R30: SIGNOFF FAIL on a stale macros row | R31, R30 |
 | Clock skew through the hierarchy | at most 100 ps | 114.6 ps at SS, 78.9 ps at FF (R31; top registers 1,006.3 to 1,115.0 ps, spread 108.7 ps, the earliest a delay-unit register; slice registers spread 99.0 ps, a slice alone 81.1 ps; the means 0.3 ps apart). R30: 102.0 ps and 82.1 ps; R28: 141.6 ps, 113.5 ps; R19: 300.8 ps. The top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R31) | R31, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -158.7 ps at SS (the steering unit's request rows into slices 7 and 3), top to slice -158.7 ps (424 endpoints), slice to top -2.7 ps; hold -15.6 ps at FF at the descriptor input, top to slice +66.2 ps, slice to top -8.2 ps (R31; R30: -171.5 ps setup, -113.3 ps hold at chain 0's scan input) | R31, `make check-flat-timing` |
-| Idle power against full load, standard cells | at most 15% | 40.85% (70.6 of 172.9 mW, 35.2 mW of it in the clock; R28: 40.8%; R19: 39.6%) | R30, `make check-idle-power` |
+| Idle power against full load, standard cells | at most 15% | 40.85% (70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R28: 40.8%; R19: 39.6%) | R31, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.812 um widest | R31, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
@@ -190,7 +190,7 @@ Open, each listed in `signoff/pending`:
   pair of banks.
 - Icarus 13 stops on the RTL, so the four-state reset check reads the
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
-  top, and idle power is 40.85% of full load against 15% (R30), half of it
+  top, and idle power is 40.85% of full load against 15% (R30, R31), half of it
   in the clock.
 - The top's mutant check passes with 6 survivors (runs R23, R28 and R30, 27 of
   30 and 17 of 20), and the bench has no check that catches them. Each was
