@@ -434,24 +434,59 @@ top-early:   $(TOP)/1_synth.v
 # then the sign-off command on each level (both modes, every corner that the
 # specification lists) and the project's own checks. Every step runs even
 # when an earlier one fails; the target fails if any of them failed, and
-# build/signoff/summary.txt lists each step's exit status.
+# build/signoff/summary.txt lists each step's exit status and
+# build/signoff/logs each step's output.
+#
+# The steps run side by side where their inputs allow: the slice's sign-off
+# run and its scan simulation beside the top's build, the top's scan and
+# reset simulations beside the top's sign-off run. The top's sign-off run
+# reads the slice's run on the same GDS, so it waits for it; the physical
+# checks load both levels flat (about 16 GB a session) and wait for the top's
+# sign-off run, since the two together do not fit in memory.
 SIGNOFF_CORES ?= 8
+SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_SUMMARY = $(abspath $(BUILD)/..)/signoff/summary.txt
+SIGNOFF_STEP = $(MAKE) -j1 --no-print-directory
 
-.PHONY: signoff
+SIGNOFF_LOGS = $(dir $(SIGNOFF_SUMMARY))logs
+
+# A step: its command with its output in a log of its own, its exit status
+# in the summary, never a stop.
+define signoff_step
+@mkdir -p $(SIGNOFF_LOGS); echo "== $@: $(1) (log $(SIGNOFF_LOGS)/$@.log)"; \
+  $(1) > $(SIGNOFF_LOGS)/$@.log 2>&1; status=$$?; \
+  echo "$$status $(1)" >> $(SIGNOFF_SUMMARY); echo "== $@: exit $$status"
+endef
+
+.PHONY: signoff signoff-steps so-slice-finish so-slice-views so-top-finish \
+  so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset so-checks
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	@: > $(SIGNOFF_SUMMARY)
-	@for step in "$(MAKE) slice-finish" "$(MAKE) slice-abstract VIEW_STAGE=6_final" \
-	    "$(MAKE) top-finish VIEW_STAGE=6_final" \
-	    "signoff run signoff/spe_slice.toml -j $(SIGNOFF_CORES)" \
-	    "signoff run signoff/spe.toml -j $(SIGNOFF_CORES)" \
-	    "$(MAKE) check-physical" "$(MAKE) reset-sim" \
-	    "$(MAKE) scan-sim LEVEL=spe_slice" "$(MAKE) scan-sim LEVEL=spe"; do \
-	  echo "== $$step"; $$step; echo "$$? $$step" >> $(SIGNOFF_SUMMARY); \
-	done
+	@$(MAKE) --no-print-directory -j4 signoff-steps
 	@cat $(SIGNOFF_SUMMARY)
-	@! grep -qv '^0 ' $(SIGNOFF_SUMMARY)
+	@test -s $(SIGNOFF_SUMMARY) && ! grep -qv '^0 ' $(SIGNOFF_SUMMARY)
+
+signoff-steps: so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset so-checks
+
+so-slice-finish:
+	$(call signoff_step,$(SIGNOFF_STEP) slice-finish)
+so-slice-views: so-slice-finish
+	$(call signoff_step,$(SIGNOFF_STEP) slice-abstract VIEW_STAGE=6_final)
+so-top-finish: so-slice-views
+	$(call signoff_step,$(SIGNOFF_STEP) top-finish VIEW_STAGE=6_final)
+so-slice-signoff: so-slice-views
+	$(call signoff_step,signoff run signoff/spe_slice.toml -j $(SIGNOFF_SLICE_CORES))
+so-slice-scan: so-slice-finish
+	$(call signoff_step,$(SIGNOFF_STEP) scan-sim LEVEL=spe_slice)
+so-top-signoff: so-top-finish so-slice-signoff
+	$(call signoff_step,signoff run signoff/spe.toml -j $(SIGNOFF_CORES))
+so-top-scan: so-top-finish
+	$(call signoff_step,$(SIGNOFF_STEP) scan-sim LEVEL=spe)
+so-reset: so-top-finish
+	$(call signoff_step,$(SIGNOFF_STEP) reset-sim)
+so-checks: so-top-signoff
+	$(call signoff_step,$(SIGNOFF_STEP) check-physical)
 
 # ============================================================================
 # Continuous integration
