@@ -440,9 +440,10 @@ top-early:   $(TOP)/1_synth.v
 # The steps run side by side where their inputs allow: the slice's sign-off
 # run and its scan simulation beside the top's build, the top's scan and
 # reset simulations beside the top's sign-off run. The top's sign-off run
-# reads the slice's run on the same GDS, so it waits for it; the physical
-# checks load both levels flat (about 16 GB a session) and wait for the top's
-# sign-off run, since the two together do not fit in memory.
+# reads the slice's run on the same GDS, so it waits for it; the skew, flat
+# timing and idle power checks load both levels flat (about 16 GB a session)
+# and run one after another once the top's sign-off run has ended, since
+# such a session and that run together do not fit in memory.
 SIGNOFF_CORES ?= 8
 SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_SUMMARY = $(abspath $(BUILD)/..)/signoff/summary.txt
@@ -459,7 +460,8 @@ define signoff_step
 endef
 
 .PHONY: signoff signoff-steps so-slice-finish so-slice-views so-top-finish \
-  so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset so-checks
+  so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset \
+  so-slvt so-channels so-skew so-flat-timing so-idle-power
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	@: > $(SIGNOFF_SUMMARY)
@@ -467,7 +469,8 @@ signoff:
 	@cat $(SIGNOFF_SUMMARY)
 	@test -s $(SIGNOFF_SUMMARY) && ! grep -qv '^0 ' $(SIGNOFF_SUMMARY)
 
-signoff-steps: so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset so-checks
+signoff-steps: so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset \
+  so-slvt so-channels so-skew so-flat-timing so-idle-power
 
 so-slice-finish:
 	$(call signoff_step,$(SIGNOFF_STEP) slice-finish)
@@ -485,8 +488,19 @@ so-top-scan: so-top-finish
 	$(call signoff_step,$(SIGNOFF_STEP) scan-sim LEVEL=spe)
 so-reset: so-top-finish
 	$(call signoff_step,$(SIGNOFF_STEP) reset-sim)
-so-checks: so-top-signoff
-	$(call signoff_step,$(SIGNOFF_STEP) check-physical)
+# Each physical check is a step of its own, so that one that fails does not
+# keep the others from running (in run R32 check-physical stopped at the
+# skew check); the flat sessions run one after another.
+so-slvt: so-top-finish
+	$(call signoff_step,$(SIGNOFF_STEP) check-slvt)
+so-channels: so-top-finish
+	$(call signoff_step,$(SIGNOFF_STEP) check-channels)
+so-skew: so-top-signoff
+	$(call signoff_step,$(SIGNOFF_STEP) check-skew)
+so-flat-timing: so-skew
+	$(call signoff_step,$(SIGNOFF_STEP) check-flat-timing)
+so-idle-power: so-flat-timing
+	$(call signoff_step,$(SIGNOFF_STEP) check-idle-power)
 
 # ============================================================================
 # Continuous integration
@@ -555,7 +569,9 @@ FLAT_INPUTS  = $(TOP)/6_final.v $(SLICE)/6_final.v $(TOP)/6_final.spef $(SLICE)/
                scripts/flat_session.tcl flow/constraints/spe.func.sdc
 
 .PHONY: check-slvt check-channels check-skew check-flat-timing check-idle-power check-physical
-check-physical: check-slvt check-channels check-skew check-flat-timing check-idle-power
+# All five run even when one fails, and the target fails if any did.
+check-physical:
+	$(MAKE) --no-print-directory -j1 -k check-slvt check-channels check-skew check-flat-timing check-idle-power
 
 check-slvt: $(SLICE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
 	@mkdir -p $(CHECKS)

@@ -48,6 +48,8 @@ R29    spe_slice   threshold ECO, GDS  -69.5     -32,020   -3.5      64        2
 R30    spe         threshold ECO, GDS  -90.6     -10,310   -157.9    546       0       245,467   r30_top_final_views.rst
 R31    spe_slice   make, ECO, GDS      -69.5     -32,020   -3.5      64        286     8,083     r31_make_top_exceptions.rst
 R31    spe         make, sign-off run  -106.9    -823      -10.9     641       1       245,441   r31_make_top_exceptions.rst
+R32    spe_slice   make signoff        -69.5     -32,020   -3.5      64        286     8,083     r32_make_signoff.rst
+R32    spe         make signoff        -106.9    -823      -10.9     641       0       245,441   r32_make_signoff.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -99,3 +101,7 @@ at FF, the top's at SS). Its slice is R29's database, rebuilt by make byte
 for byte, with R27's overflow and router count; the top's overflow is that
 of its first global route and its DRC the router's count after its last
 iteration, its area the flow's design area with the slices.
+R32's figures are the sign-off command's in the same way, from one
+``make signoff`` call on the build of R31: the slice is R31's, and the top
+kept R31's global route (its overflow) and was routed again in detail with
+a bound of ten iterations.
