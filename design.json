@@ -15,6 +15,7 @@
     "rtl/spe_sram_key.sv",
     "rtl/spe_sram_state.sv",
     "rtl/spe.sv",
+    "rtl/spe_accept_copy.sv",
     "rtl/spe_classify.sv",
     "rtl/spe_config.sv",
     "rtl/spe_cookie.sv",

@@ -220,6 +220,9 @@ descriptor delay line     1      descriptor accepted, a stage occupied, synchron
 
 The slice's pending-work flag and the registers that form an enable are on
 the ungated clock, because a register behind the gate could never open it.
+At the top the acceptance term comes from a copy of the intake's acceptance
+register that drives the two enables alone, so that it stands beside the
+gates, whose clock leaves the trunk about 650 ps before the registers'.
 ``wake`` is raised by a top register two cycles before a request or insert
 reaches the slice. A reset opens every root gate until the bank clear has
 ended and the slice outputs are back at zero. Inside the slice, the queue
@@ -507,4 +510,16 @@ branches covered, and catches every mutant of the slice. A later change to
 ``rtl/`` needs a reason from a timing or sign-off report, a review finding
 or a failing test, and is listed below with that reason and its commit.
 
-No change has been made since the freeze.
+Changes since the freeze:
+
+========================  ======================================================
+Change                    Reason
+========================  ======================================================
+``spe_accept_copy``: a    Sign-off timing of run R31: setup -106.9 ps at SS at
+copy of the intake's      the delay line's root gate enable and -41.9 ps at the
+acceptance register       cookie unit's, both from the intake's acceptance
+drives the enables of     register, 215 um west of the gates, whose clock comes
+the two root gates of     about 650 ps after the gates' clock (a BUFx2 on 31 fF
+the top                   and an OR4 on the way). Every other term of the two
+                          enables met with 49 ps or more.
+========================  ======================================================

@@ -54,6 +54,7 @@ module spe
 
     // Intake and classification, cycles 0 and 1
     logic                     accepted;
+    logic                     gate_accepted;
     logic [223:0]             accepted_data;
     descriptor_t              accepted_desc;
     class_t                   accepted_cls;
@@ -207,16 +208,27 @@ module spe
     // --------------------------------------------------------------------------
     // Root clock gates
     // --------------------------------------------------------------------------
+    // The gates' enables take the acceptance flag from a copy of the intake's
+    // register that drives them alone (spe_accept_copy).
+    (* keep_hierarchy *)
+    spe_accept_copy u_accept_copy (
+        .clk       (clk),
+        .reset_n   (reset_west_n),
+        .din_valid (din_valid),
+        .din_ready (din_ready),
+        .accepted  (gate_accepted)
+    );
+
     spe_clock_gate u_delay_gate (
         .clk         (clk),
-        .enable      (accepted | (|delay_valid) | rewrite_busy),
+        .enable      (gate_accepted | (|delay_valid) | rewrite_busy),
         .test_enable (scan_en),
         .gated_clk   (delay_clk)
     );
 
     spe_clock_gate u_cookie_gate (
         .clk         (clk),
-        .enable      (accepted | cookie_busy),
+        .enable      (gate_accepted | cookie_busy),
         .test_enable (scan_en),
         .gated_clk   (cookie_clk)
     );

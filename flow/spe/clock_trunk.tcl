@@ -143,6 +143,39 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
+# ============================================================================
+# Enable register of the root gates
+# ============================================================================
+# The root gates take their clock from the trunk root, about 650 ps before
+# the registers' clock arrives, so their enables have about a third of the
+# period from a register's clock pin. The acceptance copy (spe_accept_copy)
+# drives only those enables and goes beside the gates here, before its
+# clock is built; the detailed placement after the tree legalizes it. The
+# placer had left it beside the intake's registers, 93 um west of the gates;
+# the intake's own register, 215 um away in run R31, gave -106.9 ps at
+# sign-off.
+if { [llength $gates] } {
+  set gate_x 0.0
+  set gate_y 0.0
+  foreach gate $gates {
+    set gbox [$gate getBBox]
+    set gate_x [expr {$gate_x + ([$gbox xMin] + [$gbox xMax]) / 2.0 / [llength $gates]}]
+    set gate_y [expr {$gate_y + ([$gbox yMin] + [$gbox yMax]) / 2.0 / [llength $gates]}]
+  }
+  set copies {}
+  foreach inst [$block getInsts] {
+    if { [string match u_accept_copy.* [$inst getName]] && [[$inst getMaster] isSequential] } {
+      lappend copies $inst
+    }
+  }
+  if { [llength $copies] != 1 } {
+    utl::error FLW 945 "Expected one acceptance copy register, found [llength $copies]."
+  }
+  [lindex $copies 0] setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+  utl::info FLW 946 [format "Clock trunk: acceptance copy moved beside the root gates at (%.1f, %.1f) um." \
+    [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]]
+}
+
 set tap_nets {}
 set count [trunk_registers $port_net $centre_x clock_trunk]
 utl::info FLW 942 [format "Clock trunk: %d bands of %.1f um, %d with ungated registers." $bands $pitch $count]
