@@ -375,9 +375,10 @@ $(TOP)/5_2_route_drt.odb: $(STAMPS)/top_drt.sha256
 # The top's routed database gets the same threshold ECO as the slice
 # (TOP_ECO = vt, or 0 for none).
 ifeq ($(TOP_ECO),vt)
-$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb $(TOP)/5_1_grt.sdc flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
+# The top's session keeps its hold buffers (flow/spe/route_vt_eco.tcl).
+$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb $(TOP)/5_1_grt.sdc flow/spe/route_vt_eco.tcl flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
 $(TOP)/5_2_route_vt.odb: $(STAMPS)/top_vt.sha256
-	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
+	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
 	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) run
 	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
 	  ECO_DB=5_2_route_drt.odb run
