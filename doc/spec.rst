@@ -520,6 +520,6 @@ copy of the intake's      the delay line's root gate enable and -41.9 ps at the
 acceptance register       cookie unit's, both from the intake's acceptance
 drives the enables of     register, 215 um west of the gates, whose clock comes
 the two root gates of     about 650 ps after the gates' clock (a BUFx2 on 31 fF
-the top                   and an OR4 on the way). Every other term of the two
-                          enables met with 49 ps or more.
+the top (commit           and an OR4 on the way). Every other term of the two
+59020eb)                  enables met with 49 ps or more.
 ========================  ======================================================

@@ -50,6 +50,7 @@ R31    spe_slice   make, ECO, GDS      -69.5     -32,020   -3.5      64        2
 R31    spe         make, sign-off run  -106.9    -823      -10.9     641       1       245,441   r31_make_top_exceptions.rst
 R32    spe_slice   make signoff        -69.5     -32,020   -3.5      64        286     8,083     r32_make_signoff.rst
 R32    spe         make signoff        -106.9    -823      -10.9     641       0       245,441   r32_make_signoff.rst
+R33    spe         GDS, sign-off run   -40.4     -733      -12.4     657       0       245,446   r33_top_gate_copy.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -105,3 +106,7 @@ R32's figures are the sign-off command's in the same way, from one
 ``make signoff`` call on the build of R31: the slice is R31's, and the top
 kept R31's global route (its overflow) and was routed again in detail with
 a bound of ten iterations.
+R33's figures are the sign-off command's in the same way, with the top's
+hold at FF, its worst corner (-6.6 ps at SS); its overflow is that of its
+first global route, its DRC the router's count after its last iteration
+and its area the flow's design area with the slices.

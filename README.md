@@ -17,7 +17,7 @@ not signed off.
 
 ![Routed slice (run R27, whose wires run R29 keeps): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R31): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R33): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
 | Bench runs passing on the RTL | all | 15 of 15 bench items | R16 (`signoff`) |
 | Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
-| Mutants caught, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants` |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R33 (`signoff`) |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
@@ -46,19 +46,19 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30, R31; about 30 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29, R32; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30, R31, R32, R33; about 30 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.90% at the routed top after its own (R31; R30: 18.85%) | R29, R31 |
-| Top routing | no overflow, no violation | global routing total overflow 641; the detailed router left 1 violation after iterations 5 and 6, where its bound stopped it, and sign-off's routing check fails on it (an M3 spacing to VSS; R31). R30: overflow 546, clean after iteration 5, check passed. The bound is 10 iterations since | R31, R30 |
-| Top timing, routed, extracted (`signoff`) | 0 | with the constraints' exceptions kept through the scan swap: setup -106.9 ps at SS over 74 endpoints (0.82 ns), the delay unit's root clock gate enable first, then the cookie unit's (-41.9 ps) and the request rows into slices 7 and 3 (-40.1 ps), met at TT and FF; hold -10.9 ps at SS, -10.2 ps at FF (17 endpoints) at din_data[88]; 31 slew pins at SS (R31). R30, under exceptions without endpoints: -90.6 ps over 403 endpoints (10.3 ns), hold -157.9 ps at chain 0's scan input, 56 slew pins | R31, R30 |
+| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 19.04% at the routed top after its own (R33; R31: 18.90%) | R29, R33 |
+| Top routing | no overflow, no violation | global routing total overflow 657; the detailed router clean after iteration 4, and sign-off's routing check passes (R33). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R33, R32 |
+| Top timing, routed, extracted (`signoff`) | 0 | with the root gates' enable from a copy of the acceptance register beside them: setup -40.4 ps at SS over 68 endpoints (0.73 ns), the steering unit's request rows into slice 7 first, met at TT and FF; hold -6.6 ps at SS and -3.4 ps at TT at chain 3's scan input (2 endpoints), -12.4 ps at FF at din_data[11] (5 endpoints); 75 slew pins at SS (R33). The delay line's gate enable reads -10.7 ps in the flow's extracted session (its inverter and buffer were left 93 um from the gate). R31 and R32: -106.9 ps over 74 endpoints at that enable, hold -10.9 ps at SS at din_data[88], 31 slew pins | R33, R32, R31 |
 | Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R30, R28, R23 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.55% VDD, 1.55% VSS with two M9 straps of each rail under every pad (R31; R30: 1.84%, 2.05%; R19: VSS 2.86%) | R31 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (469 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R31; R30: 454 markers) | R31 |
-| Top sign-off run, whole | SIGNOFF PASS | R31: SIGNOFF FAIL, whole in one run (54 minutes); failed routing (1 violation, no pending row then); open size, drc, slack, clocks, electrical, levels; 22 checks pass. R30: SIGNOFF FAIL on a stale macros row | R31, R30 |
-| Clock skew through the hierarchy | at most 100 ps | 114.6 ps at SS, 78.9 ps at FF (R31; top registers 1,006.3 to 1,115.0 ps, spread 108.7 ps, the earliest a delay-unit register; slice registers spread 99.0 ps, a slice alone 81.1 ps; the means 0.3 ps apart). R30: 102.0 ps and 82.1 ps; R28: 141.6 ps, 113.5 ps; R19: 300.8 ps. The top's port registers lie within 50 ps of their mean at SS (`signoff` clocks, R31) | R31, `make check-skew` |
-| Flat timing across the hierarchy | 0 | setup -158.7 ps at SS (the steering unit's request rows into slices 7 and 3), top to slice -158.7 ps (424 endpoints), slice to top -2.7 ps; hold -15.6 ps at FF at the descriptor input, top to slice +66.2 ps, slice to top -8.2 ps (R31; R30: -171.5 ps setup, -113.3 ps hold at chain 0's scan input) | R31, `make check-flat-timing` |
-| Idle power against full load, standard cells | at most 15% | 40.85% (70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R28: 40.8%; R19: 39.6%) | R31, `make check-idle-power` |
-| Channels between slices | at most 12 um | 10.812 um widest | R31, `make check-channels` |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.87% VDD, 2.17% VSS with two M9 straps of each rail under every pad (R33; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R33, R32 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (461 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R33; R31 and R32: 469 markers) | R33 |
+| Top sign-off run, whole | SIGNOFF PASS | R33: SIGNOFF OPEN, whole in one run (75 minutes, beside the own checks); open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails. R32 (from `make signoff`): SIGNOFF FAIL on two stale entries, a pending routing row that no longer matched and R31's recorded power, which had counted no slice run; open size, drc, slack, clocks, electrical, levels; 22 checks pass | R33, R32 |
+| Clock skew through the hierarchy | at most 100 ps | 99.3 ps at SS, pass (R33; top registers 1,106.6 to 1,179.1 ps, spread 72.5 ps; slice registers 1,084.3 to 1,183.6 ps, spread 99.3 ps, a slice alone 81.1 ps; the means 6.8 ps apart); the FF session had not ended when this was written (R31 and R32: 78.9 ps at FF). R31 and R32: 114.6 ps and 78.9 ps; R30: 102.0 ps and 82.1 ps; R19: 300.8 ps | R33, `make check-skew` |
+| Flat timing across the hierarchy | 0 | setup -292.8 ps at SS (the steering unit's request-row bit req_row_b[4] into slices 7 and 3), top to slice -292.8 ps (430 endpoints), slice to top -3.8 ps; hold -14.7 ps at FF at the descriptor inputs (16 endpoints), top to slice +57.2 ps, slice to top -2.4 ps (R33). R31 and R32: -158.7 ps setup at SS; R31: -15.6 ps hold at FF | R33, `make check-flat-timing` |
+| Idle power against full load, standard cells | at most 15% | 40.85% (R31: 70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R19: 39.6%); the check's run on R33 had not ended when this was written | R31, `make check-idle-power` |
+| Channels between slices | at most 12 um | 10.812 um widest | R33, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -111,7 +111,7 @@ repository.
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan); the exit status of each step is listed in `build/signoff/summary.txt`. Its steps have run one by one (runs R13 to R30), not yet as one call from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
+| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan), side by side where their inputs allow; each step's exit status is listed in `build/signoff/summary.txt` and its output in `build/signoff/logs`. It ran as one call in run R32, on built levels (2 h 47 min, the top from detailed routing), not yet from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
 
 ## Status
 
@@ -133,10 +133,16 @@ Both levels' routed databases take a threshold-voltage ECO that keeps
 every wire (R29, R30). In run R31 both levels' databases and GDS came from
 `make top-finish` with no stage by hand: the slice's last stages
 reproduced R29's database and views byte for byte, and the top was rebuilt
-from placement with its timing exceptions kept through the scan swap.
+from placement with its timing exceptions kept through the scan swap. In
+run R32 `make signoff` ran as one call on those builds, and in run R33 the
+top was rebuilt from synthesis with its root gates' enable register beside
+the gates.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
+One change has been made since, at commit 59020eb: the top's two root
+clock gates take the acceptance flag from a copy of the intake's register,
+for run R31's sign-off timing at their enables.
 
 Open, each listed in `signoff/pending`:
 
@@ -156,20 +162,22 @@ Open, each listed in `signoff/pending`:
   rules lie beside the M5 strap at x = 50 um, where the write queue's gated
   branches share their branch points. Static drop is 0.66% and 0.67%
   against 0.5%.
-- The top (run R31) reads setup -106.9 ps at SS over 74 endpoints, met at
-  TT and FF. Its two worst paths end at the enables of the delay and cookie
-  units' root clock gates, which sit where the trunk feeds their bands,
-  about 650 ps before the leaves that launch the enable; next come the
-  request rows into the farthest slices. Hold misses by up to 10.9 ps at
-  the descriptor input. Until R31 the flow's constraints held the top's
-  exceptions without their endpoints after the scan swap, which took every
-  tb_clk path out of hold repair (R30: -157.9 ps at chain 0's scan input);
-  the floorplan now reads them again, and a check fails a written
-  constraint file with such an exception. The detailed router left one
-  spacing violation, which fails sign-off's routing check. Clock slew on
-  the timebase tree is 97.9 ps against 60 ps, and skew through the
-  hierarchy 114.6 ps at SS against 100 ps (R31; R30: 102.0 ps), its
-  earliest leaf a delay-unit register below the root gate.
+- The top (run R33) reads setup -40.4 ps at SS over 68 endpoints, met at
+  TT and FF, first on the steering unit's request rows into slice 7. The
+  root gates' enables, -106.9 ps in R31 and R32, now start from a copy of
+  the acceptance register that the tree stage moves beside the gates; the
+  delay line's reads -10.7 ps in the flow's extracted session, because the
+  inverter and buffer behind the copy stayed where the placer had put them,
+  93 um west, and the move took only the register. Hold misses by 6.6 ps at
+  SS at chain 3's scan input and by 12.4 ps at FF at the descriptor input,
+  whose 300 um wires from the west edge lose about 30 ps of hold between
+  global routing's estimate and the extracted route (R32's threshold ECO
+  session: -22.3 ps where global routing's repair had left +10.0 ps); a
+  hold margin of 30 ps for every path found 15,711 endpoints at the tree
+  stage and was stopped. 75 pins are over the slew limit at SS (R31: 31).
+  Clock slew on the timebase tree is 147.7 ps against 60 ps (R31: 97.9 ps):
+  the timebase's 69 registers spread over 378 um of the spine, and the tree
+  builder gives their net no leaf buffer. Skew through the hierarchy meets its bar at SS with 99.3 ps (R31: 114.6 ps), set now by the slices' own spread, with the top's registers within 72.5 ps.
 - The threshold ECO's analysis session reports timing after its hold swaps
   that sign-off of the applied database does not bear out (the top: setup
   -1,637.1 ps in the session, -90.6 ps at sign-off; R30). Run again on
@@ -192,8 +200,11 @@ Open, each listed in `signoff/pending`:
   synthesized netlists. Synthesis inserts no fine-grained clock gates at the
   top, and idle power is 40.85% of full load against 15% (R30, R31), half of it
   in the clock.
-- The top's mutant check passes with 6 survivors (runs R23, R28 and R30, 27 of
-  30 and 17 of 20), and the bench has no check that catches them. Each was
+- The top's mutant check passes with 7 survivors in run R33 (26 of 30 and 17
+  of 20; 6 in runs R23, R28 and R30, 27 of 30), and the bench has no check
+  that catches them. The seventh, new with the RTL change, holds the
+  acceptance copy at 1, which keeps both root gates open: power only, and
+  no bench check watches the gates yet. Each was
   traced in the RTL, and the unchanged bench was run on the mutated netlist
   against the design without the mutant, in every bench run, with up to
   four seeds (record of run R28). Five change no output: the
@@ -208,10 +219,11 @@ Open, each listed in `signoff/pending`:
   hazards run) but no verdict; the specification bounds neither, so no test
   from it can catch the mutant. The slice's check catches 30 of 30 and 20
   of 20.
-- `make signoff` has not run as one call from a clean checkout. In run R31
-  its build steps ran as `make top-finish` calls on the build of runs R27
-  to R30 (the slice from its threshold ECO on, the top from placement on),
-  and its sign-off runs and own checks ran one by one with the Makefile's
-  targets and commands. From a clean checkout the slice's flow alone takes
-  about three hours and the top's about two.
+- `make signoff` ran as one call only on built levels (run R32: the slice
+  up to date, the top from detailed routing), not from a clean checkout;
+  from a clean checkout the slice's flow alone takes about three hours and
+  the top's about two. In that call the physical checks stopped at the
+  skew check, which fails, so flat timing ran on its own afterwards and
+  idle power did not run; each check is now a step of its own. Run R33's
+  sign-off and checks ran one by one.
 - The timing ECO to 1.04 GHz has not started.
