@@ -145,8 +145,8 @@ skew            99.3 ps at SS, pass (limit 100 ps; R31 and R32:
                 114.6 ps): top registers 1,106.6 to 1,179.1 ps (spread 72.5
                 ps), slice registers 1,084.3 to 1,183.6 ps (99.3 ps; a
                 slice alone 81.1 ps), the means 6.8 ps apart; the late
-                slice fails (244.8 ps); the FF session had not ended when
-                this record was written
+                slice fails (244.8 ps); 78.7 ps at FF, pass (R31 and R32:
+                78.9 ps)
 flat timing     setup -292.8 ps at SS, u_steer.req_row_b[4] into slices 7
                 and 3 (430 top-to-slice endpoints), then req_row_a[5] at
                 -132.4 ps; slice to top -3.8 ps (3 endpoints); 9,629
@@ -191,9 +191,10 @@ four-state      pass on both synthesized netlists
   30 ps for every path is far too wide (15,711 endpoints at the tree
   stage), so those paths need a repair of their own that watches their
   setup.
-- Skew through the hierarchy meets its 100 ps at SS (99.3 ps; R31: 114.6
-  ps): the top's registers now lie within 72.5 ps, and the slices' own
-  spread sets the figure.
+- Skew through the hierarchy meets its 100 ps at both corners (99.3 ps at
+  SS, 78.7 ps at FF; R31: 114.6 ps at SS): the top's registers now lie
+  within 72.5 ps, and the slices' own spread sets the figure. Its pending
+  row is removed.
 - The threshold ECO's own check did its work: it stopped the stage when
   the resizer took hold buffers for a faster cell of another size, and the
   top's session now keeps them.

@@ -55,7 +55,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.87% VDD, 2.17% VSS with two M9 straps of each rail under every pad (R33; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R33, R32 |
 | Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (461 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R33; R31 and R32: 469 markers) | R33 |
 | Top sign-off run, whole | SIGNOFF PASS | R33: SIGNOFF OPEN, whole in one run (75 minutes, beside the own checks); open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails. R32 (from `make signoff`): SIGNOFF FAIL on two stale entries, a pending routing row that no longer matched and R31's recorded power, which had counted no slice run; open size, drc, slack, clocks, electrical, levels; 22 checks pass | R33, R32 |
-| Clock skew through the hierarchy | at most 100 ps | 99.3 ps at SS, pass (R33; top registers 1,106.6 to 1,179.1 ps, spread 72.5 ps; slice registers 1,084.3 to 1,183.6 ps, spread 99.3 ps, a slice alone 81.1 ps; the means 6.8 ps apart); the FF session had not ended when this was written (R31 and R32: 78.9 ps at FF). R31 and R32: 114.6 ps and 78.9 ps; R30: 102.0 ps and 82.1 ps; R19: 300.8 ps | R33, `make check-skew` |
+| Clock skew through the hierarchy | at most 100 ps | 99.3 ps at SS, pass (R33; top registers 1,106.6 to 1,179.1 ps, spread 72.5 ps; slice registers 1,084.3 to 1,183.6 ps, spread 99.3 ps, a slice alone 81.1 ps; the means 6.8 ps apart); 78.7 ps at FF, pass. R31 and R32: 114.6 ps and 78.9 ps; R30: 102.0 ps and 82.1 ps; R19: 300.8 ps | R33, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -292.8 ps at SS (the steering unit's request-row bit req_row_b[4] into slices 7 and 3), top to slice -292.8 ps (430 endpoints), slice to top -3.8 ps; hold -14.7 ps at FF at the descriptor inputs (16 endpoints), top to slice +57.2 ps, slice to top -2.4 ps (R33). R31 and R32: -158.7 ps setup at SS; R31: -15.6 ps hold at FF | R33, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.85% (R31: 70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R19: 39.6%); the check's run on R33 had not ended when this was written | R31, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.812 um widest | R33, `make check-channels` |
@@ -177,7 +177,7 @@ Open, each listed in `signoff/pending`:
   stage and was stopped. 75 pins are over the slew limit at SS (R31: 31).
   Clock slew on the timebase tree is 147.7 ps against 60 ps (R31: 97.9 ps):
   the timebase's 69 registers spread over 378 um of the spine, and the tree
-  builder gives their net no leaf buffer. Skew through the hierarchy meets its bar at SS with 99.3 ps (R31: 114.6 ps), set now by the slices' own spread, with the top's registers within 72.5 ps.
+  builder gives their net no leaf buffer. Skew through the hierarchy now meets its bar, 99.3 ps at SS and 78.7 ps at FF (R31: 114.6 ps at SS), set by the slices' own spread, with the top's registers within 72.5 ps.
 - The threshold ECO's analysis session reports timing after its hold swaps
   that sign-off of the applied database does not bear out (the top: setup
   -1,637.1 ps in the session, -90.6 ps at sign-off; R30). Run again on
