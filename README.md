@@ -223,7 +223,7 @@ Open, each listed in `signoff/pending`:
   up to date, the top from detailed routing), not from a clean checkout;
   from a clean checkout the slice's flow alone takes about three hours and
   the top's about two. In that call the physical checks stopped at the
-  skew check, which fails, so flat timing ran on its own afterwards and
+  skew check, which failed there, so flat timing ran on its own afterwards and
   idle power did not run; each check is now a step of its own. Run R33's
   sign-off and checks ran one by one.
 - The timing ECO to 1.04 GHz has not started.
