@@ -358,12 +358,17 @@ $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
 	tclsh scripts/sdc_exceptions.tcl $(TOP)/4_cts.sdc || { rm -f $@; exit 1; }
 
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
+# The hold repair at global routing lowers the clk inputs' minimum delays by
+# this margin (ps) and restores them after it (flow/spe/route_prepare.tcl):
+# run R33's descriptor inputs lost about 30 ps of hold between this stage's
+# estimate and the extracted route.
+TOP_INPUT_HOLD_MARGIN ?= 30
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/route_prepare.tcl flow/spe/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS) $(TOP_INPUT_HOLD_MARGIN)))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(TOP_GRT_FLAGS)' \
 	  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
-	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt
+	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/spe/route_prepare.tcl do-5_1_grt
 
 # Detailed routing of the top is a stage of its own, so that its bound
 # redoes only this stage.

@@ -101,8 +101,9 @@ proc trunk_node {slots taps low high from_x prefix} {
   trunk_node $slots $taps $middle $high $x $prefix
 }
 
-# Registers of one clock net to band taps, and the trunk to them from from_x.
-proc trunk_registers {net from_x prefix} {
+# Registers of one clock net to band taps, and the trunk to them from from_x:
+# over every band, or with compact over the bands that hold taps only.
+proc trunk_registers {net from_x prefix {compact 0}} {
   set by_band {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -120,7 +121,14 @@ proc trunk_registers {net from_x prefix} {
     dict set taps $band $name
     lappend ::tap_nets [[[[$::block findInst $name] findITerm Y] getNet] getName]
   }
-  trunk_node $::band_x $taps 0 $::bands $from_x $prefix
+  set low 0
+  set high $::bands
+  if { $compact && [dict size $taps] } {
+    set used [lsort -integer [dict keys $taps]]
+    set low [lindex $used 0]
+    set high [expr {[lindex $used end] + 1}]
+  }
+  trunk_node $::band_x $taps $low $high $from_x $prefix
   return [dict size $taps]
 }
 
@@ -150,10 +158,34 @@ foreach iterm [$port_net getITerms] {
 # the registers' clock arrives, so their enables have about a third of the
 # period from a register's clock pin. The acceptance copy (spe_accept_copy)
 # drives only those enables and goes beside the gates here, before its
-# clock is built; the detailed placement after the tree legalizes it. The
-# placer had left it beside the intake's registers, 93 um west of the gates;
-# the intake's own register, 215 um away in run R31, gave -106.9 ps at
-# sign-off.
+# clock is built, with the inverters and buffers between it and the gates'
+# enable logic; the detailed placement after the tree legalizes them. The
+# placer had left the copy beside the intake's registers, 93 um west of the
+# gates; the intake's own register, 215 um away in run R31, gave -106.9 ps at
+# sign-off. In run R33 only the register moved: its inverter and the
+# placement's buffer after it stayed 93 um west, the routed stage added
+# three buffers on the way there and back, and the delay line's gate enable
+# read -10.7 ps in the flow's extracted session.
+proc trunk_cone {net x y depth} {
+  set moved {}
+  if { $net eq "NULL" || $depth > 8 } {
+    return $moved
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    $inst setLocation $x $y
+    lappend moved [$inst getName]
+    lappend moved {*}[trunk_cone [[$inst findITerm Y] getNet] $x $y [expr {$depth + 1}]]
+  }
+  return $moved
+}
+
 if { [llength $gates] } {
   set gate_x 0.0
   set gate_y 0.0
@@ -169,11 +201,18 @@ if { [llength $gates] } {
     }
   }
   if { [llength $copies] != 1 } {
-    utl::error FLW 945 "Expected one acceptance copy register, found [llength $copies]."
+    utl::error FLW 938 "Expected one acceptance copy register, found [llength $copies]."
   }
-  [lindex $copies 0] setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
-  utl::info FLW 946 [format "Clock trunk: acceptance copy moved beside the root gates at (%.1f, %.1f) um." \
-    [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]]
+  set copy [lindex $copies 0]
+  $copy setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+  set cone {}
+  foreach iterm [$copy getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend cone {*}[trunk_cone [$iterm getNet] [expr {int($gate_x)}] [expr {int($gate_y)}] 1]
+    }
+  }
+  utl::info FLW 939 [format "Clock trunk: acceptance copy and %d buffers and inverters after it moved beside the root gates at (%.1f, %.1f) um: %s." \
+    [llength $cone] [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}] [join $cone {, }]]
 }
 
 set tap_nets {}
@@ -225,10 +264,25 @@ set root [trunk_insert $loads $centre_x clock_trunk_root_ $trunk_cell]
 trunk_repeat $root $centre_x $port_x clock_trunk_root
 
 # ============================================================================
+# Timebase trunk
+# ============================================================================
+# The builder gave tb_clk's registers (the timebase's count, Gray and reset
+# registers, 69 of them over 378 um of the spine) no leaf buffer: in run R33
+# their average sink wire was 583.5 um, and sign-off read a clock slew of
+# 147.7 ps at TT at 40 of their pins against 60 ps. They get band taps as the
+# core's registers do, on a binary trunk over the bands that they occupy,
+# fed from the port on the west edge. The names start with tb_trunk, so that
+# clock_taps.tcl, which delays the clk taps, leaves them alone.
+set tb_port [$block findBTerm tb_clk]
+set tb_box  [$tb_port getBBox]
+set tb_x    [expr {([$tb_box xMin] + [$tb_box xMax]) / 2.0 / $dbu}]
+set count [trunk_registers [$tb_port getNet] $tb_x tb_trunk 1]
+utl::info FLW 940 "Clock trunk: tb_clk feeds $count bands."
+
+# ============================================================================
 # Tree builder
 # ============================================================================
-# The builder grows trees only below the taps and on tb_clk. The flow reads
-# CTS_ARGS after this hook, and the tap names exist only now.
-lappend tap_nets [[[$block findBTerm tb_clk] getNet] getName]
+# The builder grows trees only below the taps. The flow reads CTS_ARGS
+# after this hook, and the tap names exist only now.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"
 utl::info FLW 944 "Clock trunk: [llength $tap_nets] nets for the tree builder."
