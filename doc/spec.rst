@@ -214,8 +214,8 @@ enables are listed below.
 Gate                      Count  Enable (OR of the terms)
 ========================  =====  ====================================================
 slice root                8      ``wake``, pending work, aging tick, synchronized reset
-cookie unit               1      descriptor accepted, a stage occupied, synchronized reset
-descriptor delay line     1      descriptor accepted, a stage occupied, synchronized reset
+cookie unit               1      descriptor accepted, a stage occupied
+descriptor delay line     1      descriptor accepted, a delay or rewrite stage occupied
 ========================  =====  ====================================================
 
 The slice's pending-work flag and the registers that form an enable are on
@@ -224,12 +224,15 @@ At the top the acceptance term comes from a copy of the intake's acceptance
 register that drives the two enables alone, so that it stands beside the
 gates, whose clock leaves the trunk about 650 ps before the registers'.
 ``wake`` is raised by a top register two cycles before a request or insert
-reaches the slice. A reset opens every root gate until the bank clear has
-ended and the slice outputs are back at zero. Inside the slice, the queue
+reaches the slice. A reset opens each slice's root gate until the bank clear
+has ended and the slice outputs are back at zero. The top's two gates have no
+reset term, because no register behind them is reset: their stages are
+qualified by valid bits on the ungated clock. Inside the slice, the queue
 entries, the held entry, the bank read registers and the event entries have
 gates of their own in the RTL. The gating pass of synthesis is meant to add
 fine-grained gates on the top's register enables, but it finds none in the
-current flow, which is listed as open.
+current flow, which is listed as open: it runs on word-level registers, and
+its minimum group of eight counts register cells, not bits.
 
 5.3 Clock tree
 --------------
