@@ -5,19 +5,19 @@ spe,bench_idle_start_ns,4262
 spe,bench_latency_cycles,13
 spe,bench_load_end_ns,17516
 spe,bench_load_start_ns,1517
-spe,cell_area_um2,11608.5
+spe,cell_area_um2,11744.4
 spe,core_area_um2,283730
 spe,die_area_um2,286176
 spe,excepted_endpoints,140
 spe,exceptions,14
-spe,hold_slack_ns,-0.012358
+spe,hold_slack_ns,-0.006685
 spe,max_delays_ns,1
 spe,period_ns,1
-spe,power_mw,452.182
-spe,setup_slack_ns,-0.040361
+spe,power_mw,452.351
+spe,setup_slack_ns,-0.024847
 spe,synth_cells,66903
 spe,timed_endpoints,57674
-spe,wire_length_um,1.18315e+06
+spe,wire_length_um,1.182e+06
 spe_slice,bench_accept_per_kcycle,1000
 spe_slice,bench_idle_end_ns,6761
 spe_slice,bench_idle_start_ns,4262
