@@ -51,6 +51,7 @@ R31    spe         make, sign-off run  -106.9    -823      -10.9     641       1
 R32    spe_slice   make signoff        -69.5     -32,020   -3.5      64        286     8,083     r32_make_signoff.rst
 R32    spe         make signoff        -106.9    -823      -10.9     641       0       245,441   r32_make_signoff.rst
 R33    spe         GDS, sign-off run   -40.4     -733      -12.4     657       0       245,446   r33_top_gate_copy.rst
+R34    spe         GDS, sign-off run   -24.8     -226      -6.7      624       0       245,582   r34_top_tree_estimate.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -110,3 +111,7 @@ R33's figures are the sign-off command's in the same way, with the top's
 hold at FF, its worst corner (-6.6 ps at SS); its overflow is that of its
 first global route, its DRC the router's count after its last iteration
 and its area the flow's design area with the slices.
+R34's figures are the sign-off command's in the same way, with the top's
+hold at FF, its worst corner (met at SS); its overflow is that of its first
+global route, its DRC the router's count after its last iteration and its
+area the flow's design area with the slices.

@@ -17,7 +17,7 @@ not signed off.
 
 ![Routed slice (run R27, whose wires run R29 keeps): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R33): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R34): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -30,13 +30,13 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
 | Bench runs passing on the RTL | all | 15 of 15 bench items | R16 (`signoff`) |
 | Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
-| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R33 (`signoff`) |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R34 (`signoff`) |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R27 |
 | Slice timing, routed, extracted (`signoff`) | 0 | threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R29, R27, R25, R21 |
-| Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); five attempts missed (`signoff/pending`, slice_eco) | R29, R21, R24, R25, R27 |
+| Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); six attempts missed, the sixth stopped in its tree stage (`signoff/pending`, slice_eco) | R29, R21, R24, R25, R27 |
 | Slice routing | no overflow, no violation | pins spread: global overflow 64 and 286 violations after 11 iterations, 273 at sign-off (R27); packed pins: 83 and 8,437 (R25); first route without repair 129 and 190 (R21); first outline 1,247 and 2,849 (R13) | R27, R25, R21 |
 | Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules and 42 shorts where the router's violations lie (R27, and R29 on the same wires; R25: 10 rules, 169 shorts) | R29, R27 |
 | Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.66% VDD, 0.67% VSS (R27, and R29 on the same grid; R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R29, R27 |
@@ -46,19 +46,19 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29, R32; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30, R31, R32, R33; about 30 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29, R32; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30 to R34; about 30 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
-| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 19.04% at the routed top after its own (R33; R31: 18.90%) | R29, R33 |
-| Top routing | no overflow, no violation | global routing total overflow 657; the detailed router clean after iteration 4, and sign-off's routing check passes (R33). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R33, R32 |
-| Top timing, routed, extracted (`signoff`) | 0 | with the root gates' enable from a copy of the acceptance register beside them: setup -40.4 ps at SS over 68 endpoints (0.73 ns), the steering unit's request rows into slice 7 first, met at TT and FF; hold -6.6 ps at SS and -3.4 ps at TT at chain 3's scan input (2 endpoints), -12.4 ps at FF at din_data[11] (5 endpoints); 75 slew pins at SS (R33). The delay line's gate enable reads -10.7 ps in the flow's extracted session (its inverter and buffer were left 93 um from the gate). R31 and R32: -106.9 ps over 74 endpoints at that enable, hold -10.9 ps at SS at din_data[88], 31 slew pins | R33, R32, R31 |
+| SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.85% at the routed top after its own (R34; R33: 19.04%) | R29, R34 |
+| Top routing | no overflow, no violation | global routing total overflow 624; the detailed router clean after iteration 7, and sign-off's routing check passes (R34; R33: 657, clean after iteration 4). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R33, R32 |
+| Top timing, routed, extracted (`signoff`) | 0 | with the tree stage's repair on routed wire figures: setup -24.8 ps at SS over 28 endpoints (0.23 ns), the steering unit's request rows into slices 7 and 3, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF from the intake's register into the delay line's (5 endpoints), the descriptor inputs met; 107 slew pins at SS (R34). R33: -40.4 ps over 68 endpoints, hold -12.4 ps at FF at din_data[11], 75 slew pins; R31 and R32: -106.9 ps over 74 endpoints at the delay line's gate enable | R34, R33, R31 |
 | Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R30, R28, R23 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.87% VDD, 2.17% VSS with two M9 straps of each rail under every pad (R33; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R33, R32 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (461 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R33; R31 and R32: 469 markers) | R33 |
-| Top sign-off run, whole | SIGNOFF PASS | R33: SIGNOFF OPEN, whole in one run (75 minutes, beside the own checks); open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails. R32 (from `make signoff`): SIGNOFF FAIL on two stale entries, a pending routing row that no longer matched and R31's recorded power, which had counted no slice run; open size, drc, slack, clocks, electrical, levels; 22 checks pass | R33, R32 |
-| Clock skew through the hierarchy | at most 100 ps | 99.3 ps at SS, pass (R33; top registers 1,106.6 to 1,179.1 ps, spread 72.5 ps; slice registers 1,084.3 to 1,183.6 ps, spread 99.3 ps, a slice alone 81.1 ps; the means 6.8 ps apart); 78.7 ps at FF, pass. R31 and R32: 114.6 ps and 78.9 ps; R30: 102.0 ps and 82.1 ps; R19: 300.8 ps | R33, `make check-skew` |
-| Flat timing across the hierarchy | 0 | setup -292.8 ps at SS (the steering unit's request-row bit req_row_b[4] into slices 7 and 3), top to slice -292.8 ps (430 endpoints), slice to top -3.8 ps; hold -14.7 ps at FF at the descriptor inputs (16 endpoints), top to slice +57.2 ps, slice to top -2.4 ps (R33). R31 and R32: -158.7 ps setup at SS; R31: -15.6 ps hold at FF | R33, `make check-flat-timing` |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.95% VDD, 2.20% VSS with two M9 straps of each rail under every pad (R34; R33: 1.87%, 2.17%; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R34, R33 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (452 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R34; R33: 461 markers) | R34 |
+| Top sign-off run, whole | SIGNOFF PASS | R34: SIGNOFF FAIL only on a pending row that no longer matched, the timebase's clock slew, whose items all pass now (the row is removed); open size, drc, slack, electrical, levels; 23 checks pass (90 minutes). R33: SIGNOFF OPEN, open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails | R34, R33 |
+| Clock skew through the hierarchy | at most 100 ps | 109.1 ps at SS, fail (R34; top registers 1,093.7 to 1,149.6 ps, spread 55.8 ps; slice registers 1,065.0 to 1,174.1 ps, a slice alone 81.1 ps, the slice columns' means 1,100.3 to 1,128.3 ps); 88.0 ps at FF, pass. R33: 99.3 ps and 78.7 ps, both passing; R31 and R32: 114.6 ps and 78.9 ps | R34, `make check-skew` |
+| Flat timing across the hierarchy | 0 | setup -136.9 ps at SS (the steering unit's request sequence bit req_seq[0] into slices 7 and 3), top to slice 346 endpoints (R34; its hold session had not ended when this was written). R33: -292.8 ps at SS over 430 top-to-slice endpoints, hold -14.7 ps at FF at the descriptor inputs | R34, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.85% (R31: 70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R19: 39.6%); the check's run on R33 had not ended when this was written | R31, `make check-idle-power` |
-| Channels between slices | at most 12 um | 10.812 um widest | R33, `make check-channels` |
+| Channels between slices | at most 12 um | 10.812 um widest | R34, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
 | Occupancy at the first insert event (`TABLE.moves` = 8) | stated | 68.1% mean, reference model | |
 
@@ -136,7 +136,9 @@ reproduced R29's database and views byte for byte, and the top was rebuilt
 from placement with its timing exceptions kept through the scan swap. In
 run R32 `make signoff` ran as one call on those builds, and in run R33 the
 top was rebuilt from synthesis with its root gates' enable register beside
-the gates.
+the gates. In run R34 the top was rebuilt from its tree stage, whose repair
+now estimates signal wires at the routed figures of R33's long nets, with a
+trunk of its own for the timebase's clock.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -146,7 +148,7 @@ for run R31's sign-off timing at their enables.
 
 Open, each listed in `signoff/pending`:
 
-- The slice's routed timing has missed in five attempts, each on a
+- The slice's routed timing has missed in six attempts, each on a
   different cause: the routed ECO with a reroute of every net (R21: -374 ps
   at SS), the ECO with the other nets' global routes kept (R24: cut off at
   5,262 router violations), repair at global routing on packed pins (R25:
@@ -158,26 +160,34 @@ Open, each listed in `signoff/pending`:
   compare and the lookup into the insert queue, whose cells are at the
   fastest threshold already, with weak drivers on long nets; larger drivers
   and buffers change placement and routing, whose reroutes did not hold in
-  R21 and R24. The slice's 273 router violations, 42 LVS shorts and 8 DRC
-  rules lie beside the M5 strap at x = 50 um, where the write queue's gated
-  branches share their branch points. Static drop is 0.66% and 0.67%
-  against 0.5%.
-- The top (run R33) reads setup -40.4 ps at SS over 68 endpoints, met at
-  TT and FF, first on the steering unit's request rows into slice 7. The
-  root gates' enables, -106.9 ps in R31 and R32, now start from a copy of
-  the acceptance register that the tree stage moves beside the gates; the
-  delay line's reads -10.7 ps in the flow's extracted session, because the
-  inverter and buffer behind the copy stayed where the placer had put them,
-  93 um west, and the move took only the register. Hold misses by 6.6 ps at
-  SS at chain 3's scan input and by 12.4 ps at FF at the descriptor input,
-  whose 300 um wires from the west edge lose about 30 ps of hold between
-  global routing's estimate and the extracted route (R32's threshold ECO
-  session: -22.3 ps where global routing's repair had left +10.0 ps); a
-  hold margin of 30 ps for every path found 15,711 endpoints at the tree
-  stage and was stopped. 75 pins are over the slew limit at SS (R31: 31).
-  Clock slew on the timebase tree is 147.7 ps against 60 ps (R31: 97.9 ps):
-  the timebase's 69 registers spread over 378 um of the spine, and the tree
-  builder gives their net no leaf buffer. Skew through the hierarchy now meets its bar, 99.3 ps at SS and 78.7 ps at FF (R31: 114.6 ps at SS), set by the slices' own spread, with the top's registers within 72.5 ps.
+  R21 and R24. Of the slice's 273 router violations, whose places also
+  hold its 42 LVS shorts and 8 DRC rules, 116 lie on the M5 supply pair at
+  x = 49.92 um, where the legalizer stacked 23 scan flops against a tap
+  column 0.74 um east, each with its D and SI pins under the pair, and 79
+  among 101 clock cells packed into 60 um2 at x = 41 to 48.5 um (an
+  analysis of the routed slice of runs R27 to R33). Run R35 places the
+  slice again with a placement blockage over every supply pair that has a
+  tap column that close and four free sites beside each clock cell; it had
+  not ended when this was written. An estimate of the routed wire figures
+  in the slice's tree-stage repair, as the top's, began at -337.9 ps and
+  stood at -152.8 ps after 2,540 iterations (55 minutes), and was stopped.
+  Static drop is 0.66% and 0.67% against 0.5%.
+- The top (run R34) reads setup -24.8 ps at SS over 28 endpoints, met at
+  TT and FF, on the steering unit's request rows into the farthest slices.
+  Its tree stage's repair now estimates signal wires at the figures of
+  R33's routed long nets (0.216 fF and 29.9 ohm per um of the estimate,
+  against the platform's 0.173 fF and 32.3 ohm), so it sees the long paths
+  while it can still move their cells: global routing began at -122.8 ps
+  over 422 endpoints where R33's began at -148.8 ps over 954. The
+  descriptor inputs meet hold, with their minimum delays lowered by 30 ps
+  for the hold repair at global routing; hold misses by 6.7 ps at FF on 5
+  endpoints from the intake's register into the delay line's. 107 pins are
+  over the slew limit at SS (R33: 75), most of them on a few long nets with
+  many loads. The timebase's trunk clears its clock slew (R33: 147.7 ps
+  against 60 ps). Skew through the hierarchy misses at SS, 109.1 ps
+  against 100 ps (R33: 99.3 ps), because the slice columns' clock pins now
+  differ by 28 ps, which the tree stage does not balance; the top's own
+  registers lie within 55.8 ps.
 - The threshold ECO's analysis session reports timing after its hold swaps
   that sign-off of the applied database does not bear out (the top: setup
   -1,637.1 ps in the session, -90.6 ps at sign-off; R30). Run again on
@@ -197,33 +207,52 @@ Open, each listed in `signoff/pending`:
   the plan, because the displacement rule keeps a chain to one way in each
   pair of banks.
 - Icarus 13 stops on the RTL, so the four-state reset check reads the
-  synthesized netlists. Synthesis inserts no fine-grained clock gates at the
-  top, and idle power is 40.85% of full load against 15% (R30, R31), half of it
-  in the clock.
-- The top's mutant check passes with 7 survivors in run R33 (26 of 30 and 17
-  of 20; 6 in runs R23, R28 and R30, 27 of 30), and the bench has no check
-  that catches them. The seventh, new with the RTL change, holds the
-  acceptance copy at 1, which keeps both root gates open: power only, and
-  no bench check watches the gates yet. Each was
-  traced in the RTL, and the unchanged bench was run on the mutated netlist
-  against the design without the mutant, in every bench run, with up to
-  four seeds (record of run R28). Five change no output: the
-  classification's install bit (server descriptors read the reason only
-  with a fixed verdict, whose reason already has that bit), the delay
-  gate's enable (power only), the configuration's candidate reset (a reset
-  of the minimum 16 cycles clears it by shifting), the arbiter's background
-  capture (every step that reads a bank's register captured it anyway) and
-  the lookup's held pick (a held key is never also in a slot). The write
-  queue's bank match adds a second, identical queued write to one slot,
-  which moves `din_ready`'s idle cycles (56,288 against 56,228 cycles in the
-  hazards run) but no verdict; the specification bounds neither, so no test
-  from it can catch the mutant. The slice's check catches 30 of 30 and 20
+  synthesized netlists. Synthesis inserts no fine-grained clock gates, and
+  idle power is 40.85% of full load against 15% (R30, R31), half of it in
+  the clock. The gating pass runs on word-level registers and counts its
+  minimum group of eight in register cells, not bits; run after the fine
+  mapping, it gated 6,403 of the top's flop bits with 56 gates in a trial
+  on R33's synthesis input. A run of the check's power script on R33's
+  netlists and windows split the idle 70.8 mW into 43.7 mW for the eight
+  slices and 27.2 mW for the top: the slices' root gates stay open through
+  the whole idle window, because the bench's aging tick (every 512 cycles)
+  starts a sweep before the last one (768 cycles) has ended; the top's
+  7,160 ungated flops draw 9.2 mW; and the bench's random data on
+  `din_data` while `din_valid` is low costs 8.1 mW in the intake, which
+  takes it every cycle. With the aging tick at its reset value the sweeps
+  take 0.009% of the time.
+- The top's mutant check passes with 7 survivors in runs R33 and R34 (26
+  of 30 and 17 of 20; 6 in runs R23, R28 and R30, 27 of 30), and the bench
+  has no check that catches them. Each was traced in the RTL, and the
+  unchanged bench was run on the mutated netlist against the design
+  without the mutant, in every bench run, with up to four seeds (record of
+  run R28). Five change no output: the classification's install bit
+  (server descriptors read the reason only with a fixed verdict, whose
+  reason already has that bit), the delay gate's enable (power only), the
+  configuration's candidate reset (a reset of the minimum 16 cycles clears
+  it by shifting), the arbiter's background capture (every step that reads
+  a bank's register captured it anyway) and the lookup's held pick (a held
+  key is never also in a slot). The write queue's bank match adds a second,
+  identical queued write to one slot, which moves `din_ready`'s idle cycles
+  (56,288 against 56,228 cycles in the hazards run) but no verdict; the
+  specification bounds neither, so no test from it can catch the mutant.
+  The seventh, new with the RTL change after the freeze, holds the
+  acceptance copy at 1, which keeps both root gates open: power only. A
+  bench check of the gates' enables in the idle window, tried on a copy
+  outside the repository, caught it in a plain Verilator run, but sign-off
+  bars a bench that reaches inside the
+  design, and sign-off's own proof that the mutant changes no output did
+  not finish, with `patience = 4` as well (a trial run of the mutant check
+  alone), so it stays a survivor. The slice's check catches 30 of 30 and 20
   of 20.
 - `make signoff` ran as one call only on built levels (run R32: the slice
-  up to date, the top from detailed routing), not from a clean checkout;
-  from a clean checkout the slice's flow alone takes about three hours and
-  the top's about two. In that call the physical checks stopped at the
-  skew check, which failed there, so flat timing ran on its own afterwards and
-  idle power did not run; each check is now a step of its own. Run R33's
-  sign-off and checks ran one by one.
+  up to date, the top from detailed routing), not from a clean checkout.
+  From a clean checkout the slice's flow alone takes about three hours and
+  the top's about two and a half, and the call does not fit in one working
+  session of the machine. A call from a clean checkout of commit 5915421
+  reproduced the slice's floorplan and placement databases byte for byte
+  (the synthesized netlist differs only in its source paths) and its tree
+  stage's log, and was stopped in the slice's global routing to free the
+  machine for run R35. Runs R33's and R34's sign-off and checks ran one by
+  one.
 - The timing ECO to 1.04 GHz has not started.
