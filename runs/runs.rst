@@ -52,6 +52,7 @@ R32    spe_slice   make signoff        -69.5     -32,020   -3.5      64        2
 R32    spe         make signoff        -106.9    -823      -10.9     641       0       245,441   r32_make_signoff.rst
 R33    spe         GDS, sign-off run   -40.4     -733      -12.4     657       0       245,446   r33_top_gate_copy.rst
 R34    spe         GDS, sign-off run   -24.8     -226      -6.7      624       0       245,582   r34_top_tree_estimate.rst
+R35    spe_slice   global routing      -3.0      \-        +7.0      438       \-      \-        r35_slice_strap_keepout.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -115,3 +116,6 @@ R34's figures are the sign-off command's in the same way, with the top's
 hold at FF, its worst corner (met at SS); its overflow is that of its first
 global route, its DRC the router's count after its last iteration and its
 area the flow's design area with the slices.
+R35's figures are the flow's: its slack that of the tree stage after
+repair (placement estimates), its overflow that of the first global route;
+it was stopped before detailed routing.

@@ -165,10 +165,15 @@ Open, each listed in `signoff/pending`:
   x = 49.92 um, where the legalizer stacked 23 scan flops against a tap
   column 0.74 um east, each with its D and SI pins under the pair, and 79
   among 101 clock cells packed into 60 um2 at x = 41 to 48.5 um (an
-  analysis of the routed slice of runs R27 to R33). Run R35 places the
+  analysis of the routed slice of runs R27 to R33). Run R35 placed the
   slice again with a placement blockage over every supply pair that has a
-  tap column that close and four free sites beside each clock cell; it had
-  not ended when this was written. An estimate of the routed wire figures
+  tap column that close and four free sites beside each clock cell: the
+  first global route's congestion markers at the pair at x = 49.6 um fell
+  from 53 to 3, but the spacing spread the insert queue's gated clock cells
+  to the pairs at x = 38.8 and 44.5 um (58 and 66 markers, from 4 and 13),
+  and total overflow rose from 64 to 438, so the run was stopped before
+  detailed routing. The blockage is kept for the next run, the wider
+  spacing is not (branch slice-strap-keepout). An estimate of the routed wire figures
   in the slice's tree-stage repair, as the top's, began at -337.9 ps and
   stood at -152.8 ps after 2,540 iterations (55 minutes), and was stopped.
   Static drop is 0.66% and 0.67% against 0.5%.
