@@ -136,8 +136,10 @@ skew            109.1 ps at SS, fail (limit 100 ps; R33: 99.3 ps): top
 flat timing     setup -136.9 ps at SS, u_steer.req_seq[0] into slices 7
                 and 3 (346 top-to-slice endpoints; R33: -292.8 ps, 430),
                 then the verdict unit's insert rows at -131.9 ps; 9,538
-                failing endpoints in all, most inside the slices; its hold
-                session at FF had not ended when this record was written
+                failing endpoints in all, most inside the slices; hold -6.7
+                ps at FF from the intake's register into the delay line's
+                (13 endpoints; R33: -14.7 ps at din_data[11]), top to
+                slice +55.8 ps, slice to top +8.0 ps
 scan shift      top: pass, 17 chains (69 top flops, then 5,818 to 5,819
                 through the slices), the copy with broken chains caught
 four-state      pass on both synthesized netlists

@@ -56,7 +56,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (452 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R34; R33: 461 markers) | R34 |
 | Top sign-off run, whole | SIGNOFF PASS | R34: SIGNOFF FAIL only on a pending row that no longer matched, the timebase's clock slew, whose items all pass now (the row is removed); open size, drc, slack, electrical, levels; 23 checks pass (90 minutes). R33: SIGNOFF OPEN, open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails | R34, R33 |
 | Clock skew through the hierarchy | at most 100 ps | 109.1 ps at SS, fail (R34; top registers 1,093.7 to 1,149.6 ps, spread 55.8 ps; slice registers 1,065.0 to 1,174.1 ps, a slice alone 81.1 ps, the slice columns' means 1,100.3 to 1,128.3 ps); 88.0 ps at FF, pass. R33: 99.3 ps and 78.7 ps, both passing; R31 and R32: 114.6 ps and 78.9 ps | R34, `make check-skew` |
-| Flat timing across the hierarchy | 0 | setup -136.9 ps at SS (the steering unit's request sequence bit req_seq[0] into slices 7 and 3), top to slice 346 endpoints (R34; its hold session had not ended when this was written). R33: -292.8 ps at SS over 430 top-to-slice endpoints, hold -14.7 ps at FF at the descriptor inputs | R34, `make check-flat-timing` |
+| Flat timing across the hierarchy | 0 | setup -136.9 ps at SS (the steering unit's request sequence bit req_seq[0] into slices 7 and 3), top to slice 346 endpoints; hold -6.7 ps at FF from the intake's register into the delay line's (13 endpoints), top to slice +55.8 ps, slice to top +8.0 ps (R34). R33: -292.8 ps at SS over 430 top-to-slice endpoints, hold -14.7 ps at FF at the descriptor inputs | R34, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.85% (R31: 70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R19: 39.6%); the check's run on R33 had not ended when this was written | R31, `make check-idle-power` |
 | Channels between slices | at most 12 um | 10.812 um widest | R34, `make check-channels` |
 | Clock 1.04 GHz | 0.9615 ns | not started | |
