@@ -197,7 +197,7 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/slice_floorplan.sha256
 	tclsh scripts/sdc_exceptions.tcl $(SLICE)/2_floorplan.sdc || { rm -f $@; exit 1; }
 
 $(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.sdc flow/scan_stitch.tcl \
-  flow/spe_slice/pockets.tcl flow/spe_slice/pin_keepout.tcl flow/spe_slice/pin_spread.tcl flow/spe_slice/place_release.tcl \
+  flow/spe_slice/pockets.tcl flow/spe_slice/strap_keepout.tcl flow/spe_slice/pin_keepout.tcl flow/spe_slice/pin_spread.tcl flow/spe_slice/place_release.tcl \
   flow/spe_slice/config.mk flow/common.mk))
 $(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -123,3 +123,8 @@ if { $held == 0 } {
   utl::error FLW 935 "No bank read registers found."
 }
 utl::info FLW 936 "Held $held bank cells beside their memories' read pins."
+
+# ============================================================================
+# Supply pairs beside tap columns
+# ============================================================================
+source [file join [file dirname [info script]] strap_keepout.tcl]
