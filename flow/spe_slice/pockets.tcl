@@ -75,12 +75,24 @@ utl::info FLW 933 "Soft blockages: $blockages over the bank pockets."
 # ============================================================================
 # Read registers beside the read pins
 # ============================================================================
-# The bank's entry register holds {key word, state word[31:5]}: bit b >= 27
-# comes from the key memory's rd_out[b - 27], bit b < 27 from the state
-# memory's rd_out[b + 5]. Registers alternate between two columns so that
+# The bank's entry register holds the key memory's word above the state
+# word's stored bits. With S stored state bits, bit b >= S comes from the key
+# memory's rd_out[b - S] and bit b < S from the state memory's
+# rd_out[b + 32 - S]. Registers alternate between two columns so that
 # neighbours in y don't overlap; the legalizer settles the rest.
 proc snap_to {value origin step} {
   return [expr {(($value - $origin) / $step) * $step + $origin}]
+}
+
+set entry_bits 0
+foreach inst [$block getInsts] {
+  if { [regexp {^banks\\?\[0\\?\]\.bank\..*entry\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] } {
+    set entry_bits [expr {max($entry_bits, $bit + 1)}]
+  }
+}
+set state_bits [expr {$entry_bits - 128}]
+if { $state_bits < 1 || $state_bits > 32 } {
+  utl::error FLW 949 "Bank entry register of $entry_bits bits, expected the key memory's 128 and some state bits."
 }
 
 set held 0
@@ -96,11 +108,11 @@ foreach inst [$block getInsts] {
   set width [[$inst getMaster] getWidth]
   if { [regexp {entry\\?\[([0-9]+)\\?\]} $rest -> bit] } {
     set column [expr {($bit % 2) * round(1.6 * $dbu)}]
-    if { $bit >= 27 } {
-      set pin [$::pocket_key($bank) findITerm "rd_out\[[expr {$bit - 27}]\]"]
+    if { $bit >= $state_bits } {
+      set pin [$::pocket_key($bank) findITerm "rd_out\[[expr {$bit - $state_bits}]\]"]
       set x [expr {[$key_box xMax] + round(0.4 * $dbu) + $column}]
     } else {
-      set pin [$::pocket_state($bank) findITerm "rd_out\[[expr {$bit + 5}]\]"]
+      set pin [$::pocket_state($bank) findITerm "rd_out\[[expr {$bit + 32 - $state_bits}]\]"]
       set x [expr {[$state_box xMin] - round(0.4 * $dbu) - $width - $column}]
     }
     if { $pin eq "NULL" } {
