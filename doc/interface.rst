@@ -52,8 +52,8 @@ Port                   Dir    Width    Description
 Each of the three ports is a valid/ready handshake. A transfer takes place in a
 cycle in which both valid and ready are high at the rising edge of ``clk``.
 ``din_ready``, ``dout_valid`` and ``evt_valid`` are driven from registers.
-``dout_data`` and ``evt_data`` do not change while their valid is high and
-ready is low.
+``dout_valid`` and ``evt_valid`` stay high until their transfer or a core
+reset, and ``dout_data`` and ``evt_data`` do not change meanwhile.
 
 Scan chain 0 holds the registers of the ``tb_clk`` domain. Chains ``1 + 2s``
 and ``2 + 2s`` pass through slice ``s``.
@@ -69,9 +69,10 @@ Both resets are synchronized in their own domains and then act synchronously.
 =============  ===================  ====================================================
 Reset          Minimum length       Effect
 =============  ===================  ====================================================
-``rst_n``      16 ``clk`` cycles    Clears every register of the core domain, every
-                                    configuration register and the flow table. The
-                                    slices then clear their banks (256 cycles), with
+``rst_n``      16 ``clk`` cycles    Clears the core domain and the flow table, with
+                                    every configuration register but
+                                    ``SIPHASH_KEY0`` to ``KEY2``. The slices then
+                                    clear their banks (256 cycles), with
                                     ``din_ready`` low until every slice has finished.
 ``tb_rst_n``   8 ``tb_clk`` cycles  Clears the timebase counter. The core's time is
                                     frozen while the timebase is in reset and for three
@@ -80,8 +81,9 @@ Reset          Minimum length       Effect
 =============  ===================  ====================================================
 
 When both resets are asserted together, ``rst_n`` must be held for at least
-67 ``clk`` cycles (8 ``tb_clk`` cycles and 3 ``clk`` cycles), so that the
-core is still in reset when the timebase's in-reset flag reaches it.
+8 ``tb_clk`` cycles and 3 ``clk`` cycles, which is 67 ``clk`` cycles at
+1.000 ns and 70 at 0.9615 ns, so that the core is still in reset when the
+timebase's in-reset flag reaches it.
 
 The clock of the domain must run during its reset. While ``rst_n`` is
 asserted, and until the bank clear has ended, ``din_ready``, ``dout_valid`` and
@@ -93,7 +95,8 @@ still check, and no aging tick or epoch step is caused by it.
 
 The core's own time after a core reset alone restarts from the timebase count
 and the epoch count restarts at 0. Cookies issued before a core reset are not
-accepted after it, because the SipHash key is cleared.
+accepted after it unless the same key is written again, because the reset
+leaves no valid SipHash key.
 
 3.2 Timebase
 ------------
@@ -156,6 +159,10 @@ Bits            Field        Meaning
 ``[31:0]``      data         write data
 ==============  ===========  ====================================================
 
+Bits ``[31:0]`` of the CONFIG result carry the value read, and for a write the
+register's value after it. They are 0 for any access to a write-only register
+or an unknown address, and for a write to a read-only register.
+
 5. Result output
 ================
 
@@ -169,7 +176,7 @@ Bits            Field        Meaning
 ``[239:236]``   verdict      section 5.1
 ``[235:232]``   reason       section 5.2
 ``[231:229]``   slice        slice of the flow key (0 for configuration and kind 2 and 3)
-``[228:227]``   state        flow state after this descriptor's own write: 0 none, 1 pending, 2 established
+``[228:227]``   state        flow state after this descriptor's own write: 0 none, 1 pending, 2 established (0 for ADMIT, whose insert is not yet made)
 ``[226:225]``   bank         bank of the hit (0 on a miss)
 ``[224]``       window       1 when the flow was found in the admission window
 ``[223:0]``     descriptor   input descriptor with rewritten fields
@@ -237,6 +244,9 @@ server (1)   1       0       DROP 5
 server (1)   0       any     look up: established SPLICE, pending HOLD, in window HOLD, miss DROP 4
 ===========  ======  ======  ==================================================================
 
+Descriptors that the table sends to no lookup (client SYN, client SYN-ACK and
+server SYN) report state, bank and window 0 and refresh no age.
+
 A flow is pending from its admission until the server's SYN-ACK installs its
 sequence offset, and established after. Segments of a pending flow are never
 spliced, because its offset is not known yet. Every hit in a slice refreshes
@@ -291,21 +301,25 @@ previous epoch when it equals the previous count modulo 4, and is refused
 otherwise (reason 2). The hash is recomputed with the full 16-bit count and the
 key of that epoch, and must equal the cookie's hash bits (reason 1). An epoch
 without a valid key refuses every cookie (reason 3). A cookie is therefore
-accepted in its own epoch and the one after, and never again. On ADMIT the
-result carries the ACK unchanged except for ``mss`` (the entry of the code in
-the MSS table of the cookie's epoch) and ``wscale`` (the decoded client scale,
-15 when the code is 0).
+accepted in its own epoch and the one after, and later only when the epoch
+count returns to those values under the same key. On ADMIT the result carries
+the ACK unchanged except for ``mss`` (the entry of the code in the MSS table of
+the cookie's epoch) and ``wscale`` (the decoded client scale, 15 when the code
+is 0).
 
 6.3 Epochs and keys
 -------------------
 
-The epoch count (16 bits) advances when ``now`` has moved ``EPOCH_LENGTH``
-counts past the start of the current epoch. At each boundary the current key and
-MSS table become the previous ones, and a staged key, MSS table or epoch length
-becomes current. Writes to those registers are staged, so that cookies already
-issued still check, except while no valid key exists, when they take effect at
-once. The key, its valid bit and the previous epoch's key are cleared by a core
-reset, so no cookie is ever accepted under a key that was not written.
+The epoch count (16 bits) starts at 0 when a core reset ends, and advances when
+``now`` has moved ``EPOCH_LENGTH`` counts past the start of the current epoch.
+At each boundary the current key and MSS table become the previous ones, and a
+staged key, MSS table or epoch length becomes current. Writes to those
+registers are staged, so that cookies already issued still check, except while
+no valid key exists, when they take effect at once. An epoch length that takes
+effect at once and is shorter than the time already spent in the epoch makes
+the count step every third cycle until it has caught up. A core reset
+invalidates the current and the previous epoch's key, so no cookie is ever
+accepted under a key that was not written.
 
 6.4 Flow table and index hash
 -----------------------------
@@ -331,9 +345,10 @@ moves (section 6.6).
 For SPLICE from the client, ``ack`` becomes ``ack - offset`` when ACK is set.
 For SPLICE from the server, ``seq`` becomes ``seq + offset`` and ``window``
 becomes ``min(65535, (window << server scale) >> proxy scale)``. The checksum is
-updated incrementally for each changed 16-bit word as in RFC 1624
-(``HC' = ~(~HC + ~m + m')`` in ones' complement arithmetic). All other fields
-are copied. INSTALL, HOLD, DROP, ADMIT and PASS rewrite nothing but what
+updated incrementally as in RFC 1624 (``HC' = ~(~HC + ~m + m')`` in ones'
+complement arithmetic) for each 16-bit word of the rewritten fields, changed
+or not, so a checksum of 0xFFFF leaves as 0x0000 if no word changes. All other
+fields are copied. INSTALL, HOLD, DROP, ADMIT and PASS rewrite nothing but what
 section 6.2 states.
 
 The offset of a flow is ``cookie - server ISN``, computed when the server's
@@ -353,9 +368,10 @@ failure (kind 1) if it is the inserted flow itself and an eviction (kind 2)
 otherwise. With ``TABLE.moves`` = 0 a full set of slots fails the insert at
 once.
 
-On each aging tick the slice sweeps its 1,024 slots. A valid flow whose age
-lies ``AGING.limit`` or more ticks behind the tick count leaves as an expiry
-(kind 3) and its slot is freed. ``AGING.limit`` = 0 turns aging off.
+A new flow's age is the tick count when its insert reaches its slice. On each
+aging tick the slice sweeps its 1,024 slots. A valid flow whose age lies
+``AGING.limit`` or more ticks behind the tick count leaves as an expiry (kind 3)
+and its slot is freed. ``AGING.limit`` = 0 turns aging off.
 
 6.7 Ordering where requests meet
 --------------------------------
@@ -381,9 +397,12 @@ that the order is free, the bench accepts either outcome.
   the eviction event then carries that update. Whether the flow is found is
   free, and the bank reported for a flow in a queue or in motion is 0.
 - A configuration write takes effect for every descriptor accepted after it and
-  for none accepted before it, except the staged registers of section 6.3. A
-  read returns the value with every earlier write applied; statistics count
-  exactly the descriptors accepted before the read.
+  for none accepted before it, except the staged registers of section 6.3 and
+  ``TABLE``. ``TABLE`` acts on the slices' steps from the cycle in which the
+  write reaches them, so an insert or displacement chain already queued may run
+  with either value. A read returns the value with every earlier write applied;
+  the verdict counters count exactly the descriptors accepted before the read
+  (``COUNT_EVENT`` in section 8).
 - Events of one slice leave in the order in which they arose. The order between
   slices is free. The two beats of an event are consecutive on ``evt_*``.
 
@@ -420,10 +439,10 @@ Addr     Name                 Access  Reset           Fields
 =======  ===================  ======  ==============  ============================================
 0x00     CONTROL              RW      0x0000_0000     [0] enable
 0x01     EPOCH_LENGTH         RW      0x0800_0000     epoch length in timebase counts, staged
-0x02     SIPHASH_KEY0         W       0               key bits [31:0], staged
-0x03     SIPHASH_KEY1         W       0               key bits [63:32], staged
-0x04     SIPHASH_KEY2         W       0               key bits [95:64], staged
-0x05     SIPHASH_KEY3         W       0               key bits [127:96]; the write completes the staged key
+0x02     SIPHASH_KEY0         W       \-              key bits [31:0], kept for ``SIPHASH_KEY3``
+0x03     SIPHASH_KEY1         W       \-              key bits [63:32], kept for ``SIPHASH_KEY3``
+0x04     SIPHASH_KEY2         W       \-              key bits [95:64], kept for ``SIPHASH_KEY3``
+0x05     SIPHASH_KEY3         W       \-              key bits [127:96], completes the key with the words last written to ``KEY0`` to ``KEY2``, staged
 0x06     MSS_TABLE0           RW      section 8.1     entries 0 ([15:0]) and 1 ([31:16]), staged
 0x07     MSS_TABLE1           RW      section 8.1     entries 2 and 3, staged
 0x08     MSS_TABLE2           RW      section 8.1     entries 4 and 5, staged
@@ -435,7 +454,7 @@ Addr     Name                 Access  Reset           Fields
 0x0E     TOEPLITZ1            RW      0x4167_253D     Toeplitz key bits [63:32]
 0x0F     TOEPLITZ2            RW      0x255B_0EC2     Toeplitz key bits [95:64]
 0x10     TOEPLITZ3            RW      0x6D5A_56DA     Toeplitz key bits [127:96]
-0x11     STATUS               R       0               [0] key valid, [1] change staged, [2] flow admitted, [31:16] epoch count
+0x11     STATUS               R       0               [0] key valid, [1] change staged by ``EPOCH_LENGTH``, ``MSS_TABLE`` or ``SIPHASH_KEY3``, [2] flow admitted, [31:16] epoch count
 0x12     TIME                 R       \-              ``now``
 0x20     COUNT_SYNACK         R       0               results with verdict SYNACK
 0x21     COUNT_ADMIT          R       0               results with verdict ADMIT
@@ -447,12 +466,17 @@ Addr     Name                 Access  Reset           Fields
 0x27     COUNT_EVENT          R       0               events sent (two beats count once)
 =======  ===================  ======  ==============  ============================================
 
-Writes to read-only registers and reads of write-only ones return 0 and change
-nothing. Statistics counters wrap. ``COUNT_EVENT`` includes an event from the
-second cycle after the transfer of its second beat. The Toeplitz key can be written only until
-the first admission after a core reset, because it moves every flow; later
-writes are refused with reason 8. The aging tick is each change of bit
-``AGING[12:8]`` of ``now``.
+Writes to read-only registers change nothing. A read of ``EPOCH_LENGTH`` or
+``MSS_TABLE0`` to ``3`` returns the last value written, staged or not. A core
+reset does not clear the words written to ``SIPHASH_KEY0`` to ``KEY2``, so all
+four key registers are written after it. Statistics counters wrap. A read of
+``COUNT_EVENT`` counts every event whose second beat was transferred before the
+read was accepted, and whether it counts one transferred after that, before the
+read's result leaves, is free. The Toeplitz key can be written only until the
+first admission after a core reset, because it moves every flow. Later writes
+are refused with reason 8. The aging
+tick is each change of bit ``AGING[12:8]`` of ``now``, and neither a write to
+``AGING`` nor the end of a core reset causes one.
 
 8.1 MSS table reset values
 --------------------------

@@ -78,7 +78,8 @@ makes the slice ask the intake for an idle cycle. A write that lookups keep
 from its bank is queued in cycle 8 after its descriptor's acceptance, and
 ``din_ready`` is low by cycle 11 plus the ``TABLE`` write wait. A sweep starts
 only on an aging tick, so a flow that becomes due between ticks, through a
-lower ``AGING`` limit, leaves in the sweep of the next tick.
+lower ``AGING`` limit, leaves in the sweep of the next tick, or in the running
+sweep, which applies a new limit to the rows it has not yet read.
 
 A cuckoo table fails its first insert well before it is full, and the earlier
 the shorter its displacement chains are. With ``TABLE.moves`` = 8, the reset
@@ -128,9 +129,11 @@ unit is still busy.
 
 A flow admitted at the verdict stage is not in its slice when the descriptors
 directly behind it look it up. The verdict stage therefore keeps the flows
-admitted in the last |window| cycles, which is the time from an admission
-until a lookup of the same flow reaches its slice after the insert. A miss
-that matches the window is treated as a hit on a pending flow.
+admitted in the last |window| cycles, which covers the time from an admission
+until a lookup of the same flow finds the insert in its slice. A miss that
+matches the window is treated as a hit on a pending flow. A descriptor
+accepted 1 to 8 cycles after the ADMIT of its flow finds it in the window
+(window bit 1), and one accepted 9 or more cycles after finds it in its slice.
 
 Inside a slice a lookup sees every write of the descriptors ahead of it, the
 one directly ahead included. A write issued to a bank stays in an in-flight
@@ -263,13 +266,14 @@ and reach their registers through a three-stage pipelined reset tree. All
 registers reset synchronously, because no ASAP7 scan flop has an asynchronous
 reset.
 
-A core reset alone clears the core, the configuration and the flow table, and
-the slices then clear their banks in 256 cycles with ``din_ready`` low. It may
-cut an event short after its first beat. The timebase runs on, and the core's
-time restarts from the timebase count. A timebase reset alone leaves every
-port running. The core freezes its copy of the time and then continues from
-the frozen value, so epochs and ages never step back. The outcomes are stated
-in section 3.1 of "SYN-proxy engine: ports, formats, registers".
+A core reset alone clears the core, the configuration but the first three
+SipHash key words, and the flow table, and the slices then clear their banks
+in 256 cycles with ``din_ready`` low. It may cut an event short after its
+first beat. The timebase runs on, and the core's time restarts from the
+timebase count. A timebase reset alone leaves every port running. The core
+freezes its copy of the time and then continues from the frozen value, so
+epochs and ages never step back. The outcomes are stated in section 3.1 of
+"SYN-proxy engine: ports, formats, registers".
 
 A reset's minimum length covers the whole path from the pin to the last
 register that it clears, so that a reset at that length clears every register
@@ -293,10 +297,10 @@ minimum length in the contract              16           8
 When both resets are asserted together, the core must still be in reset
 when the timebase's flag arrives, or it takes its time from a count that is
 not yet cleared. ``rst_n`` is then held for at least the timebase reset's 8
-``tb_clk`` cycles and 3 ``clk`` cycles after them, 67 ``clk`` cycles at the
-nominal clocks. A four-state simulation of both synthesized netlists with
-``rst_n`` held for 16 cycles showed the core's time unknown after reset, and
-36 cycles were enough.
+``tb_clk`` cycles and 3 ``clk`` cycles after them, which is 67 ``clk`` cycles
+at 1.000 ns and 70 at 0.9615 ns. A four-state simulation of both synthesized
+netlists with ``rst_n`` held for 16 cycles showed the core's time unknown after
+reset, and 36 cycles were enough.
 
 The core reset's seven spare cycles allow the tree to gain stages after
 placement without a change to the contract. The flag's sampling and its two
