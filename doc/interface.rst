@@ -216,7 +216,7 @@ Code   Meaning
 5      DROP: flags not expected from this side (client SYN-ACK, server SYN)
 6      PASS: engine disabled
 7      PASS: descriptor kind 2 or 3
-8      CONFIG: write refused (Toeplitz key after the first admission)
+8      CONFIG: write refused (Toeplitz key, section 8)
 9      CONFIG: unknown address
 =====  ===========================================================================
 
@@ -473,8 +473,9 @@ four key registers are written after it. Statistics counters wrap. A read of
 ``COUNT_EVENT`` counts every event whose second beat was transferred before the
 read was accepted, and whether it counts one transferred after that, before the
 read's result leaves, is free. The Toeplitz key can be written only until the
-first admission after a core reset, because it moves every flow. Later writes
-are refused with reason 8. The aging
+first admission after a core reset, because it moves every flow. Later writes,
+and writes accepted 1 to 11 cycles after a client ACK whose ``ack - 1`` passes
+the epoch and key checks of section 6.2, are refused with reason 8. The aging
 tick is each change of bit ``AGING[12:8]`` of ``now``, and neither a write to
 ``AGING`` nor the end of a core reset causes one.
 
