@@ -477,7 +477,8 @@ first admission after a core reset, because it moves every flow. Later writes,
 and writes accepted 1 to 11 cycles after a client ACK whose ``ack - 1`` passes
 the epoch and key checks of section 6.2, are refused with reason 8. The aging
 tick is each change of bit ``AGING[12:8]`` of ``now``, and neither a write to
-``AGING`` nor the end of a core reset causes one.
+``AGING`` nor the end of a core reset causes one. A change of that bit in the
+cycle in which an ``AGING`` write acts gives no tick either.
 
 8.1 MSS table reset values
 --------------------------
@@ -539,7 +540,8 @@ Port                  Dir    Width  Description
 
 ``rsp_valid`` is high at the slice's ports exactly four cycles after the cycle
 in which ``req_valid`` was high there, and the response reflects every request
-and insert that reached the slice's ports before that request. ``wake`` must be
+that reached the slice's ports before that request and every insert that
+reached them before it or in the same cycle. ``wake`` must be
 high in the cycle before each cycle in which ``req_valid`` or ``ins_valid`` is
 high. ``req_tick`` and pending work open the gate without ``wake``.
 
