@@ -525,8 +525,9 @@ module spe_slice
   // ---------------------------------------------------------------------------
   // Room and idle request
   // ---------------------------------------------------------------------------
-  // Room counts every request already inside the slice as a write, one more
-  // for the request on the ports, and one for a background step.
+  // A request in the input register, read or merge stage counts as a write,
+  // since whether it writes is known only in the merge stage. The write-back
+  // stage holds writes alone.
   assign writes_coming = 3'(request_valid) + 3'(read_valid) + 3'(merge_valid) + 3'(back_valid);
   assign write_room    = (write_count + 5'(writes_coming)) <= 5'(WRITE_DEPTH - WRITE_ROOM);
   assign insert_room   = (insert_count + 5'(insert_valid)) <= 5'(INSERT_DEPTH - INSERT_ROOM);

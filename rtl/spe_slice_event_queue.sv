@@ -61,6 +61,13 @@ module spe_slice_event_queue
     end
   end
 
+  // Overflow check
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && &valid));
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : entries
     logic   entry_clk;
     event_t stored;

@@ -85,6 +85,13 @@ module spe_slice_insert_queue
     end
   end
 
+  // Overflow check
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && !take && count == 5'(INSERT_DEPTH)));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Search
   // ---------------------------------------------------------------------------

@@ -6,13 +6,16 @@ package spe_slice_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  // The write queue holds the 16 writes promised by rsp_room, one for the
-  // request on the ports while rsp_room is formed, four from the input
-  // register, read, merge and write-back stages, and one from a background
-  // step. rsp_room is high while the queue and those four stages hold at most
-  // WRITE_DEPTH - WRITE_ROOM writes.
+  // rsp_room stops the intake through two registers at the top, and a
+  // descriptor reaches the slice four cycles after its acceptance, so requests
+  // still arrive for six cycles after rsp_room falls. rsp_room is formed from
+  // the previous cycle's state, so it keeps room for eight writes from
+  // requests, the one on the ports and seven behind it, and one from a
+  // background step. It is high while the queue and the input register, read,
+  // merge and write-back stages hold at most WRITE_DEPTH - WRITE_ROOM writes.
+  // The other 13 entries hold writes that wait for a bank cycle at full rate.
   localparam int WRITE_DEPTH  = 22;
-  localparam int WRITE_ROOM   = 18;
+  localparam int WRITE_ROOM   = 9;
 
   // The insert queue holds the 16 inserts promised by rsp_room, one on the
   // ports and one in the input register. Six more entries keep rsp_room high

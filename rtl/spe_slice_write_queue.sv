@@ -167,6 +167,13 @@ module spe_slice_write_queue
     end
   end
 
+  // Overflow check
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(append && !issue && count == 5'(WRITE_DEPTH)));
+    end
+  end
+
   // Each entry has its own clock gate, since an entry is loaded only by a
   // write to it. A coalesced write keeps the macro enables of the older one.
   for (genvar i = 0; i < WRITE_DEPTH; i++) begin : entries
