@@ -39,6 +39,7 @@ module spe
     // Declarations
     // --------------------------------------------------------------------------
     // Resets
+    logic                     reset_root_n;
     logic [SLICES+2:0]        reset_n;
     logic                     reset_west_n;
     logic                     reset_centre_n;
@@ -152,6 +153,7 @@ module spe
     logic [7:0]               ins_row_b;
     logic [31:0]              ins_cookie;
     logic [3:0]               ins_ws;
+    logic [2:0]               ins_ws_client;
     logic [SLICES-1:0]        rsp_valid;
     logic [SLICES-1:0]        rsp_hit;
     logic [SLICES-1:0][1:0]   rsp_state;
@@ -159,6 +161,7 @@ module spe
     logic [SLICES-1:0][31:0]  rsp_offset;
     logic [SLICES-1:0][3:0]   rsp_ws_proxy;
     logic [SLICES-1:0][3:0]   rsp_ws_server;
+    logic [SLICES-1:0][2:0]   rsp_ws_client;
     logic [SLICES-1:0]        rsp_room;
     logic [SLICES-1:0]        rsp_idle;
     logic [SLICES-1:0]        sev_valid;
@@ -169,13 +172,15 @@ module spe
     // Resets and time
     // --------------------------------------------------------------------------
     // Leaves 0 to 2 serve the west, centre and east of the spine, leaf 3 + s
-    // serves slice s.
+    // serves slice s. The handshake registers at the ports take the root, so
+    // that they are low one edge before the logic behind them takes the reset.
     (* keep_hierarchy *)
     spe_reset #(
         .LEAVES (SLICES + 3)
     ) u_reset (
         .clk         (clk),
         .reset_n_pin (rst_n),
+        .root_n      (reset_root_n),
         .reset_n     (reset_n)
     );
 
@@ -242,6 +247,7 @@ module spe
     ) u_intake (
         .clk           (clk),
         .reset_n       (reset_west_n),
+        .stop_n        (reset_root_n),
         .din_valid     (din_valid),
         .din_ready     (din_ready),
         .din_data      (din_data),
@@ -501,12 +507,16 @@ module spe
         .ins_ws         (ins_ws)
     );
 
+    // Inserts carry client window scale code 0, scaling off on the client's side
+    assign ins_ws_client = 3'd0;
+
     (* keep_hierarchy *)
     spe_outbuf #(
         .DEPTH (BUFFER_DEPTH)
     ) u_outbuf (
         .clk         (clk),
         .reset_n     (reset_east_n),
+        .stop_n      (reset_root_n),
         .write_valid (result_valid),
         .write_data  (result_data),
         .dout_valid  (dout_valid),
@@ -524,6 +534,7 @@ module spe
     ) u_events (
         .clk        (clk),
         .reset_n    (reset_east_n),
+        .stop_n     (reset_root_n),
         .sev_valid  (sev_valid),
         .sev_ready  (sev_ready),
         .sev_data   (sev_data),
@@ -565,6 +576,7 @@ module spe
             .ins_row_b      (ins_row_b),
             .ins_cookie     (ins_cookie),
             .ins_ws         (ins_ws),
+            .ins_ws_client  (ins_ws_client),
             .rsp_valid      (rsp_valid[s]),
             .rsp_hit        (rsp_hit[s]),
             .rsp_state      (rsp_state[s]),
@@ -572,6 +584,7 @@ module spe
             .rsp_offset     (rsp_offset[s]),
             .rsp_ws_proxy   (rsp_ws_proxy[s]),
             .rsp_ws_server  (rsp_ws_server[s]),
+            .rsp_ws_client  (rsp_ws_client[s]),
             .rsp_room       (rsp_room[s]),
             .rsp_idle       (rsp_idle[s]),
             .sev_valid      (sev_valid[s]),

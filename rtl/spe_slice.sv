@@ -32,6 +32,7 @@ module spe_slice
   input  logic [7:0]   ins_row_b,
   input  logic [31:0]  ins_cookie,
   input  logic [3:0]   ins_ws,
+  input  logic [2:0]   ins_ws_client,
 
   output logic         rsp_valid,
   output logic         rsp_hit,
@@ -40,6 +41,7 @@ module spe_slice
   output logic [31:0]  rsp_offset,
   output logic [3:0]   rsp_ws_proxy,
   output logic [3:0]   rsp_ws_server,
+  output logic [2:0]   rsp_ws_client,
   output logic         rsp_room,
   output logic         rsp_idle,
 
@@ -78,6 +80,7 @@ module spe_slice
   logic [7:0]   insert_row_b;
   logic [31:0]  insert_cookie;
   logic [3:0]   insert_ws;
+  logic [2:0]   insert_ws_client;
   insert_t      insert;
 
   // Read stage
@@ -109,6 +112,7 @@ module spe_slice
 
   // Arbiter and banks
   logic         issue;
+  logic         background_work;
   logic         background_ready;
   logic         background_issue;
   logic         clear_step;
@@ -249,17 +253,18 @@ module spe_slice
   // The data registers follow the ports in every open cycle, which costs no
   // enable logic; only the valid bits qualify them.
   always_ff @(posedge gated_clk) begin
-    request_install <= req_op == 2'd2;
-    request_key     <= req_key;
-    request_row_a   <= req_row_a;
-    request_row_b   <= req_row_b;
-    request_seq     <= req_seq;
-    request_ws      <= req_ws;
-    insert_key      <= ins_key;
-    insert_row_a    <= ins_row_a;
-    insert_row_b    <= ins_row_b;
-    insert_cookie   <= ins_cookie;
-    insert_ws       <= ins_ws;
+    request_install  <= req_op == 2'd2;
+    request_key      <= req_key;
+    request_row_a    <= req_row_a;
+    request_row_b    <= req_row_b;
+    request_seq      <= req_seq;
+    request_ws       <= req_ws;
+    insert_key       <= ins_key;
+    insert_row_a     <= ins_row_a;
+    insert_row_b     <= ins_row_b;
+    insert_cookie    <= ins_cookie;
+    insert_ws        <= ins_ws;
+    insert_ws_client <= ins_ws_client;
   end
 
   // A new flow is pending, with no server window scale yet, and its age is the
@@ -269,6 +274,7 @@ module spe_slice
     insert.flow.offset    = insert_cookie;
     insert.flow.state     = STATE_PENDING;
     insert.flow.ws_proxy  = insert_ws;
+    insert.flow.ws_client = insert_ws_client;
     insert.flow.ws_server = 4'd0;
     insert.flow.age       = age_now;
     insert.row_a          = insert_row_a;
@@ -278,11 +284,15 @@ module spe_slice
   // ---------------------------------------------------------------------------
   // Issue stage
   // ---------------------------------------------------------------------------
-  // A step of the engine reads the banks only when no write is queued or on
-  // its way and no other step or lookup is in the read or merge stage. It then
-  // sees every earlier write in the memories and needs no forwarding.
-  assign background_ready = (want_move | want_insert | want_sweep) & (write_count == 5'd0)
-                          & ~back_valid & ~read_valid & ~merge_valid & event_room;
+  // A step of the engine needs room for the event that it may raise. It waits
+  // for that room as if it had no work, because idle cycles cannot make room
+  // and an idle request would only stop the lookups.
+  assign background_work = (want_move | want_insert | want_sweep) & event_room;
+
+  // A step reads the banks only when no write is queued or on its way and no
+  // other step or lookup is in the read or merge stage. It then sees every
+  // earlier write in the memories and needs no forwarding.
+  assign background_ready = background_work & (write_count == 5'd0) & ~back_valid & ~read_valid & ~merge_valid;
 
   spe_slice_arbiter arbiter (
     .lookup           (request_valid),
@@ -421,7 +431,8 @@ module spe_slice
     .rsp_bank      (rsp_bank),
     .rsp_offset    (rsp_offset),
     .rsp_ws_proxy  (rsp_ws_proxy),
-    .rsp_ws_server (rsp_ws_server)
+    .rsp_ws_server (rsp_ws_server),
+    .rsp_ws_client (rsp_ws_client)
   );
 
   spe_slice_engine engine (
@@ -525,8 +536,9 @@ module spe_slice
   // ---------------------------------------------------------------------------
   // Room and idle request
   // ---------------------------------------------------------------------------
-  // Room counts every request already inside the slice as a write, one more
-  // for the request on the ports, and one for a background step.
+  // A request in the input register, read or merge stage counts as a write,
+  // since whether it writes is known only in the merge stage. The write-back
+  // stage holds writes alone.
   assign writes_coming = 3'(request_valid) + 3'(read_valid) + 3'(merge_valid) + 3'(back_valid);
   assign write_room    = (write_count + 5'(writes_coming)) <= 5'(WRITE_DEPTH - WRITE_ROOM);
   assign insert_room   = (insert_count + 5'(insert_valid)) <= 5'(INSERT_DEPTH - INSERT_ROOM);
@@ -535,8 +547,8 @@ module spe_slice
   // for idle cycles, and keeps asking until it moves. Inserts, moves and the sweep
   // wait sixteen times as long, because at full rate they find quiet cycles
   // on their own and an early request would cost throughput.
-  assign work       = (write_count != 5'd0) | want_move | want_insert | want_sweep;
   assign urgent     = (write_count != 5'd0);
+  assign work       = urgent | background_work;
   assign blocked    = work & ~issue & ~background_issue;
   assign wait_limit = urgent ? {4'd0, write_wait} : {write_wait, 4'd0};
 

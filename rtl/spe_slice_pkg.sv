@@ -6,13 +6,16 @@ package spe_slice_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  // The write queue holds the 16 writes promised by rsp_room, one for the
-  // request on the ports while rsp_room is formed, four from the input
-  // register, read, merge and write-back stages, and one from a background
-  // step. rsp_room is high while the queue and those four stages hold at most
-  // WRITE_DEPTH - WRITE_ROOM writes.
+  // rsp_room stops the intake through two registers at the top, and a
+  // descriptor reaches the slice four cycles after its acceptance, so requests
+  // still arrive for six cycles after rsp_room falls. rsp_room is formed from
+  // the previous cycle's state, so it keeps room for eight writes from
+  // requests, the one on the ports and seven behind it, and one from a
+  // background step. It is high while the queue and the input register, read,
+  // merge and write-back stages hold at most WRITE_DEPTH - WRITE_ROOM writes.
+  // The other 13 entries hold writes that wait for a bank cycle at full rate.
   localparam int WRITE_DEPTH  = 22;
-  localparam int WRITE_ROOM   = 18;
+  localparam int WRITE_ROOM   = 9;
 
   // The insert queue holds the 16 inserts promised by rsp_room, one on the
   // ports and one in the input register. Six more entries keep rsp_room high
@@ -33,7 +36,7 @@ package spe_slice_pkg;
   // ---------------------------------------------------------------------------
   // Table entry
   // ---------------------------------------------------------------------------
-  // State word of the 256 x 32 memory, bits [31:5]; bits [4:0] are zero.
+  // State word of the 256 x 32 memory, bits [31:2]; bits [1:0] are zero.
   typedef struct packed {
     logic       valid;
     logic [1:0] state;
@@ -41,6 +44,7 @@ package spe_slice_pkg;
     logic [3:0] ws_server;
     logic [7:0] age;
     logic [7:0] other_row;
+    logic [2:0] ws_client;
   } word_t;
 
   typedef struct packed {
@@ -67,6 +71,7 @@ package spe_slice_pkg;
   typedef struct packed {
     logic [95:0] key;
     logic [3:0]  ws_proxy;
+    logic [2:0]  ws_client;
     logic [7:0]  other_row;
   } fixed_t;
 
@@ -78,6 +83,7 @@ package spe_slice_pkg;
     logic [31:0] offset;
     logic [1:0]  state;
     logic [3:0]  ws_proxy;
+    logic [2:0]  ws_client;
     logic [3:0]  ws_server;
     logic [7:0]  age;
   } flow_t;
@@ -123,6 +129,7 @@ package spe_slice_pkg;
     fixed_t result;
     result.key       = entry.key;
     result.ws_proxy  = entry.word.ws_proxy;
+    result.ws_client = entry.word.ws_client;
     result.other_row = entry.word.other_row;
     return result;
   endfunction
@@ -137,6 +144,7 @@ package spe_slice_pkg;
     result.word.ws_server = dynamic.ws_server;
     result.word.age       = dynamic.age;
     result.word.other_row = fixed.other_row;
+    result.word.ws_client = fixed.ws_client;
     return result;
   endfunction
 
@@ -146,6 +154,7 @@ package spe_slice_pkg;
     result.offset    = entry.offset;
     result.state     = entry.word.state;
     result.ws_proxy  = entry.word.ws_proxy;
+    result.ws_client = entry.word.ws_client;
     result.ws_server = entry.word.ws_server;
     result.age       = entry.word.age;
     return result;
@@ -161,6 +170,7 @@ package spe_slice_pkg;
     result.word.ws_server = flow.ws_server;
     result.word.age       = flow.age;
     result.word.other_row = other_row;
+    result.word.ws_client = flow.ws_client;
     return result;
   endfunction
 
