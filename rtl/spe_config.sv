@@ -5,9 +5,10 @@
 // Registers that a descriptor reads at classification are written at cycle 1,
 // the others at cycle 11, so that a write acts on every descriptor accepted
 // after it and on none before. Each register is read in the cycle in which it
-// is written. Statistics count at cycle 13 from the verdict of cycle 11, and a
-// read adds the step still on its way, so it counts exactly the descriptors
-// accepted before it.
+// is written, and STATUS and TIME are read at cycle 1 with the epoch that the
+// cookie unit takes there. Statistics count at cycle 13 from the verdict of
+// cycle 11, and a read adds the step still on its way, so it counts exactly
+// the descriptors accepted before it.
 module spe_config
     import spe_pkg::*;
 (
@@ -146,11 +147,13 @@ module spe_config
     // --------------------------------------------------------------------------
     // Registers written at cycle 1 are also read there, and the answer travels
     // in the data field of the descriptor, because a read at cycle 11 would see
-    // the writes of the ten descriptors behind it.
+    // the writes of the ten descriptors behind it. STATUS carries all but its
+    // flow-admitted bit, which follows the verdicts and joins it at cycle 11.
     function automatic logic early_register(input logic [7:0] address);
         return address == ADDR_CONTROL || address == ADDR_EPOCH_LENGTH
             || (address >= ADDR_MSS_TABLE0 && address <= ADDR_MSS_TABLE3)
-            || (address >= ADDR_TOEPLITZ0 && address <= ADDR_TOEPLITZ3);
+            || (address >= ADDR_TOEPLITZ0 && address <= ADDR_TOEPLITZ3)
+            || address == ADDR_STATUS || address == ADDR_TIME;
     endfunction
 
     logic [31:0] early_value;
@@ -168,6 +171,8 @@ module spe_config
             8'h0E:   early_value = toeplitz[63:32];
             8'h0F:   early_value = toeplitz[95:64];
             8'h10:   early_value = toeplitz[127:96];
+            8'h11:   early_value = {epoch_count, 14'd0, staged, key_valid};
+            8'h12:   early_value = now;
             default: early_value = '0;
         endcase
     end
@@ -268,7 +273,7 @@ module spe_config
     // of the read, so that the read's own cycle only selects the value.
     // Registers written at cycle 1 answer with the value that the descriptor
     // carries, and a write to a read-only register answers 0.
-    localparam int SOURCES = 14;
+    localparam int SOURCES = 13;
 
     logic [SOURCES-1:0] select;
     logic [SOURCES-1:0] select_q;
@@ -278,15 +283,17 @@ module spe_config
         select = '0;
         case (late_address)
             8'h00, 8'h01, 8'h06, 8'h07, 8'h08, 8'h09,
-            8'h0D, 8'h0E, 8'h0F, 8'h10: select[0] = 1'b1;
-            8'h0A:                      select[1] = 1'b1;
-            8'h0B:                      select[2] = 1'b1;
-            8'h0C:                      select[3] = 1'b1;
-            8'h11:                      select[4] = 1'b1;
-            8'h12:                      select[5] = 1'b1;
+            8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h12: select[0] = 1'b1;
+            8'h0A:                             select[1] = 1'b1;
+            8'h0B:                             select[2] = 1'b1;
+            8'h0C:                             select[3] = 1'b1;
+            8'h11: begin
+                select[0] = 1'b1;
+                select[4] = 1'b1;
+            end
             default: begin
                 for (int i = 0; i < 8; i++) begin
-                    select[6+i] = late_address == ADDR_COUNT_SYNACK + 8'(i);
+                    select[5+i] = late_address == ADDR_COUNT_SYNACK + 8'(i);
                 end
             end
         endcase
@@ -304,10 +311,9 @@ module spe_config
         source[1] = {12'd0, synack_scale, synack_window};
         source[2] = {19'd0, tick_bit, age_limit};
         source[3] = {24'd0, write_wait, move_limit};
-        source[4] = {epoch_count, 13'd0, flow_admitted_q, staged, key_valid};
-        source[5] = now;
+        source[4] = {29'd0, flow_admitted_q, 2'd0};
         for (int i = 0; i < 8; i++) begin
-            source[6+i] = counted[i];
+            source[5+i] = counted[i];
         end
     end
 
