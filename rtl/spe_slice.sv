@@ -32,6 +32,7 @@ module spe_slice
   input  logic [7:0]   ins_row_b,
   input  logic [31:0]  ins_cookie,
   input  logic [3:0]   ins_ws,
+  input  logic [2:0]   ins_ws_client,
 
   output logic         rsp_valid,
   output logic         rsp_hit,
@@ -40,6 +41,7 @@ module spe_slice
   output logic [31:0]  rsp_offset,
   output logic [3:0]   rsp_ws_proxy,
   output logic [3:0]   rsp_ws_server,
+  output logic [2:0]   rsp_ws_client,
   output logic         rsp_room,
   output logic         rsp_idle,
 
@@ -564,5 +566,8 @@ module spe_slice
   assign busy = request_valid | insert_valid | read_valid | merge_valid | back_valid
               | (write_count != 5'd0) | (insert_count != 5'd0) | engine_busy | event_busy
               | rsp_valid | rsp_idle;
+
+  // Client window scale code, not yet stored with the flow
+  assign rsp_ws_client = 3'd0;
 
 endmodule
