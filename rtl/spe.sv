@@ -67,7 +67,9 @@ module spe
     logic [3:0]               key_write;
     logic [3:0]               mss_write;
     logic                     length_write;
+    logic                     synack_write;
     logic [31:0]              write_data;
+    logic [3:0]               written_scale;
     logic                     early_answer;
     logic [31:0]              early_data;
     logic                     aging_write;
@@ -75,7 +77,6 @@ module spe
     logic                     enable;
     logic [127:0]             toeplitz;
     logic [15:0]              synack_window;
-    logic [3:0]               synack_scale;
     logic [7:0]               age_limit;
     logic [4:0]               tick_bit;
     logic [3:0]               move_limit;
@@ -89,11 +90,14 @@ module spe
     logic                     previous_key_valid;
     logic [127:0]             mss_table;
     logic [127:0]             previous_mss_table;
+    logic [3:0]               proxy_scale;
+    logic [3:0]               previous_proxy_scale;
     logic [127:0]             written_mss_table;
     logic [31:0]              written_length;
     logic                     staged;
     logic [3:0]               check_reason;
     logic [15:0]              mss_value;
+    logic [3:0]               proxy_ws;
     logic [7:0]               cookie_top;
     logic                     cookie_busy;
     logic [23:0]              cookie_hash;
@@ -108,6 +112,7 @@ module spe
     logic [31:0]              found_offset;
     logic [3:0]               found_ws_proxy;
     logic [3:0]               found_ws_server;
+    logic [2:0]               found_ws_client;
     logic                     slices_room;
     logic                     slices_idle;
 
@@ -152,6 +157,7 @@ module spe
     logic [7:0]               ins_row_b;
     logic [31:0]              ins_cookie;
     logic [3:0]               ins_ws;
+    logic [2:0]               ins_ws_client;
     logic [SLICES-1:0]        rsp_valid;
     logic [SLICES-1:0]        rsp_hit;
     logic [SLICES-1:0][1:0]   rsp_state;
@@ -159,6 +165,7 @@ module spe
     logic [SLICES-1:0][31:0]  rsp_offset;
     logic [SLICES-1:0][3:0]   rsp_ws_proxy;
     logic [SLICES-1:0][3:0]   rsp_ws_server;
+    logic [SLICES-1:0][2:0]   rsp_ws_client;
     logic [SLICES-1:0]        rsp_room;
     logic [SLICES-1:0]        rsp_idle;
     logic [SLICES-1:0]        sev_valid;
@@ -277,7 +284,9 @@ module spe
         .key_write         (key_write),
         .mss_write         (mss_write),
         .length_write      (length_write),
+        .synack_write      (synack_write),
         .write_data        (write_data),
+        .written_scale     (written_scale),
         .early_answer      (early_answer),
         .early_data        (early_data),
         .late_valid        (checked_valid),
@@ -298,7 +307,6 @@ module spe
         .enable            (enable),
         .toeplitz          (toeplitz),
         .synack_window     (synack_window),
-        .synack_scale      (synack_scale),
         .age_limit         (age_limit),
         .tick_bit          (tick_bit),
         .move_limit        (move_limit),
@@ -307,24 +315,28 @@ module spe
 
     (* keep_hierarchy *)
     spe_epoch u_epoch (
-        .clk                (clk),
-        .reset_n            (reset_west_n),
-        .now                (now),
-        .now_valid          (now_valid),
-        .key_write          (key_write),
-        .mss_write          (mss_write),
-        .length_write       (length_write),
-        .write_data         (write_data),
-        .epoch_count        (epoch_count),
-        .key                (key),
-        .key_valid          (key_valid),
-        .previous_key       (previous_key),
-        .previous_key_valid (previous_key_valid),
-        .mss_table          (mss_table),
-        .previous_mss_table (previous_mss_table),
-        .written_mss_table  (written_mss_table),
-        .written_length     (written_length),
-        .staged             (staged)
+        .clk                  (clk),
+        .reset_n              (reset_west_n),
+        .now                  (now),
+        .now_valid            (now_valid),
+        .key_write            (key_write),
+        .mss_write            (mss_write),
+        .length_write         (length_write),
+        .synack_write         (synack_write),
+        .write_data           (write_data),
+        .written_scale        (written_scale),
+        .epoch_count          (epoch_count),
+        .key                  (key),
+        .key_valid            (key_valid),
+        .previous_key         (previous_key),
+        .previous_key_valid   (previous_key_valid),
+        .mss_table            (mss_table),
+        .previous_mss_table   (previous_mss_table),
+        .proxy_scale          (proxy_scale),
+        .previous_proxy_scale (previous_proxy_scale),
+        .written_mss_table    (written_mss_table),
+        .written_length       (written_length),
+        .staged               (staged)
     );
 
     // --------------------------------------------------------------------------
@@ -332,28 +344,31 @@ module spe
     // --------------------------------------------------------------------------
     (* keep_hierarchy *)
     spe_cookie u_cookie (
-        .clk                (clk),
-        .gated_clk          (cookie_clk),
-        .reset_n            (reset_centre_n),
-        .start              (needs_cookie),
-        .desc               (accepted_desc),
-        .epoch_count        (epoch_count),
-        .key                (key),
-        .key_valid          (key_valid),
-        .previous_key       (previous_key),
-        .previous_key_valid (previous_key_valid),
-        .mss_table          (mss_table),
-        .previous_mss_table (previous_mss_table),
-        .first_desc         (delay_stage[0].desc),
-        .second_desc        (delay_stage[1].desc),
-        .second_top         (delay_stage[1].cookie_top),
-        .fourth_desc        (delay_stage[3].desc),
-        .fourth_top         (delay_stage[3].cookie_top),
-        .check_reason       (check_reason),
-        .mss_value          (mss_value),
-        .cookie_top         (cookie_top),
-        .busy               (cookie_busy),
-        .hash               (cookie_hash)
+        .clk                  (clk),
+        .gated_clk            (cookie_clk),
+        .reset_n              (reset_centre_n),
+        .start                (needs_cookie),
+        .desc                 (accepted_desc),
+        .epoch_count          (epoch_count),
+        .key                  (key),
+        .key_valid            (key_valid),
+        .previous_key         (previous_key),
+        .previous_key_valid   (previous_key_valid),
+        .mss_table            (mss_table),
+        .previous_mss_table   (previous_mss_table),
+        .proxy_scale          (proxy_scale),
+        .previous_proxy_scale (previous_proxy_scale),
+        .first_desc           (delay_stage[0].desc),
+        .second_desc          (delay_stage[1].desc),
+        .second_top           (delay_stage[1].cookie_top),
+        .fourth_desc          (delay_stage[3].desc),
+        .fourth_top           (delay_stage[3].cookie_top),
+        .check_reason         (check_reason),
+        .mss_value            (mss_value),
+        .proxy_ws             (proxy_ws),
+        .cookie_top           (cookie_top),
+        .busy                 (cookie_busy),
+        .hash                 (cookie_hash)
     );
 
     // --------------------------------------------------------------------------
@@ -364,6 +379,7 @@ module spe
         accepted_stage.cls        = accepted_cls;
         accepted_stage.hash       = index_hash;
         accepted_stage.mss_value  = mss_value;
+        accepted_stage.proxy_ws   = proxy_ws;
         accepted_stage.cookie_top = cookie_top;
         accepted_stage.desc       = accepted_desc;
         if (early_answer) begin
@@ -418,12 +434,14 @@ module spe
         .rsp_offset      (rsp_offset),
         .rsp_ws_proxy    (rsp_ws_proxy),
         .rsp_ws_server   (rsp_ws_server),
+        .rsp_ws_client   (rsp_ws_client),
         .rsp_room        (rsp_room),
         .rsp_idle        (rsp_idle),
         .found           (found),
         .found_offset    (found_offset),
         .found_ws_proxy  (found_ws_proxy),
         .found_ws_server (found_ws_server),
+        .found_ws_client (found_ws_client),
         .slices_room     (slices_room),
         .slices_idle     (slices_idle)
     );
@@ -458,8 +476,8 @@ module spe
         .found_offset    (found_offset),
         .found_ws_proxy  (found_ws_proxy),
         .found_ws_server (found_ws_server),
+        .found_ws_client (found_ws_client),
         .synack_window   (synack_window),
-        .synack_scale    (synack_scale),
         .busy            (rewrite_busy),
         .checked_valid   (checked_valid),
         .checked_stage   (checked_stage),
@@ -488,7 +506,6 @@ module spe
         .cookie         (verdict_cookie),
         .hash           (cookie_hash),
         .read_data      (read_data),
-        .synack_scale   (synack_scale),
         .result_valid   (result_valid),
         .result_data    (result_data),
         .result_verdict (result_verdict),
@@ -498,7 +515,8 @@ module spe
         .ins_row_a      (ins_row_a),
         .ins_row_b      (ins_row_b),
         .ins_cookie     (ins_cookie),
-        .ins_ws         (ins_ws)
+        .ins_ws         (ins_ws),
+        .ins_ws_client  (ins_ws_client)
     );
 
     (* keep_hierarchy *)
@@ -565,6 +583,7 @@ module spe
             .ins_row_b      (ins_row_b),
             .ins_cookie     (ins_cookie),
             .ins_ws         (ins_ws),
+            .ins_ws_client  (ins_ws_client),
             .rsp_valid      (rsp_valid[s]),
             .rsp_hit        (rsp_hit[s]),
             .rsp_state      (rsp_state[s]),
@@ -572,6 +591,7 @@ module spe
             .rsp_offset     (rsp_offset[s]),
             .rsp_ws_proxy   (rsp_ws_proxy[s]),
             .rsp_ws_server  (rsp_ws_server[s]),
+            .rsp_ws_client  (rsp_ws_client[s]),
             .rsp_room       (rsp_room[s]),
             .rsp_idle       (rsp_idle[s]),
             .sev_valid      (sev_valid[s]),

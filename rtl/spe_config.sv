@@ -6,9 +6,10 @@
 // the others at cycle 11, so that a write acts on every descriptor accepted
 // after it and on none before. Each register is read in the cycle in which it
 // is written, and STATUS and TIME are read at cycle 1 with the epoch that the
-// cookie unit takes there. Statistics count at cycle 13 from the verdict of
-// cycle 11, and a read adds the step still on its way, so it counts exactly
-// the descriptors accepted before it.
+// cookie unit takes there. SYNACK is written at cycle 1, where its scale is
+// staged for the epochs, and its reply window again at cycle 11. Statistics
+// count at cycle 13 from the verdict of cycle 11, and a read adds the step
+// still on its way, so it counts exactly the descriptors accepted before it.
 module spe_config
     import spe_pkg::*;
 (
@@ -23,7 +24,9 @@ module spe_config
     output logic [3:0]   key_write,
     output logic [3:0]   mss_write,
     output logic         length_write,
+    output logic         synack_write,
     output logic [31:0]  write_data,
+    output logic [3:0]   written_scale,
     output logic         early_answer,
     output logic [31:0]  early_data,
 
@@ -54,7 +57,6 @@ module spe_config
     output logic         enable,
     output logic [127:0] toeplitz,
     output logic [15:0]  synack_window,
-    output logic [3:0]   synack_scale,
     output logic [7:0]   age_limit,
     output logic [4:0]   tick_bit,
     output logic [3:0]   move_limit,
@@ -128,6 +130,9 @@ module spe_config
     end
 
     assign length_write = early_write & (early_address == ADDR_EPOCH_LENGTH);
+    assign synack_write = early_write & (early_address == ADDR_SYNACK);
+
+    logic [19:0] written_synack;
 
     // Wide registers take their reset value through the write enable, so that
     // synthesis can gate their clocks.
@@ -135,12 +140,17 @@ module spe_config
         if (!reset_n || (early_write && early_address == ADDR_CONTROL)) begin
             enable <= reset_n & write_data[0];
         end
+        if (!reset_n || synack_write) begin
+            written_synack <= reset_n ? write_data[19:0] : RESET_SYNACK;
+        end
         for (int i = 0; i < 4; i++) begin
             if (!reset_n || (toeplitz_write && early_address == ADDR_TOEPLITZ0 + 8'(i))) begin
                 toeplitz[32*i +: 32] <= reset_n ? write_data : RESET_TOEPLITZ[32*i +: 32];
             end
         end
     end
+
+    assign written_scale = written_synack[19:16];
 
     // --------------------------------------------------------------------------
     // Early answers
@@ -152,6 +162,7 @@ module spe_config
     function automatic logic early_register(input logic [7:0] address);
         return address == ADDR_CONTROL || address == ADDR_EPOCH_LENGTH
             || (address >= ADDR_MSS_TABLE0 && address <= ADDR_MSS_TABLE3)
+            || address == ADDR_SYNACK
             || (address >= ADDR_TOEPLITZ0 && address <= ADDR_TOEPLITZ3)
             || address == ADDR_STATUS || address == ADDR_TIME;
     endfunction
@@ -167,6 +178,7 @@ module spe_config
             8'h07:   early_value = written_mss_table[63:32];
             8'h08:   early_value = written_mss_table[95:64];
             8'h09:   early_value = written_mss_table[127:96];
+            8'h0A:   early_value = {12'd0, written_synack};
             8'h0D:   early_value = toeplitz[31:0];
             8'h0E:   early_value = toeplitz[63:32];
             8'h0F:   early_value = toeplitz[95:64];
@@ -192,14 +204,14 @@ module spe_config
     // --------------------------------------------------------------------------
     // Late registers
     // --------------------------------------------------------------------------
-    logic [31:0] late_data;
+    logic [15:0] late_data;
 
-    assign late_data   = {late_desc.checksum[11:0], late_desc.mss, late_desc.wscale};
+    assign late_data   = {late_desc.mss[11:0], late_desc.wscale};
     assign aging_write = late_write & (late_address == ADDR_AGING);
 
     always_ff @(posedge clk) begin
         if (!reset_n || (late_write && late_address == ADDR_SYNACK)) begin
-            {synack_scale, synack_window} <= reset_n ? late_data[19:0] : RESET_SYNACK;
+            synack_window <= reset_n ? late_data : RESET_SYNACK[15:0];
         end
         if (!reset_n || aging_write) begin
             {tick_bit, age_limit} <= reset_n ? late_data[12:0] : RESET_AGING;
@@ -273,7 +285,7 @@ module spe_config
     // of the read, so that the read's own cycle only selects the value.
     // Registers written at cycle 1 answer with the value that the descriptor
     // carries, and a write to a read-only register answers 0.
-    localparam int SOURCES = 13;
+    localparam int SOURCES = 12;
 
     logic [SOURCES-1:0] select;
     logic [SOURCES-1:0] select_q;
@@ -282,18 +294,17 @@ module spe_config
     always_comb begin
         select = '0;
         case (late_address)
-            8'h00, 8'h01, 8'h06, 8'h07, 8'h08, 8'h09,
+            8'h00, 8'h01, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A,
             8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h12: select[0] = 1'b1;
-            8'h0A:                             select[1] = 1'b1;
-            8'h0B:                             select[2] = 1'b1;
-            8'h0C:                             select[3] = 1'b1;
+            8'h0B:                             select[1] = 1'b1;
+            8'h0C:                             select[2] = 1'b1;
             8'h11: begin
                 select[0] = 1'b1;
-                select[4] = 1'b1;
+                select[3] = 1'b1;
             end
             default: begin
                 for (int i = 0; i < 8; i++) begin
-                    select[5+i] = late_address == ADDR_COUNT_SYNACK + 8'(i);
+                    select[4+i] = late_address == ADDR_COUNT_SYNACK + 8'(i);
                 end
             end
         endcase
@@ -308,12 +319,11 @@ module spe_config
 
     always_comb begin
         source[0] = {read_desc.checksum[11:0], read_desc.mss, read_desc.wscale};
-        source[1] = {12'd0, synack_scale, synack_window};
-        source[2] = {19'd0, tick_bit, age_limit};
-        source[3] = {24'd0, write_wait, move_limit};
-        source[4] = {29'd0, flow_admitted_q, 2'd0};
+        source[1] = {19'd0, tick_bit, age_limit};
+        source[2] = {24'd0, write_wait, move_limit};
+        source[3] = {29'd0, flow_admitted_q, 2'd0};
         for (int i = 0; i < 8; i++) begin
-            source[5+i] = counted[i];
+            source[4+i] = counted[i];
         end
     end
 

@@ -21,6 +21,8 @@ module spe_cookie
     input  logic         previous_key_valid,
     input  logic [127:0] mss_table,
     input  logic [127:0] previous_mss_table,
+    input  logic [3:0]   proxy_scale,
+    input  logic [3:0]   previous_proxy_scale,
     input  descriptor_t  first_desc,
     input  descriptor_t  second_desc,
     input  logic [7:0]   second_top,
@@ -28,6 +30,7 @@ module spe_cookie
     input  logic [7:0]   fourth_top,
     output logic [3:0]   check_reason,
     output logic [15:0]  mss_value,
+    output logic [3:0]   proxy_ws,
     output logic [7:0]   cookie_top,
     output logic         busy,
     output logic [23:0]  hash
@@ -53,6 +56,7 @@ module spe_cookie
     logic [127:0] chosen_key;
     logic         chosen_valid;
     logic [127:0] chosen_table;
+    logic [3:0]   chosen_scale;
     logic [2:0]   mss_code;
     logic [2:0]   ws_code;
 
@@ -70,7 +74,9 @@ module spe_cookie
 
     assign issue = desc.flags[FLAG_SYN];
 
-    // Codes of a client SYN, under the current epoch
+    // Codes of a client SYN, under the current epoch. A client scale above 6
+    // does not fit the code, and a proxy scale of 15 sends no option, so both
+    // leave scaling off on the client's side with code 0.
     always_comb begin
         syn_mss_code = 3'd0;
         for (int i = 0; i < 8; i++) begin
@@ -79,12 +85,10 @@ module spe_cookie
                 syn_mss_code = 3'(i);
             end
         end
-        if (desc.wscale == 4'd15) begin
-            syn_ws_code = 3'd0;
-        end else if (desc.wscale > 4'd6) begin
-            syn_ws_code = 3'd7;
-        end else begin
+        if (desc.wscale <= 4'd6 && proxy_scale != 4'd15) begin
             syn_ws_code = 3'(desc.wscale) + 3'd1;
+        end else begin
+            syn_ws_code = 3'd0;
         end
     end
 
@@ -100,11 +104,13 @@ module spe_cookie
             chosen_key   = key;
             chosen_valid = key_valid;
             chosen_table = mss_table;
+            chosen_scale = proxy_scale;
         end else begin
             count        = previous_count;
             chosen_key   = previous_key;
             chosen_valid = previous_key_valid;
             chosen_table = previous_mss_table;
+            chosen_scale = previous_proxy_scale;
         end
         mss_code = issue ? syn_mss_code : ack_code[5:3];
         ws_code  = issue ? syn_ws_code : ack_code[2:0];
@@ -118,6 +124,7 @@ module spe_cookie
     end
 
     assign mss_value  = chosen_table[16*mss_code +: 16];
+    assign proxy_ws   = (ws_code == 3'd0) ? 4'd15 : chosen_scale;
     assign cookie_top = {count[1:0], mss_code, ws_code};
 
     // --------------------------------------------------------------------------

@@ -1,11 +1,12 @@
 // ----------------------------------------------------------------------------
-// spe_epoch.sv: cookie epochs with their keys and MSS tables
+// spe_epoch.sv: cookie epochs with their keys, MSS tables and scales
 // ----------------------------------------------------------------------------
 
-// The written MSS table and epoch length hold every write. While no key is
-// valid they are copied to the current epoch each cycle, and from then on at
-// each boundary, so a write in the cycle of a boundary counts as made after it.
-// Only the first key takes effect at once. A later key waits in the staged key.
+// The written MSS table, epoch length and proxy window scale hold every write.
+// While no key is valid they are copied to the current epoch each cycle, and
+// from then on at each boundary, so a write in the cycle of a boundary counts
+// as made after it. Only the first key takes effect at once. A later key waits
+// in the staged key.
 module spe_epoch
     import spe_pkg::*;
 (
@@ -16,7 +17,9 @@ module spe_epoch
     input  logic [3:0]   key_write,
     input  logic [3:0]   mss_write,
     input  logic         length_write,
+    input  logic         synack_write,
     input  logic [31:0]  write_data,
+    input  logic [3:0]   written_scale,
     output logic [15:0]  epoch_count,
     output logic [127:0] key,
     output logic         key_valid,
@@ -24,6 +27,8 @@ module spe_epoch
     output logic         previous_key_valid,
     output logic [127:0] mss_table,
     output logic [127:0] previous_mss_table,
+    output logic [3:0]   proxy_scale,
+    output logic [3:0]   previous_proxy_scale,
     output logic [127:0] written_mss_table,
     output logic [31:0]  written_length,
     output logic         staged
@@ -42,6 +47,7 @@ module spe_epoch
     logic         key_staged_q;
     logic         mss_staged_q;
     logic         length_staged_q;
+    logic         scale_staged_q;
 
     // --------------------------------------------------------------------------
     // Epoch boundary
@@ -109,12 +115,14 @@ module spe_epoch
 
     always_ff @(posedge clk) begin
         if (follow) begin
-            mss_table <= written_mss_table;
-            length_q  <= written_length;
+            mss_table   <= written_mss_table;
+            length_q    <= written_length;
+            proxy_scale <= written_scale;
         end
         if (boundary_q) begin
-            previous_mss_table <= mss_table;
-            previous_key       <= key;
+            previous_mss_table   <= mss_table;
+            previous_key         <= key;
+            previous_proxy_scale <= proxy_scale;
         end
         if ((key_write[3] && !key_valid) || (boundary_q && key_staged_q)) begin
             key <= key_valid ? staged_key_q : {write_data, key_words_q};
@@ -128,6 +136,7 @@ module spe_epoch
             key_staged_q       <= 1'b0;
             mss_staged_q       <= 1'b0;
             length_staged_q    <= 1'b0;
+            scale_staged_q     <= 1'b0;
         end else begin
             if (key_write[3]) begin
                 key_valid <= 1'b1;
@@ -138,9 +147,10 @@ module spe_epoch
             key_staged_q    <= (key_write[3] & key_valid) | (key_staged_q & ~boundary_q);
             mss_staged_q    <= ((|mss_write) & key_valid) | (mss_staged_q & ~boundary_q);
             length_staged_q <= (length_write & key_valid) | (length_staged_q & ~boundary_q);
+            scale_staged_q  <= (synack_write & key_valid) | (scale_staged_q & ~boundary_q);
         end
     end
 
-    assign staged = key_staged_q | mss_staged_q | length_staged_q;
+    assign staged = key_staged_q | mss_staged_q | length_staged_q | scale_staged_q;
 
 endmodule

@@ -108,11 +108,13 @@ package spe_pkg;
     logic       cookie_check;
   } class_t;
 
-  // Descriptor with what the later stages need of its classification
+  // Descriptor with what the later stages need of its classification. The
+  // proxy window scale is the one sent to the client, 15 when none was sent.
   typedef struct packed {
     class_t      cls;
     logic [31:0] hash;
     logic [15:0] mss_value;
+    logic [3:0]  proxy_ws;
     logic [7:0]  cookie_top;
     descriptor_t desc;
   } stage_t;

@@ -41,12 +41,14 @@ module spe_steer
     input  logic [SLICES-1:0][31:0] rsp_offset,
     input  logic [SLICES-1:0][3:0]  rsp_ws_proxy,
     input  logic [SLICES-1:0][3:0]  rsp_ws_server,
+    input  logic [SLICES-1:0][2:0]  rsp_ws_client,
     input  logic [SLICES-1:0]       rsp_room,
     input  logic [SLICES-1:0]       rsp_idle,
     output found_t                  found,
     output logic [31:0]             found_offset,
     output logic [3:0]              found_ws_proxy,
     output logic [3:0]              found_ws_server,
+    output logic [2:0]              found_ws_client,
     output logic                    slices_room,
     output logic                    slices_idle
 );
@@ -117,7 +119,7 @@ module spe_steer
             req_row_a <= request_hash[7:0];
             req_row_b <= request_hash[15:8];
             req_seq   <= request_desc.seq;
-            req_ws    <= request_desc.wscale == 4'd15 ? 4'd0 : request_desc.wscale;
+            req_ws    <= request_desc.wscale;
         end
     end
 
@@ -130,12 +132,14 @@ module spe_steer
     logic [31:0] merged_offset;
     logic [3:0]  merged_ws_proxy;
     logic [3:0]  merged_ws_server;
+    logic [2:0]  merged_ws_client;
 
     always_comb begin
         merged           = '0;
         merged_offset    = '0;
         merged_ws_proxy  = '0;
         merged_ws_server = '0;
+        merged_ws_client = '0;
         for (int s = 0; s < SLICES; s++) begin
             merged.hit       = merged.hit | (rsp_valid[s] & rsp_hit[s]);
             merged.state     = merged.state | rsp_state[s];
@@ -143,6 +147,7 @@ module spe_steer
             merged_offset    = merged_offset | rsp_offset[s];
             merged_ws_proxy  = merged_ws_proxy | rsp_ws_proxy[s];
             merged_ws_server = merged_ws_server | rsp_ws_server[s];
+            merged_ws_client = merged_ws_client | rsp_ws_client[s];
         end
     end
 
@@ -151,6 +156,7 @@ module spe_steer
         found_offset    <= merged_offset;
         found_ws_proxy  <= merged_ws_proxy;
         found_ws_server <= merged_ws_server;
+        found_ws_client <= merged_ws_client;
     end
 
     // Room and idle requests

@@ -29,7 +29,6 @@ module spe_verdict
     input  logic [31:0]              cookie,
     input  logic [23:0]              hash,
     input  logic [31:0]              read_data,
-    input  logic [3:0]               synack_scale,
 
     // Result, written to the output buffer at cycle 12
     output logic                     result_valid,
@@ -43,7 +42,8 @@ module spe_verdict
     output logic [7:0]               ins_row_a,
     output logic [7:0]               ins_row_b,
     output logic [31:0]              ins_cookie,
-    output logic [3:0]               ins_ws
+    output logic [3:0]               ins_ws,
+    output logic [2:0]               ins_ws_client
 );
 
     localparam int COUNT_WIDTH = $clog2(WINDOW + 1);
@@ -228,13 +228,16 @@ module spe_verdict
         end
     end
 
+    // The flow keeps the proxy scale of its cookie's epoch, which is the one
+    // sent to this client, and the cookie's client scale code.
     always_ff @(posedge clk) begin
         if (admitted) begin
-            ins_key    <= key;
-            ins_row_a  <= stage.hash[7:0];
-            ins_row_b  <= stage.hash[15:8];
-            ins_cookie <= cookie;
-            ins_ws     <= synack_scale;
+            ins_key       <= key;
+            ins_row_a     <= stage.hash[7:0];
+            ins_row_b     <= stage.hash[15:8];
+            ins_cookie    <= cookie;
+            ins_ws        <= stage.proxy_ws;
+            ins_ws_client <= cookie[26:24];
         end
     end
 
