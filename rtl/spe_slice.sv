@@ -577,7 +577,4 @@ module spe_slice
               | (write_count != 5'd0) | (insert_count != 5'd0) | engine_busy | event_busy
               | rsp_valid | rsp_idle;
 
-  // Client window scale code, not yet stored with the flow
-  assign rsp_ws_client = 3'd0;
-
 endmodule
