@@ -109,6 +109,7 @@ module spe_slice
 
   // Arbiter and banks
   logic         issue;
+  logic         background_work;
   logic         background_ready;
   logic         background_issue;
   logic         clear_step;
@@ -278,11 +279,16 @@ module spe_slice
   // ---------------------------------------------------------------------------
   // Issue stage
   // ---------------------------------------------------------------------------
-  // A step of the engine reads the banks only when no write is queued or on
-  // its way and no other step or lookup is in the read or merge stage. It then
-  // sees every earlier write in the memories and needs no forwarding.
-  assign background_ready = (want_move | want_insert | want_sweep) & (write_count == 5'd0)
-                          & ~back_valid & ~read_valid & ~merge_valid & event_room;
+  // A step of the engine needs room for the event that it may raise. It waits
+  // for that room as if it had no work, because idle cycles cannot make room
+  // and an idle request would only stop the lookups.
+  assign background_work = (want_move | want_insert | want_sweep) & event_room;
+
+  // A step reads the banks only when no write is queued or on its way and no
+  // other step or lookup is in the read or merge stage. It then sees every
+  // earlier write in the memories and needs no forwarding.
+  assign background_ready = background_work & (write_count == 5'd0)
+                          & ~back_valid & ~read_valid & ~merge_valid;
 
   spe_slice_arbiter arbiter (
     .lookup           (request_valid),
@@ -536,8 +542,8 @@ module spe_slice
   // for idle cycles, and keeps asking until it moves. Inserts, moves and the sweep
   // wait sixteen times as long, because at full rate they find quiet cycles
   // on their own and an early request would cost throughput.
-  assign work       = (write_count != 5'd0) | want_move | want_insert | want_sweep;
   assign urgent     = (write_count != 5'd0);
+  assign work       = urgent | background_work;
   assign blocked    = work & ~issue & ~background_issue;
   assign wait_limit = urgent ? {4'd0, write_wait} : {write_wait, 4'd0};
 
