@@ -39,6 +39,7 @@ module spe
     // Declarations
     // --------------------------------------------------------------------------
     // Resets
+    logic                     reset_root_n;
     logic [SLICES+2:0]        reset_n;
     logic                     reset_west_n;
     logic                     reset_centre_n;
@@ -169,13 +170,15 @@ module spe
     // Resets and time
     // --------------------------------------------------------------------------
     // Leaves 0 to 2 serve the west, centre and east of the spine, leaf 3 + s
-    // serves slice s.
+    // serves slice s. The handshake registers at the ports take the root, so
+    // that they are low one edge before the logic behind them takes the reset.
     (* keep_hierarchy *)
     spe_reset #(
         .LEAVES (SLICES + 3)
     ) u_reset (
         .clk         (clk),
         .reset_n_pin (rst_n),
+        .root_n      (reset_root_n),
         .reset_n     (reset_n)
     );
 
@@ -242,6 +245,7 @@ module spe
     ) u_intake (
         .clk           (clk),
         .reset_n       (reset_west_n),
+        .stop_n        (reset_root_n),
         .din_valid     (din_valid),
         .din_ready     (din_ready),
         .din_data      (din_data),
@@ -507,6 +511,7 @@ module spe
     ) u_outbuf (
         .clk         (clk),
         .reset_n     (reset_east_n),
+        .stop_n      (reset_root_n),
         .write_valid (result_valid),
         .write_data  (result_data),
         .dout_valid  (dout_valid),
@@ -524,6 +529,7 @@ module spe
     ) u_events (
         .clk        (clk),
         .reset_n    (reset_east_n),
+        .stop_n     (reset_root_n),
         .sev_valid  (sev_valid),
         .sev_ready  (sev_ready),
         .sev_data   (sev_data),

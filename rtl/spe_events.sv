@@ -13,6 +13,7 @@ module spe_events #(
 ) (
     input  logic                     clk,
     input  logic                     reset_n,
+    input  logic                     stop_n,
     input  logic [SLICES-1:0]        sev_valid,
     output logic [SLICES-1:0]        sev_ready,
     input  logic [SLICES-1:0][127:0] sev_data,
@@ -99,17 +100,14 @@ module spe_events #(
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             seen_q          <= '0;
-            sev_ready       <= '0;
             hold_q          <= 1'b0;
             lock_q          <= 1'b0;
             lock_slice_q    <= '0;
             last_q          <= '0;
             capture_valid_q <= 1'b0;
-            evt_valid       <= 1'b0;
         end else begin
-            seen_q    <= sev_valid;
-            sev_ready <= grant;
-            hold_q    <= hold;
+            seen_q <= sev_valid;
+            hold_q <= hold;
             if (new_grant) begin
                 last_q <= pick;
             end
@@ -118,7 +116,19 @@ module spe_events #(
                 lock_slice_q <= taken_slice;
             end
             capture_valid_q <= take | (capture_valid_q & ~event_free);
-            evt_valid       <= move | (evt_valid & ~evt_ready);
+        end
+    end
+
+    // Both handshakes fall with the root of the reset tree, one edge ahead of
+    // this unit's leaf, so that no beat moves at the edge at which the merge
+    // is reset.
+    always_ff @(posedge clk) begin
+        if (!reset_n || !stop_n) begin
+            sev_ready <= '0;
+            evt_valid <= 1'b0;
+        end else begin
+            sev_ready <= grant;
+            evt_valid <= move | (evt_valid & ~evt_ready);
         end
     end
 

@@ -11,6 +11,7 @@ module spe_intake #(
 ) (
     input  logic         clk,
     input  logic         reset_n,
+    input  logic         stop_n,
     input  logic         din_valid,
     output logic         din_ready,
     input  logic [223:0] din_data,
@@ -43,10 +44,19 @@ module spe_intake #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            count_q   <= '0;
+            count_q <= '0;
+        end else begin
+            count_q <= count_next;
+        end
+    end
+
+    // din_ready falls with the root of the reset tree, one edge ahead of this
+    // unit's leaf, so that no descriptor is taken at the edge at which the
+    // acceptance register is reset.
+    always_ff @(posedge clk) begin
+        if (!reset_n || !stop_n) begin
             din_ready <= 1'b0;
         end else begin
-            count_q   <= count_next;
             din_ready <= (worst <= (COUNT_WIDTH + 1)'(BUFFER_DEPTH)) & slices_room & ~slices_idle;
         end
     end

@@ -10,6 +10,7 @@ module spe_outbuf #(
 ) (
     input  logic         clk,
     input  logic         reset_n,
+    input  logic         stop_n,
     input  logic         write_valid,
     input  logic [239:0] write_data,
     output logic         dout_valid,
@@ -83,8 +84,11 @@ module spe_outbuf #(
     end
 
     // Result register
+    // dout_valid falls with the root of the reset tree, one edge ahead of this
+    // unit's leaf, so that no result leaves at the edge at which the queue is
+    // reset.
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n || !stop_n) begin
             dout_valid <= 1'b0;
         end else if (free) begin
             dout_valid <= ~empty | write_valid;

@@ -3,12 +3,15 @@
 // ----------------------------------------------------------------------------
 
 // The reset leaves are active low and release in the same cycle, four cycles
-// after the synchronizer first samples the pin high.
+// after the synchronizer first samples the pin high. The root is also an
+// output, one cycle ahead of the leaves, for the handshake outputs at the
+// ports, which must be low before the logic behind them takes the reset.
 module spe_reset #(
     parameter int LEAVES = 1
 ) (
     input  logic              clk,
     input  logic              reset_n_pin,
+    output logic              root_n,
     output logic [LEAVES-1:0] reset_n
 );
 
@@ -26,6 +29,8 @@ module spe_reset #(
     always_ff @(posedge clk) begin
         root_n_q <= synced_n;
     end
+
+    assign root_n = root_n_q;
 
     // Each leaf is its own register, placed near the logic that it resets,
     // so synthesis must not merge the leaves.

@@ -19,6 +19,7 @@ module spe_timebase (
     ) u_reset (
         .clk         (tb_clk),
         .reset_n_pin (tb_rst_n),
+        .root_n      (),
         .reset_n     (reset_n)
     );
 
