@@ -153,6 +153,7 @@ module spe
     logic [7:0]               ins_row_b;
     logic [31:0]              ins_cookie;
     logic [3:0]               ins_ws;
+    logic [2:0]               ins_ws_client;
     logic [SLICES-1:0]        rsp_valid;
     logic [SLICES-1:0]        rsp_hit;
     logic [SLICES-1:0][1:0]   rsp_state;
@@ -160,6 +161,7 @@ module spe
     logic [SLICES-1:0][31:0]  rsp_offset;
     logic [SLICES-1:0][3:0]   rsp_ws_proxy;
     logic [SLICES-1:0][3:0]   rsp_ws_server;
+    logic [SLICES-1:0][2:0]   rsp_ws_client;
     logic [SLICES-1:0]        rsp_room;
     logic [SLICES-1:0]        rsp_idle;
     logic [SLICES-1:0]        sev_valid;
@@ -505,6 +507,9 @@ module spe
         .ins_ws         (ins_ws)
     );
 
+    // Inserts carry client window scale code 0, scaling off on the client's side
+    assign ins_ws_client = 3'd0;
+
     (* keep_hierarchy *)
     spe_outbuf #(
         .DEPTH (BUFFER_DEPTH)
@@ -571,6 +576,7 @@ module spe
             .ins_row_b      (ins_row_b),
             .ins_cookie     (ins_cookie),
             .ins_ws         (ins_ws),
+            .ins_ws_client  (ins_ws_client),
             .rsp_valid      (rsp_valid[s]),
             .rsp_hit        (rsp_hit[s]),
             .rsp_state      (rsp_state[s]),
@@ -578,6 +584,7 @@ module spe
             .rsp_offset     (rsp_offset[s]),
             .rsp_ws_proxy   (rsp_ws_proxy[s]),
             .rsp_ws_server  (rsp_ws_server[s]),
+            .rsp_ws_client  (rsp_ws_client[s]),
             .rsp_room       (rsp_room[s]),
             .rsp_idle       (rsp_idle[s]),
             .sev_valid      (sev_valid[s]),

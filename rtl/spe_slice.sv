@@ -32,6 +32,7 @@ module spe_slice
   input  logic [7:0]   ins_row_b,
   input  logic [31:0]  ins_cookie,
   input  logic [3:0]   ins_ws,
+  input  logic [2:0]   ins_ws_client,
 
   output logic         rsp_valid,
   output logic         rsp_hit,
@@ -40,6 +41,7 @@ module spe_slice
   output logic [31:0]  rsp_offset,
   output logic [3:0]   rsp_ws_proxy,
   output logic [3:0]   rsp_ws_server,
+  output logic [2:0]   rsp_ws_client,
   output logic         rsp_room,
   output logic         rsp_idle,
 
@@ -78,6 +80,7 @@ module spe_slice
   logic [7:0]   insert_row_b;
   logic [31:0]  insert_cookie;
   logic [3:0]   insert_ws;
+  logic [2:0]   insert_ws_client;
   insert_t      insert;
 
   // Read stage
@@ -250,17 +253,18 @@ module spe_slice
   // The data registers follow the ports in every open cycle, which costs no
   // enable logic; only the valid bits qualify them.
   always_ff @(posedge gated_clk) begin
-    request_install <= req_op == 2'd2;
-    request_key     <= req_key;
-    request_row_a   <= req_row_a;
-    request_row_b   <= req_row_b;
-    request_seq     <= req_seq;
-    request_ws      <= req_ws;
-    insert_key      <= ins_key;
-    insert_row_a    <= ins_row_a;
-    insert_row_b    <= ins_row_b;
-    insert_cookie   <= ins_cookie;
-    insert_ws       <= ins_ws;
+    request_install  <= req_op == 2'd2;
+    request_key      <= req_key;
+    request_row_a    <= req_row_a;
+    request_row_b    <= req_row_b;
+    request_seq      <= req_seq;
+    request_ws       <= req_ws;
+    insert_key       <= ins_key;
+    insert_row_a     <= ins_row_a;
+    insert_row_b     <= ins_row_b;
+    insert_cookie    <= ins_cookie;
+    insert_ws        <= ins_ws;
+    insert_ws_client <= ins_ws_client;
   end
 
   // A new flow is pending, with no server window scale yet, and its age is the
@@ -270,6 +274,7 @@ module spe_slice
     insert.flow.offset    = insert_cookie;
     insert.flow.state     = STATE_PENDING;
     insert.flow.ws_proxy  = insert_ws;
+    insert.flow.ws_client = insert_ws_client;
     insert.flow.ws_server = 4'd0;
     insert.flow.age       = age_now;
     insert.row_a          = insert_row_a;
@@ -427,7 +432,8 @@ module spe_slice
     .rsp_bank      (rsp_bank),
     .rsp_offset    (rsp_offset),
     .rsp_ws_proxy  (rsp_ws_proxy),
-    .rsp_ws_server (rsp_ws_server)
+    .rsp_ws_server (rsp_ws_server),
+    .rsp_ws_client (rsp_ws_client)
   );
 
   spe_slice_engine engine (

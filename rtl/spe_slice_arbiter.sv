@@ -52,7 +52,7 @@ module spe_slice_arbiter
   // Macro pins
   // ---------------------------------------------------------------------------
   assign key_data   = {head.entry.key, head.entry.offset};
-  assign state_data = clear_active ? 32'd0 : {head.entry.word, 5'd0};
+  assign state_data = clear_active ? 32'd0 : {head.entry.word, 2'd0};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin

@@ -50,7 +50,7 @@ module spe_slice_bank
   // ---------------------------------------------------------------------------
   // Read register
   // ---------------------------------------------------------------------------
-  assign memory_entry = {key_read, state_read[31:5]};
+  assign memory_entry = {key_read, state_read[31:2]};
 
   spe_clock_gate read_gate (
     .clk         (clk),

@@ -58,6 +58,7 @@ module spe_slice_engine
   logic [31:0] held_offset;
   logic [1:0]  held_state;
   logic [3:0]  held_ws_proxy;
+  logic [2:0]  held_ws_client;
   logic [3:0]  held_ws_server;
   logic [7:0]  held_age;
   logic        held_pair;
@@ -275,12 +276,13 @@ module spe_slice_engine
   );
 
   always_ff @(posedge held_fixed_clk) begin
-    held_key      <= displaced.key;
-    held_ws_proxy <= displaced.word.ws_proxy;
-    held_pair     <= ~displace_bank[1];
-    held_row      <= displaced.word.other_row;
-    held_return   <= victim_row;
-    held_inserted <= step_move & inserted_valid & (inserted_slot == {displace_bank, victim_row});
+    held_key       <= displaced.key;
+    held_ws_proxy  <= displaced.word.ws_proxy;
+    held_ws_client <= displaced.word.ws_client;
+    held_pair      <= ~displace_bank[1];
+    held_row       <= displaced.word.other_row;
+    held_return    <= victim_row;
+    held_inserted  <= step_move & inserted_valid & (inserted_slot == {displace_bank, victim_row});
   end
 
   // The hold is written as an AND-OR, which synthesis keeps in the data path.
@@ -304,6 +306,7 @@ module spe_slice_engine
   assign held.offset    = held_offset;
   assign held.state     = held_state;
   assign held.ws_proxy  = held_ws_proxy;
+  assign held.ws_client = held_ws_client;
   assign held.ws_server = held_ws_server;
   assign held.age       = held_age;
 

@@ -134,7 +134,7 @@ module spe_slice_event_queue
         sev_data <= '0;
       end else if (!show_beat) begin
         sev_data <= {1'b1, 1'b0, shown.kind, 3'd0, shown.flow.state, shown.flow.ws_proxy,
-                     shown.flow.ws_server, shown.flow.age, 7'd0, shown.flow.key};
+                     shown.flow.ws_server, shown.flow.age, shown.flow.ws_client, 4'd0, shown.flow.key};
       end else begin
         sev_data <= {1'b0, 1'b0, shown.kind, 3'd0, 89'd0, shown.flow.offset};
       end

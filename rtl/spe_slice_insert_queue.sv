@@ -38,6 +38,7 @@ module spe_slice_insert_queue
   logic [7:0]              row_a     [INSERT_DEPTH];
   logic [7:0]              row_b     [INSERT_DEPTH];
   logic [3:0]              ws_proxy  [INSERT_DEPTH];
+  logic [2:0]              ws_client [INSERT_DEPTH];
   logic [31:0]             offset    [INSERT_DEPTH];
   logic [1:0]              state     [INSERT_DEPTH];
   logic [3:0]              ws_server [INSERT_DEPTH];
@@ -115,6 +116,7 @@ module spe_slice_insert_queue
         found_flow.flow.offset    = found_flow.flow.offset | offset[i];
         found_flow.flow.state     = found_flow.flow.state | state[i];
         found_flow.flow.ws_proxy  = found_flow.flow.ws_proxy | ws_proxy[i];
+        found_flow.flow.ws_client = found_flow.flow.ws_client | ws_client[i];
         found_flow.flow.ws_server = found_flow.flow.ws_server | ws_server[i];
         found_flow.flow.age       = found_flow.flow.age | age[i];
         found_flow.row_a          = found_flow.row_a | row_a[i];
@@ -155,16 +157,18 @@ module spe_slice_insert_queue
     logic [7:0]  stored_row_a;
     logic [7:0]  stored_row_b;
     logic [3:0]  stored_ws_proxy;
+    logic [2:0]  stored_ws_client;
     logic [31:0] stored_offset;
     logic [1:0]  stored_state;
     logic [3:0]  stored_ws_server;
     logic [7:0]  stored_age;
 
     always_ff @(posedge fixed_clk[i]) begin
-      stored_key      <= pushed.flow.key;
-      stored_row_a    <= pushed.row_a;
-      stored_row_b    <= pushed.row_b;
-      stored_ws_proxy <= pushed.flow.ws_proxy;
+      stored_key       <= pushed.flow.key;
+      stored_row_a     <= pushed.row_a;
+      stored_row_b     <= pushed.row_b;
+      stored_ws_proxy  <= pushed.flow.ws_proxy;
+      stored_ws_client <= pushed.flow.ws_client;
     end
 
     // The hold is written as an AND-OR, which synthesis keeps in the data
@@ -188,6 +192,7 @@ module spe_slice_insert_queue
     assign row_a[i]     = stored_row_a;
     assign row_b[i]     = stored_row_b;
     assign ws_proxy[i]  = stored_ws_proxy;
+    assign ws_client[i] = stored_ws_client;
     assign offset[i]    = stored_offset;
     assign state[i]     = stored_state;
     assign ws_server[i] = stored_ws_server;

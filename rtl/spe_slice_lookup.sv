@@ -48,7 +48,8 @@ module spe_slice_lookup
   output logic [1:0]   rsp_bank,
   output logic [31:0]  rsp_offset,
   output logic [3:0]   rsp_ws_proxy,
-  output logic [3:0]   rsp_ws_server
+  output logic [3:0]   rsp_ws_server,
+  output logic [2:0]   rsp_ws_client
 );
 
   entry_t      base [4];
@@ -76,6 +77,7 @@ module spe_slice_lookup
   logic        queued_install;
 
   logic [3:0]  found_ws_proxy;
+  logic [2:0]  found_ws_client;
   logic [7:0]  found_other_row;
   logic [1:0]  found_bank;
   logic        found_later;
@@ -194,6 +196,7 @@ module spe_slice_lookup
   // hit, so they are merged last, and only for a slot that no install writes.
   always_comb begin
     found_ws_proxy  = '0;
+    found_ws_client = '0;
     found_other_row = '0;
     found_bank      = '0;
     found_later     = 1'b0;
@@ -207,6 +210,7 @@ module spe_slice_lookup
       slot_resident = resident[b];
       if (pick[b]) begin
         found_ws_proxy  = found_ws_proxy | slot_resident.word.ws_proxy;
+        found_ws_client = found_ws_client | slot_resident.word.ws_client;
         found_other_row = found_other_row | slot_resident.word.other_row;
         found_bank      = found_bank | 2'(b);
         found_later     = found_later | slot_later[b];
@@ -224,20 +228,22 @@ module spe_slice_lookup
       end
     end
     if (pick_held) begin
-      found_ws_proxy = found_ws_proxy | held.ws_proxy;
-      install_now    = install_now | held_install;
-      refresh        = refresh | (held.age != age_now);
-      state_out      = state_out | (held_install ? STATE_ESTABLISHED : held.state);
-      offset_out     = offset_out | (held_install ? held_offset : held.offset);
-      ws_server_out  = ws_server_out | (held_install ? ws : held.ws_server);
+      found_ws_proxy  = found_ws_proxy | held.ws_proxy;
+      found_ws_client = found_ws_client | held.ws_client;
+      install_now     = install_now | held_install;
+      refresh         = refresh | (held.age != age_now);
+      state_out       = state_out | (held_install ? STATE_ESTABLISHED : held.state);
+      offset_out      = offset_out | (held_install ? held_offset : held.offset);
+      ws_server_out   = ws_server_out | (held_install ? ws : held.ws_server);
     end
     if (pick_queued) begin
-      found_ws_proxy = found_ws_proxy | queued.ws_proxy;
-      install_now    = install_now | queued_install;
-      refresh        = refresh | (queued.age != age_now);
-      state_out      = state_out | (queued_install ? STATE_ESTABLISHED : queued.state);
-      offset_out     = offset_out | (queued_install ? queued_offset : queued.offset);
-      ws_server_out  = ws_server_out | (queued_install ? ws : queued.ws_server);
+      found_ws_proxy  = found_ws_proxy | queued.ws_proxy;
+      found_ws_client = found_ws_client | queued.ws_client;
+      install_now     = install_now | queued_install;
+      refresh         = refresh | (queued.age != age_now);
+      state_out       = state_out | (queued_install ? STATE_ESTABLISHED : queued.state);
+      offset_out      = offset_out | (queued_install ? queued_offset : queued.offset);
+      ws_server_out   = ws_server_out | (queued_install ? ws : queued.ws_server);
     end
     if (found_later) begin
       state_out     = state_out | later.state;
@@ -267,6 +273,7 @@ module spe_slice_lookup
     write.entry.word.ws_server = ws_server_out;
     write.entry.word.age       = age_now;
     write.entry.word.other_row = found_other_row;
+    write.entry.word.ws_client = found_ws_client;
     write.key_write            = install_now;
     write.state_write          = 1'b1;
     write.moved                = 1'b0;
@@ -284,6 +291,7 @@ module spe_slice_lookup
       rsp_offset    <= 32'd0;
       rsp_ws_proxy  <= 4'd0;
       rsp_ws_server <= 4'd0;
+      rsp_ws_client <= 3'd0;
     end else begin
       rsp_valid     <= valid;
       rsp_hit       <= hit;
@@ -292,6 +300,7 @@ module spe_slice_lookup
       rsp_offset    <= offset_out;
       rsp_ws_proxy  <= found_ws_proxy;
       rsp_ws_server <= ws_server_out;
+      rsp_ws_client <= found_ws_client;
     end
   end
 

@@ -36,7 +36,7 @@ package spe_slice_pkg;
   // ---------------------------------------------------------------------------
   // Table entry
   // ---------------------------------------------------------------------------
-  // State word of the 256 x 32 memory, bits [31:5]; bits [4:0] are zero.
+  // State word of the 256 x 32 memory, bits [31:2]; bits [1:0] are zero.
   typedef struct packed {
     logic       valid;
     logic [1:0] state;
@@ -44,6 +44,7 @@ package spe_slice_pkg;
     logic [3:0] ws_server;
     logic [7:0] age;
     logic [7:0] other_row;
+    logic [2:0] ws_client;
   } word_t;
 
   typedef struct packed {
@@ -70,6 +71,7 @@ package spe_slice_pkg;
   typedef struct packed {
     logic [95:0] key;
     logic [3:0]  ws_proxy;
+    logic [2:0]  ws_client;
     logic [7:0]  other_row;
   } fixed_t;
 
@@ -81,6 +83,7 @@ package spe_slice_pkg;
     logic [31:0] offset;
     logic [1:0]  state;
     logic [3:0]  ws_proxy;
+    logic [2:0]  ws_client;
     logic [3:0]  ws_server;
     logic [7:0]  age;
   } flow_t;
@@ -126,6 +129,7 @@ package spe_slice_pkg;
     fixed_t result;
     result.key       = entry.key;
     result.ws_proxy  = entry.word.ws_proxy;
+    result.ws_client = entry.word.ws_client;
     result.other_row = entry.word.other_row;
     return result;
   endfunction
@@ -140,6 +144,7 @@ package spe_slice_pkg;
     result.word.ws_server = dynamic.ws_server;
     result.word.age       = dynamic.age;
     result.word.other_row = fixed.other_row;
+    result.word.ws_client = fixed.ws_client;
     return result;
   endfunction
 
@@ -149,6 +154,7 @@ package spe_slice_pkg;
     result.offset    = entry.offset;
     result.state     = entry.word.state;
     result.ws_proxy  = entry.word.ws_proxy;
+    result.ws_client = entry.word.ws_client;
     result.ws_server = entry.word.ws_server;
     result.age       = entry.word.age;
     return result;
@@ -164,6 +170,7 @@ package spe_slice_pkg;
     result.word.ws_server = flow.ws_server;
     result.word.age       = flow.age;
     result.word.other_row = other_row;
+    result.word.ws_client = flow.ws_client;
     return result;
   endfunction
 

@@ -46,6 +46,5 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[allow]]
 what   = "constant_output"
 names  = ["sev_data[126]", "sev_data[123]", "sev_data[122]", "sev_data[121]",
-          "sev_data[102]", "sev_data[101]", "sev_data[100]", "sev_data[99]",
-          "sev_data[98]", "sev_data[97]", "sev_data[96]"]
-reason = "the event format (interface, section 7) keeps bits 102:96 spare, leaves the slice number in bits 123:121 to the top, and codes kinds 1 to 3, so bit 126 is always 0"
+          "sev_data[99]", "sev_data[98]", "sev_data[97]", "sev_data[96]"]
+reason = "the event format (interface, section 7) keeps bits 99:96 spare, leaves the slice number in bits 123:121 to the top, and codes kinds 1 to 3, so bit 126 is always 0"

@@ -54,6 +54,7 @@ module spe_slice_four_state_tb;
   logic [7:0]   ins_row_b = '0;
   logic [31:0]  ins_cookie = '0;
   logic [3:0]   ins_ws = '0;
+  logic [2:0]   ins_ws_client = '0;
   logic         rsp_valid;
   logic         rsp_hit;
   logic [1:0]   rsp_state;
@@ -61,6 +62,7 @@ module spe_slice_four_state_tb;
   logic [31:0]  rsp_offset;
   logic [3:0]   rsp_ws_proxy;
   logic [3:0]   rsp_ws_server;
+  logic [2:0]   rsp_ws_client;
   logic         rsp_room;
   logic         rsp_idle;
   logic         sev_valid;
@@ -94,6 +96,7 @@ module spe_slice_four_state_tb;
     .ins_row_b      (ins_row_b),
     .ins_cookie     (ins_cookie),
     .ins_ws         (ins_ws),
+    .ins_ws_client  (ins_ws_client),
     .rsp_valid      (rsp_valid),
     .rsp_hit        (rsp_hit),
     .rsp_state      (rsp_state),
@@ -101,6 +104,7 @@ module spe_slice_four_state_tb;
     .rsp_offset     (rsp_offset),
     .rsp_ws_proxy   (rsp_ws_proxy),
     .rsp_ws_server  (rsp_ws_server),
+    .rsp_ws_client  (rsp_ws_client),
     .rsp_room       (rsp_room),
     .rsp_idle       (rsp_idle),
     .sev_valid      (sev_valid),
@@ -216,11 +220,13 @@ module spe_slice_four_state_tb;
       note_unknown("scan_out[0]", scan_out[0]);
       note_unknown("scan_out[1]", scan_out[1]);
 
-      if (rsp_valid !== 1'b1 && {rsp_hit, rsp_state, rsp_bank, rsp_offset, rsp_ws_proxy, rsp_ws_server} !== '0) begin
+      if (rsp_valid !== 1'b1
+          && {rsp_hit, rsp_state, rsp_bank, rsp_offset, rsp_ws_proxy, rsp_ws_server, rsp_ws_client} !== '0) begin
         field_errors++;
         if (field_errors <= REPORT_LIMIT)
-          $display("FOUR_STATE ERROR spe_slice: response fields %b %b %b %h %h %h with rsp_valid %b in cycle %0d",
-                   rsp_hit, rsp_state, rsp_bank, rsp_offset, rsp_ws_proxy, rsp_ws_server, rsp_valid, cycle);
+          $display("FOUR_STATE ERROR spe_slice: response fields %b %b %b %h %h %h %h with rsp_valid %b in cycle %0d",
+                   rsp_hit, rsp_state, rsp_bank, rsp_offset, rsp_ws_proxy, rsp_ws_server, rsp_ws_client, rsp_valid,
+                   cycle);
       end
 
       if (!rst_n || room_cycle < 0) begin

@@ -68,6 +68,7 @@ module scan_shift_tb;
   logic [31:0]  rsp_offset;
   logic [3:0]   rsp_ws_proxy;
   logic [3:0]   rsp_ws_server;
+  logic [2:0]   rsp_ws_client;
   logic         rsp_room;
   logic         rsp_idle;
   logic         sev_valid;
@@ -98,6 +99,7 @@ module scan_shift_tb;
     .ins_row_b      (8'd0),
     .ins_cookie     (32'd0),
     .ins_ws         (4'd0),
+    .ins_ws_client  (3'd0),
     .rsp_valid      (rsp_valid),
     .rsp_hit        (rsp_hit),
     .rsp_state      (rsp_state),
@@ -105,6 +107,7 @@ module scan_shift_tb;
     .rsp_offset     (rsp_offset),
     .rsp_ws_proxy   (rsp_ws_proxy),
     .rsp_ws_server  (rsp_ws_server),
+    .rsp_ws_client  (rsp_ws_client),
     .rsp_room       (rsp_room),
     .rsp_idle       (rsp_idle),
     .sev_valid      (sev_valid),
