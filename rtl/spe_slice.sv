@@ -553,8 +553,10 @@ module spe_slice
   assign blocked    = work & ~issue & ~background_issue;
   assign wait_limit = urgent ? {4'd0, write_wait} : {write_wait, 4'd0};
 
+  // The count restarts when a write enters the empty queue, so that a write
+  // never inherits the longer wait of a background step.
   always_ff @(posedge gated_clk) begin
-    if (reset || !blocked) begin
+    if (reset || !blocked || (!urgent && back_valid)) begin
       wait_count <= 8'd0;
     end else if (wait_count != 8'd255) begin
       wait_count <= wait_count + 8'd1;
