@@ -292,7 +292,8 @@ module spe_slice
   // A step reads the banks only when no write is queued or on its way and no
   // other step or lookup is in the read or merge stage. It then sees every
   // earlier write in the memories and needs no forwarding.
-  assign background_ready = background_work & (write_count == 5'd0) & ~back_valid & ~read_valid & ~merge_valid;
+  assign background_ready = background_work & (write_count == 5'd0)
+                          & ~back_valid & ~read_valid & ~merge_valid;
 
   spe_slice_arbiter arbiter (
     .lookup           (request_valid),
@@ -552,8 +553,10 @@ module spe_slice
   assign blocked    = work & ~issue & ~background_issue;
   assign wait_limit = urgent ? {4'd0, write_wait} : {write_wait, 4'd0};
 
+  // The count restarts when a write enters the empty queue, so that a write
+  // never inherits the longer wait of a background step.
   always_ff @(posedge gated_clk) begin
-    if (reset || !blocked) begin
+    if (reset || !blocked || (!urgent && back_valid)) begin
       wait_count <= 8'd0;
     end else if (wait_count != 8'd255) begin
       wait_count <= wait_count + 8'd1;
