@@ -523,9 +523,6 @@ module spe
         .ins_ws_client  (ins_ws_client)
     );
 
-    // Inserts carry client window scale code 0, scaling off on the client's side
-    assign ins_ws_client = 3'd0;
-
     (* keep_hierarchy *)
     spe_outbuf #(
         .DEPTH (BUFFER_DEPTH)
