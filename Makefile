@@ -169,7 +169,11 @@ SLICE         := $(BUILD)/spe_slice/results
 SLICE_FLOW    = $(call level_flow,spe_slice) SLICE_JSON=$(abspath $(SLICE_JSON))
 SLICE_JSON    ?= designs/spe_slice.json
 SLICE_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON))
-SLICE_SDCS    = flow/constraints/spe_slice.func.sdc flow/constraints/spe_slice.shift.sdc
+# Synthesis copies the functional constraints beside its netlist. The shift
+# constraints are read first by the tree stage's hold repair, so an edit of
+# them redoes that stage, not synthesis.
+SLICE_SDCS    = flow/constraints/spe_slice.func.sdc
+SLICE_SHIFT_SDC = flow/constraints/spe_slice.shift.sdc
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish
 slice-synth:     $(SLICE)/1_synth.v
@@ -206,7 +210,7 @@ $(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb $(SLICE)/2_flo
 $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc $(SLICE_SHIFT_SDC) flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' \
@@ -316,7 +320,8 @@ SLICES       ?= 8
 TOP_FLOW     = $(call level_flow,spe) TOP_JSON=$(abspath $(TOP_JSON)) SLICES=$(SLICES) \
                SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(SLICE)/6_final.gds
 TOP_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
-TOP_SDCS     = flow/constraints/spe.func.sdc flow/constraints/spe.shift.sdc
+TOP_SDCS     = flow/constraints/spe.func.sdc
+TOP_SHIFT_SDC = flow/constraints/spe.shift.sdc
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-finish top-report
 top-synth:     $(TOP)/1_synth.v
@@ -352,7 +357,7 @@ $(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb $(TOP)/2_floorplan
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb $(TOP)/3_place.sdc flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb $(TOP)/3_place.sdc $(TOP_SHIFT_SDC) flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   $(addprefix flow/spe/,clock.tcl clock_trunk.tcl clock_taps.tcl),$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
