@@ -680,6 +680,10 @@ test-flow:
 	  CHECK_EDIT=tests/cases/floorplan_rotated_sram.tcl > $(BUILD)/bad_floorplan.log 2>&1; then \
 	  echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	grep "FLOORPLAN orientation   FAIL" $(BUILD)/bad_floorplan.log
+	if $(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_shift_bad CHECK_MODE=shift \
+	  CHECK_DB=$(CI_DB) CHECK_SDC=$(CURDIR)/tests/cases/shift_case_at_port.sdc run > $(BUILD)/bad_ci_shift.log 2>&1; then \
+	  echo "the shift check passed scan enable held at the port"; exit 1; fi
+	grep "CI scan_enable  FAIL" $(BUILD)/bad_ci_shift.log
 	if tclsh scripts/sdc_exceptions.tcl tests/cases/sdc_exception_broadened.sdc > $(BUILD)/bad_sdc_exceptions.log; then \
 	  echo "the exception check passed an exception without endpoints"; exit 1; fi
 	grep "SDC exceptions  FAIL  2 of 3" $(BUILD)/bad_sdc_exceptions.log

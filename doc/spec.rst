@@ -198,9 +198,11 @@ Clock       Mode   Period (ns)     Setup unc. (ps)    Hold unc. (ps)
 both        shift  10.000          300                8
 ==========  =====  ==============  =================  ================
 
-``tb_clk`` is asynchronous to ``clk``. In ``shift`` mode ``scan_en`` is held at
-1 by case analysis. Scan chains are kept per clock domain, balanced, and never
-end on the first stage of a synchronizer.
+``tb_clk`` is asynchronous to ``clk``. In ``shift`` mode the SE pin of every
+scan flop is held at 1 by case analysis, and the clock gates' SE is left free,
+so that the clocks pass the gates and every register behind a gate is timed.
+Scan chains are kept per clock domain, balanced, and never end on the first
+stage of a synchronizer.
 
 5.2 Clock gates
 ---------------

@@ -2,7 +2,8 @@
 # ci_check.tcl: constraints, macros and supplies of a placed database
 # ----------------------------------------------------------------------------
 # Runs once for each mode (CHECK_MODE) on CHECK_DB, with the committed
-# constraints read as sign-off reads them. Any failure stops CI.
+# constraints read as sign-off reads them, or the file CHECK_SDC for a failing
+# case in tests/cases. Any failure stops CI.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)
@@ -23,24 +24,43 @@ proc report_check {name ok detail} {
 # check_setup must find no unconstrained endpoint, unclocked register or
 # loop.
 set sdc $::env(ROOT_DIR)/flow/constraints/$::env(DESIGN_NAME).$::env(CHECK_MODE).sdc
+if { [info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" } {
+  set sdc $::env(CHECK_SDC)
+}
 utl::teeStringBegin
 read_sdc $sdc
 set read_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*$} $read_log]
 report_check sdc [expr {$unmatched == 0}] "$unmatched warnings reading [file tail $sdc]"
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# which leaves every register behind a gate unclocked in shift mode. The
-# shift check therefore lifts the case analysis on scan enable first;
-# sign-off times those registers with it in place.
-if { $::env(CHECK_MODE) eq "shift" } {
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-}
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [string trim [utl::teeStringEnd]]
 report_check constrained [expr {$setup_log eq ""}] \
   [expr {$setup_log eq "" ? "check_setup clean" : [lindex [split $setup_log "\n"] 0]}]
+
+# The placed database holds scan flops only (registers with a D pin). In
+# shift mode each one's SE must be held at 1, and no clock gate's SE may be
+# constant, since OpenSTA then passes no clock through the gate.
+if { $::env(CHECK_MODE) eq "shift" } {
+  set registers [all_registers -edge_triggered -cells]
+  set flops [llength [get_pins -of_objects $registers -filter "lib_pin_name == D"]]
+  set held 0
+  foreach pin [get_pins -of_objects $registers -filter "lib_pin_name == SE"] {
+    if { [sta::pin_sim_logic_value $pin] eq "1" } {
+      incr held
+    }
+  }
+  set gates [get_cells -hierarchical -filter "is_clock_gate == 1" *]
+  set constant 0
+  foreach pin [get_pins -of_objects $gates -filter "lib_pin_name == SE"] {
+    if { [sta::pin_sim_logic_value $pin] ne "X" } {
+      incr constant
+    }
+  }
+  report_check scan_enable [expr {$flops > 0 && $held == $flops && $constant == 0}] \
+    "SE held at 1 on $held of $flops flops, constant on $constant of [llength $gates] clock gates"
+}
 
 # ============================================================================
 # Macros

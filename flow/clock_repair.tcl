@@ -48,12 +48,17 @@ if { ![skipped SKIP_HOLD_REPAIR] } {
 # ============================================================================
 # Scan enable is held low in the functional constraints, so the shift paths
 # from each flop to the next one's scan input get their hold repair here,
-# under the shift constraints, before the functional ones return.
+# under the shift constraints, before the functional ones return. The shift
+# constraints hold the scan flops' SE pins and leave the port free, and the
+# functional ones hold the port alone. Reading one file over the other keeps
+# the first one's case analysis, so each is lifted before the other is read.
 if { ![skipped SKIP_HOLD_REPAIR] } {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_timing_helper -hold
+  unset_case_analysis [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
 }
 
 read_sdc $::env(FLOW_SDC)

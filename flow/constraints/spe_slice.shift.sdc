@@ -24,8 +24,29 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # ============================================================================
 # Mode
 # ============================================================================
-# Scan enable is held high for the whole of the shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is high for the whole of the shift. The case is held on the
+# scan flops' SE pins and not at the port, because the port also drives SE of
+# every clock gate, and OpenSTA passes no clock edge through a gate whose SE
+# is constant. Every register behind a gate would then be left untimed. The
+# gates' SE stays free, and the port's paths to it are timed like any input.
+# Flops are the registers with a D pin, and scan flops those with an SE pin
+# as well. The memories count as registers but have neither. The synthesized
+# netlist has no scan flop, since the flow swaps each flop for its scan twin
+# once the floorplan stands, so there the port reaches only the gates and
+# nothing is held. A netlist with scan flops and plain flops together stops
+# the read.
+set registers [all_registers -edge_triggered -cells]
+set flop_inputs [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+set scan_enables [get_pins -of_objects $registers -filter "lib_pin_name == SE"]
+set plain_flops [expr {[llength $flop_inputs] - [llength $scan_enables]}]
+if { [llength $scan_enables] == 0 } {
+  puts "shift constraints: no scan flop in the netlist, scan enable left free"
+} elseif { $plain_flops == 0 } {
+  # Every flop shifts, so the SE pin of each is held high.
+  set_case_analysis 1 $scan_enables
+} else {
+  error "shift constraints: $plain_flops of [llength $flop_inputs] flops are no scan flops"
+}
 
 # ============================================================================
 # Port environment

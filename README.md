@@ -69,7 +69,8 @@ figure. Runs are recorded in `runs/runs.rst`.
 It runs the reference model's tests, `signoff run signoff/spe.toml --only
 lock,design,bench,coverage,mutants`, the slice flow from RTL through global placement
 with its constraint, macro, supply and floorplan checks (`make ci`), the
-floorplan check on a bad input that must fail, the check that every timing
+floorplan check and the shift-mode scan enable check on bad inputs that
+must fail, the check that every timing
 exception of a written constraint file keeps its endpoints
 (`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
 slice's floorplan constraints, and `signoff run --early` on the placed
@@ -91,7 +92,7 @@ repository.
 | `rtl/` | SystemVerilog of the top and the slice, one module per file |
 | `tb/` | self-checking top-level testbench, eleven runs |
 | `model/` | transaction-level reference model and its tests |
-| `tests/cases/` | vectors written by the reference model, floorplan check inputs |
+| `tests/cases/` | vectors written by the reference model, bad inputs of the project's checks |
 | `flow/` | constraints by mode, flow library, floorplan and grid scripts per level |
 | `scripts/` | project checks and the layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -260,4 +261,11 @@ Open, each listed in `signoff/pending`:
   stage's log, and was stopped in the slice's global routing to free the
   machine for run R35. Runs R33's and R34's sign-off and checks ran one by
   one.
+- Shift mode holds scan enable at 1 on the scan flops' SE pins, not at the
+  port, so that the clocks pass the clock gates. On the placed slice 21,092
+  of 21,213 shift-mode endpoints are timed for hold, the scan inputs of all
+  10,004 registers behind a gate among them, where scan enable held at the
+  port left 38 of 21,032 timed and 18,672 unconstrained. No layout has yet
+  been built with this form: the tree stage's shift-mode hold repair and
+  sign-off's shift-mode timing of both levels come with the next run.
 - The timing ECO to 1.04 GHz has not started.
