@@ -11,7 +11,7 @@ export FLOW_HOME
 .PHONY: help
 help:
 	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish"
-	@echo "slice-abstract slice-early top-synth top-floorplan top-place top-early"
+	@echo "slice-abstract slice-early top-synth top-floorplan top-place top-early top-abstract"
 	@echo "ci check-floorplan clean-slice clean-top"
 
 # ============================================================================
@@ -343,6 +343,9 @@ $(TOP)/1_synth.v: $(STAMPS)/top_synth.sha256
 # restarts the top from its floorplan.
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/spe_slice,.lef _slow.lib _typical.lib _fast.lib)
 
+$(filter %.lib,$(SLICE_VIEW_FILES)): $(SLICE_VIEWS)/spe_slice.lef
+	test -f $@
+
 $(eval $(call content_stamp,top_floorplan,$(TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scan_swap.tcl flow/common.mk \
   $(addprefix flow/spe/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl)))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sha256
@@ -412,6 +415,26 @@ $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds
 	test -f $@
 
+# Hand-off views of the top: its LEF and one Liberty file per corner from the
+# final database and its routed parasitics, each corner in a session of its
+# own, from constraints without drivers, as the slice's. The Liberty views
+# time each slice by the slice's view of the same corner.
+TOP_VIEWS = $(BUILD)/spe/views
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS)/spe.lef
+
+$(eval $(call content_stamp,top_views,$(TOP)/6_final.odb $(TOP)/6_final.spef $(SLICE_VIEW_FILES) flow/spe/abstract.tcl))
+$(TOP_VIEWS)/spe.lef: $(STAMPS)/top_views.sha256
+	for corner in slow typical fast; do \
+	  $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DB=$(TOP)/6_final.odb VIEW_DIR=$(TOP_VIEWS) \
+	    VIEW_SPEF=$(TOP)/6_final.spef run || exit 1; \
+	done
+
+$(addprefix $(TOP_VIEWS)/spe_,slow.lib typical.lib fast.lib): $(TOP_VIEWS)/spe.lef
+	test -f $@
+
 $(TOP)/2_floorplan.sdc: $(TOP)/2_floorplan.odb
 	test -f $@
 $(TOP)/3_place.sdc: $(TOP)/3_place.odb
@@ -441,7 +464,7 @@ top-early:   $(TOP)/1_synth.v
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every level from RTL to GDS, the slice's views from its final database,
+# Every level from RTL to GDS, each level's views from its final database,
 # then the sign-off command on each level (both modes, every corner that the
 # specification lists) and the project's own checks. Every step runs even
 # when an earlier one fails; the target fails if any of them failed, and
@@ -449,12 +472,12 @@ top-early:   $(TOP)/1_synth.v
 # build/signoff/logs each step's output.
 #
 # The steps run side by side where their inputs allow: the slice's sign-off
-# run and its scan simulation beside the top's build, the top's scan and
-# reset simulations beside the top's sign-off run. The top's sign-off run
-# reads the slice's run on the same GDS, so it waits for it; the skew, flat
-# timing and idle power checks load both levels flat (about 16 GB a session)
-# and run one after another once the top's sign-off run has ended, since
-# such a session and that run together do not fit in memory.
+# run and its scan simulation beside the top's build, the top's views and
+# its scan and reset simulations beside the top's sign-off run. The top's
+# sign-off run reads the slice's run on the same GDS, so it waits for it; the
+# skew, flat timing and idle power checks load both levels flat (about 16 GB
+# a session) and run one after another once the top's sign-off run has ended,
+# since such a session and that run together do not fit in memory.
 SIGNOFF_CORES ?= 8
 SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_SUMMARY = $(abspath $(BUILD)/..)/signoff/summary.txt
@@ -470,7 +493,7 @@ define signoff_step
   echo "$$status $(1)" >> $(SIGNOFF_SUMMARY); echo "== $@: exit $$status"
 endef
 
-.PHONY: signoff signoff-steps so-slice-finish so-slice-views so-top-finish \
+.PHONY: signoff signoff-steps so-slice-finish so-slice-views so-top-finish so-top-views \
   so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset \
   so-slvt so-channels so-skew so-flat-timing so-idle-power
 signoff:
@@ -480,7 +503,7 @@ signoff:
 	@cat $(SIGNOFF_SUMMARY)
 	@test -s $(SIGNOFF_SUMMARY) && ! grep -qv '^0 ' $(SIGNOFF_SUMMARY)
 
-signoff-steps: so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset \
+signoff-steps: so-slice-signoff so-slice-scan so-top-views so-top-signoff so-top-scan so-reset \
   so-slvt so-channels so-skew so-flat-timing so-idle-power
 
 so-slice-finish:
@@ -489,6 +512,8 @@ so-slice-views: so-slice-finish
 	$(call signoff_step,$(SIGNOFF_STEP) slice-abstract VIEW_STAGE=6_final)
 so-top-finish: so-slice-views
 	$(call signoff_step,$(SIGNOFF_STEP) top-finish VIEW_STAGE=6_final)
+so-top-views: so-top-finish
+	$(call signoff_step,$(SIGNOFF_STEP) top-abstract VIEW_STAGE=6_final)
 so-slice-signoff: so-slice-views
 	$(call signoff_step,signoff run signoff/spe_slice.toml -j $(SIGNOFF_SLICE_CORES))
 so-slice-scan: so-slice-finish

@@ -105,6 +105,7 @@ repository.
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; `slice-route` repairs setup and hold at global routing (setup bounded at 300 iterations), with the clock on M4 and M5 and resistance-aware global routing, and `slice-finish` then runs the threshold ECO on the routed database (`SLICE_ECO = vt`: cells to another threshold voltage of the same footprint, applied to the router's database in a session that fails if any wire changes; run R29) before fill; `SLICE_ECO=0` goes to fill without it (run R27) |
 | `make slice-abstract` | the slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
+| `make top-abstract` | the top's hand-off views in `build/flow/spe/views`: the abstract `spe.lef` and the Liberty views `spe_slow.lib`, `spe_typical.lib` and `spe_fast.lib` (SS, TT, FF), from the final database and its routed SPEF, one corner a session |
 | `make slice-finish SLICE_SKIP_INCREMENTAL_REPAIR=1 SLICE_CLOCK_LAYERS= GRT_RESISTANCE_AWARE=0 GRT_REPAIR_ITERATIONS= SLICE_ECO=1` | the earlier route of run R21: no repair at global routing, then the routed database's ECO (repair with the routed wires' parasitics, global routes for the changed nets only, every net routed again in detail along the global routes) |
 | `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views; `top-route` repairs setup and hold at global routing as the slice does (`TOP_SKIP_INCREMENTAL_REPAIR=1` leaves it out, as in run R28), and `top-finish` runs the threshold ECO before fill (`TOP_ECO = vt`, or 0) |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
@@ -112,7 +113,7 @@ repository.
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, the slice's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan), side by side where their inputs allow; each step's exit status is listed in `build/signoff/summary.txt` and its output in `build/signoff/logs`. It ran as one call in run R32, on built levels (2 h 47 min, the top from detailed routing), not yet from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
+| `make signoff` | both levels from RTL to GDS, each level's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan), side by side where their inputs allow; each step's exit status is listed in `build/signoff/summary.txt` and its output in `build/signoff/logs`. It ran as one call in run R32, on built levels (2 h 47 min, the top from detailed routing), not yet from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
 
 ## Status
 
@@ -268,4 +269,8 @@ Open, each listed in `signoff/pending`:
   port left 38 of 21,032 timed and 18,672 unconstrained. No layout has yet
   been built with this form: the tree stage's shift-mode hold repair and
   sign-off's shift-mode timing of both levels come with the next run.
+- The top's hand-off views (`make top-abstract`, a step of `make signoff`)
+  have not yet been written from a final database. The target's sessions
+  were tried on a global placement of the top with estimated parasitics,
+  one corner each.
 - The timing ECO to 1.04 GHz has not started.
