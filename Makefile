@@ -12,7 +12,7 @@ export FLOW_HOME
 help:
 	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish"
 	@echo "slice-abstract slice-early top-synth top-floorplan top-place top-early"
-	@echo "ci check-floorplan clean-slice clean-top"
+	@echo "ci check-floorplan clean-slice clean-top bench-slices"
 
 # ============================================================================
 # Flow engine
@@ -557,6 +557,48 @@ SCAN_SLICE_DB ?= $(SLICE)/$(VIEW_STAGE).odb
 
 scan-sim:
 	scripts/scan_shift/run.sh $(LEVEL) $(SCAN_DB) $(if $(filter spe,$(LEVEL)),$(SCAN_SLICE_DB))
+
+# ============================================================================
+# Testbench at another slice count
+# ============================================================================
+# The sign-off builds the bench at the design's own eight slices. This target
+# builds it for BENCH_SLICES, which SPE_TB_SLICES passes to the bench and the
+# design, and runs every test of design.json (or BENCH_TESTS) with
+# BENCH_ARGS, BENCH_JOBS at a time. The kit's
+# SRAM models OR a write into the old word, so the write is made plain here.
+# The bench's test sequences become one large function, which takes the
+# compiler minutes at -O1 and under one at -O0, so the build is unoptimized.
+BENCH_SLICES ?= 6
+BENCH_JOBS   ?= 4
+BENCH_ARGS   ?=
+BENCH_DIR     = $(CURDIR)/build/bench/slices$(BENCH_SLICES)
+BENCH_KIT     = $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_FILES   = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TESTS   = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-slices
+bench-slices:
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	for memory in fakeram_256x128 fakeram7_256x32; do \
+	  sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $(BENCH_KIT)/$$memory.v > $(BENCH_DIR)/$$memory.v; \
+	  grep -q '<= wd_in;' $(BENCH_DIR)/$$memory.v || { echo "$$memory.v: write not recognised"; exit 1; }; \
+	done
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+	  -DSPE_TB_SLICES=$(BENCH_SLICES) --top-module spe_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 \
+	  $(BENCH_DIR)/fakeram_256x128.v $(BENCH_DIR)/fakeram7_256x32.v tb/spe_tb_cells.sv $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vspe_tb.mk -j $(BENCH_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+	  >> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I TEST sh -c \
+	  '$(BENCH_DIR)/obj/bench +verilator+seed+1 +test=TEST $(BENCH_ARGS) +period_ns=1 > $(BENCH_DIR)/TEST.log 2>&1; \
+	   echo "TEST: $$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/TEST.log || echo "no verdict")"'
+	failed=0; for test in $(BENCH_TESTS); do \
+	  grep -qx "BENCH PASS" $(BENCH_DIR)/$$test.log || failed=1; \
+	  grep -q "^BENCH FAIL\|^%Error" $(BENCH_DIR)/$$test.log && failed=1; \
+	done; exit $$failed
 
 # ============================================================================
 # Own physical checks

@@ -47,7 +47,7 @@ module spe_tb;
   logic         evt_valid;
   logic         evt_ready = 1'b0;
   logic [127:0] evt_data;
-  logic [16:0]  scan_out;
+  logic [2 * SLICES:0] scan_out;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -63,7 +63,13 @@ module spe_tb;
     forever #(4.0) tb_clk = ~tb_clk;
   end
 
+  // A build with SPE_TB_SLICES sets the design's slice count; the sign-off
+  // build keeps its default.
+`ifdef SPE_TB_SLICES
+  spe #(.SLICES(SLICES)) dut (
+`else
   spe dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .tb_clk     (tb_clk),
@@ -78,7 +84,7 @@ module spe_tb;
     .evt_ready  (evt_ready),
     .evt_data   (evt_data),
     .scan_en    (1'b0),
-    .scan_in    (17'd0),
+    .scan_in    ('0),
     .scan_out   (scan_out)
   );
 
@@ -1308,8 +1314,8 @@ module spe_tb;
     real       share;
     power_on();
     configure(KEY_C, RESET_EPOCH_LEN, 32'h0000_1400, RESET_TABLE);
-    for (int i = 0; i < 1100 * 8; i++)
-      keys.push_back(key_in_slice(i % 8));
+    for (int i = 0; i < 1100 * SLICES; i++)
+      keys.push_back(key_in_slice(i % SLICES));
     foreach (keys[i])
       push(traffic.client_ack(keys[i], 32'(i), current_cookie(keys[i], 3'(i % 8), 3'(i % 7))));
     wait_drained();
@@ -1322,15 +1328,15 @@ module spe_tb;
 
     // With no move allowed, an insert into four full slots fails at once
     cfg_write(A_TABLE, 32'h0000_0080);
-    for (int i = 0; i < 48 * 8; i++) begin
+    for (int i = 0; i < 48 * SLICES; i++) begin
       bit [95:0] k;
-      k = key_in_slice(i % 8);
+      k = key_in_slice(i % SLICES);
       keys.push_back(k);
       push(traffic.client_ack(k, 32'(i), current_cookie(k, 3'd1, 3'd0)));
     end
     wait_drained();
     wait_cycles(300);
-    for (int i = keys.size() - 48 * 8; i < keys.size(); i++)
+    for (int i = keys.size() - 48 * SLICES; i < keys.size(); i++)
       push(traffic.server_data(keys[i], dice.next32(), dice.next32()));
     wait_drained();
     wait_cycles(200);
@@ -1339,7 +1345,7 @@ module spe_tb;
     share = 100.0 * model.first_loss_occupancy / 1024.0;
     $display("BENCH INFO fill: first loss (event kind %0d) in slice %0d at %0d of 1024 slots (%0.1f%%)",
              model.first_loss_kind, model.first_loss_slice, model.first_loss_occupancy, share);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       $display("BENCH INFO fill: %0d flows left in slice %0d", model.occupancy(s), s);
     $display("BENCH INFO fill: %0d moves, %0d insert failures, %0d evictions",
              model.stat_moves, model.stat_fail, model.stat_evict);
@@ -1391,7 +1397,7 @@ module spe_tb;
 
     // Followers of an admitting ACK, with the server's SYN-ACK at a growing gap
     for (int i = 0; i < 64; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       tag = push_tagged(traffic.client_syn(p.key, p.isn));
       wait_tag(tag);
       p.cookie = results_by_tag[tag].desc[123:92];
@@ -1402,7 +1408,7 @@ module spe_tb;
         else if (j % 4 == 1)
           push(ack_of(p));
         else if (j % 4 == 3)
-          push(filler(i % 8));
+          push(filler(i % SLICES));
         else
           push(client_of(p));
       end
@@ -1418,7 +1424,7 @@ module spe_tb;
 
     // Offset installs followed by the same flow after 1 to 8 cycles
     for (int i = 0; i < 128; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       pending.push_back(p);
       push(ack_of(p));
     end
@@ -1440,7 +1446,7 @@ module spe_tb;
 
     // SYNs of either side for pending and established flows change no flow
     for (int i = 0; i < 16; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       push(ack_of(p));
       push(traffic.client_syn(p.key, p.isn));
       push(traffic.segment(1'b1, p.key, p.server_isn, 32'd0, F_SYN, 16'd1460, 4'd7));
@@ -1449,7 +1455,7 @@ module spe_tb;
       wait_drained();
       push(synack_of(p));
       for (int j = 0; j < i % 4; j++)
-        push(filler(i % 8));
+        push(filler(i % SLICES));
       push(traffic.client_syn(p.key, p.isn + 32'd7));
       push(traffic.segment(1'b1, p.key, p.server_isn + 32'd9, 32'd0, F_SYN, 16'd536, 4'd3));
       push(traffic.segment(1'b0, p.key, p.isn, p.server_isn, F_SYN | F_ACK, 16'd0, 4'd15));
@@ -1459,8 +1465,8 @@ module spe_tb;
     end
 
     // Fill every slice so that admissions displace pending flows
-    for (int i = 0; i < 760 * 8; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+    for (int i = 0; i < 760 * SLICES; i++) begin
+      p = plan_flow(key_in_slice(i % SLICES));
       plans[p.key] = p;
       push(ack_of(p));
     end
@@ -1472,8 +1478,8 @@ module spe_tb;
       if (model.flows.exists(k) && model.flows[k].state == 2'd1 && dice.chance(30))
         push(synack_of(plans[k]));
     wait_drained();
-    for (int i = 0; i < 80 * 8; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+    for (int i = 0; i < 80 * SLICES; i++) begin
+      p = plan_flow(key_in_slice(i % SLICES));
       plans[p.key] = p;
       push(ack_of(p));
     end
@@ -1485,7 +1491,7 @@ module spe_tb;
     wait_drained();
 
     // Installs and refreshes meet admissions still waiting in a busy insert queue
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
       flow_plan_t burst [$];
       for (int i = 0; i < 24; i++) begin
         p = plan_flow(key_in_slice(s));
@@ -1505,7 +1511,7 @@ module spe_tb;
     end
 
     // An offset install right ahead of the insert that moves its flow
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < 8; i++) begin
         g = displacing_key(s, f, 1'b0);
         pg = plan_flow(g);
@@ -1531,7 +1537,7 @@ module spe_tb;
     // Lookups and an install of a flow that a displacement holds. Lookups take
     // bank cycles ahead of displacement steps, so bursts of requests to the
     // slice between short gaps keep the victim held while lookups find it.
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < 4; i++) begin
         int install_at;
         g = displacing_key(s, f, 1'b0);
@@ -1561,7 +1567,7 @@ module spe_tb;
     // With one move allowed the displaced flow leaves: its install and its age survive
     cfg_write(A_TABLE, 32'h0000_0081);
     wait_drained();
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < 4; i++) begin
         g = displacing_key(s, f, 1'b1);
         pg = plan_flow(g);
@@ -1802,7 +1808,7 @@ module spe_tb;
     cfg_write(A_TABLE, {24'd0, 4'(IDLE_WAIT), 4'd8});
     wait_drained();
     wait_cycles(2000);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       check_idle_request(s, IDLE_WAIT);
     $display("BENCH INFO backpressure: din_ready fell at most %0d cycles after an install held from its bank",
              idle_request_longest);
@@ -1862,7 +1868,7 @@ module spe_tb;
 
     // Flows in every slice, half of them established
     for (int i = 0; i < 96; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       if (i % 2 == 0)
         alive.push_back(p);
       else
@@ -1912,7 +1918,7 @@ module spe_tb;
 
     // Many flows of every slice fall due together; lookups run through their sweeps
     for (int i = 0; i < 400; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       crowd.push_back(p);
       push(ack_of(p));
     end
@@ -1951,7 +1957,7 @@ module spe_tb;
     cfg_write(A_AGING, {19'd0, 5'd7, 8'd1});
     wait_drained();
     wait_now(((core_now / tick_counts) + 1) * tick_counts + 4);
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
       flow_plan_t row0 [4];
       for (int b = 0; b < 4; b++)
         place_in_row0(s, b, row0[b]);
@@ -1995,7 +2001,7 @@ module spe_tb;
     wait_drained();
     wait_now(((core_now / period) + 1) * period + 8);
     for (int i = 0; i < 16; i++)
-      push(ack_of(plan_flow(key_in_slice(i % 8))));
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
     wait_drained();
     boundary = ((core_now / period) + 1) * period;
     wait_now(boundary + SWEEP_END_COUNTS);
@@ -2065,7 +2071,7 @@ module spe_tb;
     start = core_now;
     expiries = model.stat_expiry;
     for (int i = 0; i < 32; i++)
-      push(ack_of(plan_flow(key_in_slice(i % 8))));
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
     wait_drained();
     wait_now(start + 4 * 32 + 16 + 240);
     $display("BENCH INFO aging: %0d expiries with a limit of 32 ticks", model.stat_expiry - expiries);
@@ -2247,7 +2253,7 @@ module spe_tb;
 
     // Flows admitted and cookies issued before the resets
     for (int i = 0; i < 32; i++)
-      push(ack_of(plan_flow(key_in_slice(i % 8))));
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
     for (int i = 0; i < 24; i++) begin
       p = plan_flow(traffic.fresh_key());
       tag = push_tagged(traffic.client_syn(p.key, p.isn));

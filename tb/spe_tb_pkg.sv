@@ -8,7 +8,12 @@ package spe_tb_pkg;
   // Formats
   // ==========================================================================
 
+  // Another slice count is set at compile time with SPE_TB_SLICES
+`ifdef SPE_TB_SLICES
+  localparam int SLICES = `SPE_TB_SLICES;
+`else
   localparam int SLICES = 8;
+`endif
 
   // Verdicts
   localparam bit [3:0] V_PASS    = 4'd0;
