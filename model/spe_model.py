@@ -59,6 +59,7 @@ EVENT_FIELDS = {
     "proxy_ws":  (118, 115),
     "server_ws": (114, 111),
     "age":       (110, 103),
+    "client_ws": (102, 100),
     "key":       (95, 0),
     "offset":    (31, 0),
 }
@@ -237,9 +238,10 @@ def mss_code(table, mss):
 
 
 def ws_code(wscale):
-    if wscale == WSCALE_ABSENT:
+    """Client scale code of a cookie; a scale of 7 to 14 does not fit, so the client gets no option."""
+    if wscale > 6:
         return 0
-    return min(wscale, 6) + 1
+    return wscale + 1
 
 
 def ws_decode(code):
@@ -327,16 +329,14 @@ def checksum_update(checksum, old_word, new_word):
 
 
 def checksum_rewrite(checksum, old_value, new_value, bits):
+    """Update for every 16-bit word of a rewritten field, changed or not."""
     for shift in range(bits - 16, -1, -16):
-        old_word = (old_value >> shift) & MASK16
-        new_word = (new_value >> shift) & MASK16
-        if old_word != new_word:
-            checksum = checksum_update(checksum, old_word, new_word)
+        checksum = checksum_update(checksum, (old_value >> shift) & MASK16, (new_value >> shift) & MASK16)
     return checksum
 
 
-def rescale_window(window, server_ws, proxy_ws):
-    return min(MASK16, (window << server_ws) >> proxy_ws)
+def rescale_window(window, up, down):
+    return min(MASK16, (window << up) >> down)
 
 
 # ----------------------------------------------------------------------------
@@ -353,10 +353,12 @@ class Event:
     age: int
     key: int
     offset: int
+    client_ws: int = 0
 
     def beats(self):
         first = pack(EVENT_FIELDS, first=1, kind=self.kind, slice=self.slice, state=self.state,
-                     proxy_ws=self.proxy_ws, server_ws=self.server_ws, age=self.age, key=self.key)
+                     proxy_ws=self.proxy_ws, server_ws=self.server_ws, age=self.age,
+                     client_ws=self.client_ws, key=self.key)
         second = pack(EVENT_FIELDS, first=0, kind=self.kind, slice=self.slice, offset=self.offset)
         return first, second
 
@@ -379,13 +381,14 @@ class Entry:
     age: int
     other_row: int
     offset: int
+    client_ws: int = 0
 
     def key_word(self):
         return (self.key << 32) | self.offset
 
     def state_word(self):
         return ((1 << 31) | (self.state << 29) | (self.proxy_ws << 25) | (self.server_ws << 21)
-                | (self.age << 13) | (self.other_row << 5))
+                | (self.age << 13) | (self.other_row << 5) | (self.client_ws << 2))
 
 
 def slots_of(row_a, row_b):
@@ -403,7 +406,7 @@ class Slice:
 
     def event(self, kind, entry):
         return Event(kind, self.number, entry.state, entry.proxy_ws, entry.server_ws,
-                     entry.age, entry.key, entry.offset)
+                     entry.age, entry.key, entry.offset, entry.client_ws)
 
     def find(self, key, row_a, row_b):
         for bank, row in slots_of(row_a, row_b):
@@ -418,9 +421,9 @@ class Slice:
             self.occupied += 1
         self.banks[bank][row] = entry
 
-    def insert(self, key, row_a, row_b, offset, proxy_ws, age, moves):
+    def insert(self, key, row_a, row_b, offset, proxy_ws, age, moves, client_ws=0):
         """Insert a pending flow and return the events that it causes."""
-        new = Entry(key, STATE_PENDING, proxy_ws, 0, age, 0, offset)
+        new = Entry(key, STATE_PENDING, proxy_ws, 0, age, 0, offset, client_ws)
 
         # first free slot in bank order
         for bank, row in slots_of(row_a, row_b):
@@ -536,6 +539,9 @@ class Engine:
         self.mss_table = list(MSS_TABLE_RESET)
         self.previous_mss_table = list(MSS_TABLE_RESET)
         self.staged_mss_table = None
+        self.proxy_scale = (REGISTER_RESET[SYNACK_REGISTER] >> 16) & 0xF
+        self.previous_proxy_scale = self.proxy_scale
+        self.staged_proxy_scale = None
         self.toeplitz_key = TOEPLITZ_RESET
         self.toeplitz_table = ToeplitzTable(TOEPLITZ_RESET)
         self.admitted = False
@@ -553,6 +559,7 @@ class Engine:
         self.epoch = (self.epoch + 1) & MASK16
         self.previous_key = self.key
         self.previous_mss_table = list(self.mss_table)
+        self.previous_proxy_scale = self.proxy_scale
         if self.staged_key is not None:
             self.key = (self.staged_key, True)
             self.staged_key = None
@@ -562,6 +569,9 @@ class Engine:
         if self.staged_length is not None:
             self.registers[EPOCH_LENGTH] = self.staged_length
             self.staged_length = None
+        if self.staged_proxy_scale is not None:
+            self.proxy_scale = self.staged_proxy_scale
+            self.staged_proxy_scale = None
 
     def tick(self):
         self.tick_count = (self.tick_count + 1) & MASK8
@@ -681,7 +691,7 @@ class Engine:
         if syn:
             if entry.state == STATE_PENDING:
                 entry.offset = (entry.offset - fields["seq"]) & MASK32
-                entry.server_ws = 0 if fields["wscale"] == WSCALE_ABSENT else fields["wscale"]
+                entry.server_ws = fields["wscale"]
                 entry.state = STATE_ESTABLISHED
             return result(INSTALL, state=entry.state, bank=bank)
 
@@ -690,21 +700,31 @@ class Engine:
         return result(SPLICE, state=STATE_ESTABLISHED, bank=bank,
                       rewritten=self.splice(descriptor, fields, entry))
 
+    @staticmethod
+    def scales_in_force(entry):
+        """Scaling in force on the client's and the server's side of a flow."""
+        client = entry.client_ws != 0
+        return client, client and entry.server_ws != WSCALE_ABSENT
+
     def splice(self, descriptor, fields, entry):
         checksum = fields["checksum"]
+        client_scaled, server_scaled = self.scales_in_force(entry)
         if fields["dir"] == 0:
-            if not fields["flags"] & ACK:
-                return descriptor
-            ack = (fields["ack"] - entry.offset) & MASK32
-            checksum = checksum_rewrite(checksum, fields["ack"], ack, 32)
-            descriptor = set_field(descriptor, TCP_FIELDS, "ack", ack)
+            window = fields["window"]
+            if client_scaled and not server_scaled:
+                window = rescale_window(window, entry.client_ws - 1, 0)
+            if fields["flags"] & ACK:
+                ack = (fields["ack"] - entry.offset) & MASK32
+                checksum = checksum_rewrite(checksum, fields["ack"], ack, 32)
+                descriptor = set_field(descriptor, TCP_FIELDS, "ack", ack)
         else:
             seq = (fields["seq"] + entry.offset) & MASK32
-            window = rescale_window(fields["window"], entry.server_ws, entry.proxy_ws)
+            window = rescale_window(fields["window"], min(entry.server_ws, 14) if server_scaled else 0,
+                                    entry.proxy_ws if client_scaled else 0)
             checksum = checksum_rewrite(checksum, fields["seq"], seq, 32)
-            checksum = checksum_rewrite(checksum, fields["window"], window, 16)
             descriptor = set_field(descriptor, TCP_FIELDS, "seq", seq)
-            descriptor = set_field(descriptor, TCP_FIELDS, "window", window)
+        checksum = checksum_rewrite(checksum, fields["window"], window, 16)
+        descriptor = set_field(descriptor, TCP_FIELDS, "window", window)
         return set_field(descriptor, TCP_FIELDS, "checksum", checksum)
 
     def issue(self, fields, key, result):
@@ -715,22 +735,24 @@ class Engine:
         ws_index = ws_code(fields["wscale"])
         cookie = make_cookie(sip_key, key, self.epoch, mss_index, ws_index)
         synack = self.registers[SYNACK_REGISTER]
+        reply_scale = self.proxy_scale if ws_index else WSCALE_ABSENT
         reply = pack(TCP_FIELDS,
                      kind=fields["kind"], dir=fields["dir"], spare=fields["spare"],
                      src_ip=fields["dst_ip"], dst_ip=fields["src_ip"],
                      src_port=fields["dst_port"], dst_port=fields["src_port"],
                      seq=cookie, ack=(fields["seq"] + 1) & MASK32, flags=SYN | ACK,
                      window=synack & MASK16, checksum=0,
-                     mss=self.mss_table[mss_index], wscale=(synack >> 16) & 0xF)
+                     mss=self.mss_table[mss_index], wscale=reply_scale)
         return result(SYNACK, rewritten=reply)
 
     def check(self, descriptor, fields, key, slice_number, row_a, row_b, result):
         cookie = (fields["ack"] - 1) & MASK32
         code = cookie >> 30
         if code == self.epoch & 3:
-            epoch, (sip_key, valid), table = self.epoch, self.key, self.mss_table
+            epoch, (sip_key, valid), table, scale = self.epoch, self.key, self.mss_table, self.proxy_scale
         elif code == (self.epoch - 1) & 3:
             epoch, (sip_key, valid), table = (self.epoch - 1) & MASK16, self.previous_key, self.previous_mss_table
+            scale = self.previous_proxy_scale
         else:
             return result(DROP, REASON_EPOCH)
         if not valid:
@@ -743,10 +765,10 @@ class Engine:
         # admission
         self.admitted = True
         self.window.append((self.cycle, key))
-        proxy_ws = (self.registers[SYNACK_REGISTER] >> 16) & 0xF
+        proxy_ws = scale if ws_index else WSCALE_ABSENT
         moves = self.registers[TABLE] & 0xF
         self.emit(self.slices[slice_number].insert(
-            key, row_a, row_b, cookie, proxy_ws, self.tick_count, moves))
+            key, row_a, row_b, cookie, proxy_ws, self.tick_count, moves, ws_index))
         admitted = set_field(descriptor, TCP_FIELDS, "mss", table[mss_index])
         admitted = set_field(admitted, TCP_FIELDS, "wscale", ws_decode(ws_index))
         return result(ADMIT, rewritten=admitted)
@@ -765,7 +787,8 @@ class Engine:
         if TOEPLITZ0 <= address <= TOEPLITZ3:
             return (self.toeplitz_key >> (32 * (address - TOEPLITZ0))) & MASK32
         if address == STATUS:
-            staged = any(item is not None for item in (self.staged_key, self.staged_mss_table, self.staged_length))
+            staged = any(item is not None for item in (self.staged_key, self.staged_mss_table, self.staged_length,
+                                                       self.staged_proxy_scale))
             return int(self.key[1]) | (int(staged) << 1) | (int(self.admitted) << 2) | (self.epoch << 16)
         if address == TIME:
             return self.now
@@ -782,6 +805,12 @@ class Engine:
                 self.staged_length = data
         elif address in self.registers:
             self.registers[address] = data & REGISTER_MASK[address]
+            if address == SYNACK_REGISTER:
+                scale = (data >> 16) & 0xF
+                if at_once:
+                    self.proxy_scale = scale
+                else:
+                    self.staged_proxy_scale = scale
         elif SIPHASH_KEY0 <= address < SIPHASH_KEY3:
             self.key_parts[address - SIPHASH_KEY0] = data
         elif address == SIPHASH_KEY3:

@@ -142,7 +142,8 @@ def test_mss_code(mss, code):
     assert model.mss_code(model.MSS_TABLE_RESET, mss) == code
 
 
-@pytest.mark.parametrize("wscale, code, decoded", [(15, 0, 15), (0, 1, 0), (5, 6, 5), (6, 7, 6), (14, 7, 6)])
+@pytest.mark.parametrize("wscale, code, decoded", [(15, 0, 15), (0, 1, 0), (5, 6, 5), (6, 7, 6), (7, 0, 15),
+                                                    (14, 0, 15)])
 def test_ws_code(wscale, code, decoded):
     assert model.ws_code(wscale) == code
     assert model.ws_decode(code) == decoded
@@ -227,10 +228,13 @@ def test_incremental_update_matches_recomputation():
         assert incremental == model.checksum_full(changed)
 
 
-def test_unchanged_words_leave_the_checksum_alone():
-    # ~m + m is negative zero, which would turn a checksum of 0xFFFF into 0x0000
-    assert model.checksum_rewrite(0xFFFF, 0x1234_5678, 0x1234_5678, 32) == 0xFFFF
-    assert model.checksum_rewrite(0xFFFF, 0x1234_5678, 0x1234_0000, 32) == model.checksum_update(0xFFFF, 0x5678, 0)
+def test_unchanged_words_take_part_in_the_update():
+    # ~m + m is negative zero, so an unchanged word turns a checksum of 0xFFFF
+    # into 0x0000, the same ones' complement value
+    assert model.checksum_rewrite(0xFFFF, 0x1234_5678, 0x1234_5678, 32) == 0x0000
+    assert model.checksum_rewrite(0x8001, 0x1234_5678, 0x1234_5678, 32) == 0x8001
+    assert model.checksum_rewrite(0xFFFF, 0x1234_5678, 0x1234_0000, 32) == model.checksum_update(
+        model.checksum_update(0xFFFF, 0x1234, 0x1234), 0x5678, 0)
 
 
 def test_incremental_update_detects_wrong_old_word():
@@ -322,19 +326,20 @@ def test_chain_that_returns_to_the_new_flow_fails_the_insert():
 
 
 def test_event_beats_layout():
-    event = model.Event(model.EVENT_EVICTION, 6, model.STATE_ESTABLISHED, 7, 9, 0xA5, (1 << 96) - 3, 0x89ABCDEF)
+    event = model.Event(model.EVENT_EVICTION, 6, model.STATE_ESTABLISHED, 7, 9, 0xA5, (1 << 96) - 3, 0x89ABCDEF, 5)
     first, second = event.beats()
     assert first >> 127 == 1
     assert (first >> 124) & 7 == 2 and (first >> 121) & 7 == 6 and (first >> 119) & 3 == 2
     assert (first >> 115) & 0xF == 7 and (first >> 111) & 0xF == 9 and (first >> 103) & 0xFF == 0xA5
-    assert (first >> 96) & 0x7F == 0 and first & ((1 << 96) - 1) == (1 << 96) - 3
+    assert (first >> 100) & 7 == 5 and (first >> 96) & 0xF == 0 and first & ((1 << 96) - 1) == (1 << 96) - 3
     assert second == (2 << 124) | (6 << 121) | 0x89ABCDEF
 
 
 def test_entry_words_layout():
-    entry = model.Entry(0xABC, model.STATE_ESTABLISHED, 7, 3, 0x81, 0x5A, 0x1234)
+    entry = model.Entry(0xABC, model.STATE_ESTABLISHED, 7, 3, 0x81, 0x5A, 0x1234, 6)
     assert entry.key_word() == (0xABC << 32) | 0x1234
-    assert entry.state_word() == (1 << 31) | (2 << 29) | (7 << 25) | (3 << 21) | (0x81 << 13) | (0x5A << 5)
+    assert entry.state_word() == ((1 << 31) | (2 << 29) | (7 << 25) | (3 << 21) | (0x81 << 13) | (0x5A << 5)
+                                  | (6 << 2))
 
 
 # ----------------------------------------------------------------------------
@@ -445,6 +450,19 @@ def test_staged_writes_wait_for_the_epoch_boundary():
     assert engine.epoch == 2
 
 
+def test_status_shows_earlier_writes_only():
+    engine = Engine()
+    for part in range(3):
+        write(engine, model.SIPHASH_KEY0 + part, 0x1111_1111 * (part + 1))
+    assert read(engine, model.STATUS) == 0
+    write(engine, model.SIPHASH_KEY3, 0x4444_4444)
+    assert read(engine, model.STATUS) == 1
+    write(engine, model.MSS_TABLE0, (1220 << 16) | 536)
+    assert read(engine, model.STATUS) == 0b011
+    engine.advance(0x0800_0000)
+    assert read(engine, model.STATUS) == (1 << 16) | 1
+
+
 def test_toeplitz_key_refused_after_the_first_admission():
     engine = keyed_engine()
     before = outcome(engine.accept(client(ACK, ack=5)))["slice"]
@@ -501,17 +519,27 @@ def test_syn_without_a_key_drops():
 
 
 def test_synack_reply_fields():
-    engine = keyed_engine()
+    engine = Engine()
+    write(engine, model.CONTROL, 1)
     write(engine, model.SYNACK_REGISTER, 0x9_1234)
-    descriptor = model.set_field(client(SYN, seq=0xFFFF_FFFF, mss=1400, wscale=9, checksum=0xBEEF,
+    set_key(engine, SIP_KEY)
+    descriptor = model.set_field(client(SYN, seq=0xFFFF_FFFF, mss=1400, wscale=5, checksum=0xBEEF,
                                         window=777), TCP_FIELDS, "spare", 1)
     result = outcome(engine.accept(descriptor))
     reply = result["tcp"]
-    cookie = model.make_cookie(SIP_KEY, FLOW, 0, 4, 7)
+    cookie = model.make_cookie(SIP_KEY, FLOW, 0, 4, 6)
     assert (result["verdict"], result["reason"], result["state"], result["bank"], result["window"]) == (1, 0, 0, 0, 0)
     assert reply == dict(kind=0, dir=0, spare=1, src_ip=SERVER_IP, dst_ip=CLIENT_IP, src_port=SERVER_PORT,
                          dst_port=CLIENT_PORT, seq=cookie, ack=0, flags=0x12, window=0x1234, checksum=0,
                          mss=1400, wscale=9)
+
+
+@pytest.mark.parametrize("wscale", [15, 7, 9, 14])
+def test_synack_reply_without_a_client_scale_has_no_option(wscale):
+    engine = keyed_engine()
+    reply = outcome(engine.accept(client(SYN, mss=1400, wscale=wscale)))["tcp"]
+    assert reply["wscale"] == model.WSCALE_ABSENT
+    assert (reply["seq"] >> 24) & 7 == 0
 
 
 # ----------------------------------------------------------------------------
@@ -523,7 +551,7 @@ def test_admit_install_and_splice():
     cookie = open_flow(engine, mss=1300, wscale=3)
     part_number, row_a, row_b = model.flow_index(model.toeplitz(model.TOEPLITZ_RESET, FLOW))
     bank, entry = engine.slices[part_number].find(FLOW, row_a, row_b)
-    assert (entry.state, entry.offset, entry.proxy_ws) == (model.STATE_PENDING, cookie, 7)
+    assert (entry.state, entry.offset, entry.proxy_ws, entry.client_ws) == (model.STATE_PENDING, cookie, 7, 4)
 
     # pending flow
     result = outcome(engine.accept(client(ACK | model.PSH, seq=1001, ack=cookie + 1)))
@@ -535,10 +563,10 @@ def test_admit_install_and_splice():
     result = outcome(engine.accept(server(SYN | ACK, seq=isn, ack=1001, wscale=15)))
     assert (result["verdict"], result["state"], result["bank"]) == (model.INSTALL, 2, bank)
     assert result["tcp"] == unpack(server(SYN | ACK, seq=isn, ack=1001, wscale=15), TCP_FIELDS)
-    assert (entry.state, entry.offset, entry.server_ws) == (model.STATE_ESTABLISHED, (cookie - isn) & MASK32, 0)
+    assert (entry.state, entry.offset, entry.server_ws) == (model.STATE_ESTABLISHED, (cookie - isn) & MASK32, 15)
     result = outcome(engine.accept(server(SYN | ACK, seq=isn, ack=1001, wscale=2)))
     assert (result["verdict"], result["state"]) == (model.INSTALL, 2)
-    assert entry.server_ws == 0
+    assert entry.server_ws == 15
 
     # splice from the client
     result = outcome(engine.accept(client(ACK, seq=1001, ack=cookie + 1, checksum=0x1111)))
@@ -552,6 +580,10 @@ def test_admit_install_and_splice():
     assert result["verdict"] == model.SPLICE
     assert result["tcp"]["seq"] == (cookie + 1) & MASK32
     assert result["tcp"]["window"] == 1000 >> 7
+
+    # the client's scale in force and not the server's: its window is scaled up
+    result = outcome(engine.accept(client(ACK, seq=1001, ack=cookie + 1, window=1000)))
+    assert result["tcp"]["window"] == 8000
 
 
 
@@ -572,6 +604,121 @@ def test_splice_checksum_matches_recomputation(side):
         assert result["verdict"] == model.SPLICE
         recomputed = other + words16(tcp["seq"], 32) + words16(tcp["ack"], 32) + words16(tcp["window"], 16)
         assert tcp["checksum"] == model.checksum_full(recomputed)
+
+
+# ----------------------------------------------------------------------------
+# Window scaling
+# ----------------------------------------------------------------------------
+
+SERVER_ISN = 0x4000_0000
+
+
+def scaled_engine(proxy_scale):
+    """Engine whose SYNACK scale is written while no key is valid, so at once."""
+    engine = Engine()
+    write(engine, model.CONTROL, 1)
+    write(engine, model.SYNACK_REGISTER, (proxy_scale << 16) | 0xFFFF)
+    set_key(engine, SIP_KEY)
+    return engine
+
+
+def flow_entry(engine):
+    number, row_a, row_b = model.flow_index(engine.toeplitz_table.hash(FLOW))
+    return engine.slices[number].find(FLOW, row_a, row_b)[1]
+
+
+def scaled_flow(engine, client_ws, server_ws, **timing):
+    """SYN, cookie ACK and server SYN-ACK; returns the SYNACK and ADMIT scales."""
+    reply = outcome(engine.accept(client(SYN, seq=1000, mss=1460, wscale=client_ws)))["tcp"]
+    admitted = outcome(engine.accept(client(ACK, seq=1001, ack=reply["seq"] + 1), **timing))
+    assert admitted["verdict"] == model.ADMIT
+    installed = engine.accept(server(SYN | ACK, seq=SERVER_ISN, ack=1001, wscale=server_ws))
+    assert verdict(installed) == (model.INSTALL, 0)
+    return reply["wscale"], admitted["tcp"]["wscale"]
+
+
+def spliced_window(engine, side, window):
+    entry = flow_entry(engine)
+    if side == "client":
+        segment = client(ACK, seq=1001, ack=(entry.offset + SERVER_ISN + 1) & MASK32, window=window)
+    else:
+        segment = server(ACK, seq=SERVER_ISN + 1, ack=1001, window=window)
+    result = outcome(engine.accept(segment))
+    assert result["verdict"] == model.SPLICE
+    return result["tcp"]["window"]
+
+
+def test_client_without_the_option_gets_none_and_unscaled_windows():
+    engine = scaled_engine(13)
+    assert scaled_flow(engine, 15, 15) == (15, 15)
+    entry = flow_entry(engine)
+    assert (entry.proxy_ws, entry.client_ws, entry.server_ws) == (15, 0, 15)
+    assert spliced_window(engine, "server", 52057) == 52057
+    assert spliced_window(engine, "client", 52057) == 52057
+
+
+def test_server_without_the_option_gets_the_client_window_scaled_up():
+    engine = scaled_engine(13)
+    assert scaled_flow(engine, 1, 15) == (13, 1)
+    entry = flow_entry(engine)
+    assert (entry.proxy_ws, entry.client_ws, entry.server_ws) == (13, 2, 15)
+    assert spliced_window(engine, "client", 40) == 80
+    assert spliced_window(engine, "client", 40000) == 0xFFFF
+    assert spliced_window(engine, "server", 52057) == 6
+
+
+@pytest.mark.parametrize("client_ws, server_ws", [(14, 15), (7, 5)])
+def test_client_scale_above_six_turns_scaling_off(client_ws, server_ws):
+    engine = scaled_engine(13)
+    assert scaled_flow(engine, client_ws, server_ws) == (15, 15)
+    assert flow_entry(engine).client_ws == 0
+    assert spliced_window(engine, "client", 53) == 53
+    assert spliced_window(engine, "server", 53) == 53
+
+
+def test_both_sides_scaled():
+    engine = scaled_engine(13)
+    assert scaled_flow(engine, 2, 3) == (13, 2)
+    assert spliced_window(engine, "client", 1000) == 1000
+    assert spliced_window(engine, "server", 0xFFFF) == (0xFFFF << 3) >> 13
+
+
+@pytest.mark.parametrize("later", [0, 1])
+def test_flow_keeps_the_scale_sent_with_its_cookie(later):
+    length = 0x0800_0000
+    engine = scaled_engine(9)
+    reply = outcome(engine.accept(client(SYN, seq=1000, wscale=2)))["tcp"]
+    assert reply["wscale"] == 9
+    write(engine, model.SYNACK_REGISTER, 0x3_FFFF)
+    assert read(engine, model.STATUS) == 0b011
+    assert read(engine, model.SYNACK_REGISTER) == 0x3_FFFF
+    now = later * length
+    assert verdict(engine.accept(client(ACK, seq=1001, ack=reply["seq"] + 1), now=now)) == (model.ADMIT, 0)
+    engine.accept(server(SYN | ACK, seq=SERVER_ISN, ack=1001, wscale=0))
+    assert flow_entry(engine).proxy_ws == 9
+    assert spliced_window(engine, "server", 14752) == 14752 >> 9
+    fresh = outcome(engine.accept(client(SYN, seq=7, wscale=2)))["tcp"]
+    assert fresh["wscale"] == (3 if later else 9)
+
+
+def test_synack_window_takes_effect_at_once():
+    engine = keyed_engine()
+    write(engine, model.SYNACK_REGISTER, 0x5_1234)
+    reply = outcome(engine.accept(client(SYN, wscale=0)))["tcp"]
+    assert (reply["window"], reply["wscale"]) == (0x1234, 7)
+    engine.advance(0x0800_0000)
+    assert outcome(engine.accept(client(SYN, wscale=0)))["tcp"]["wscale"] == 5
+
+
+def test_event_carries_the_client_scale_code():
+    engine = scaled_engine(5)
+    write(engine, model.AGING, (4 << 8) | 1)
+    scaled_flow(engine, 3, 15)
+    engine.advance(16 * 3)
+    events = engine.take_events()
+    assert [(event.proxy_ws, event.server_ws, event.client_ws) for event in events] == [(5, 15, 4)]
+    first, _ = events[0].beats()
+    assert (first >> 100) & 7 == 4 and (first >> 111) & 0xF == 15
 
 
 # ----------------------------------------------------------------------------
