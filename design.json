@@ -82,7 +82,8 @@
       "+test=aging",
       "+test=resets",
       "+test=both_resets",
-      "+test=timebase"
+      "+test=timebase",
+      "+test=wscale"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2287,6 +2287,171 @@ module spe_tb;
   endtask
 
   // ==========================================================================
+  // Test: window scaling of spliced connections
+  // ==========================================================================
+
+  // Result of one tagged descriptor, checked for its verdict
+  task automatic result_of(stimulus_t st, bit [3:0] verdict, string what, output result_t r);
+    int tag;
+    tag = push_tagged(st);
+    wait_tag(tag);
+    r = results_by_tag[tag];
+    if (r.verdict != verdict)
+      model.error($sformatf("%s: %s, expected %s", what, verdict_name(r.verdict), verdict_name(verdict)));
+  endtask
+
+  // A connection whose SYN carries client_ws and whose server's SYN-ACK
+  // carries server_ws, with the scales that the SYNACK and ADMIT results must carry
+  task automatic scaled_connection(string label, bit [3:0] client_ws, bit [3:0] server_ws,
+                                   bit [3:0] synack_ws, bit [3:0] admit_ws, output flow_plan_t p);
+    result_t r;
+    tcp_t    t;
+    p = plan_flow(traffic.fresh_key());
+    p.server_ws = server_ws;
+    result_of(traffic.segment(1'b0, p.key, p.isn, 32'd0, F_SYN, 16'd1460, client_ws), V_SYNACK,
+              $sformatf("wscale case %s, client SYN", label), r);
+    t = r.desc;
+    p.cookie = t.seq;
+    if (t.wscale != synack_ws)
+      model.error($sformatf("wscale case %s: SYNACK result wscale %0d for a SYN with wscale %0d, expected %0d",
+                            label, t.wscale, client_ws, synack_ws));
+    if (p.cookie[26:24] != ws_code_of(client_ws))
+      model.error($sformatf("wscale case %s: cookie ws code %0d for a SYN with wscale %0d, expected %0d", label,
+                            p.cookie[26:24], client_ws, ws_code_of(client_ws)));
+    result_of(ack_of(p), V_ADMIT, $sformatf("wscale case %s, cookie ACK", label), r);
+    t = r.desc;
+    if (t.wscale != admit_ws)
+      model.error($sformatf("wscale case %s: ADMIT result wscale %0d, expected %0d", label, t.wscale, admit_ws));
+    result_of(synack_of(p), V_INSTALL, $sformatf("wscale case %s, server SYN-ACK", label), r);
+  endtask
+
+  // A data segment of one side with the given window, which must leave as want
+  task automatic check_window(string label, flow_plan_t p, bit dir, bit [15:0] window, bit [15:0] want);
+    tcp_t      t;
+    bit [15:0] payload;
+    result_t   r;
+    payload = 16'(dice.next32());
+    if (dir)
+      t = tcp_segment(1'b1, p.key, p.server_isn + 32'd1, p.isn + 32'd1, F_ACK, window, 16'd0, 4'd15, payload, 1'b0);
+    else
+      t = tcp_segment(1'b0, p.key, p.isn + 32'd1, p.cookie + 32'd1, F_ACK | F_PSH, window, 16'd0, 4'd15, payload,
+                      1'b0);
+    result_of('{desc: t, payload: payload, tag: 0}, V_SPLICE,
+              $sformatf("wscale case %s, %s data", label, dir ? "server" : "client"), r);
+    t = r.desc;
+    if (t.window != want)
+      model.error($sformatf("wscale case %s: %s window %0d left as %0d, expected %0d", label,
+                            dir ? "server" : "client", window, t.window, want));
+  endtask
+
+  // The cases of a client without the option, a server without it, a client
+  // scale the cookie cannot carry, and a SYNACK write between a SYN and its
+  // ACK, then every combination through the model, ending in expiry events
+  localparam int WSCALE_EPOCH_LENGTH = 256;
+
+  task automatic run_wscale();
+    flow_plan_t p;
+    flow_plan_t d [3];
+    int         e;
+
+    power_on();
+
+    // Proxy scale 13, at once while no key is valid
+    cfg_write(A_SYNACK, 32'h000D_FFFF);
+    configure(KEY_B, WSCALE_EPOCH_LENGTH, {19'd0, 5'd8, 8'd200}, RESET_TABLE);
+    cfg_read(A_SYNACK);
+    cfg_read(A_STATUS);
+
+    // a: no option from the client, so none to it and none to the server
+    scaled_connection("a", 4'd15, 4'd15, 4'd15, 4'd15, p);
+    check_window("a", p, 1'b1, 16'd52057, 16'd52057);
+    check_window("a", p, 1'b0, 16'd52057, 16'd52057);
+
+    // b: client scale 1, no option from the server
+    scaled_connection("b", 4'd1, 4'd15, 4'd13, 4'd1, p);
+    check_window("b", p, 1'b0, 16'd40, 16'd80);
+    check_window("b", p, 1'b0, 16'd40000, 16'd65535);
+    check_window("b", p, 1'b1, 16'd52057, 16'd6);
+
+    // c: client scale 14, which the cookie cannot carry
+    scaled_connection("c", 4'd14, 4'd15, 4'd15, 4'd15, p);
+    check_window("c", p, 1'b0, 16'd53, 16'd53);
+    check_window("c", p, 1'b1, 16'd53, 16'd53);
+    scaled_connection("c", 4'd7, 4'd5, 4'd15, 4'd15, p);
+    check_window("c", p, 1'b0, 16'd53, 16'd53);
+    check_window("c", p, 1'b1, 16'd53, 16'd53);
+
+    // Both sides in force: the client's window is copied
+    scaled_connection("both", 4'd2, 4'd3, 4'd13, 4'd2, p);
+    check_window("both", p, 1'b0, 16'd1000, 16'd1000);
+    check_window("both", p, 1'b1, 16'd65535, 16'd63);
+
+    // d: scale 9 when the SYNs are answered, 3 written before their ACKs
+    cfg_write(A_SYNACK, 32'h0009_FFFF);
+    cfg_read(A_STATUS);
+    read_epoch(e);
+    wait_epoch(e + 1);
+    cfg_read(A_STATUS);
+    begin
+      result_t r;
+      tcp_t    t;
+      for (int i = 0; i < 2; i++) begin
+        d[i] = plan_flow(traffic.fresh_key());
+        d[i].server_ws = 4'd0;
+        result_of(traffic.segment(1'b0, d[i].key, d[i].isn, 32'd0, F_SYN, 16'd1460, 4'd2), V_SYNACK,
+                  "wscale case d, client SYN", r);
+        t = r.desc;
+        d[i].cookie = t.seq;
+        if (t.wscale != 4'd9)
+          model.error($sformatf("wscale case d: SYNACK result wscale %0d, expected 9", t.wscale));
+      end
+      cfg_write(A_SYNACK, 32'h0003_FFFF);
+      cfg_read(A_SYNACK);
+      cfg_read(A_STATUS);
+
+      // The first ACK in the same epoch, the second in the next
+      result_of(ack_of(d[0]), V_ADMIT, "wscale case d, cookie ACK", r);
+      result_of(synack_of(d[0]), V_INSTALL, "wscale case d, server SYN-ACK", r);
+      check_window("d", d[0], 1'b1, 16'd14752, 16'd28);
+      wait_epoch(e + 2);
+      result_of(ack_of(d[1]), V_ADMIT, "wscale case d, cookie ACK of the epoch before", r);
+      result_of(synack_of(d[1]), V_INSTALL, "wscale case d, server SYN-ACK", r);
+      check_window("d", d[1], 1'b1, 16'd14752, 16'd28);
+    end
+    scaled_connection("d after the epoch", 4'd2, 4'd0, 4'd3, 4'd2, d[2]);
+    check_window("d after the epoch", d[2], 1'b1, 16'd14752, 16'd1844);
+
+    // Random options on both sides through the model
+    for (int i = 0; i < 96; i++) begin
+      p = plan_flow(traffic.fresh_key());
+      begin
+        int tag;
+        tag = push_tagged(traffic.client_syn(p.key, p.isn));
+        wait_tag(tag);
+        p.cookie = results_by_tag[tag].desc[123:92];
+      end
+      push(ack_of(p));
+      if (i % 8 != 7)
+        push(synack_of(p));
+      repeat (3) begin
+        push(client_of(p));
+        push(server_of(p));
+      end
+    end
+    wait_drained();
+
+    // Every flow leaves as an expiry, with its scales in the event
+    cfg_write(A_AGING, {19'd0, 5'd4, 8'd1});
+    wait_drained();
+    wait_cycles(2 * 8 * 16 * 8);
+    wait_events_quiet(512, 12000);
+    $display("BENCH INFO wscale: %0d expiries", model.stat_expiry);
+    if (model.flows.num() != 0)
+      model.error($sformatf("%0d flows never left as expiries", model.flows.num()));
+    model.final_check(core_now - 64, 1'b1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2321,6 +2486,7 @@ module spe_tb;
       "resets":       run_resets();
       "both_resets":  run_both_resets();
       "timebase":     run_timebase();
+      "wscale":       run_wscale();
       default:        model.error($sformatf("unknown test %s", test));
     endcase
     finish_run("");

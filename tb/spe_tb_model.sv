@@ -30,6 +30,7 @@ package spe_tb_model_pkg;
     bit [31:0] offset;
     bit [3:0]  pws;
     bit [3:0]  sws;
+    bit [2:0]  cws;
     int        age_lo;
     int        age_hi;
     longint    admit_cycle;
@@ -52,12 +53,16 @@ package spe_tb_model_pkg;
     mss_table_t mss_cur;
     mss_table_t mss_prev;
     bit [31:0]  len_cur;
+    bit [3:0]   scale_cur;
+    bit [3:0]   scale_prev;
     bit [127:0] key_staged;
     mss_table_t mss_staged;
     bit [31:0]  len_staged;
+    bit [3:0]   scale_staged;
     bit         key_pending;
     bit         mss_pending;
     bit         len_pending;
+    bit         scale_pending;
     bit [95:0]  key_hold;
     bit [15:0]  epoch;
     longint     start_lo;
@@ -89,10 +94,8 @@ package spe_tb_model_pkg;
     bit [31:0]     shadow_len;
     bit [31:0]     shadow_mss [4];
     cookie_state_t cookie_unit;
-    cookie_state_t unit_before_step;
     cookie_state_t unit_choices [$];
     int            current_now;
-    int            last_step_now;
     longint        count [7];
 
     // Time read-back
@@ -200,16 +203,18 @@ package spe_tb_model_pkg;
       cookie_unit.mss_staged = reset_mss_table();
       cookie_unit.len_cur = RESET_EPOCH_LEN;
       cookie_unit.len_staged = RESET_EPOCH_LEN;
+      cookie_unit.scale_cur = RESET_SYNACK[19:16];
+      cookie_unit.scale_prev = RESET_SYNACK[19:16];
+      cookie_unit.scale_staged = RESET_SYNACK[19:16];
       cookie_unit.key_staged = '0;
       cookie_unit.key_pending = 1'b0;
       cookie_unit.mss_pending = 1'b0;
       cookie_unit.len_pending = 1'b0;
+      cookie_unit.scale_pending = 1'b0;
       cookie_unit.key_hold = '0;
       cookie_unit.epoch = 16'd0;
-      unit_before_step = cookie_unit;
       unit_choices.delete();
       current_now = now_lo;
-      last_step_now = -1000000;
       cookie_unit.start_lo = longint'(now_lo) - tolerance;
       cookie_unit.start_hi = longint'(now_hi) + tolerance;
       foreach (count[i]) count[i] = 0;
@@ -279,6 +284,7 @@ package spe_tb_model_pkg;
       c.key_prev = c.key_cur;
       c.valid_prev = c.valid_cur;
       c.mss_prev = c.mss_cur;
+      c.scale_prev = c.scale_cur;
       if (c.key_pending) begin
         c.key_cur = c.key_staged;
         c.valid_cur = 1'b1;
@@ -287,9 +293,12 @@ package spe_tb_model_pkg;
         c.mss_cur = c.mss_staged;
       if (c.len_pending)
         c.len_cur = c.len_staged;
+      if (c.scale_pending)
+        c.scale_cur = c.scale_staged;
       c.key_pending = 1'b0;
       c.mss_pending = 1'b0;
       c.len_pending = 1'b0;
+      c.scale_pending = 1'b0;
     endfunction
 
     // Steps that must have happened by now, and how many more may have
@@ -325,10 +334,6 @@ package spe_tb_model_pkg;
 
     // Narrow the epoch start after a result that tells the epoch apart
     function void epoch_evidence(int now, int steps);
-      if (steps > 0) begin
-        unit_before_step = cookie_unit;
-        last_step_now = now;
-      end
       repeat (steps) begin
         epoch_step(cookie_unit);
         epoch_steps++;
@@ -352,6 +357,13 @@ package spe_tb_model_pkg;
     // Cookies
     // ------------------------------------------------------------------------
 
+    // Proxy scale sent with the cookies of the epoch that a cookie's code names
+    function bit [3:0] scale_of_epoch(cookie_state_t c, bit [1:0] code);
+      if (code == c.epoch[1:0])
+        return c.scale_cur;
+      return c.scale_prev;
+    endfunction
+
     function result_t expect_syn(cookie_state_t c, result_t x);
       tcp_t      t, o;
       bit [2:0]  mss_code, ws_code;
@@ -374,7 +386,7 @@ package spe_tb_model_pkg;
       o.ack = t.seq + 32'd1;
       o.flags = 8'h12;
       o.window = synack_reg[15:0];
-      o.wscale = synack_reg[19:16];
+      o.wscale = (ws_code != 3'd0) ? c.scale_cur : 4'd15;
       o.mss = c.mss_cur[mss_code];
       o.checksum = 16'd0;
       x.verdict = V_SYNACK;
@@ -468,13 +480,6 @@ package spe_tb_model_pkg;
 
       pick = match_state(cookie_unit, entry.now, got, x, kind, first, differs);
 
-      // STATUS and the cookie unit may take the epoch count a few cycles apart
-      if (pick < 0 && entry.now - last_step_now <= tolerance)
-        if (expect_kind(unit_before_step, x, kind) == got) begin
-          ok = 1'b1;
-          return got;
-        end
-
       // A key written at once near a boundary may have landed on either side of it
       if (pick < 0)
         foreach (unit_choices[i]) begin
@@ -500,8 +505,6 @@ package spe_tb_model_pkg;
         if (match_state(unit_choices[i], entry.now, got, x, kind, alt_first, alt_differs) < 0)
           unit_choices.delete(i);
 
-      if (kind == 2 && cookie_unit.valid_cur)
-        return got;
       if (differs && pick > 0 && $test$plusargs("verbose"))
         $display("BENCH NOTE epoch step to %0d shown at now %0d by kind %0d (cycle %0d): %s", cookie_unit.epoch + pick, entry.now,
                  kind, entry.cycle, describe(got));
@@ -522,7 +525,8 @@ package spe_tb_model_pkg;
     // ------------------------------------------------------------------------
 
     function bit [31:0] status_value(cookie_state_t c);
-      return {c.epoch, 13'd0, admitted, c.key_pending | c.mss_pending | c.len_pending, c.valid_cur};
+      return {c.epoch, 13'd0, admitted, c.key_pending | c.mss_pending | c.len_pending | c.scale_pending,
+              c.valid_cur};
     endfunction
 
     function result_t expect_status(cookie_state_t c, result_t x);
@@ -604,7 +608,15 @@ package spe_tb_model_pkg;
             cookie_unit.mss_pending = 1'b1;
           end
         end
-        A_SYNACK: synack_reg = data;
+        A_SYNACK: begin
+          synack_reg = data;
+          if (!cookie_unit.valid_cur)
+            cookie_unit.scale_cur = data[19:16];
+          else begin
+            cookie_unit.scale_staged = data[19:16];
+            cookie_unit.scale_pending = 1'b1;
+          end
+        end
         A_AGING: begin
           if (data[12:8] != aging_reg[12:8]) begin
             foreach (flows[k]) begin
@@ -811,19 +823,34 @@ package spe_tb_model_pkg;
     // TCP descriptors
     // ------------------------------------------------------------------------
 
+    // Scaling is in force on the client's side when its SYN offered a scale
+    // that the cookie carries, and on the server's side when its SYN-ACK
+    // carried one too.
+    function bit client_scaled(flow_t f);
+      return f.cws != 3'd0;
+    endfunction
+
+    function bit server_scaled(flow_t f);
+      return f.cws != 3'd0 && f.sws != 4'd15;
+    endfunction
+
     function tcp_t splice_rewrite(tcp_t t, flow_t f);
-      tcp_t      o;
-      bit [31:0] scaled;
+      tcp_t o;
+      int   server_shift, proxy_shift;
       o = t;
       if (t.dir == 1'b0) begin
         if (t.flags[4])
           o.ack = t.ack - f.offset;
+        if (client_scaled(f) && !server_scaled(f))
+          o.window = rescale(t.window, int'(f.cws) - 1, 0);
+        o.checksum = csum_rewrite(t, o, 1'b0, t.flags[4], 1'b1);
       end else begin
         o.seq = t.seq + f.offset;
-        scaled = ({16'd0, t.window} << f.sws) >> f.pws;
-        o.window = (scaled > 32'd65535) ? 16'hFFFF : scaled[15:0];
+        server_shift = server_scaled(f) ? ((f.sws > 4'd14) ? 14 : int'(f.sws)) : 0;
+        proxy_shift = client_scaled(f) ? int'(f.pws) : 0;
+        o.window = rescale(t.window, server_shift, proxy_shift);
+        o.checksum = csum_rewrite(t, o, 1'b1, 1'b0, 1'b1);
       end
-      o.checksum = csum_rewrite(t, o, 1'b1);
       return o;
     endfunction
 
@@ -832,8 +859,8 @@ package spe_tb_model_pkg;
       bit [15:0] full;
       t = entry.desc;
       o = got.desc;
-      if (o.checksum != want.checksum && o.checksum != csum_rewrite(t, o, 1'b0))
-        error($sformatf("checksum %04h after rewrite, RFC 1624 gives %04h (accepted at cycle %0d)",
+      if (o.checksum != want.checksum)
+        error($sformatf("checksum %04h after rewrite, RFC 1624 over the rewritten words gives %04h (accepted at cycle %0d)",
                         o.checksum, want.checksum, entry.cycle));
       full = tcp_checksum(o, entry.payload);
       if (full != o.checksum && !(full == 16'hFFFF && o.checksum == 16'h0000)
@@ -974,7 +1001,7 @@ package spe_tb_model_pkg;
             x.state = 2'd2;
             compare(entry, got, x, care, "server SYN-ACK of a pending flow");
             f.offset = f.offset - t.seq;
-            f.sws = (t.wscale == 4'd15) ? 4'd0 : t.wscale;
+            f.sws = t.wscale;
             f.state = 2'd2;
             if (in_doomed)
               f.loose = 1'b1;
@@ -1030,7 +1057,8 @@ package spe_tb_model_pkg;
           g.row = 0;
           g.state = 2'd1;
           g.offset = t.ack - 32'd1;
-          g.pws = synack_reg[19:16];
+          g.cws = g.offset[26:24];
+          g.pws = (g.cws != 3'd0) ? scale_of_epoch(cookie_unit, g.offset[31:30]) : 4'd15;
           g.sws = 4'd0;
           g.age_lo = tick_lo(entry.now);
           g.age_hi = tick_hi(entry.now);
@@ -1097,7 +1125,7 @@ package spe_tb_model_pkg;
 
     function void check_event_fields(flow_t f, bit [2:0] kind, bit [127:0] b0, bit [127:0] b1);
       bit [127:0] w0, w1, c0, c1;
-      w0 = {1'b1, kind, f.slice, f.state, f.pws, f.sws, 8'd0, 7'd0, f.key};
+      w0 = {1'b1, kind, f.slice, f.state, f.pws, f.sws, 8'd0, f.cws, 4'd0, f.key};
       w1 = {1'b0, kind, f.slice, 89'd0, f.offset};
       c0 = '1;
       c1 = '1;

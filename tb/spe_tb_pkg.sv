@@ -288,11 +288,10 @@ package spe_tb_pkg;
     return code;
   endfunction
 
+  // Scales of 7 to 14 do not fit the code, so such a client gets no option
   function automatic bit [2:0] ws_code_of(bit [3:0] wscale);
-    if (wscale == 4'd15)
-      return 3'd0;
     if (wscale > 4'd6)
-      return 3'd7;
+      return 3'd0;
     return 3'(wscale) + 3'd1;
   endfunction
 
@@ -342,18 +341,29 @@ package spe_tb_pkg;
     return ~s;
   endfunction
 
-  // Incremental update over the seq, ack and window words; changed_only skips equal words
-  function automatic bit [15:0] csum_rewrite(tcp_t a, tcp_t b, bit changed_only);
+  // Incremental update over every word of the rewritten fields, changed or not
+  function automatic bit [15:0] csum_rewrite(tcp_t a, tcp_t b, bit seq_words, bit ack_words,
+                                             bit window_word);
     bit [15:0] hc;
-    bit [15:0] old_w [5];
-    bit [15:0] new_w [5];
     hc = a.checksum;
-    old_w = '{a.seq[31:16], a.seq[15:0], a.ack[31:16], a.ack[15:0], a.window};
-    new_w = '{b.seq[31:16], b.seq[15:0], b.ack[31:16], b.ack[15:0], b.window};
-    for (int i = 0; i < 5; i++)
-      if (!changed_only || old_w[i] != new_w[i])
-        hc = csum_update(hc, old_w[i], new_w[i]);
+    if (seq_words) begin
+      hc = csum_update(hc, a.seq[31:16], b.seq[31:16]);
+      hc = csum_update(hc, a.seq[15:0], b.seq[15:0]);
+    end
+    if (ack_words) begin
+      hc = csum_update(hc, a.ack[31:16], b.ack[31:16]);
+      hc = csum_update(hc, a.ack[15:0], b.ack[15:0]);
+    end
+    if (window_word)
+      hc = csum_update(hc, a.window, b.window);
     return hc;
+  endfunction
+
+  // Window field scaled up by a shift and down by another, capped at 65535
+  function automatic bit [15:0] rescale(bit [15:0] window, int up, int down);
+    bit [31:0] scaled;
+    scaled = ({16'd0, window} << up) >> down;
+    return (scaled > 32'd65535) ? 16'hFFFF : scaled[15:0];
   endfunction
 
   // ==========================================================================
