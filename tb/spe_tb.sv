@@ -22,6 +22,11 @@ module spe_tb;
   localparam int CORE_RESET_MIN  = 16;
   localparam int TB_RESET_MIN    = 8;
   localparam int JOINT_RESET_MIN = 67;
+  localparam int RATE_WINDOW     = 1000;
+
+  // din_ready, dout_valid and evt_valid are low from this clock edge after
+  // rst_n falls, counting the first edge after the fall as edge 1
+  localparam int RESET_QUIET_EDGE = 5;
 
   string  test;
   int     seed;
@@ -118,6 +123,8 @@ module spe_tb;
   int          evt_percent = 100;
   bit          evt_stop_after_first = 1'b0;
   bit          evt_stopped = 1'b0;
+  bit          offer_in_reset = 1'b0;
+  bit          miss_feed = 1'b0;
   result_t     results_by_tag [int];
   longint      accepted_at [int];
   int          next_tag = 0;
@@ -147,9 +154,6 @@ module spe_tb;
   longint events_total = 0;
   int     latency_max = 0;
   int     latency_min = 1000;
-  longint measure_from = 64'h7FFF_FFFF_FFFF;
-  longint measure_to = 0;
-  longint measure_accepts = 0;
   longint last_output_cycle = 0;
   longint last_event_cycle = 0;
   bit     idle_watch = 1'b0;
@@ -165,6 +169,19 @@ module spe_tb;
   // Sweep watch: no expiry may leave while it is set
   bit     expiry_barred = 1'b0;
   int     event_kinds [8] = '{default: 0};
+
+  // Acceptances in each window of a measured stretch
+  bit     rate_on = 1'b0;
+  longint rate_from = 0;
+  int     rate_counts [$];
+  int     rate_starved = 0;
+  int     rate_lookups = 0;
+  int     rate_accepted = 0;
+
+  // Transfers after rst_n fell: the latest edge of each port, over every reset
+  int     entry_last_transfer = 0;
+  int     entry_last_result = 0;
+  int     entry_transfers = 0;
 
   // ==========================================================================
   // Timebase and the core's time as the bench sees them
@@ -203,14 +220,16 @@ module spe_tb;
 
   always @(negedge clk) begin
     // An offer stays until it is taken
-    if (rst_state == 1)
+    if (rst_state == 1 && !offer_in_reset)
       din_valid <= 1'b0;
     else if (!din_valid || din_taken) begin
-      if (rst_state == 0 && offers.size() == 0 && traffic_on && dice.chance(offer_percent)) begin
+      if ((rst_state == 0 || rst_state == 1) && offers.size() == 0 && traffic_on && dice.chance(offer_percent)) begin
         traffic.now = core_now;
         traffic.cycle = cycle;
         offers.push_back(traffic.next());
       end
+      if (rst_state == 0 && offers.size() == 0 && miss_feed)
+        offers.push_back(traffic.server_data(traffic.fresh_key(), dice.next32(), dice.next32()));
       if (offers.size() > 0 && (rst_state != 0 || traffic_on || dice.chance(offer_percent))) begin
         din_valid <= 1'b1;
         din_data <= offers[0].desc;
@@ -248,6 +267,7 @@ module spe_tb;
       $display("BENCH INFO cycle %0d: core reset after the first beat of an event", cycle);
     inflight.delete();
     offers.delete();
+    din_taken = 1'b1;
     beat_open = 1'b0;
     events_started = 0;
     events_done = 0;
@@ -333,6 +353,33 @@ module spe_tb;
     endcase
     in_reset = rst_state == 2 || rst_state == 3;
 
+    // From a fixed edge after rst_n falls, no port may transfer: the logic
+    // behind it takes the reset there, and a descriptor taken would never
+    // be answered. Descriptors taken before that edge are discarded.
+    if (rst_state == 1 && judge) begin
+      if (din_valid && din_ready) begin
+        entry_transfers++;
+        if (rst_grace > entry_last_transfer)
+          entry_last_transfer = rst_grace;
+      end
+      if (dout_valid && rst_grace > entry_last_result)
+        entry_last_result = rst_grace;
+      if (rst_grace >= RESET_QUIET_EDGE) begin
+        if (din_valid && din_ready)
+          model.error($sformatf("descriptor transferred at edge %0d after rst_n fell, where din_ready must be low from edge %0d: it is never answered",
+                                rst_grace, RESET_QUIET_EDGE));
+        else if (din_ready)
+          model.error($sformatf("din_ready high at edge %0d after rst_n fell, low from edge %0d", rst_grace,
+                                RESET_QUIET_EDGE));
+        if (dout_valid)
+          model.error($sformatf("dout_valid high at edge %0d after rst_n fell, low from edge %0d", rst_grace,
+                                RESET_QUIET_EDGE));
+        if (evt_valid)
+          model.error($sformatf("evt_valid high at edge %0d after rst_n fell, low from edge %0d", rst_grace,
+                                RESET_QUIET_EDGE));
+      end
+    end
+
     if (rst_state != 1 || judge) begin
 
       // Nothing moves while the logic behind a port is in reset
@@ -368,8 +415,26 @@ module spe_tb;
         void'(offers.pop_front());
         din_taken = 1'b1;
         accepted_total++;
-        if (cycle >= measure_from && cycle < measure_to)
-          measure_accepts++;
+      end
+
+      // Rate windows
+      if (rate_on && cycle >= rate_from) begin
+        int w;
+        w = int'((cycle - rate_from) / RATE_WINDOW);
+        while (rate_counts.size() <= w)
+          rate_counts.push_back(0);
+        if (!din_valid)
+          rate_starved++;
+        else if (din_ready && rst_state == 0) begin
+          tcp_t t;
+          rate_counts[w]++;
+          t = din_data;
+          rate_accepted++;
+          if (t.kind == 2'd0 && !t.flags[1])
+            rate_lookups++;
+          else if (t.kind == 2'd0 && t.dir == 1'b1 && t.flags[4])
+            rate_lookups++;
+        end
       end
 
       // A write that has waited makes the intake leave a cycle idle
@@ -806,29 +871,89 @@ module spe_tb;
   // Test: sustained workload
   // ==========================================================================
 
+  // Counts the descriptors accepted in each of a number of windows, from the
+  // next cycle on. A descriptor must be on offer in every cycle, and every
+  // window must accept one in every cycle.
+  task automatic measure_rate(int windows, string what, output int worst, output real mean);
+    int total;
+    rate_counts.delete();
+    rate_starved = 0;
+    rate_lookups = 0;
+    rate_accepted = 0;
+    rate_from = cycle + 1;
+    rate_on = 1'b1;
+    wait_cycles(windows * RATE_WINDOW);
+    rate_on = 1'b0;
+    worst = RATE_WINDOW;
+    total = 0;
+    for (int w = 0; w < windows; w++) begin
+      int n;
+      n = (w < rate_counts.size()) ? rate_counts[w] : 0;
+      total += n;
+      if (n < worst)
+        worst = n;
+      if (n < RATE_WINDOW)
+        model.error($sformatf("%s: window %0d (cycles %0d to %0d) accepted %0d descriptors, fewer than %0d",
+                              what, w, rate_from + w * RATE_WINDOW, rate_from + (w + 1) * RATE_WINDOW - 1, n,
+                              RATE_WINDOW));
+    end
+    mean = real'(total) / windows;
+    if (rate_starved > 0)
+      model.error($sformatf("%s: no descriptor on offer in %0d measured cycles", what, rate_starved));
+    $display("BENCH INFO %s: worst window %0d and mean %0.2f of %0d cycles over %0d windows", what, worst, mean,
+             RATE_WINDOW, windows);
+  endtask
+
+  // Client SYNs, cookie ACKs, server SYN-ACKs and data of both sides over up
+  // to 2,000 connections, so that most descriptors look up a flow. Aging
+  // ticks every 4,096 cycles, and each tick makes the next hit of every flow
+  // write its age.
+  localparam int WORKLOAD_WINDOWS = 40;
+  localparam int WORKLOAD_WARMUP  = 2000;
+
   task automatic run_workload();
-    longint  window;
     realtime load_start, load_end;
+    int      worst;
+    real     mean;
+    int      open_max;
     power_on();
-    configure(KEY_A, 32'd1024, {19'd0, 5'd6, 8'd3}, RESET_TABLE);
+    configure(KEY_A, 32'h2000, {19'd0, 5'd9, 8'd4}, RESET_TABLE);
+    traffic.mix_syn = 12;
+    traffic.mix_ack = 12;
+    traffic.mix_bad_ack = 2;
+    traffic.mix_synack = 10;
+    traffic.mix_hold = 3;
+    traffic.mix_open = 55;
+    traffic.mix_config = 2;
+    traffic.mix_other_kind = 1;
+    traffic.mix_no_flow = 2;
+    traffic.open_limit = 2000;
+    traffic.cookie_limit = 2000;
+    traffic.connection_limit = 2000;
     traffic_on = 1'b1;
-    measure_from = cycle + 1000;
-    measure_to = measure_from + 16000;
-    window = measure_to - measure_from;
-    while (cycle < measure_from)
-      @(posedge clk);
+    wait_cycles(WORKLOAD_WARMUP);
     load_start = $realtime;
-    while (cycle < measure_to)
-      @(posedge clk);
+    fork
+      measure_rate(WORKLOAD_WINDOWS, "workload", worst, mean);
+      begin
+        open_max = 0;
+        repeat (WORKLOAD_WINDOWS * RATE_WINDOW) begin
+          @(posedge clk);
+          if (traffic.open_flows.size() + traffic.admitted.size() > open_max)
+            open_max = traffic.open_flows.size() + traffic.admitted.size();
+        end
+      end
+    join
     load_end = $realtime;
     traffic_on = 1'b0;
     wait_drained();
     wait_cycles(2000);
     wait_events_quiet(1024, 8000);
     model.final_check(core_now - 128, 1'b1);
-    $display("BENCH INFO workload: %0d accepted in a window of %0d cycles, %0d epoch steps, %0d moves",
-             measure_accepts, window, model.epoch_steps, model.stat_moves);
-    $display("FIGURE accept_per_kcycle %0d", measure_accepts * 1000 / window);
+    $display("BENCH INFO workload: %0d of %0d accepted descriptors looked up a flow (%0.1f%%), up to %0d admitted connections at once, %0d epoch steps, %0d moves",
+             rate_lookups, rate_accepted, 100.0 * rate_lookups / rate_accepted, open_max, model.epoch_steps,
+             model.stat_moves);
+    $display("FIGURE accept_per_kcycle %0d", worst);
 
     // Power window: the measured stretch of full-rate offers
     $display("FIGURE load_start_ns %0d", longint'($ceil(load_start)));
@@ -1106,6 +1231,101 @@ module spe_tb;
   // Test: configuration
   // ==========================================================================
 
+  // A STATUS read answers with every earlier write applied and no later
+  // one. After a core reset no key is valid, and a read between the key's
+  // first three words and its last shows none, whatever the gap to the last.
+  // With the key valid, a read shows no change staged by a write behind it.
+  task automatic check_status_order();
+    int tag_first, tag_status, tag_last, tag_after;
+    for (int gap = 1; gap <= 10; gap++) begin
+      core_reset(CORE_RESET_MIN, gap % 8, 1'b1);
+      tag_first = push_tagged(traffic.config_write(A_KEY0, KEY_C[31:0]));
+      cfg_write(8'h03, KEY_C[63:32]);
+      cfg_write(8'h04, KEY_C[95:64]);
+      tag_status = push_tagged(traffic.config_read(A_STATUS));
+      repeat (gap - 1)
+        push(traffic.other_kind());
+      tag_last = push_tagged(traffic.config_write(A_KEY3, KEY_C[127:96]));
+      tag_after = push_tagged(traffic.config_read(A_STATUS));
+      wait_drained();
+      if (accepted_at[tag_status] - accepted_at[tag_first] != 3
+          || accepted_at[tag_last] - accepted_at[tag_status] != gap)
+        $display("BENCH NOTE status order: gap %0d taken as cycles %0d, %0d and %0d", gap, accepted_at[tag_first],
+                 accepted_at[tag_status], accepted_at[tag_last]);
+      if (results_by_tag[tag_status].desc[0])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows the key valid, which a write accepted %0d cycles later completed",
+                              accepted_at[tag_status], accepted_at[tag_last] - accepted_at[tag_status]));
+      if (!results_by_tag[tag_after].desc[0])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows no valid key after the key's last word",
+                              accepted_at[tag_after]));
+    end
+
+    // Staged writes behind the read
+    for (int gap = 1; gap <= 10; gap += 3) begin
+      bit [7:0] addr;
+      addr = (gap % 2 == 0) ? A_SYNACK : A_MSS0 + 8'(gap % 4);
+      core_reset(CORE_RESET_MIN, gap % 8, 1'b1);
+      write_key(KEY_C);
+      tag_status = push_tagged(traffic.config_read(A_STATUS));
+      repeat (gap - 1)
+        push(traffic.other_kind());
+      tag_last = push_tagged(traffic.config_write(addr, (addr == A_SYNACK) ? 32'h0005_2000
+                                                   : {reset_mss_table()[1], reset_mss_table()[0]}));
+      tag_after = push_tagged(traffic.config_read(A_STATUS));
+      wait_drained();
+      if (results_by_tag[tag_status].desc[1])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows a change staged by the write to %02h accepted %0d cycles later",
+                              accepted_at[tag_status], addr, accepted_at[tag_last] - accepted_at[tag_status]));
+      if (!results_by_tag[tag_after].desc[1])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows no change staged after a write to %02h",
+                              accepted_at[tag_after], addr));
+    end
+    check_status_epoch();
+  endtask
+
+  // STATUS reads and client SYNs alternate in every cycle across epoch
+  // boundaries. A SYN accepted after a read must get a cookie of the read's
+  // epoch or a later one, and a read after a SYN must show the SYN's epoch
+  // or a later one.
+  localparam int STATUS_EPOCH_LENGTH = 40;
+  localparam int STATUS_EPOCH_PAIRS  = 400;
+
+  task automatic check_status_epoch();
+    int tags [$];
+    int steps;
+    core_reset(CORE_RESET_MIN, 5, 1'b1);
+    cfg_write(A_EPOCH_LEN, STATUS_EPOCH_LENGTH);
+    write_key(KEY_C);
+    cfg_write(A_CONTROL, 32'h1);
+    wait_drained();
+    for (int i = 0; i < STATUS_EPOCH_PAIRS; i++) begin
+      tags.push_back(push_tagged(traffic.config_read(A_STATUS)));
+      tags.push_back(push_tagged(traffic.client_syn(traffic.fresh_key(), dice.next32())));
+    end
+    wait_drained();
+    steps = 0;
+    for (int i = 1; i < tags.size(); i++) begin
+      result_t   a, b;
+      bit [1:0]  code_a, code_b, ahead;
+      a = results_by_tag[tags[i - 1]];
+      b = results_by_tag[tags[i]];
+      code_a = (a.verdict == V_CONFIG) ? a.desc[17:16] : a.desc[123:122];
+      code_b = (b.verdict == V_CONFIG) ? b.desc[17:16] : b.desc[123:122];
+      if (a.verdict == V_SYNACK || b.verdict == V_SYNACK) begin
+        ahead = code_b - code_a;
+        steps += int'(ahead == 2'd1);
+        if (ahead > 2'd1)
+          model.error($sformatf("%s accepted at cycle %0d shows epoch %0d mod 4, and the %s accepted at cycle %0d shows epoch %0d mod 4: the epoch went back",
+                                (a.verdict == V_CONFIG) ? "STATUS read" : "client SYN", accepted_at[tags[i - 1]], code_a,
+                                (b.verdict == V_CONFIG) ? "STATUS read" : "client SYN", accepted_at[tags[i]], code_b));
+      end
+    end
+    $display("BENCH INFO config: %0d epoch steps seen between STATUS reads and SYNs in %0d pairs", steps,
+             STATUS_EPOCH_PAIRS);
+    if (steps < 2)
+      model.error("fewer than two epoch steps in the STATUS and SYN pairs");
+  endtask
+
   task automatic run_config();
     bit [95:0]  k;
     int         tag;
@@ -1119,6 +1339,8 @@ module spe_tb;
     mss_table_t table_new;
 
     power_on();
+    check_status_order();
+    core_reset(CORE_RESET_MIN, 3, 1'b1);
 
     // Reset values, then unknown addresses
     for (int a = 0; a <= 8'h12; a++)
@@ -1813,6 +2035,48 @@ module spe_tb;
     $display("BENCH INFO backpressure: din_ready fell at most %0d cycles after an install held from its bank",
              idle_request_longest);
     model.final_check(core_now, 1'b0);
+
+    // Sweeps that wait for the event port while lookups come at full rate
+    check_sweep_rate("mass expiry", 1500, 4'd1, 1'b0, 6);
+    check_sweep_rate("expiry with the event port held", 400, RESET_TABLE[7:4], 1'b1, 4);
+  endtask
+
+  // Flows admitted over every slice fall due together at one aging tick,
+  // while lookups of unknown flows come in every cycle. Their expiries wait
+  // for the event port, which takes a beat per cycle or is held back for two
+  // tick periods. Lookups need no event room and no write is queued, so
+  // every window must accept a descriptor in every cycle.
+  localparam int SWEEP_RATE_TICK_BIT = 8;
+
+  task automatic check_sweep_rate(string what, int flows, bit [3:0] write_wait, bit hold_events, int windows);
+    int  period;
+    int  boundary;
+    int  expiries;
+    int  worst;
+    real mean;
+    period = 1 << SWEEP_RATE_TICK_BIT;
+    core_reset(CORE_RESET_MIN, 1, 1'b1);
+    configure(KEY_C, RESET_EPOCH_LEN, {19'd0, 5'(SWEEP_RATE_TICK_BIT), 8'd200}, {24'd0, write_wait, 4'd8});
+    for (int i = 0; i < flows; i++)
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
+    wait_drained();
+
+    // Limit 1 after the next tick, so that every flow is due at the tick after
+    boundary = ((core_now / period) + 1) * period;
+    wait_now(boundary + 8);
+    miss_feed = 1'b1;
+    cfg_write(A_AGING, {19'd0, 5'(SWEEP_RATE_TICK_BIT), 8'd1});
+    expiries = model.stat_expiry;
+    wait_now(boundary + period - 32);
+    if (hold_events)
+      evt_percent = 0;
+    measure_rate(windows, what, worst, mean);
+    evt_percent = 100;
+    miss_feed = 1'b0;
+    wait_drained();
+    wait_events_quiet(512, 12000);
+    $display("BENCH INFO backpressure: %s of %0d flows, %0d expiries", what, flows, model.stat_expiry - expiries);
+    model.final_check(core_now - 64, 1'b1);
   endtask
 
   // ==========================================================================
@@ -2092,6 +2356,24 @@ module spe_tb;
     configure(KEY_A, 32'd256, {19'd0, 5'd5, 8'd3}, RESET_TABLE);
   endtask
 
+  // Core resets that fall between two edges while a descriptor is on offer
+  // in every cycle and results are in flight. Descriptors taken before the
+  // quiet edge are discarded; none may be taken from it on.
+  task automatic check_reset_entry();
+    offer_in_reset = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_on = 1'b1;
+      wait_cycles(150 + 7 * phase);
+      core_reset(20, 2 * phase + 1, 1'b0);
+      traffic_on = 1'b0;
+      wait_ready_after_reset();
+      reconfigure();
+    end
+    offer_in_reset = 1'b0;
+    $display("BENCH INFO resets: %0d descriptors taken after rst_n fell, the last at edge %0d, results to edge %0d; quiet from edge %0d",
+             entry_transfers, entry_last_transfer, entry_last_result, RESET_QUIET_EDGE);
+  endtask
+
   task automatic run_resets();
     bit [95:0] k;
     bit [31:0] isn, cookie;
@@ -2100,6 +2382,7 @@ module spe_tb;
     power_on();
     reconfigure();
     run_traffic(400);
+    check_reset_entry();
 
     // A core reset in each core cycle of a timebase transfer, in mid-traffic
     for (int phase = 0; phase < 8; phase++) begin
@@ -2467,10 +2750,11 @@ module spe_tb;
     traffic = new(model, 64'(seed) * 64'h0000_0100_0000_01B3 + 64'd5);
     dice = new(64'(seed) + 64'd77);
     case (test)
-      "workload": watchdog_cycles = 40000;
+      "workload": watchdog_cycles = 70000;
       "fill":     watchdog_cycles = 200000;
       "hazards":  watchdog_cycles = 120000;
       "aging":    watchdog_cycles = 60000;
+      "backpressure": watchdog_cycles = 60000;
       default:    watchdog_cycles = 30000;
     endcase
     $display("BENCH INFO test %s seed %0d period %0.4f ns", test, seed, period_ns);

@@ -57,6 +57,7 @@ package spe_tb_traffic_pkg;
     int mix_no_flow;
     int open_limit;
     int cookie_limit;
+    int connection_limit;
 
     // Figures
     int sent [string];
@@ -77,6 +78,7 @@ package spe_tb_traffic_pkg;
       mix_no_flow = 3;
       open_limit = 48;
       cookie_limit = 64;
+      connection_limit = 0;
     endfunction
 
     function void reset();
@@ -226,6 +228,12 @@ package spe_tb_traffic_pkg;
         end
       end
       return 1'b1;
+    endfunction
+
+    // Admitted and open connections together stay within connection_limit
+    function void limit_connections();
+      while (connection_limit > 0 && admitted.size() + open_flows.size() > connection_limit)
+        retire((open_flows.size() > 0) ? open_flows[0] : admitted[0]);
     endfunction
 
     function void retire(bit [95:0] key);
@@ -427,6 +435,7 @@ package spe_tb_traffic_pkg;
             conn[admitted[0]].stage = S_RETIRED;
             void'(admitted.pop_front());
           end
+          limit_connections();
         end
         V_INSTALL: begin
           if (conn[k].stage == S_SYNACK_SENT) begin
@@ -441,6 +450,7 @@ package spe_tb_traffic_pkg;
           if (conn[k].stage == S_SYNACK_SENT && t.dir == 1'b1) begin
             conn[k].stage = S_ADMITTED;
             admitted.push_back(k);
+            limit_connections();
           end
         end
         V_DROP: begin
