@@ -1307,17 +1307,23 @@ module spe_tb;
     for (int i = 1; i < tags.size(); i++) begin
       result_t   a, b;
       bit [1:0]  code_a, code_b, ahead;
+      string     name_a, name_b;
       a = results_by_tag[tags[i - 1]];
       b = results_by_tag[tags[i]];
       code_a = (a.verdict == V_CONFIG) ? a.desc[17:16] : a.desc[123:122];
       code_b = (b.verdict == V_CONFIG) ? b.desc[17:16] : b.desc[123:122];
+      name_a = "client SYN";
+      name_b = "client SYN";
+      if (a.verdict == V_CONFIG)
+        name_a = "STATUS read";
+      if (b.verdict == V_CONFIG)
+        name_b = "STATUS read";
       if (a.verdict == V_SYNACK || b.verdict == V_SYNACK) begin
         ahead = code_b - code_a;
         steps += int'(ahead == 2'd1);
         if (ahead > 2'd1)
           model.error($sformatf("%s accepted at cycle %0d shows epoch %0d mod 4, and the %s accepted at cycle %0d shows epoch %0d mod 4: the epoch went back",
-                                (a.verdict == V_CONFIG) ? "STATUS read" : "client SYN", accepted_at[tags[i - 1]], code_a,
-                                (b.verdict == V_CONFIG) ? "STATUS read" : "client SYN", accepted_at[tags[i]], code_b));
+                                name_a, accepted_at[tags[i - 1]], code_a, name_b, accepted_at[tags[i]], code_b));
       end
     end
     $display("BENCH INFO config: %0d epoch steps seen between STATUS reads and SYNs in %0d pairs", steps,

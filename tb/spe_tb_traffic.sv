@@ -444,6 +444,7 @@ package spe_tb_traffic_pkg;
             open_flows.push_back(k);
             if (open_flows.size() > open_limit)
               retire(open_flows[0]);
+            limit_connections();
           end
         end
         V_HOLD: begin
