@@ -187,18 +187,20 @@ module spe_tb;
   // Timebase and the core's time as the bench sees them
   // ==========================================================================
 
-  // The timebase counts while its synchronized reset is released; the core's
-  // time stands still for as long, two timebase edges after tb_rst_n
-  bit [1:0] tb_rst_sync = 2'b00;
+  // The timebase counts once its reset has passed the two-flop synchronizer
+  // and the three stages of the reset tree, from the sixth timebase edge
+  // after tb_rst_n rises, and stops from the fifth after it falls. The core's
+  // time stands still for as long.
+  bit [4:0] tb_rst_sync = '0;
 
   always @(posedge tb_clk) begin
-    if (!tb_rst_sync[1])
+    if (!tb_rst_sync[4])
       tb_count = 0;
     else begin
       tb_count++;
       core_now++;
     end
-    tb_rst_sync = {tb_rst_sync[0], tb_rst_n};
+    tb_rst_sync = {tb_rst_sync[3:0], tb_rst_n};
   end
 
   // ==========================================================================
@@ -332,7 +334,7 @@ module spe_tb;
           rst_release_cycle = cycle;
 
           // With the timebase in reset too, the core restarts from the count it last saw or from zero
-          if (!tb_rst_n || tb_rst_sync != 2'b11) begin
+          if (!tb_rst_n || tb_rst_sync != '1) begin
             model.reset((tb_count < core_now) ? tb_count : core_now, core_now + 48);
             model.time_loose = 1'b1;
           end else
