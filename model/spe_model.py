@@ -732,7 +732,8 @@ class Engine:
         if not valid:
             return result(DROP, REASON_NO_KEY)
         mss_index = mss_code(self.mss_table, fields["mss"])
-        ws_index = ws_code(fields["wscale"])
+        # a proxy scale of 15 sends no option, so no scale is in force
+        ws_index = 0 if self.proxy_scale == WSCALE_ABSENT else ws_code(fields["wscale"])
         cookie = make_cookie(sip_key, key, self.epoch, mss_index, ws_index)
         synack = self.registers[SYNACK_REGISTER]
         reply_scale = self.proxy_scale if ws_index else WSCALE_ABSENT

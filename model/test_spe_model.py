@@ -701,6 +701,15 @@ def test_flow_keeps_the_scale_sent_with_its_cookie(later):
     assert fresh["wscale"] == (3 if later else 9)
 
 
+def test_proxy_scale_15_sends_no_option():
+    engine = scaled_engine(15)
+    assert scaled_flow(engine, 2, 3) == (15, 15)
+    entry = flow_entry(engine)
+    assert (entry.proxy_ws, entry.client_ws) == (15, 0)
+    assert spliced_window(engine, "server", 1000) == 1000
+    assert spliced_window(engine, "client", 1000) == 1000
+
+
 def test_synack_window_takes_effect_at_once():
     engine = keyed_engine()
     write(engine, model.SYNACK_REGISTER, 0x5_1234)

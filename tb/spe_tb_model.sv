@@ -376,6 +376,10 @@ package spe_tb_model_pkg;
       end
       mss_code = mss_code_of(c.mss_cur, t.mss);
       ws_code = ws_code_of(t.wscale);
+
+      // A proxy scale of 15 sends no option, so no scale is in force
+      if (c.scale_cur == 4'd15)
+        ws_code = 3'd0;
       cookie = make_cookie(c.key_cur, flow_key(t), c.epoch, mss_code, ws_code);
       o = t;
       o.src_ip = t.dst_ip;
