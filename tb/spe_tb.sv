@@ -26,7 +26,7 @@ module spe_tb;
 
   // din_ready, dout_valid and evt_valid are low from this clock edge after
   // rst_n falls, counting the first edge after the fall as edge 1
-  localparam int RESET_QUIET_EDGE = 5;
+  localparam int RESET_QUIET_EDGE = 4;
 
   string  test;
   int     seed;
