@@ -24,9 +24,11 @@ module spe_tb;
   localparam int JOINT_RESET_MIN = 67;
   localparam int RATE_WINDOW     = 1000;
 
-  // din_ready, dout_valid and evt_valid are low from this clock edge after
-  // rst_n falls, counting the first edge after the fall as edge 1
-  localparam int RESET_QUIET_EDGE = 4;
+  // din_ready, dout_valid and evt_valid fall at the fourth clock edge after
+  // rst_n falls, one edge before the logic behind them takes the reset, so no
+  // transfer takes place from the fifth edge on. The first edge after the
+  // fall is edge 1.
+  localparam int RESET_QUIET_EDGE = 5;
 
   string  test;
   int     seed;
@@ -368,16 +370,16 @@ module spe_tb;
         entry_last_result = rst_grace;
       if (rst_grace >= RESET_QUIET_EDGE) begin
         if (din_valid && din_ready)
-          model.error($sformatf("descriptor transferred at edge %0d after rst_n fell, where din_ready must be low from edge %0d: it is never answered",
+          model.error($sformatf("descriptor transferred at edge %0d after rst_n fell, where din_ready must be low at edge %0d and later: it is never answered",
                                 rst_grace, RESET_QUIET_EDGE));
         else if (din_ready)
-          model.error($sformatf("din_ready high at edge %0d after rst_n fell, low from edge %0d", rst_grace,
+          model.error($sformatf("din_ready high at edge %0d after rst_n fell, low at edge %0d and later", rst_grace,
                                 RESET_QUIET_EDGE));
         if (dout_valid)
-          model.error($sformatf("dout_valid high at edge %0d after rst_n fell, low from edge %0d", rst_grace,
+          model.error($sformatf("dout_valid high at edge %0d after rst_n fell, low at edge %0d and later", rst_grace,
                                 RESET_QUIET_EDGE));
         if (evt_valid)
-          model.error($sformatf("evt_valid high at edge %0d after rst_n fell, low from edge %0d", rst_grace,
+          model.error($sformatf("evt_valid high at edge %0d after rst_n fell, low at edge %0d and later", rst_grace,
                                 RESET_QUIET_EDGE));
       end
     end
@@ -2378,7 +2380,7 @@ module spe_tb;
       reconfigure();
     end
     offer_in_reset = 1'b0;
-    $display("BENCH INFO resets: %0d descriptors taken after rst_n fell, the last at edge %0d, results to edge %0d; quiet from edge %0d",
+    $display("BENCH INFO resets: %0d descriptors taken after rst_n fell, the last at edge %0d, results to edge %0d; none allowed from edge %0d",
              entry_transfers, entry_last_transfer, entry_last_result, RESET_QUIET_EDGE);
   endtask
 
