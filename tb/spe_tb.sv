@@ -179,6 +179,8 @@ module spe_tb;
   int     rate_starved = 0;
   int     rate_lookups = 0;
   int     rate_accepted = 0;
+  int     rate_stall = 0;
+  int     rate_longest_stall = 0;
 
   // Transfers after rst_n fell: the latest edge of each port, over every reset
   int     entry_last_transfer = 0;
@@ -427,6 +429,9 @@ module spe_tb;
         w = int'((cycle - rate_from) / RATE_WINDOW);
         while (rate_counts.size() <= w)
           rate_counts.push_back(0);
+        rate_stall = (din_valid && !din_ready) ? rate_stall + 1 : 0;
+        if (rate_stall > rate_longest_stall)
+          rate_longest_stall = rate_stall;
         if (!din_valid)
           rate_starved++;
         else if (din_ready && rst_state == 0) begin
@@ -876,14 +881,18 @@ module spe_tb;
   // ==========================================================================
 
   // Counts the descriptors accepted in each of a number of windows, from the
-  // next cycle on. A descriptor must be on offer in every cycle, and every
-  // window must accept one in every cycle.
-  task automatic measure_rate(int windows, string what, output int worst, output real mean);
+  // next cycle on. A descriptor must be on offer in every cycle, every window
+  // must accept at least floor, and with stall_limit above 0 din_ready may
+  // stay low for at most that many cycles in a row.
+  task automatic measure_rate(int windows, string what, int floor, int stall_limit, output int worst,
+                              output real mean);
     int total;
     rate_counts.delete();
     rate_starved = 0;
     rate_lookups = 0;
     rate_accepted = 0;
+    rate_stall = 0;
+    rate_longest_stall = 0;
     rate_from = cycle + 1;
     rate_on = 1'b1;
     wait_cycles(windows * RATE_WINDOW);
@@ -896,16 +905,19 @@ module spe_tb;
       total += n;
       if (n < worst)
         worst = n;
-      if (n < RATE_WINDOW)
+      if (n < floor)
         model.error($sformatf("%s: window %0d (cycles %0d to %0d) accepted %0d descriptors, fewer than %0d",
                               what, w, rate_from + w * RATE_WINDOW, rate_from + (w + 1) * RATE_WINDOW - 1, n,
-                              RATE_WINDOW));
+                              floor));
     end
     mean = real'(total) / windows;
     if (rate_starved > 0)
       model.error($sformatf("%s: no descriptor on offer in %0d measured cycles", what, rate_starved));
-    $display("BENCH INFO %s: worst window %0d and mean %0.2f of %0d cycles over %0d windows", what, worst, mean,
-             RATE_WINDOW, windows);
+    if (stall_limit > 0 && rate_longest_stall > stall_limit)
+      model.error($sformatf("%s: din_ready low for %0d cycles in a row, more than %0d", what, rate_longest_stall,
+                            stall_limit));
+    $display("BENCH INFO %s: worst window %0d and mean %0.2f of %0d cycles over %0d windows, din_ready low for at most %0d cycles in a row",
+             what, worst, mean, RATE_WINDOW, windows, rate_longest_stall);
   endtask
 
   // Client SYNs, cookie ACKs, server SYN-ACKs and data of both sides over up
@@ -938,7 +950,7 @@ module spe_tb;
     wait_cycles(WORKLOAD_WARMUP);
     load_start = $realtime;
     fork
-      measure_rate(WORKLOAD_WINDOWS, "workload", worst, mean);
+      measure_rate(WORKLOAD_WINDOWS, "workload", RATE_WINDOW, 0, worst, mean);
       begin
         open_max = 0;
         repeat (WORKLOAD_WINDOWS * RATE_WINDOW) begin
@@ -2054,9 +2066,15 @@ module spe_tb;
   // Flows admitted over every slice fall due together at one aging tick,
   // while lookups of unknown flows come in every cycle. Their expiries wait
   // for the event port, which takes a beat per cycle or is held back for two
-  // tick periods. Lookups need no event room and no write is queued, so
-  // every window must accept a descriptor in every cycle.
+  // tick periods. Lookups need no event room, so the input keeps its rate
+  // apart from idle cycles for the slot writes of the expiries and for
+  // sweep steps that lookups keep from the banks. Each such request ends
+  // once its work has issued, within the few cycles that the lookups already
+  // taken need to pass the banks, so din_ready may stay low for at most 32
+  // cycles in a row and every window must accept at least 950.
   localparam int SWEEP_RATE_TICK_BIT = 8;
+  localparam int SWEEP_RATE_FLOOR    = 950;
+  localparam int SWEEP_STALL_LIMIT   = 32;
 
   task automatic check_sweep_rate(string what, int flows, bit [3:0] write_wait, bit hold_events, int windows);
     int  period;
@@ -2080,7 +2098,7 @@ module spe_tb;
     wait_now(boundary + period - 32);
     if (hold_events)
       evt_percent = 0;
-    measure_rate(windows, what, worst, mean);
+    measure_rate(windows, what, SWEEP_RATE_FLOOR, SWEEP_STALL_LIMIT, worst, mean);
     evt_percent = 100;
     miss_feed = 1'b0;
     wait_drained();
