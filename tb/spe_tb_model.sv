@@ -109,10 +109,13 @@ package spe_tb_model_pkg;
     flow_t           flows [bit [95:0]];
     flow_t           doomed [bit [95:0]];
     flow_t           expired [bit [95:0]];
-    expected_event_t expect_ev [SLICES][$];
-    bit              toggle [SLICES];
-    bit [95:0]       slot_key [SLICES][4][256];
-    bit              slot_used [SLICES][4][256];
+    // Arrays by slice have an entry for each value of the 3-bit slice
+    // field. Verilator loses the queue operations on an element of an
+    // unpacked array whose size is not a power of two (six slices).
+    expected_event_t expect_ev [8][$];
+    bit              toggle [8];
+    bit [95:0]       slot_key [8][4][256];
+    bit              slot_used [8][4][256];
     bit [255:0]      age_offsets;
 
     // Figures
