@@ -933,6 +933,9 @@ module spe_tb;
     real     mean;
     int      open_max;
     power_on();
+
+    // Proxy scale 8, so that the flows' scale bits differ from the reset value's
+    cfg_write(A_SYNACK, 32'h0008_FFFF);
     configure(KEY_A, 32'h2000, {19'd0, 5'd9, 8'd4}, RESET_TABLE);
     traffic.mix_syn = 12;
     traffic.mix_ack = 12;
@@ -2731,6 +2734,18 @@ module spe_tb;
     end
     scaled_connection("d after the epoch", 4'd2, 4'd0, 4'd3, 4'd2, d[2]);
     check_window("d after the epoch", d[2], 1'b1, 16'd14752, 16'd1844);
+
+    // A proxy scale of 15 sends no option, so no scale is in force; 14 is sent
+    cfg_write(A_SYNACK, 32'h000F_FFFF);
+    wait_epoch(e + 3);
+    scaled_connection("proxy scale 15", 4'd2, 4'd3, 4'd15, 4'd15, p);
+    check_window("proxy scale 15", p, 1'b1, 16'd1000, 16'd1000);
+    check_window("proxy scale 15", p, 1'b0, 16'd1000, 16'd1000);
+    cfg_write(A_SYNACK, 32'h000E_FFFF);
+    wait_epoch(e + 4);
+    scaled_connection("proxy scale 14", 4'd2, 4'd15, 4'd14, 4'd2, p);
+    check_window("proxy scale 14", p, 1'b1, 16'd65535, 16'd3);
+    check_window("proxy scale 14", p, 1'b0, 16'd1000, 16'd4000);
 
     // Random options on both sides through the model
     for (int i = 0; i < 96; i++) begin
