@@ -2618,8 +2618,9 @@ module spe_tb;
   // carries server_ws, with the scales that the SYNACK and ADMIT results must carry
   task automatic scaled_connection(string label, bit [3:0] client_ws, bit [3:0] server_ws,
                                    bit [3:0] synack_ws, bit [3:0] admit_ws, output flow_plan_t p);
-    result_t r;
-    tcp_t    t;
+    result_t  r;
+    tcp_t     t;
+    bit [2:0] code;
     p = plan_flow(traffic.fresh_key());
     p.server_ws = server_ws;
     result_of(traffic.segment(1'b0, p.key, p.isn, 32'd0, F_SYN, 16'd1460, client_ws), V_SYNACK,
@@ -2629,9 +2630,10 @@ module spe_tb;
     if (t.wscale != synack_ws)
       model.error($sformatf("wscale case %s: SYNACK result wscale %0d for a SYN with wscale %0d, expected %0d",
                             label, t.wscale, client_ws, synack_ws));
-    if (p.cookie[26:24] != ws_code_of(client_ws))
+    code = (synack_ws == 4'd15) ? 3'd0 : ws_code_of(client_ws);
+    if (p.cookie[26:24] != code)
       model.error($sformatf("wscale case %s: cookie ws code %0d for a SYN with wscale %0d, expected %0d", label,
-                            p.cookie[26:24], client_ws, ws_code_of(client_ws)));
+                            p.cookie[26:24], client_ws, code));
     result_of(ack_of(p), V_ADMIT, $sformatf("wscale case %s, cookie ACK", label), r);
     t = r.desc;
     if (t.wscale != admit_ws)
