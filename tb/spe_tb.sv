@@ -22,6 +22,13 @@ module spe_tb;
   localparam int CORE_RESET_MIN  = 16;
   localparam int TB_RESET_MIN    = 8;
   localparam int JOINT_RESET_MIN = 67;
+  localparam int RATE_WINDOW     = 1000;
+
+  // din_ready, dout_valid and evt_valid fall at the fourth clock edge after
+  // rst_n falls, one edge before the logic behind them takes the reset, so no
+  // transfer takes place from the fifth edge on. The first edge after the
+  // fall is edge 1.
+  localparam int RESET_QUIET_EDGE = 5;
 
   string  test;
   int     seed;
@@ -47,7 +54,7 @@ module spe_tb;
   logic         evt_valid;
   logic         evt_ready = 1'b0;
   logic [127:0] evt_data;
-  logic [16:0]  scan_out;
+  logic [2 * SLICES:0] scan_out;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -63,7 +70,13 @@ module spe_tb;
     forever #(4.0) tb_clk = ~tb_clk;
   end
 
+  // A build with SPE_TB_SLICES sets the design's slice count; the sign-off
+  // build keeps its default.
+`ifdef SPE_TB_SLICES
+  spe #(.SLICES(SLICES)) dut (
+`else
   spe dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .tb_clk     (tb_clk),
@@ -78,7 +91,7 @@ module spe_tb;
     .evt_ready  (evt_ready),
     .evt_data   (evt_data),
     .scan_en    (1'b0),
-    .scan_in    (17'd0),
+    .scan_in    ('0),
     .scan_out   (scan_out)
   );
 
@@ -112,6 +125,8 @@ module spe_tb;
   int          evt_percent = 100;
   bit          evt_stop_after_first = 1'b0;
   bit          evt_stopped = 1'b0;
+  bit          offer_in_reset = 1'b0;
+  bit          miss_feed = 1'b0;
   result_t     results_by_tag [int];
   longint      accepted_at [int];
   int          next_tag = 0;
@@ -141,9 +156,6 @@ module spe_tb;
   longint events_total = 0;
   int     latency_max = 0;
   int     latency_min = 1000;
-  longint measure_from = 64'h7FFF_FFFF_FFFF;
-  longint measure_to = 0;
-  longint measure_accepts = 0;
   longint last_output_cycle = 0;
   longint last_event_cycle = 0;
   bit     idle_watch = 1'b0;
@@ -160,22 +172,39 @@ module spe_tb;
   bit     expiry_barred = 1'b0;
   int     event_kinds [8] = '{default: 0};
 
+  // Acceptances in each window of a measured stretch
+  bit     rate_on = 1'b0;
+  longint rate_from = 0;
+  int     rate_counts [$];
+  int     rate_starved = 0;
+  int     rate_lookups = 0;
+  int     rate_accepted = 0;
+  int     rate_stall = 0;
+  int     rate_longest_stall = 0;
+
+  // Transfers after rst_n fell: the latest edge of each port, over every reset
+  int     entry_last_transfer = 0;
+  int     entry_last_result = 0;
+  int     entry_transfers = 0;
+
   // ==========================================================================
   // Timebase and the core's time as the bench sees them
   // ==========================================================================
 
-  // The timebase counts while its synchronized reset is released; the core's
-  // time stands still for as long, two timebase edges after tb_rst_n
-  bit [1:0] tb_rst_sync = 2'b00;
+  // The timebase counts once its reset has passed the two-flop synchronizer
+  // and the three stages of the reset tree, from the sixth timebase edge
+  // after tb_rst_n rises, and stops from the fifth after it falls. The core's
+  // time stands still for as long.
+  bit [4:0] tb_rst_sync = '0;
 
   always @(posedge tb_clk) begin
-    if (!tb_rst_sync[1])
+    if (!tb_rst_sync[4])
       tb_count = 0;
     else begin
       tb_count++;
       core_now++;
     end
-    tb_rst_sync = {tb_rst_sync[0], tb_rst_n};
+    tb_rst_sync = {tb_rst_sync[3:0], tb_rst_n};
   end
 
   // ==========================================================================
@@ -197,14 +226,16 @@ module spe_tb;
 
   always @(negedge clk) begin
     // An offer stays until it is taken
-    if (rst_state == 1)
+    if (rst_state == 1 && !offer_in_reset)
       din_valid <= 1'b0;
     else if (!din_valid || din_taken) begin
-      if (rst_state == 0 && offers.size() == 0 && traffic_on && dice.chance(offer_percent)) begin
+      if ((rst_state == 0 || rst_state == 1) && offers.size() == 0 && traffic_on && dice.chance(offer_percent)) begin
         traffic.now = core_now;
         traffic.cycle = cycle;
         offers.push_back(traffic.next());
       end
+      if (rst_state == 0 && offers.size() == 0 && miss_feed)
+        offers.push_back(traffic.server_data(traffic.fresh_key(), dice.next32(), dice.next32()));
       if (offers.size() > 0 && (rst_state != 0 || traffic_on || dice.chance(offer_percent))) begin
         din_valid <= 1'b1;
         din_data <= offers[0].desc;
@@ -242,6 +273,7 @@ module spe_tb;
       $display("BENCH INFO cycle %0d: core reset after the first beat of an event", cycle);
     inflight.delete();
     offers.delete();
+    din_taken = 1'b1;
     beat_open = 1'b0;
     events_started = 0;
     events_done = 0;
@@ -306,7 +338,7 @@ module spe_tb;
           rst_release_cycle = cycle;
 
           // With the timebase in reset too, the core restarts from the count it last saw or from zero
-          if (!tb_rst_n || tb_rst_sync != 2'b11) begin
+          if (!tb_rst_n || tb_rst_sync != '1) begin
             model.reset((tb_count < core_now) ? tb_count : core_now, core_now + 48);
             model.time_loose = 1'b1;
           end else
@@ -326,6 +358,33 @@ module spe_tb;
       default: ;
     endcase
     in_reset = rst_state == 2 || rst_state == 3;
+
+    // From a fixed edge after rst_n falls, no port may transfer: the logic
+    // behind it takes the reset there, and a descriptor taken would never
+    // be answered. Descriptors taken before that edge are discarded.
+    if (rst_state == 1 && judge) begin
+      if (din_valid && din_ready) begin
+        entry_transfers++;
+        if (rst_grace > entry_last_transfer)
+          entry_last_transfer = rst_grace;
+      end
+      if (dout_valid && rst_grace > entry_last_result)
+        entry_last_result = rst_grace;
+      if (rst_grace >= RESET_QUIET_EDGE) begin
+        if (din_valid && din_ready)
+          model.error($sformatf("descriptor transferred at edge %0d after rst_n fell, where din_ready must be low at edge %0d and later: it is never answered",
+                                rst_grace, RESET_QUIET_EDGE));
+        else if (din_ready)
+          model.error($sformatf("din_ready high at edge %0d after rst_n fell, low at edge %0d and later", rst_grace,
+                                RESET_QUIET_EDGE));
+        if (dout_valid)
+          model.error($sformatf("dout_valid high at edge %0d after rst_n fell, low at edge %0d and later", rst_grace,
+                                RESET_QUIET_EDGE));
+        if (evt_valid)
+          model.error($sformatf("evt_valid high at edge %0d after rst_n fell, low at edge %0d and later", rst_grace,
+                                RESET_QUIET_EDGE));
+      end
+    end
 
     if (rst_state != 1 || judge) begin
 
@@ -362,8 +421,29 @@ module spe_tb;
         void'(offers.pop_front());
         din_taken = 1'b1;
         accepted_total++;
-        if (cycle >= measure_from && cycle < measure_to)
-          measure_accepts++;
+      end
+
+      // Rate windows
+      if (rate_on && cycle >= rate_from) begin
+        int w;
+        w = int'((cycle - rate_from) / RATE_WINDOW);
+        while (rate_counts.size() <= w)
+          rate_counts.push_back(0);
+        rate_stall = (din_valid && !din_ready) ? rate_stall + 1 : 0;
+        if (rate_stall > rate_longest_stall)
+          rate_longest_stall = rate_stall;
+        if (!din_valid)
+          rate_starved++;
+        else if (din_ready && rst_state == 0) begin
+          tcp_t t;
+          rate_counts[w]++;
+          t = din_data;
+          rate_accepted++;
+          if (t.kind == 2'd0 && !t.flags[1])
+            rate_lookups++;
+          else if (t.kind == 2'd0 && t.dir == 1'b1 && t.flags[4])
+            rate_lookups++;
+        end
       end
 
       // A write that has waited makes the intake leave a cycle idle
@@ -800,29 +880,99 @@ module spe_tb;
   // Test: sustained workload
   // ==========================================================================
 
+  // Counts the descriptors accepted in each of a number of windows, from the
+  // next cycle on. A descriptor must be on offer in every cycle, every window
+  // must accept at least floor, and with stall_limit above 0 din_ready may
+  // stay low for at most that many cycles in a row.
+  task automatic measure_rate(int windows, string what, int floor, int stall_limit, output int worst,
+                              output real mean);
+    int total;
+    rate_counts.delete();
+    rate_starved = 0;
+    rate_lookups = 0;
+    rate_accepted = 0;
+    rate_stall = 0;
+    rate_longest_stall = 0;
+    rate_from = cycle + 1;
+    rate_on = 1'b1;
+    wait_cycles(windows * RATE_WINDOW);
+    rate_on = 1'b0;
+    worst = RATE_WINDOW;
+    total = 0;
+    for (int w = 0; w < windows; w++) begin
+      int n;
+      n = (w < rate_counts.size()) ? rate_counts[w] : 0;
+      total += n;
+      if (n < worst)
+        worst = n;
+      if (n < floor)
+        model.error($sformatf("%s: window %0d (cycles %0d to %0d) accepted %0d descriptors, fewer than %0d",
+                              what, w, rate_from + w * RATE_WINDOW, rate_from + (w + 1) * RATE_WINDOW - 1, n,
+                              floor));
+    end
+    mean = real'(total) / windows;
+    if (rate_starved > 0)
+      model.error($sformatf("%s: no descriptor on offer in %0d measured cycles", what, rate_starved));
+    if (stall_limit > 0 && rate_longest_stall > stall_limit)
+      model.error($sformatf("%s: din_ready low for %0d cycles in a row, more than %0d", what, rate_longest_stall,
+                            stall_limit));
+    $display("BENCH INFO %s: worst window %0d and mean %0.2f of %0d cycles over %0d windows, din_ready low for at most %0d cycles in a row",
+             what, worst, mean, RATE_WINDOW, windows, rate_longest_stall);
+  endtask
+
+  // Client SYNs, cookie ACKs, server SYN-ACKs and data of both sides over up
+  // to 2,000 connections, so that most descriptors look up a flow. Aging
+  // ticks every 4,096 cycles, and each tick makes the next hit of every flow
+  // write its age.
+  localparam int WORKLOAD_WINDOWS = 40;
+  localparam int WORKLOAD_WARMUP  = 2000;
+
   task automatic run_workload();
-    longint  window;
     realtime load_start, load_end;
+    int      worst;
+    real     mean;
+    int      open_max;
     power_on();
-    configure(KEY_A, 32'd1024, {19'd0, 5'd6, 8'd3}, RESET_TABLE);
+
+    // Proxy scale 8, so that the flows' scale bits differ from the reset value's
+    cfg_write(A_SYNACK, 32'h0008_FFFF);
+    configure(KEY_A, 32'h2000, {19'd0, 5'd9, 8'd4}, RESET_TABLE);
+    traffic.mix_syn = 12;
+    traffic.mix_ack = 12;
+    traffic.mix_bad_ack = 2;
+    traffic.mix_synack = 10;
+    traffic.mix_hold = 3;
+    traffic.mix_open = 55;
+    traffic.mix_config = 2;
+    traffic.mix_other_kind = 1;
+    traffic.mix_no_flow = 2;
+    traffic.open_limit = 2000;
+    traffic.cookie_limit = 2000;
+    traffic.connection_limit = 2000;
     traffic_on = 1'b1;
-    measure_from = cycle + 1000;
-    measure_to = measure_from + 16000;
-    window = measure_to - measure_from;
-    while (cycle < measure_from)
-      @(posedge clk);
+    wait_cycles(WORKLOAD_WARMUP);
     load_start = $realtime;
-    while (cycle < measure_to)
-      @(posedge clk);
+    fork
+      measure_rate(WORKLOAD_WINDOWS, "workload", RATE_WINDOW, 0, worst, mean);
+      begin
+        open_max = 0;
+        repeat (WORKLOAD_WINDOWS * RATE_WINDOW) begin
+          @(posedge clk);
+          if (traffic.open_flows.size() + traffic.admitted.size() > open_max)
+            open_max = traffic.open_flows.size() + traffic.admitted.size();
+        end
+      end
+    join
     load_end = $realtime;
     traffic_on = 1'b0;
     wait_drained();
     wait_cycles(2000);
     wait_events_quiet(1024, 8000);
     model.final_check(core_now - 128, 1'b1);
-    $display("BENCH INFO workload: %0d accepted in a window of %0d cycles, %0d epoch steps, %0d moves",
-             measure_accepts, window, model.epoch_steps, model.stat_moves);
-    $display("FIGURE accept_per_kcycle %0d", measure_accepts * 1000 / window);
+    $display("BENCH INFO workload: %0d of %0d accepted descriptors looked up a flow (%0.1f%%), up to %0d admitted connections at once, %0d epoch steps, %0d moves",
+             rate_lookups, rate_accepted, 100.0 * rate_lookups / rate_accepted, open_max, model.epoch_steps,
+             model.stat_moves);
+    $display("FIGURE accept_per_kcycle %0d", worst);
 
     // Power window: the measured stretch of full-rate offers
     $display("FIGURE load_start_ns %0d", longint'($ceil(load_start)));
@@ -1100,6 +1250,107 @@ module spe_tb;
   // Test: configuration
   // ==========================================================================
 
+  // A STATUS read answers with every earlier write applied and no later
+  // one. After a core reset no key is valid, and a read between the key's
+  // first three words and its last shows none, whatever the gap to the last.
+  // With the key valid, a read shows no change staged by a write behind it.
+  task automatic check_status_order();
+    int tag_first, tag_status, tag_last, tag_after;
+    for (int gap = 1; gap <= 10; gap++) begin
+      core_reset(CORE_RESET_MIN, gap % 8, 1'b1);
+      tag_first = push_tagged(traffic.config_write(A_KEY0, KEY_C[31:0]));
+      cfg_write(8'h03, KEY_C[63:32]);
+      cfg_write(8'h04, KEY_C[95:64]);
+      tag_status = push_tagged(traffic.config_read(A_STATUS));
+      repeat (gap - 1)
+        push(traffic.other_kind());
+      tag_last = push_tagged(traffic.config_write(A_KEY3, KEY_C[127:96]));
+      tag_after = push_tagged(traffic.config_read(A_STATUS));
+      wait_drained();
+      if (accepted_at[tag_status] - accepted_at[tag_first] != 3
+          || accepted_at[tag_last] - accepted_at[tag_status] != gap)
+        $display("BENCH NOTE status order: gap %0d taken as cycles %0d, %0d and %0d", gap, accepted_at[tag_first],
+                 accepted_at[tag_status], accepted_at[tag_last]);
+      if (results_by_tag[tag_status].desc[0])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows the key valid, which a write accepted %0d cycles later completed",
+                              accepted_at[tag_status], accepted_at[tag_last] - accepted_at[tag_status]));
+      if (!results_by_tag[tag_after].desc[0])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows no valid key after the key's last word",
+                              accepted_at[tag_after]));
+    end
+
+    // Staged writes behind the read
+    for (int gap = 1; gap <= 10; gap += 3) begin
+      bit [7:0] addr;
+      addr = (gap % 2 == 0) ? A_SYNACK : A_MSS0 + 8'(gap % 4);
+      core_reset(CORE_RESET_MIN, gap % 8, 1'b1);
+      write_key(KEY_C);
+      tag_status = push_tagged(traffic.config_read(A_STATUS));
+      repeat (gap - 1)
+        push(traffic.other_kind());
+      tag_last = push_tagged(traffic.config_write(addr, (addr == A_SYNACK) ? 32'h0005_2000
+                                                   : {reset_mss_table()[1], reset_mss_table()[0]}));
+      tag_after = push_tagged(traffic.config_read(A_STATUS));
+      wait_drained();
+      if (results_by_tag[tag_status].desc[1])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows a change staged by the write to %02h accepted %0d cycles later",
+                              accepted_at[tag_status], addr, accepted_at[tag_last] - accepted_at[tag_status]));
+      if (!results_by_tag[tag_after].desc[1])
+        model.error($sformatf("STATUS read accepted at cycle %0d shows no change staged after a write to %02h",
+                              accepted_at[tag_after], addr));
+    end
+    check_status_epoch();
+  endtask
+
+  // STATUS reads and client SYNs alternate in every cycle across epoch
+  // boundaries. A SYN accepted after a read must get a cookie of the read's
+  // epoch or a later one, and a read after a SYN must show the SYN's epoch
+  // or a later one.
+  localparam int STATUS_EPOCH_LENGTH = 40;
+  localparam int STATUS_EPOCH_PAIRS  = 400;
+
+  task automatic check_status_epoch();
+    int tags [$];
+    int steps;
+    core_reset(CORE_RESET_MIN, 5, 1'b1);
+    cfg_write(A_EPOCH_LEN, STATUS_EPOCH_LENGTH);
+    write_key(KEY_C);
+    cfg_write(A_CONTROL, 32'h1);
+    wait_drained();
+    for (int i = 0; i < STATUS_EPOCH_PAIRS; i++) begin
+      tags.push_back(push_tagged(traffic.config_read(A_STATUS)));
+      tags.push_back(push_tagged(traffic.client_syn(traffic.fresh_key(), dice.next32())));
+    end
+    wait_drained();
+    steps = 0;
+    for (int i = 1; i < tags.size(); i++) begin
+      result_t   a, b;
+      bit [1:0]  code_a, code_b, ahead;
+      string     name_a, name_b;
+      a = results_by_tag[tags[i - 1]];
+      b = results_by_tag[tags[i]];
+      code_a = (a.verdict == V_CONFIG) ? a.desc[17:16] : a.desc[123:122];
+      code_b = (b.verdict == V_CONFIG) ? b.desc[17:16] : b.desc[123:122];
+      name_a = "client SYN";
+      name_b = "client SYN";
+      if (a.verdict == V_CONFIG)
+        name_a = "STATUS read";
+      if (b.verdict == V_CONFIG)
+        name_b = "STATUS read";
+      if (a.verdict == V_SYNACK || b.verdict == V_SYNACK) begin
+        ahead = code_b - code_a;
+        steps += int'(ahead == 2'd1);
+        if (ahead > 2'd1)
+          model.error($sformatf("%s accepted at cycle %0d shows epoch %0d mod 4, and the %s accepted at cycle %0d shows epoch %0d mod 4: the epoch went back",
+                                name_a, accepted_at[tags[i - 1]], code_a, name_b, accepted_at[tags[i]], code_b));
+      end
+    end
+    $display("BENCH INFO config: %0d epoch steps seen between STATUS reads and SYNs in %0d pairs", steps,
+             STATUS_EPOCH_PAIRS);
+    if (steps < 2)
+      model.error("fewer than two epoch steps in the STATUS and SYN pairs");
+  endtask
+
   task automatic run_config();
     bit [95:0]  k;
     int         tag;
@@ -1113,6 +1364,8 @@ module spe_tb;
     mss_table_t table_new;
 
     power_on();
+    check_status_order();
+    core_reset(CORE_RESET_MIN, 3, 1'b1);
 
     // Reset values, then unknown addresses
     for (int a = 0; a <= 8'h12; a++)
@@ -1308,8 +1561,8 @@ module spe_tb;
     real       share;
     power_on();
     configure(KEY_C, RESET_EPOCH_LEN, 32'h0000_1400, RESET_TABLE);
-    for (int i = 0; i < 1100 * 8; i++)
-      keys.push_back(key_in_slice(i % 8));
+    for (int i = 0; i < 1100 * SLICES; i++)
+      keys.push_back(key_in_slice(i % SLICES));
     foreach (keys[i])
       push(traffic.client_ack(keys[i], 32'(i), current_cookie(keys[i], 3'(i % 8), 3'(i % 7))));
     wait_drained();
@@ -1322,15 +1575,15 @@ module spe_tb;
 
     // With no move allowed, an insert into four full slots fails at once
     cfg_write(A_TABLE, 32'h0000_0080);
-    for (int i = 0; i < 48 * 8; i++) begin
+    for (int i = 0; i < 48 * SLICES; i++) begin
       bit [95:0] k;
-      k = key_in_slice(i % 8);
+      k = key_in_slice(i % SLICES);
       keys.push_back(k);
       push(traffic.client_ack(k, 32'(i), current_cookie(k, 3'd1, 3'd0)));
     end
     wait_drained();
     wait_cycles(300);
-    for (int i = keys.size() - 48 * 8; i < keys.size(); i++)
+    for (int i = keys.size() - 48 * SLICES; i < keys.size(); i++)
       push(traffic.server_data(keys[i], dice.next32(), dice.next32()));
     wait_drained();
     wait_cycles(200);
@@ -1339,7 +1592,7 @@ module spe_tb;
     share = 100.0 * model.first_loss_occupancy / 1024.0;
     $display("BENCH INFO fill: first loss (event kind %0d) in slice %0d at %0d of 1024 slots (%0.1f%%)",
              model.first_loss_kind, model.first_loss_slice, model.first_loss_occupancy, share);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       $display("BENCH INFO fill: %0d flows left in slice %0d", model.occupancy(s), s);
     $display("BENCH INFO fill: %0d moves, %0d insert failures, %0d evictions",
              model.stat_moves, model.stat_fail, model.stat_evict);
@@ -1391,7 +1644,7 @@ module spe_tb;
 
     // Followers of an admitting ACK, with the server's SYN-ACK at a growing gap
     for (int i = 0; i < 64; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       tag = push_tagged(traffic.client_syn(p.key, p.isn));
       wait_tag(tag);
       p.cookie = results_by_tag[tag].desc[123:92];
@@ -1402,7 +1655,7 @@ module spe_tb;
         else if (j % 4 == 1)
           push(ack_of(p));
         else if (j % 4 == 3)
-          push(filler(i % 8));
+          push(filler(i % SLICES));
         else
           push(client_of(p));
       end
@@ -1418,7 +1671,7 @@ module spe_tb;
 
     // Offset installs followed by the same flow after 1 to 8 cycles
     for (int i = 0; i < 128; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       pending.push_back(p);
       push(ack_of(p));
     end
@@ -1440,7 +1693,7 @@ module spe_tb;
 
     // SYNs of either side for pending and established flows change no flow
     for (int i = 0; i < 16; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       push(ack_of(p));
       push(traffic.client_syn(p.key, p.isn));
       push(traffic.segment(1'b1, p.key, p.server_isn, 32'd0, F_SYN, 16'd1460, 4'd7));
@@ -1449,7 +1702,7 @@ module spe_tb;
       wait_drained();
       push(synack_of(p));
       for (int j = 0; j < i % 4; j++)
-        push(filler(i % 8));
+        push(filler(i % SLICES));
       push(traffic.client_syn(p.key, p.isn + 32'd7));
       push(traffic.segment(1'b1, p.key, p.server_isn + 32'd9, 32'd0, F_SYN, 16'd536, 4'd3));
       push(traffic.segment(1'b0, p.key, p.isn, p.server_isn, F_SYN | F_ACK, 16'd0, 4'd15));
@@ -1459,8 +1712,8 @@ module spe_tb;
     end
 
     // Fill every slice so that admissions displace pending flows
-    for (int i = 0; i < 760 * 8; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+    for (int i = 0; i < 760 * SLICES; i++) begin
+      p = plan_flow(key_in_slice(i % SLICES));
       plans[p.key] = p;
       push(ack_of(p));
     end
@@ -1472,8 +1725,8 @@ module spe_tb;
       if (model.flows.exists(k) && model.flows[k].state == 2'd1 && dice.chance(30))
         push(synack_of(plans[k]));
     wait_drained();
-    for (int i = 0; i < 80 * 8; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+    for (int i = 0; i < 80 * SLICES; i++) begin
+      p = plan_flow(key_in_slice(i % SLICES));
       plans[p.key] = p;
       push(ack_of(p));
     end
@@ -1485,7 +1738,7 @@ module spe_tb;
     wait_drained();
 
     // Installs and refreshes meet admissions still waiting in a busy insert queue
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
       flow_plan_t burst [$];
       for (int i = 0; i < 24; i++) begin
         p = plan_flow(key_in_slice(s));
@@ -1505,7 +1758,7 @@ module spe_tb;
     end
 
     // An offset install right ahead of the insert that moves its flow
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < 8; i++) begin
         g = displacing_key(s, f, 1'b0);
         pg = plan_flow(g);
@@ -1531,7 +1784,7 @@ module spe_tb;
     // Lookups and an install of a flow that a displacement holds. Lookups take
     // bank cycles ahead of displacement steps, so bursts of requests to the
     // slice between short gaps keep the victim held while lookups find it.
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < 4; i++) begin
         int install_at;
         g = displacing_key(s, f, 1'b0);
@@ -1561,7 +1814,7 @@ module spe_tb;
     // With one move allowed the displaced flow leaves: its install and its age survive
     cfg_write(A_TABLE, 32'h0000_0081);
     wait_drained();
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       for (int i = 0; i < 4; i++) begin
         g = displacing_key(s, f, 1'b1);
         pg = plan_flow(g);
@@ -1802,11 +2055,59 @@ module spe_tb;
     cfg_write(A_TABLE, {24'd0, 4'(IDLE_WAIT), 4'd8});
     wait_drained();
     wait_cycles(2000);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < SLICES; s++)
       check_idle_request(s, IDLE_WAIT);
     $display("BENCH INFO backpressure: din_ready fell at most %0d cycles after an install held from its bank",
              idle_request_longest);
     model.final_check(core_now, 1'b0);
+
+    // Sweeps that wait for the event port while lookups come at full rate
+    check_sweep_rate("mass expiry", 1500, 4'd1, 1'b0, 6);
+    check_sweep_rate("expiry with the event port held", 400, RESET_TABLE[7:4], 1'b1, 4);
+  endtask
+
+  // Flows admitted over every slice fall due together at one aging tick,
+  // while lookups of unknown flows come in every cycle. Their expiries wait
+  // for the event port, which takes a beat per cycle or is held back for two
+  // tick periods. Lookups need no event room, so the input keeps its rate
+  // apart from idle cycles for the slot writes of the expiries and for
+  // sweep steps that lookups keep from the banks. Each such request ends
+  // once its work has issued, within the few cycles that the lookups already
+  // taken need to pass the banks, so din_ready may stay low for at most 32
+  // cycles in a row and every window must accept at least 950.
+  localparam int SWEEP_RATE_TICK_BIT = 8;
+  localparam int SWEEP_RATE_FLOOR    = 950;
+  localparam int SWEEP_STALL_LIMIT   = 32;
+
+  task automatic check_sweep_rate(string what, int flows, bit [3:0] write_wait, bit hold_events, int windows);
+    int  period;
+    int  boundary;
+    int  expiries;
+    int  worst;
+    real mean;
+    period = 1 << SWEEP_RATE_TICK_BIT;
+    core_reset(CORE_RESET_MIN, 1, 1'b1);
+    configure(KEY_C, RESET_EPOCH_LEN, {19'd0, 5'(SWEEP_RATE_TICK_BIT), 8'd200}, {24'd0, write_wait, 4'd8});
+    for (int i = 0; i < flows; i++)
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
+    wait_drained();
+
+    // Limit 1 after the next tick, so that every flow is due at the tick after
+    boundary = ((core_now / period) + 1) * period;
+    wait_now(boundary + 8);
+    miss_feed = 1'b1;
+    cfg_write(A_AGING, {19'd0, 5'(SWEEP_RATE_TICK_BIT), 8'd1});
+    expiries = model.stat_expiry;
+    wait_now(boundary + period - 32);
+    if (hold_events)
+      evt_percent = 0;
+    measure_rate(windows, what, SWEEP_RATE_FLOOR, SWEEP_STALL_LIMIT, worst, mean);
+    evt_percent = 100;
+    miss_feed = 1'b0;
+    wait_drained();
+    wait_events_quiet(512, 12000);
+    $display("BENCH INFO backpressure: %s of %0d flows, %0d expiries", what, flows, model.stat_expiry - expiries);
+    model.final_check(core_now - 64, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1862,7 +2163,7 @@ module spe_tb;
 
     // Flows in every slice, half of them established
     for (int i = 0; i < 96; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       if (i % 2 == 0)
         alive.push_back(p);
       else
@@ -1912,7 +2213,7 @@ module spe_tb;
 
     // Many flows of every slice fall due together; lookups run through their sweeps
     for (int i = 0; i < 400; i++) begin
-      p = plan_flow(key_in_slice(i % 8));
+      p = plan_flow(key_in_slice(i % SLICES));
       crowd.push_back(p);
       push(ack_of(p));
     end
@@ -1951,7 +2252,7 @@ module spe_tb;
     cfg_write(A_AGING, {19'd0, 5'd7, 8'd1});
     wait_drained();
     wait_now(((core_now / tick_counts) + 1) * tick_counts + 4);
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
       flow_plan_t row0 [4];
       for (int b = 0; b < 4; b++)
         place_in_row0(s, b, row0[b]);
@@ -1995,7 +2296,7 @@ module spe_tb;
     wait_drained();
     wait_now(((core_now / period) + 1) * period + 8);
     for (int i = 0; i < 16; i++)
-      push(ack_of(plan_flow(key_in_slice(i % 8))));
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
     wait_drained();
     boundary = ((core_now / period) + 1) * period;
     wait_now(boundary + SWEEP_END_COUNTS);
@@ -2065,7 +2366,7 @@ module spe_tb;
     start = core_now;
     expiries = model.stat_expiry;
     for (int i = 0; i < 32; i++)
-      push(ack_of(plan_flow(key_in_slice(i % 8))));
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
     wait_drained();
     wait_now(start + 4 * 32 + 16 + 240);
     $display("BENCH INFO aging: %0d expiries with a limit of 32 ticks", model.stat_expiry - expiries);
@@ -2086,6 +2387,24 @@ module spe_tb;
     configure(KEY_A, 32'd256, {19'd0, 5'd5, 8'd3}, RESET_TABLE);
   endtask
 
+  // Core resets that fall between two edges while a descriptor is on offer
+  // in every cycle and results are in flight. Descriptors taken before the
+  // quiet edge are discarded; none may be taken from it on.
+  task automatic check_reset_entry();
+    offer_in_reset = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_on = 1'b1;
+      wait_cycles(150 + 7 * phase);
+      core_reset(20, 2 * phase + 1, 1'b0);
+      traffic_on = 1'b0;
+      wait_ready_after_reset();
+      reconfigure();
+    end
+    offer_in_reset = 1'b0;
+    $display("BENCH INFO resets: %0d descriptors taken after rst_n fell, the last at edge %0d, results to edge %0d; none allowed from edge %0d",
+             entry_transfers, entry_last_transfer, entry_last_result, RESET_QUIET_EDGE);
+  endtask
+
   task automatic run_resets();
     bit [95:0] k;
     bit [31:0] isn, cookie;
@@ -2094,6 +2413,7 @@ module spe_tb;
     power_on();
     reconfigure();
     run_traffic(400);
+    check_reset_entry();
 
     // A core reset in each core cycle of a timebase transfer, in mid-traffic
     for (int phase = 0; phase < 8; phase++) begin
@@ -2247,7 +2567,7 @@ module spe_tb;
 
     // Flows admitted and cookies issued before the resets
     for (int i = 0; i < 32; i++)
-      push(ack_of(plan_flow(key_in_slice(i % 8))));
+      push(ack_of(plan_flow(key_in_slice(i % SLICES))));
     for (int i = 0; i < 24; i++) begin
       p = plan_flow(traffic.fresh_key());
       tag = push_tagged(traffic.client_syn(p.key, p.isn));
@@ -2281,6 +2601,185 @@ module spe_tb;
   endtask
 
   // ==========================================================================
+  // Test: window scaling of spliced connections
+  // ==========================================================================
+
+  // Result of one tagged descriptor, checked for its verdict
+  task automatic result_of(stimulus_t st, bit [3:0] verdict, string what, output result_t r);
+    int tag;
+    tag = push_tagged(st);
+    wait_tag(tag);
+    r = results_by_tag[tag];
+    if (r.verdict != verdict)
+      model.error($sformatf("%s: %s, expected %s", what, verdict_name(r.verdict), verdict_name(verdict)));
+  endtask
+
+  // A connection whose SYN carries client_ws and whose server's SYN-ACK
+  // carries server_ws, with the scales that the SYNACK and ADMIT results must carry
+  task automatic scaled_connection(string label, bit [3:0] client_ws, bit [3:0] server_ws,
+                                   bit [3:0] synack_ws, bit [3:0] admit_ws, output flow_plan_t p);
+    result_t  r;
+    tcp_t     t;
+    bit [2:0] code;
+    p = plan_flow(traffic.fresh_key());
+    p.server_ws = server_ws;
+    result_of(traffic.segment(1'b0, p.key, p.isn, 32'd0, F_SYN, 16'd1460, client_ws), V_SYNACK,
+              $sformatf("wscale case %s, client SYN", label), r);
+    t = r.desc;
+    p.cookie = t.seq;
+    if (t.wscale != synack_ws)
+      model.error($sformatf("wscale case %s: SYNACK result wscale %0d for a SYN with wscale %0d, expected %0d",
+                            label, t.wscale, client_ws, synack_ws));
+    code = (synack_ws == 4'd15) ? 3'd0 : ws_code_of(client_ws);
+    if (p.cookie[26:24] != code)
+      model.error($sformatf("wscale case %s: cookie ws code %0d for a SYN with wscale %0d, expected %0d", label,
+                            p.cookie[26:24], client_ws, code));
+    result_of(ack_of(p), V_ADMIT, $sformatf("wscale case %s, cookie ACK", label), r);
+    t = r.desc;
+    if (t.wscale != admit_ws)
+      model.error($sformatf("wscale case %s: ADMIT result wscale %0d, expected %0d", label, t.wscale, admit_ws));
+    result_of(synack_of(p), V_INSTALL, $sformatf("wscale case %s, server SYN-ACK", label), r);
+  endtask
+
+  // A data segment of one side with the given window, which must leave as want
+  task automatic check_window(string label, flow_plan_t p, bit dir, bit [15:0] window, bit [15:0] want);
+    tcp_t      t;
+    bit [15:0] payload;
+    result_t   r;
+    payload = 16'(dice.next32());
+    if (dir)
+      t = tcp_segment(1'b1, p.key, p.server_isn + 32'd1, p.isn + 32'd1, F_ACK, window, 16'd0, 4'd15, payload, 1'b0);
+    else
+      t = tcp_segment(1'b0, p.key, p.isn + 32'd1, p.cookie + 32'd1, F_ACK | F_PSH, window, 16'd0, 4'd15, payload,
+                      1'b0);
+    result_of('{desc: t, payload: payload, tag: 0}, V_SPLICE,
+              $sformatf("wscale case %s, %s data", label, dir ? "server" : "client"), r);
+    t = r.desc;
+    if (t.window != want)
+      model.error($sformatf("wscale case %s: %s window %0d left as %0d, expected %0d", label,
+                            dir ? "server" : "client", window, t.window, want));
+  endtask
+
+  // The cases of a client without the option, a server without it, a client
+  // scale the cookie cannot carry, and a SYNACK write between a SYN and its
+  // ACK, then every combination through the model, ending in expiry events
+  localparam int WSCALE_EPOCH_LENGTH = 256;
+
+  task automatic run_wscale();
+    flow_plan_t p;
+    flow_plan_t d [3];
+    int         e;
+
+    power_on();
+
+    // Proxy scale 13, at once while no key is valid
+    cfg_write(A_SYNACK, 32'h000D_FFFF);
+    configure(KEY_B, WSCALE_EPOCH_LENGTH, {19'd0, 5'd8, 8'd200}, RESET_TABLE);
+    cfg_read(A_SYNACK);
+    cfg_read(A_STATUS);
+
+    // a: no option from the client, so none to it and none to the server
+    scaled_connection("a", 4'd15, 4'd15, 4'd15, 4'd15, p);
+    check_window("a", p, 1'b1, 16'd52057, 16'd52057);
+    check_window("a", p, 1'b0, 16'd52057, 16'd52057);
+
+    // b: client scale 1, no option from the server
+    scaled_connection("b", 4'd1, 4'd15, 4'd13, 4'd1, p);
+    check_window("b", p, 1'b0, 16'd40, 16'd80);
+    check_window("b", p, 1'b0, 16'd40000, 16'd65535);
+    check_window("b", p, 1'b1, 16'd52057, 16'd6);
+
+    // c: client scale 14, which the cookie cannot carry
+    scaled_connection("c", 4'd14, 4'd15, 4'd15, 4'd15, p);
+    check_window("c", p, 1'b0, 16'd53, 16'd53);
+    check_window("c", p, 1'b1, 16'd53, 16'd53);
+    scaled_connection("c", 4'd7, 4'd5, 4'd15, 4'd15, p);
+    check_window("c", p, 1'b0, 16'd53, 16'd53);
+    check_window("c", p, 1'b1, 16'd53, 16'd53);
+
+    // Both sides in force: the client's window is copied
+    scaled_connection("both", 4'd2, 4'd3, 4'd13, 4'd2, p);
+    check_window("both", p, 1'b0, 16'd1000, 16'd1000);
+    check_window("both", p, 1'b1, 16'd65535, 16'd63);
+
+    // d: scale 9 when the SYNs are answered, 3 written before their ACKs
+    cfg_write(A_SYNACK, 32'h0009_FFFF);
+    cfg_read(A_STATUS);
+    read_epoch(e);
+    wait_epoch(e + 1);
+    cfg_read(A_STATUS);
+    begin
+      result_t r;
+      tcp_t    t;
+      for (int i = 0; i < 2; i++) begin
+        d[i] = plan_flow(traffic.fresh_key());
+        d[i].server_ws = 4'd0;
+        result_of(traffic.segment(1'b0, d[i].key, d[i].isn, 32'd0, F_SYN, 16'd1460, 4'd2), V_SYNACK,
+                  "wscale case d, client SYN", r);
+        t = r.desc;
+        d[i].cookie = t.seq;
+        if (t.wscale != 4'd9)
+          model.error($sformatf("wscale case d: SYNACK result wscale %0d, expected 9", t.wscale));
+      end
+      cfg_write(A_SYNACK, 32'h0003_FFFF);
+      cfg_read(A_SYNACK);
+      cfg_read(A_STATUS);
+
+      // The first ACK in the same epoch, the second in the next
+      result_of(ack_of(d[0]), V_ADMIT, "wscale case d, cookie ACK", r);
+      result_of(synack_of(d[0]), V_INSTALL, "wscale case d, server SYN-ACK", r);
+      check_window("d", d[0], 1'b1, 16'd14752, 16'd28);
+      wait_epoch(e + 2);
+      result_of(ack_of(d[1]), V_ADMIT, "wscale case d, cookie ACK of the epoch before", r);
+      result_of(synack_of(d[1]), V_INSTALL, "wscale case d, server SYN-ACK", r);
+      check_window("d", d[1], 1'b1, 16'd14752, 16'd28);
+    end
+    scaled_connection("d after the epoch", 4'd2, 4'd0, 4'd3, 4'd2, d[2]);
+    check_window("d after the epoch", d[2], 1'b1, 16'd14752, 16'd1844);
+
+    // A proxy scale of 15 sends no option, so no scale is in force; 14 is sent
+    cfg_write(A_SYNACK, 32'h000F_FFFF);
+    wait_epoch(e + 3);
+    scaled_connection("proxy scale 15", 4'd2, 4'd3, 4'd15, 4'd15, p);
+    check_window("proxy scale 15", p, 1'b1, 16'd1000, 16'd1000);
+    check_window("proxy scale 15", p, 1'b0, 16'd1000, 16'd1000);
+    cfg_write(A_SYNACK, 32'h000E_FFFF);
+    wait_epoch(e + 4);
+    scaled_connection("proxy scale 14", 4'd2, 4'd15, 4'd14, 4'd2, p);
+    check_window("proxy scale 14", p, 1'b1, 16'd65535, 16'd3);
+    check_window("proxy scale 14", p, 1'b0, 16'd1000, 16'd4000);
+
+    // Random options on both sides through the model
+    for (int i = 0; i < 96; i++) begin
+      p = plan_flow(traffic.fresh_key());
+      begin
+        int tag;
+        tag = push_tagged(traffic.client_syn(p.key, p.isn));
+        wait_tag(tag);
+        p.cookie = results_by_tag[tag].desc[123:92];
+      end
+      push(ack_of(p));
+      if (i % 8 != 7)
+        push(synack_of(p));
+      repeat (3) begin
+        push(client_of(p));
+        push(server_of(p));
+      end
+    end
+    wait_drained();
+
+    // Every flow leaves as an expiry, with its scales in the event
+    cfg_write(A_AGING, {19'd0, 5'd4, 8'd1});
+    wait_drained();
+    wait_cycles(2 * 8 * 16 * 8);
+    wait_events_quiet(512, 12000);
+    $display("BENCH INFO wscale: %0d expiries", model.stat_expiry);
+    if (model.flows.num() != 0)
+      model.error($sformatf("%0d flows never left as expiries", model.flows.num()));
+    model.final_check(core_now - 64, 1'b1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2296,10 +2795,11 @@ module spe_tb;
     traffic = new(model, 64'(seed) * 64'h0000_0100_0000_01B3 + 64'd5);
     dice = new(64'(seed) + 64'd77);
     case (test)
-      "workload": watchdog_cycles = 40000;
+      "workload": watchdog_cycles = 70000;
       "fill":     watchdog_cycles = 200000;
       "hazards":  watchdog_cycles = 120000;
       "aging":    watchdog_cycles = 60000;
+      "backpressure": watchdog_cycles = 60000;
       default:    watchdog_cycles = 30000;
     endcase
     $display("BENCH INFO test %s seed %0d period %0.4f ns", test, seed, period_ns);
@@ -2315,6 +2815,7 @@ module spe_tb;
       "resets":       run_resets();
       "both_resets":  run_both_resets();
       "timebase":     run_timebase();
+      "wscale":       run_wscale();
       default:        model.error($sformatf("unknown test %s", test));
     endcase
     finish_run("");
