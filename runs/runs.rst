@@ -53,6 +53,7 @@ R32    spe         make signoff        -106.9    -823      -10.9     641       0
 R33    spe         GDS, sign-off run   -40.4     -733      -12.4     657       0       245,446   r33_top_gate_copy.rst
 R34    spe         GDS, sign-off run   -24.8     -226      -6.7      624       0       245,582   r34_top_tree_estimate.rst
 R35    spe_slice   global routing      -3.0      \-        +7.0      438       \-      \-        r35_slice_strap_keepout.rst
+R36    both        RTL bench, mutants  \-        \-        \-        \-        \-      \-        r36_rtl_repairs.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
