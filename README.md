@@ -26,12 +26,12 @@ figure. Runs are recorded in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 | R01 |
+| Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 in each of 40 windows, with 84% of the descriptors looking up a flow among up to 2,000 connections, on 8 and on 6 slices (R36; before the slices' write reserve was mended, 995 and 992) | R36 |
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
-| Bench runs passing on the RTL | all | 15 of 15 bench items | R16 (`signoff`) |
-| Line and branch coverage, all runs | at least 90% | 100% and 100% (1,212 lines, 443 branches) | `signoff --only coverage` |
-| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R34 (`signoff`) |
-| Mutants caught, control logic | at least 14 of 20 | 17 of 20 | `signoff --only mutants` |
+| Bench runs passing on the RTL | all | 16 of 16 bench items; 12 of 12 runs with six slices (`make bench-slices`) | R36 (`signoff`) |
+| Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,304 lines, 463 of 464 branches) | R36 (`signoff --only coverage`) |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36 (`signoff`) |
+| Mutants caught, control logic | at least 14 of 20 | 17 of 20 | R36 (`signoff --only mutants`) |
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R27 |
@@ -90,7 +90,7 @@ repository.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the top and the slice, one module per file |
-| `tb/` | self-checking top-level testbench, eleven runs |
+| `tb/` | self-checking top-level testbench, twelve runs |
 | `model/` | transaction-level reference model and its tests |
 | `tests/cases/` | vectors written by the reference model, bad inputs of the project's checks |
 | `flow/` | constraints by mode, flow library, floorplan and grid scripts per level |
@@ -144,9 +144,17 @@ trunk of its own for the timebase's clock.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
-One change has been made since, at commit 59020eb: the top's two root
-clock gates take the acceptance flag from a copy of the intake's register,
-for run R31's sign-off timing at their enables.
+Since then, at commit 59020eb, the top's two root clock gates take the
+acceptance flag from a copy of the intake's register, for run R31's sign-off
+timing at their enables. Five faults seen at the ports were mended later,
+each with a bench check that fails before the change (run R36): STATUS and
+TIME are answered in the cycle in which writes act; `din_ready`,
+`dout_valid` and `evt_valid` fall one edge before the logic behind them
+takes a core reset; a slice keeps the write reserve that its round trip
+needs (9, not 18); a background step that waits only for event room no
+longer asks for idle cycles; and window scaling follows RFC 7323, with the
+proxy scale staged per epoch and the client's scale code kept with each
+flow. The specification's freeze list gives each change.
 
 Open, each listed in `signoff/pending`:
 
@@ -228,7 +236,7 @@ Open, each listed in `signoff/pending`:
   `din_data` while `din_valid` is low costs 8.1 mW in the intake, which
   takes it every cycle. With the aging tick at its reset value the sweeps
   take 0.009% of the time.
-- The top's mutant check passes with 7 survivors in runs R33 and R34 (26
+- The top's mutant check passes with 7 survivors in runs R33, R34 and R36 (26
   of 30 and 17 of 20; 6 in runs R23, R28 and R30, 27 of 30), and the bench
   has no check that catches them. Each was traced in the RTL, and the
   unchanged bench was run on the mutated netlist against the design
