@@ -85,13 +85,18 @@ When both resets are asserted together, ``rst_n`` must be held for at least
 1.000 ns and 70 at 0.9615 ns, so that the core is still in reset when the
 timebase's in-reset flag reaches it.
 
-The clock of the domain must run during its reset. While ``rst_n`` is
-asserted, and until the bank clear has ended, ``din_ready``, ``dout_valid`` and
-``evt_valid`` are low. A core reset discards every descriptor in flight and
-every event not yet sent. It may cut an event short after its first beat,
-which the flow manager detects by the first-beat bit (section 7). A reset of the
-timebase alone leaves every port of the core running. Cookies issued before it
-still check, and no aging tick or epoch step is caused by it.
+The clock of the domain must run during its reset. Counting the first rising
+edge of ``clk`` after ``rst_n`` falls as edge 1, ``din_ready``, ``dout_valid``
+and ``evt_valid`` are driven low at edge 4, one edge before the logic behind
+them takes the reset, so edge 4 is the last edge at which a transfer can take
+place. If ``rst_n`` falls within the setup time of edge 1, every edge is one
+later. The three stay low while the reset lasts, and ``din_ready`` until the
+bank clear has ended. A core reset discards every descriptor in flight,
+including one transferred at edge 4, and every event not yet sent. It may cut
+an event short after its first beat, which the flow manager detects by the
+first-beat bit (section 7). A reset of the timebase alone leaves every port of
+the core running. Cookies issued before it still check, and no aging tick or
+epoch step is caused by it.
 
 The core's own time after a core reset alone restarts from the timebase count
 and the epoch count restarts at 0. Cookies issued before a core reset are not
@@ -455,7 +460,7 @@ Addr     Name                 Access  Reset           Fields
 0x0F     TOEPLITZ2            RW      0x255B_0EC2     Toeplitz key bits [95:64]
 0x10     TOEPLITZ3            RW      0x6D5A_56DA     Toeplitz key bits [127:96]
 0x11     STATUS               R       0               [0] key valid, [1] change staged by ``EPOCH_LENGTH``, ``MSS_TABLE`` or ``SIPHASH_KEY3``, [2] flow admitted, [31:16] epoch count
-0x12     TIME                 R       \-              ``now``
+0x12     TIME                 R       \-              ``now`` in the cycle after the read's acceptance
 0x20     COUNT_SYNACK         R       0               results with verdict SYNACK
 0x21     COUNT_ADMIT          R       0               results with verdict ADMIT
 0x22     COUNT_DROP           R       0               results with verdict DROP
@@ -467,7 +472,11 @@ Addr     Name                 Access  Reset           Fields
 =======  ===================  ======  ==============  ============================================
 
 Writes to read-only registers change nothing. A read of ``EPOCH_LENGTH`` or
-``MSS_TABLE0`` to ``3`` returns the last value written, staged or not. A core
+``MSS_TABLE0`` to ``3`` returns the last value written, staged or not. A client
+SYN accepted before a ``STATUS`` read gets a cookie of the epoch read or an
+earlier one, and one accepted after it that epoch or a later one.
+``STATUS[2]`` shows the admissions of the descriptors accepted before the read.
+A core
 reset does not clear the words written to ``SIPHASH_KEY0`` to ``KEY2``, so all
 four key registers are written after it. Statistics counters wrap. A read of
 ``COUNT_EVENT`` counts every event whose second beat was transferred before the

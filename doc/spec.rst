@@ -275,6 +275,26 @@ freezes its copy of the time and then continues from the frozen value, so
 epochs and ages never step back. The outcomes are stated in section 3.1 of
 "SYN-proxy engine: ports, formats, registers".
 
+No port may transfer at an edge at which the logic behind it takes the reset.
+The handshake registers at the top's ports (``din_ready``, ``dout_valid``,
+``evt_valid``, and the event merge's ``sev_ready`` to the slices) are therefore
+cleared from the root of the core reset tree, one edge ahead of its leaves.
+With ``rst_n`` falling before ``clk`` edge 1, reset entry takes the edges
+listed below.
+
+=======  ===============================================================
+Edge     Step
+=======  ===============================================================
+1, 2     the synchronizer samples ``rst_n`` low
+3        the root of the reset tree falls
+4        the leaves fall, and the handshake registers are driven low
+5        the top's units take the reset
+6        the slices take the reset, which each registers once more
+=======  ===============================================================
+
+On release the handshake registers are held low by the leaves, with the logic
+behind them.
+
 A reset's minimum length covers the whole path from the pin to the last
 register that it clears, so that a reset at that length clears every register
 whatever the alignment of the tree and the gate enables. The derivation is
