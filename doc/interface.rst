@@ -540,8 +540,8 @@ Port                  Dir    Width  Description
 ``rsp_offset``        out    32     offset (cookie while pending), after an install the new offset
 ``rsp_ws_proxy``      out    4      proxy window scale of the flow
 ``rsp_ws_server``     out    4      server window scale of the flow
-``rsp_room``          out    1      the queues can take 16 more writes and 16 more inserts
-``rsp_idle``          out    1      queued work has waited ``req_write_wait`` cycles: leave cycles idle
+``rsp_room``          out    1      room for the next requests and inserts (below)
+``rsp_idle``          out    1      work has waited its limit: leave cycles idle (below)
 ``sev_valid``         out    1      event beat valid
 ``sev_ready``         in     1      event beat ready
 ``sev_data``          out    128    event beat, slice field 0
@@ -553,6 +553,26 @@ that reached the slice's ports before that request and every insert that
 reached them before it or in the same cycle. ``wake`` must be
 high in the cycle before each cycle in which ``req_valid`` or ``ins_valid`` is
 high. ``req_tick`` and pending work open the gate without ``wake``.
+
+The write queue holds 22 writes and the insert queue 24 inserts. ``rsp_room``
+is high in a cycle when, in the cycle before, the bank clear had ended, the
+queued writes plus the requests in the input register, read and merge stages
+and a write in the write-back stage came to at most 13, and the queued inserts
+plus an insert in the input register came to at most 7. It thus keeps room for
+a write from the request on ``req_valid`` in the cycle before and from each of
+the 7 behind it, for one background step, and for the next 17 inserts on
+``ins_valid``. After ``rsp_room`` falls, the top may still raise ``req_valid``
+in that cycle and the 5 after it, and ``ins_valid`` in that cycle and the 14
+after it.
+
+A slice has work while a write is queued, or while an insert, displacement or
+sweep step wants to run and the event queue has room for its event. A step
+that waits only for event room is not work, because idle cycles cannot make
+that room. The wait count is the number of consecutive cycles with work in
+which no write or step issues, and it also restarts when a write enters the
+empty write queue. ``rsp_idle`` is high in the cycle after one with work in
+which no write or step issued and the count had reached ``req_write_wait``
+with a write queued, or 16 times ``req_write_wait`` with steps alone.
 
 9.1 Slice entry
 ---------------

@@ -72,14 +72,17 @@ fields unchanged, because the offset is not known yet.
 Each slice is a two-choice cuckoo table with two-way buckets in four banks. A
 bank is one ``fakeram_256x128`` (key and offset) and one ``fakeram7_256x32``
 (state word). A lookup reads all four banks in one cycle. Bank cycles go, in
-order of priority, to lookups, queued writes, insert and displacement steps,
-and the aging sweep. A write that has waited the configured number of cycles
-makes the slice ask the intake for an idle cycle. A write that lookups keep
-from its bank is queued in cycle 8 after its descriptor's acceptance, and
-``din_ready`` is low by cycle 11 plus the ``TABLE`` write wait. A sweep starts
-only on an aging tick, so a flow that becomes due between ticks, through a
-lower ``AGING`` limit, leaves in the sweep of the next tick, or in the running
-sweep, which applies a new limit to the rows it has not yet read.
+order of priority, to lookups, queued writes, insert and displacement steps, and
+the aging sweep. A write that has waited the configured number of cycles makes
+the slice ask the intake for idle cycles, and so does an insert, displacement or
+sweep step after sixteen times as long. A step that waits only for room in the
+slice's event queue never asks, because idle cycles cannot make that room, so a
+stalled event port holds back the background steps but not the lookups. A write
+that lookups keep from its bank is queued in cycle 8 after its descriptor's
+acceptance, and ``din_ready`` is low by cycle 11 plus the ``TABLE`` write wait.
+A sweep starts only on an aging tick, so a flow that becomes due between ticks,
+through a lower ``AGING`` limit, leaves in the sweep of the next tick, or in the
+running sweep, which applies a new limit to the rows it has not yet read.
 
 A cuckoo table fails its first insert well before it is full, and the earlier
 the shorter its displacement chains are. With ``TABLE.moves`` = 8, the reset
@@ -94,9 +97,16 @@ and no stash is added (row DR7 of "SYN-proxy engine: design review").
 Every stage between the intake and the output buffer advances in every cycle,
 so no stall crosses the die. Flow control is by admission. ``din_ready`` is
 high only when no reset is active, the output buffer has an entry for every
-descriptor in flight, and every slice queue has room for what the descriptors
-in flight can add to it. Because every descriptor has the same path length,
-order is kept by construction.
+descriptor in flight, every slice queue has room for what the descriptors in
+flight can add to it, and no slice asks for idle cycles. Because every
+descriptor has the same path length, order is kept by construction.
+
+A slice's room flag reaches ``din_ready`` through two registers, so a slice
+still receives requests for six cycles and inserts for fifteen after it
+withdraws room. Its write queue of 22 entries therefore keeps a reserve of 9
+writes, for the 8 requests that its count cannot see yet and one background
+step, and its insert queue of 24 entries a reserve of 17 inserts. The other 13
+write entries hold writes that wait for a bank cycle at full rate.
 
 The table below gives the cycle in which each step is registered, counted from
 the acceptance edge.
