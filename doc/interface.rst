@@ -12,7 +12,7 @@ SYN-proxy engine: ports, formats, registers
 The SYN-proxy engine (``spe``) takes TCP header descriptors from the parser,
 answers client SYNs with SYN cookies, admits clients that return a valid cookie,
 and splices admitted connections to their servers by rewriting sequence and
-acknowledgement numbers, the server's window and the TCP checksum. Every
+acknowledgement numbers, the windows and the TCP checksum. Every
 descriptor leaves on the output in the order of acceptance, with a verdict.
 Admitted flows are kept in a flow table of ``SLICES`` slices (``spe_slice``,
 default 8), each with 1,024 slots. Flows that the table cannot keep, and flows
@@ -273,8 +273,11 @@ Bits           Field       Meaning
 
 The MSS code is the largest index whose table entry is at most the client's MSS
 option, or 0 when the option is absent or smaller than every entry. The
-window-scale code is 0 when the option is absent and ``min(wscale, 6) + 1``
-otherwise.
+window-scale code is ``wscale + 1`` when the SYN's ``wscale`` is 0 to 6 and the
+current epoch's proxy scale (``SYNACK[19:16]``, section 6.3) is not 15. It is 0
+when the option is absent, when its scale of 7 to 14 does not fit the code, and
+when the proxy scale is 15. A code of 0 leaves window scaling off on both sides
+of the connection.
 
 The hash is SipHash-1-3 under the 128-bit key ``K`` of the epoch, with
 ``k0 = K[63:0]`` and ``k1 = K[127:64]``, over a 15-byte message:
@@ -295,10 +298,11 @@ The message is read as two little-endian 64-bit words: ``m0`` from bytes 0 to
 
 A client SYN gets the cookie of the current epoch. The SYNACK result carries
 the reply: addresses and ports swapped, ``seq`` the cookie, ``ack`` the client's
-``seq + 1``, flags SYN and ACK (``0x12``), ``window`` and ``wscale`` from the
-``SYNACK`` register, ``mss`` the MSS table entry of the code, and checksum 0 (the
-editor computes it for the packet that it builds). ``kind``, ``dir`` and the spare
-bit are copied.
+``seq + 1``, flags SYN and ACK (``0x12``), ``window`` from ``SYNACK[15:0]``,
+``wscale`` the current epoch's proxy scale when the window-scale code is not 0
+and 15 (no option) when it is 0, ``mss`` the MSS table entry of the code, and
+checksum 0 (the editor computes it for the packet that it builds). ``kind``,
+``dir`` and the spare bit are copied.
 
 A client ACK that misses is checked with ``cookie = ack - 1``. Its epoch code
 selects the current epoch when it equals the current count modulo 4, and the
@@ -310,21 +314,24 @@ accepted in its own epoch and the one after, and later only when the epoch
 count returns to those values under the same key. On ADMIT the result carries
 the ACK unchanged except for ``mss`` (the entry of the code in the MSS table of
 the cookie's epoch) and ``wscale`` (the decoded client scale, 15 when the code
-is 0).
+is 0). The admitted flow keeps the window-scale code and the proxy scale of the
+cookie's epoch, which is the scale that its SYN-ACK carried, or 15 when the
+code is 0.
 
 6.3 Epochs and keys
 -------------------
 
 The epoch count (16 bits) starts at 0 when a core reset ends, and advances when
 ``now`` has moved ``EPOCH_LENGTH`` counts past the start of the current epoch.
-At each boundary the current key and MSS table become the previous ones, and a
-staged key, MSS table or epoch length becomes current. Writes to those
-registers are staged, so that cookies already issued still check, except while
-no valid key exists, when they take effect at once. An epoch length that takes
-effect at once and is shorter than the time already spent in the epoch makes
-the count step every third cycle until it has caught up. A core reset
-invalidates the current and the previous epoch's key, so no cookie is ever
-accepted under a key that was not written.
+At each boundary the current key, MSS table and proxy window scale become the
+previous ones, and a staged key, MSS table, proxy scale (``SYNACK[19:16]``) or
+epoch length becomes current. Writes of these values are staged, so that
+cookies already issued still check and a flow keeps the scale that its SYN-ACK
+carried, except while no valid key exists, when they take effect at once. An
+epoch length that takes effect at once and is shorter than the time already
+spent in the epoch makes the count step every third cycle until it has caught
+up. A core reset invalidates the current and the previous epoch's key, so no
+cookie is ever accepted under a key that was not written.
 
 6.4 Flow table and index hash
 -----------------------------
@@ -347,14 +354,32 @@ moves (section 6.6).
 6.5 Rewrite
 -----------
 
-For SPLICE from the client, ``ack`` becomes ``ack - offset`` when ACK is set.
-For SPLICE from the server, ``seq`` becomes ``seq + offset`` and ``window``
-becomes ``min(65535, (window << server scale) >> proxy scale)``. The checksum is
-updated incrementally as in RFC 1624 (``HC' = ~(~HC + ~m + m')`` in ones'
-complement arithmetic) for each 16-bit word of the rewritten fields, changed
-or not, so a checksum of 0xFFFF leaves as 0x0000 if no word changes. All other
-fields are copied. INSTALL, HOLD, DROP, ADMIT and PASS rewrite nothing but what
+For SPLICE from the client, ``ack`` becomes ``ack - offset`` when ACK is set,
+and ``window`` is rescaled. For SPLICE from the server, ``seq`` becomes
+``seq + offset`` and ``window`` is rescaled. All other fields but the checksum
+are copied. INSTALL, HOLD, DROP, ADMIT and PASS rewrite nothing but what
 section 6.2 states.
+
+Window scaling is in force on the client's side of a flow when its
+window-scale code (section 6.2) is not 0, and on the server's side when, in
+addition, the server's SYN-ACK carried the option. With ``c`` the client's
+scale (``code - 1``), ``p`` the flow's proxy scale and ``s`` the scale of the
+server's SYN-ACK, the window of a SPLICE becomes the value given below.
+
+===========  ===========  ===============================  ======================================
+Client side  Server side  From the client                  From the server
+===========  ===========  ===============================  ======================================
+off          off          copied                           copied
+in force     off          ``min(65535, window << c)``      ``window >> p``
+in force     in force     copied                           ``min(65535, (window << s) >> p)``
+===========  ===========  ===============================  ======================================
+
+The checksum is updated incrementally as in RFC 1624
+(``HC' = ~(~HC + ~m + m')`` in ones' complement arithmetic) for each rewritten
+16-bit word, changed or not. These are the window and, when ACK is set, both
+words of ``ack`` for SPLICE from the client, and both words of ``seq`` and the
+window for SPLICE from the server. A checksum of 0xFFFF therefore leaves as
+0x0000 if no word changes.
 
 The offset of a flow is ``cookie - server ISN``, computed when the server's
 SYN-ACK installs it. Until then the offset field holds the cookie.
@@ -423,10 +448,11 @@ Bits           Field       Beat 0 (first)
 ``[126:124]``  kind        1 insert failure, 2 eviction, 3 expiry
 ``[123:121]``  slice       slice number
 ``[120:119]``  state       1 pending, 2 established
-``[118:115]``  proxy ws    window scale advertised to the client
-``[114:111]``  server ws   server's window scale (0 while pending)
+``[118:115]``  proxy ws    window scale sent to the client, 15 when none
+``[114:111]``  server ws   scale of the server's SYN-ACK, 15 when absent (0 while pending)
 ``[110:103]``  age         tick count of the last use
-``[102:96]``   spare       0
+``[102:100]``  client ws   client's window-scale code (section 6.2)
+``[99:96]``    spare       0
 ``[95:0]``     key         flow key
 =============  ==========  ======================================================
 
@@ -452,14 +478,14 @@ Addr     Name                 Access  Reset           Fields
 0x07     MSS_TABLE1           RW      section 8.1     entries 2 and 3, staged
 0x08     MSS_TABLE2           RW      section 8.1     entries 4 and 5, staged
 0x09     MSS_TABLE3           RW      section 8.1     entries 6 and 7, staged
-0x0A     SYNACK               RW      0x0007_FFFF     [15:0] reply window, [19:16] proxy window scale
+0x0A     SYNACK               RW      0x0007_FFFF     [15:0] reply window, [19:16] proxy window scale, staged
 0x0B     AGING                RW      0x0000_1480     [7:0] limit in ticks, [12:8] tick bit of ``now``
 0x0C     TABLE                RW      0x0000_00F8     [3:0] moves, [7:4] write wait in cycles
 0x0D     TOEPLITZ0            RW      0x43A3_8FB0     Toeplitz key bits [31:0]
 0x0E     TOEPLITZ1            RW      0x4167_253D     Toeplitz key bits [63:32]
 0x0F     TOEPLITZ2            RW      0x255B_0EC2     Toeplitz key bits [95:64]
 0x10     TOEPLITZ3            RW      0x6D5A_56DA     Toeplitz key bits [127:96]
-0x11     STATUS               R       0               [0] key valid, [1] change staged by ``EPOCH_LENGTH``, ``MSS_TABLE`` or ``SIPHASH_KEY3``, [2] flow admitted, [31:16] epoch count
+0x11     STATUS               R       0               [0] key valid, [1] change staged by ``EPOCH_LENGTH``, ``MSS_TABLE``, ``SIPHASH_KEY3`` or ``SYNACK``, [2] flow admitted, [31:16] epoch count
 0x12     TIME                 R       \-              ``now`` in the cycle after the read's acceptance
 0x20     COUNT_SYNACK         R       0               results with verdict SYNACK
 0x21     COUNT_ADMIT          R       0               results with verdict ADMIT
@@ -471,23 +497,24 @@ Addr     Name                 Access  Reset           Fields
 0x27     COUNT_EVENT          R       0               events sent (two beats count once)
 =======  ===================  ======  ==============  ============================================
 
-Writes to read-only registers change nothing. A read of ``EPOCH_LENGTH`` or
-``MSS_TABLE0`` to ``3`` returns the last value written, staged or not. A client
-SYN accepted before a ``STATUS`` read gets a cookie of the epoch read or an
-earlier one, and one accepted after it that epoch or a later one.
-``STATUS[2]`` shows the admissions of the descriptors accepted before the read.
-A core
-reset does not clear the words written to ``SIPHASH_KEY0`` to ``KEY2``, so all
-four key registers are written after it. Statistics counters wrap. A read of
-``COUNT_EVENT`` counts every event whose second beat was transferred before the
-read was accepted, and whether it counts one transferred after that, before the
-read's result leaves, is free. The Toeplitz key can be written only until the
-first admission after a core reset, because it moves every flow. Later writes,
-and writes accepted 1 to 11 cycles after a client ACK whose ``ack - 1`` passes
-the epoch and key checks of section 6.2, are refused with reason 8. The aging
-tick is each change of bit ``AGING[12:8]`` of ``now``, and neither a write to
-``AGING`` nor the end of a core reset causes one. A change of that bit in the
-cycle in which an ``AGING`` write acts gives no tick either.
+Writes to read-only registers change nothing. A read of ``EPOCH_LENGTH``,
+``MSS_TABLE0`` to ``3`` or ``SYNACK`` returns the last value written, staged or
+not. Every write of ``SYNACK`` while a valid key exists sets ``STATUS[1]``, and
+its reply window acts at once. A client SYN accepted before a ``STATUS`` read
+gets a cookie of the epoch read or an earlier one, and one accepted after it
+that epoch or a later one. ``STATUS[2]`` shows the admissions of the descriptors
+accepted before the read. A core reset does not clear the words written to
+``SIPHASH_KEY0`` to ``KEY2``, so all four key registers are written after it.
+Statistics counters wrap. A read of ``COUNT_EVENT`` counts every event whose
+second beat was transferred before the read was accepted, and whether it counts
+one transferred after that, before the read's result leaves, is free. The
+Toeplitz key can be written only until the first admission after a core reset,
+because it moves every flow. Later writes, and writes accepted 1 to 11 cycles
+after a client ACK whose ``ack - 1`` passes the epoch and key checks of section
+6.2, are refused with reason 8. The aging tick is each change of bit
+``AGING[12:8]`` of ``now``, and neither a write to ``AGING`` nor the end of a
+core reset causes one. A change of that bit in the cycle in which an ``AGING``
+write acts gives no tick either.
 
 8.1 MSS table reset values
 --------------------------
@@ -521,7 +548,7 @@ Port                  Dir    Width  Description
 ``req_row_a``         in     8      row in banks 0 and 1
 ``req_row_b``         in     8      row in banks 2 and 3
 ``req_seq``           in     32     server ISN, for install
-``req_ws``            in     4      server window scale, for install (0 when absent)
+``req_ws``            in     4      scale of the server's SYN-ACK, for install (15 when absent)
 ``req_tick``          in     1      aging tick, one cycle
 ``req_age_now``       in     8      tick count
 ``req_age_limit``     in     8      ``AGING.limit``
@@ -532,7 +559,8 @@ Port                  Dir    Width  Description
 ``ins_row_a``         in     8      row in banks 0 and 1
 ``ins_row_b``         in     8      row in banks 2 and 3
 ``ins_cookie``        in     32     cookie, kept as the offset while pending
-``ins_ws``            in     4      proxy window scale
+``ins_ws``            in     4      proxy window scale sent to the client (15 when none)
+``ins_ws_client``     in     3      client's window-scale code (0 none, else scale + 1)
 ``rsp_valid``         out    1      response, exactly four cycles after the request
 ``rsp_hit``           out    1      flow found
 ``rsp_state``         out    2      state after this request's write: 1 pending, 2 established
@@ -540,6 +568,7 @@ Port                  Dir    Width  Description
 ``rsp_offset``        out    32     offset (cookie while pending), after an install the new offset
 ``rsp_ws_proxy``      out    4      proxy window scale of the flow
 ``rsp_ws_server``     out    4      server window scale of the flow
+``rsp_ws_client``     out    3      client's window-scale code of the flow
 ``rsp_room``          out    1      room for the next requests and inserts (below)
 ``rsp_idle``          out    1      work has waited its limit: leave cycles idle (below)
 ``sev_valid``         out    1      event beat valid
@@ -585,9 +614,10 @@ Bits          Field        Meaning
 ============  ===========  ===============================================
 ``[31]``      valid        slot holds a flow
 ``[30:29]``   state        1 pending, 2 established
-``[28:25]``   proxy ws     window scale advertised to the client
-``[24:21]``   server ws    server's window scale
+``[28:25]``   proxy ws     window scale sent to the client, 15 when none
+``[24:21]``   server ws    scale of the server's SYN-ACK, 15 when absent (0 while pending)
 ``[20:13]``   age          tick count of the last use
 ``[12:5]``    other row    the flow's row in its other pair of banks
-``[4:0]``     spare        0
+``[4:2]``     client ws    client's window-scale code (section 6.2)
+``[1:0]``     spare        0
 ============  ===========  ===============================================

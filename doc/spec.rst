@@ -69,6 +69,13 @@ the sequence offset, and is established after that. Segments of an
 established flow are spliced. Segments of a pending flow get HOLD with their
 fields unchanged, because the offset is not known yet.
 
+Window scaling follows RFC 7323 on each side of the splice. The SYN-ACK offers
+the proxy's scale only to a client whose SYN offered a scale of 0 to 6, the
+flow keeps the scales that the client, the proxy and the server announced, and
+a splice rescales the window of each direction by the scales in force on each
+side. The rules are given in sections 6.2 and 6.5 of "SYN-proxy engine: ports,
+formats, registers".
+
 Each slice is a two-choice cuckoo table with two-way buckets in four banks. A
 bank is one ``fakeram_256x128`` (key and offset) and one ``fakeram7_256x32``
 (state word). A lookup reads all four banks in one cycle. Bank cycles go, in
@@ -124,9 +131,9 @@ Cycle    Step
 6        SRAM read data
 7        key compare, forwarding merge, hit select, slice output register
 8        response at the spine centre
-9        sequence and acknowledgement offset, window rescale
-10       incremental checksum
-11       verdict from the lookup and the admission window, SYN-ACK reply
+9        sequence and acknowledgement offset, window shifts
+10       window rescale, checksum of the offset words
+11       checksum of the window word, verdict from the lookup and the admission window, SYN-ACK reply
 12       cookie check, output buffer write, ``dout_valid`` from a register
 =======  ==================================================================
 
@@ -134,7 +141,7 @@ The latency from acceptance to the output transfer, with ``dout_ready`` high
 and no bank conflict, is |latency| cycles, against the limit of 16. The cookie
 unit runs half a SipRound per stage, so that each stage holds one 64-bit add
 on every path, and its hash is registered in cycle 11. The splice rewrite
-depends on the flow table alone and runs in cycles 9 and 10 while the cookie
+depends on the flow table alone and runs in cycles 9 to 11 while the cookie
 unit is still busy.
 
 A flow admitted at the verdict stage is not in its slice when the descriptors
@@ -190,8 +197,8 @@ logic channel, which holds the read-data registers and room for about five
 hold buffers on each macro input. The slice logic fills the band between the
 macro row and the pin edge.
 
-The slice has 511 signal pins on M5, all on the spine-facing edge. At every
-fourth M5 track (0.192 um) they take 98 um of the 147 um edge, centred on it.
+The slice has 517 signal pins on M5, all on the spine-facing edge. At every
+fourth M5 track (0.192 um) they take 99.3 um of the 147 um edge, centred on it.
 
 5. Clocks and modes
 ===================
@@ -365,8 +372,8 @@ each side. For a 2:1 die with slices w wide and h tall and a spine S tall:
    4w + 3 x 12 + 2 x 4 = 2 x (2h + S + 2 x 5), so w - h = (S - 12) / 2.
 
 Square slices would leave a spine of 12 um. The spine is sized by its wiring
-instead. About 1,190 wires run along it on each side of the centre: the
-request and insert buses (335), the slice responses merged per column (96),
+instead. About 1,200 wires run along it on each side of the centre: the
+request and insert buses (338), the slice responses merged per column (102),
 the event buses of four slices (520) and the descriptor delay line (about
 240). A 40 um spine has 833 tracks on M4 and 625 on M6, about 1,170 at 80% use,
 and M6 over the slices takes the rest. The top's 17,000 to 27,000 cells need
@@ -428,8 +435,8 @@ registers, and every input is registered near its pin.
 Every slice port is registered on both sides, so each path between the levels
 runs from a register at the spine centre to a register at the slice edge, or
 back. The longest wire runs from the spine centre to the far end of an outer
-slice's pin group. That is 237 um (3/8 of the die width) plus 49 um (half the
-pin group) along the spine and 20 um across it, about 306 um in all.
+slice's pin group. That is 237 um (3/8 of the die width) plus 50 um (half the
+pin group) along the spine and 20 um across it, about 307 um in all.
 
 From the kit's per-layer RC (M6 11.9 ohm/um and 0.176 fF/um, M7 12.5 ohm/um
 and 0.147 fF/um), a wire with LVT ``BUFx12f`` repeaters every 140 um takes
