@@ -556,14 +556,76 @@ or a failing test, and is listed below with that reason and its commit.
 
 Changes since the freeze:
 
-========================  ======================================================
-Change                    Reason
-========================  ======================================================
-``spe_accept_copy``: a    Sign-off timing of run R31: setup -106.9 ps at SS at
-copy of the intake's      the delay line's root gate enable and -41.9 ps at the
-acceptance register       cookie unit's, both from the intake's acceptance
-drives the enables of     register, 215 um west of the gates, whose clock comes
-the two root gates of     about 650 ps after the gates' clock (a BUFx2 on 31 fF
-the top (commit           and an OR4 on the way). Every other term of the two
-59020eb)                  enables met with 49 ps or more.
-========================  ======================================================
++----------------------------+------------------------------------------------------+
+| Change                     | Reason                                               |
++============================+======================================================+
+| ``spe_accept_copy``: a     | Sign-off timing of run R31: setup -106.9 ps at SS at |
+| copy of the intake's       | the delay line's root gate enable and -41.9 ps at    |
+| acceptance register drives | the cookie unit's, both from the intake's acceptance |
+| the enables of the two     | register, 215 um west of the gates, whose clock      |
+| root gates of the top      | comes about 650 ps after the gates' clock (a BUFx2   |
+| (commit 59020eb)           | on 31 fF and an OR4 on the way). Every other term of |
+|                            | the two enables met with 49 ps or more.              |
++----------------------------+------------------------------------------------------+
+| ``spe_config``: STATUS key | Bench run ``+test=config``. A STATUS read accepted 1 |
+| valid, change staged and   | to 10 cycles before the SIPHASH_KEY3 write that      |
+| epoch count, and TIME,     | completes the key showed the key valid, and STATUS   |
+| answered at cycle 1        | reads alternating with client SYNs across epoch      |
+| (commit b792257)           | boundaries showed the epoch going back between       |
+|                            | neighbours. The test also checks that a STATUS read  |
+|                            | ahead of a staged MSS_TABLE or SYNACK write shows no |
+|                            | change staged.                                       |
++----------------------------+------------------------------------------------------+
+| ``spe_reset``,             | Bench run ``+test=resets``, and the reset check in   |
+| ``spe_intake``,            | every run. With rst_n falling between two edges and  |
+| ``spe_outbuf``,            | a descriptor on offer in every cycle, din_ready,     |
+| ``spe_events`` and         | dout_valid and evt_valid were still high at the      |
+| ``spe``: the handshake     | fifth edge after rst_n fell, where the logic behind  |
+| outputs fall with the root | them takes the reset, and the descriptor taken at    |
+| of the reset tree (commit  | that edge was never answered.                        |
+| 6d20a71)                   |                                                      |
++----------------------------+------------------------------------------------------+
+| ``spe_slice`` and          | Bench run ``+test=workload``: 40 windows of 1,000    |
+| ``spe_slice_pkg``: write   | cycles at full rate with about 84% of the            |
+| reserve of 9 in place of   | descriptors looking up a flow, each of which must    |
+| 18 (commit 7732ec3)        | accept 1,000. With the reserve of 18 the worst       |
+|                            | window accepted 995 with eight slices and 992 with   |
+|                            | six.                                                 |
++----------------------------+------------------------------------------------------+
+| ``spe_slice``: the idle    | Bench run ``+test=backpressure``: 1,500 flows        |
+| request leaves out a step  | expiring in one sweep under full-rate lookups of     |
+| that waits only for event  | unknown flows, and 400 expiring with the event port  |
+| room (commit ee85f5c)      | held for two tick periods, with at least 950         |
+|                            | accepted in every window and din_ready low for at    |
+|                            | most 32 cycles in a row. Without the change the mass |
+|                            | expiry's worst window accepted 1 with eight slices   |
+|                            | and 208 with six.                                    |
++----------------------------+------------------------------------------------------+
+| ``spe_slice``: the wait    | No failing test. Without the change every run of the |
+| count restarts when a      | bench passes with eight and with six slices, and the |
+| write enters the empty     | workload keeps 1,000 in every window for six seeds   |
+| write queue (commit        | with six slices. It keeps a write from inheriting    |
+| e5d7658)                   | the longer wait of a background step.                |
++----------------------------+------------------------------------------------------+
+| Window scaling per RFC     | Bench run ``+test=wscale``. A client SYN without the |
+| 7323: ``spe_cookie``,      | option under a proxy scale of 13 got a SYN-ACK with  |
+| ``spe_epoch``,             | scale 13, and its server's window of 52057 left as   |
+| ``spe_config``,            | 6. A client window of 40 with scale 1 reached a      |
+| ``spe_verdict``,           | server without the option as 40, not 80. A client    |
+| ``spe_rewrite``,           | scale of 14 got ws code 7 and reached the server as  |
+| ``spe_steer``,             | 6. A flow whose SYN-ACK carried scale 9 was spliced  |
+| ``spe_pkg``, ``spe``, and  | with the scale of a later SYNACK write, so a server  |
+| ``spe_slice`` with its     | window of 14752 left as 1844, not 28.                |
+| lookup, engine, queues,    |                                                      |
+| bank and arbiter (commits  |                                                      |
+| 821aabc, bd33e9e and       |                                                      |
+| 8b525a3)                   |                                                      |
++----------------------------+------------------------------------------------------+
+| ``spe_slice_write_queue``, | No change of function, so no failing test. The       |
+| ``spe_slice_insert_queue`` | assertions check in simulation the reserves of the   |
+| and                        | write reserve row.                                   |
+| ``spe_slice_event_queue``: |                                                      |
+| assertions that no queue   |                                                      |
+| takes an entry while full  |                                                      |
+| (commit 7732ec3)           |                                                      |
++----------------------------+------------------------------------------------------+
