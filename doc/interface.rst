@@ -583,16 +583,16 @@ reached them before it or in the same cycle. ``wake`` must be
 high in the cycle before each cycle in which ``req_valid`` or ``ins_valid`` is
 high. ``req_tick`` and pending work open the gate without ``wake``.
 
-The write queue holds 22 writes and the insert queue 24 inserts. ``rsp_room``
-is high in a cycle when, in the cycle before, the bank clear had ended, the
-queued writes plus the requests in the input register, read and merge stages
-and a write in the write-back stage came to at most 13, and the queued inserts
-plus an insert in the input register came to at most 7. It thus keeps room for
-a write from the request on ``req_valid`` in the cycle before and from each of
-the 7 behind it, for one background step, and for the next 17 inserts on
-``ins_valid``. After ``rsp_room`` falls, the top may still raise ``req_valid``
-in that cycle and the 5 after it, and ``ins_valid`` in that cycle and the 14
-after it.
+The write queue holds 22 writes and the insert queue 24 inserts. ``rsp_room`` is
+high in a cycle when, in the cycle before, the bank clear had ended, the queued
+writes plus a request in the input register, a request or step in each of the
+read and merge stages and a write in the write-back stage came to at most 13,
+and the queued inserts plus an insert in the input register came to at most 7.
+It thus keeps room for a write from the request on ``req_valid`` in the cycle
+before and from each of the 7 behind it, for one background step, and for the
+insert on ``ins_valid`` in the cycle before and each of the 16 behind it. After
+``rsp_room`` falls, the top may still raise ``req_valid`` in that cycle and the
+5 after it, and ``ins_valid`` in that cycle and the 14 after it.
 
 A slice has work while a write is queued, or while an insert, displacement or
 sweep step wants to run and the event queue has room for its event. A step
