@@ -69,17 +69,27 @@ the sequence offset, and is established after that. Segments of an
 established flow are spliced. Segments of a pending flow get HOLD with their
 fields unchanged, because the offset is not known yet.
 
+Window scaling follows RFC 7323 on each side of the splice. The SYN-ACK offers
+the proxy's scale only to a client whose SYN offered a scale of 0 to 6, the
+flow keeps the scales that the client, the proxy and the server announced, and
+a splice rescales the window of each direction by the scales in force on each
+side. The rules are given in sections 6.2 and 6.5 of "SYN-proxy engine: ports,
+formats, registers".
+
 Each slice is a two-choice cuckoo table with two-way buckets in four banks. A
 bank is one ``fakeram_256x128`` (key and offset) and one ``fakeram7_256x32``
 (state word). A lookup reads all four banks in one cycle. Bank cycles go, in
-order of priority, to lookups, queued writes, insert and displacement steps,
-and the aging sweep. A write that has waited the configured number of cycles
-makes the slice ask the intake for an idle cycle. A write that lookups keep
-from its bank is queued in cycle 8 after its descriptor's acceptance, and
-``din_ready`` is low by cycle 11 plus the ``TABLE`` write wait. A sweep starts
-only on an aging tick, so a flow that becomes due between ticks, through a
-lower ``AGING`` limit, leaves in the sweep of the next tick, or in the running
-sweep, which applies a new limit to the rows it has not yet read.
+order of priority, to lookups, queued writes, insert and displacement steps, and
+the aging sweep. A write that has waited the configured number of cycles makes
+the slice ask the intake for idle cycles, and so does an insert, displacement or
+sweep step after sixteen times as long. A step that waits only for room in the
+slice's event queue never asks, because idle cycles cannot make that room, so a
+stalled event port holds back the background steps but not the lookups. A write
+that lookups keep from its bank is queued in cycle 8 after its descriptor's
+acceptance, and ``din_ready`` is low by cycle 11 plus the ``TABLE`` write wait.
+A sweep starts only on an aging tick, so a flow that becomes due between ticks,
+through a lower ``AGING`` limit, leaves in the sweep of the next tick, or in the
+running sweep, which applies a new limit to the rows it has not yet read.
 
 A cuckoo table fails its first insert well before it is full, and the earlier
 the shorter its displacement chains are. With ``TABLE.moves`` = 8, the reset
@@ -94,9 +104,16 @@ and no stash is added (row DR7 of "SYN-proxy engine: design review").
 Every stage between the intake and the output buffer advances in every cycle,
 so no stall crosses the die. Flow control is by admission. ``din_ready`` is
 high only when no reset is active, the output buffer has an entry for every
-descriptor in flight, and every slice queue has room for what the descriptors
-in flight can add to it. Because every descriptor has the same path length,
-order is kept by construction.
+descriptor in flight, every slice queue has room for what the descriptors in
+flight can add to it, and no slice asks for idle cycles. Because every
+descriptor has the same path length, order is kept by construction.
+
+A slice's room flag reaches ``din_ready`` through two registers, so a slice
+still receives requests for six cycles and inserts for fifteen after it
+withdraws room. Its write queue of 22 entries therefore keeps a reserve of 9
+writes, for the 8 requests that its count cannot see yet and one background
+step, and its insert queue of 24 entries a reserve of 17 inserts. The other 13
+write entries hold writes that wait for a bank cycle at full rate.
 
 The table below gives the cycle in which each step is registered, counted from
 the acceptance edge.
@@ -114,9 +131,9 @@ Cycle    Step
 6        SRAM read data
 7        key compare, forwarding merge, hit select, slice output register
 8        response at the spine centre
-9        sequence and acknowledgement offset, window rescale
-10       incremental checksum
-11       verdict from the lookup and the admission window, SYN-ACK reply
+9        sequence and acknowledgement offset, window shifts
+10       window rescale, checksum of the offset words
+11       checksum of the window word, verdict from the lookup and the admission window, SYN-ACK reply
 12       cookie check, output buffer write, ``dout_valid`` from a register
 =======  ==================================================================
 
@@ -124,7 +141,7 @@ The latency from acceptance to the output transfer, with ``dout_ready`` high
 and no bank conflict, is |latency| cycles, against the limit of 16. The cookie
 unit runs half a SipRound per stage, so that each stage holds one 64-bit add
 on every path, and its hash is registered in cycle 11. The splice rewrite
-depends on the flow table alone and runs in cycles 9 and 10 while the cookie
+depends on the flow table alone and runs in cycles 9 to 11 while the cookie
 unit is still busy.
 
 A flow admitted at the verdict stage is not in its slice when the descriptors
@@ -180,8 +197,8 @@ logic channel, which holds the read-data registers and room for about five
 hold buffers on each macro input. The slice logic fills the band between the
 macro row and the pin edge.
 
-The slice has 511 signal pins on M5, all on the spine-facing edge. At every
-fourth M5 track (0.192 um) they take 98 um of the 147 um edge, centred on it.
+The slice has 517 signal pins on M5, all on the spine-facing edge. At every
+fourth M5 track (0.192 um) they take 99.3 um of the 147 um edge, centred on it.
 
 5. Clocks and modes
 ===================
@@ -277,6 +294,26 @@ freezes its copy of the time and then continues from the frozen value, so
 epochs and ages never step back. The outcomes are stated in section 3.1 of
 "SYN-proxy engine: ports, formats, registers".
 
+No port may transfer at an edge at which the logic behind it takes the reset.
+The handshake registers at the top's ports (``din_ready``, ``dout_valid``,
+``evt_valid``, and the event merge's ``sev_ready`` to the slices) are therefore
+cleared from the root of the core reset tree, one edge ahead of its leaves.
+With ``rst_n`` falling before ``clk`` edge 1, reset entry takes the edges
+listed below.
+
+=======  ===============================================================
+Edge     Step
+=======  ===============================================================
+1, 2     the synchronizer samples ``rst_n`` low
+3        the root of the reset tree falls
+4        the leaves fall, and the handshake registers are driven low
+5        the top's units take the reset
+6        the slices take the reset, which each registers once more
+=======  ===============================================================
+
+On release the handshake registers are held low by the leaves, with the logic
+behind them.
+
 A reset's minimum length covers the whole path from the pin to the last
 register that it clears, so that a reset at that length clears every register
 whatever the alignment of the tree and the gate enables. The derivation is
@@ -337,8 +374,8 @@ each side. For a 2:1 die with slices w wide and h tall and a spine S tall:
    4w + 3 x 12 + 2 x 4 = 2 x (2h + S + 2 x 5), so w - h = (S - 12) / 2.
 
 Square slices would leave a spine of 12 um. The spine is sized by its wiring
-instead. About 1,190 wires run along it on each side of the centre: the
-request and insert buses (335), the slice responses merged per column (96),
+instead. About 1,200 wires run along it on each side of the centre: the
+request and insert buses (338), the slice responses merged per column (102),
 the event buses of four slices (520) and the descriptor delay line (about
 240). A 40 um spine has 833 tracks on M4 and 625 on M6, about 1,170 at 80% use,
 and M6 over the slices takes the rest. The top's 17,000 to 27,000 cells need
@@ -400,8 +437,8 @@ registers, and every input is registered near its pin.
 Every slice port is registered on both sides, so each path between the levels
 runs from a register at the spine centre to a register at the slice edge, or
 back. The longest wire runs from the spine centre to the far end of an outer
-slice's pin group. That is 237 um (3/8 of the die width) plus 49 um (half the
-pin group) along the spine and 20 um across it, about 306 um in all.
+slice's pin group. That is 237 um (3/8 of the die width) plus 50 um (half the
+pin group) along the spine and 20 um across it, about 307 um in all.
 
 From the kit's per-layer RC (M6 11.9 ohm/um and 0.176 fF/um, M7 12.5 ohm/um
 and 0.147 fF/um), a wire with LVT ``BUFx12f`` repeaters every 140 um takes
@@ -521,14 +558,76 @@ or a failing test, and is listed below with that reason and its commit.
 
 Changes since the freeze:
 
-========================  ======================================================
-Change                    Reason
-========================  ======================================================
-``spe_accept_copy``: a    Sign-off timing of run R31: setup -106.9 ps at SS at
-copy of the intake's      the delay line's root gate enable and -41.9 ps at the
-acceptance register       cookie unit's, both from the intake's acceptance
-drives the enables of     register, 215 um west of the gates, whose clock comes
-the two root gates of     about 650 ps after the gates' clock (a BUFx2 on 31 fF
-the top (commit           and an OR4 on the way). Every other term of the two
-59020eb)                  enables met with 49 ps or more.
-========================  ======================================================
++----------------------------+------------------------------------------------------+
+| Change                     | Reason                                               |
++============================+======================================================+
+| ``spe_accept_copy``: a     | Sign-off timing of run R31: setup -106.9 ps at SS at |
+| copy of the intake's       | the delay line's root gate enable and -41.9 ps at    |
+| acceptance register drives | the cookie unit's, both from the intake's acceptance |
+| the enables of the two     | register, 215 um west of the gates, whose clock      |
+| root gates of the top      | comes about 650 ps after the gates' clock (a BUFx2   |
+| (commit 59020eb)           | on 31 fF and an OR4 on the way). Every other term of |
+|                            | the two enables met with 49 ps or more.              |
++----------------------------+------------------------------------------------------+
+| ``spe_config``: STATUS key | Bench run ``+test=config``. A STATUS read accepted 1 |
+| valid, change staged and   | to 10 cycles before the SIPHASH_KEY3 write that      |
+| epoch count, and TIME,     | completes the key showed the key valid, and STATUS   |
+| answered at cycle 1        | reads alternating with client SYNs across epoch      |
+| (commit b792257)           | boundaries showed the epoch going back between       |
+|                            | neighbours. The test also checks that a STATUS read  |
+|                            | ahead of a staged MSS_TABLE or SYNACK write shows no |
+|                            | change staged.                                       |
++----------------------------+------------------------------------------------------+
+| ``spe_reset``,             | Bench run ``+test=resets``, and the reset check in   |
+| ``spe_intake``,            | every run. With rst_n falling between two edges and  |
+| ``spe_outbuf``,            | a descriptor on offer in every cycle, din_ready,     |
+| ``spe_events`` and         | dout_valid and evt_valid were still high at the      |
+| ``spe``: the handshake     | fifth edge after rst_n fell, where the logic behind  |
+| outputs fall with the root | them takes the reset, and the descriptor taken at    |
+| of the reset tree (commit  | that edge was never answered.                        |
+| 6d20a71)                   |                                                      |
++----------------------------+------------------------------------------------------+
+| ``spe_slice`` and          | Bench run ``+test=workload``: 40 windows of 1,000    |
+| ``spe_slice_pkg``: write   | cycles at full rate with about 84% of the            |
+| reserve of 9 in place of   | descriptors looking up a flow, each of which must    |
+| 18 (commit 7732ec3)        | accept 1,000. With the reserve of 18 the worst       |
+|                            | window accepted 995 with eight slices and 992 with   |
+|                            | six.                                                 |
++----------------------------+------------------------------------------------------+
+| ``spe_slice``: the idle    | Bench run ``+test=backpressure``: 1,500 flows        |
+| request leaves out a step  | expiring in one sweep under full-rate lookups of     |
+| that waits only for event  | unknown flows, and 400 expiring with the event port  |
+| room (commit ee85f5c)      | held for two tick periods, with at least 950         |
+|                            | accepted in every window and din_ready low for at    |
+|                            | most 32 cycles in a row. Without the change the mass |
+|                            | expiry's worst window accepted 1 with eight slices   |
+|                            | and 208 with six.                                    |
++----------------------------+------------------------------------------------------+
+| ``spe_slice``: the wait    | No failing test. Without the change every run of the |
+| count restarts when a      | bench passes with eight and with six slices, and the |
+| write enters the empty     | workload keeps 1,000 in every window for six seeds   |
+| write queue (commit        | with six slices. It keeps a write from inheriting    |
+| e5d7658)                   | the longer wait of a background step.                |
++----------------------------+------------------------------------------------------+
+| Window scaling per RFC     | Bench run ``+test=wscale``. A client SYN without the |
+| 7323: ``spe_cookie``,      | option under a proxy scale of 13 got a SYN-ACK with  |
+| ``spe_epoch``,             | scale 13, and its server's window of 52057 left as   |
+| ``spe_config``,            | 6. A client window of 40 with scale 1 reached a      |
+| ``spe_verdict``,           | server without the option as 40, not 80. A client    |
+| ``spe_rewrite``,           | scale of 14 got ws code 7 and reached the server as  |
+| ``spe_steer``,             | 6. A flow whose SYN-ACK carried scale 9 was spliced  |
+| ``spe_pkg``, ``spe``, and  | with the scale of a later SYNACK write, so a server  |
+| ``spe_slice`` with its     | window of 14752 left as 1844, not 28.                |
+| lookup, engine, queues,    |                                                      |
+| bank and arbiter (commits  |                                                      |
+| 821aabc, bd33e9e and       |                                                      |
+| 8b525a3)                   |                                                      |
++----------------------------+------------------------------------------------------+
+| ``spe_slice_write_queue``, | No change of function, so no failing test. The       |
+| ``spe_slice_insert_queue`` | assertions check in simulation the reserves of the   |
+| and                        | write reserve row.                                   |
+| ``spe_slice_event_queue``: |                                                      |
+| assertions that no queue   |                                                      |
+| takes an entry while full  |                                                      |
+| (commit 7732ec3)           |                                                      |
++----------------------------+------------------------------------------------------+
