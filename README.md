@@ -266,9 +266,12 @@ Open, each listed in `signoff/pending`:
   port, so that the clocks pass the clock gates. On the placed slice 21,092
   of 21,213 shift-mode endpoints are timed for hold, the scan inputs of all
   10,004 registers behind a gate among them, where scan enable held at the
-  port left 38 of 21,032 timed and 18,672 unconstrained. No layout has yet
-  been built with this form: the tree stage's shift-mode hold repair and
-  sign-off's shift-mode timing of both levels come with the next run.
+  port left 38 of 21,032 timed and 18,672 unconstrained. In a trial of the
+  slice's tree stage without its setup repair, the shift-mode hold repair
+  found no violation left after the functional one, whose constraints keep
+  the scan inputs' hold checks, and the worst shift-mode hold slack behind a
+  gate was +8.1 ps at FF. No layout has yet been routed with this form, so
+  sign-off's shift-mode timing of both levels comes with the next run.
 - The top's hand-off views (`make top-abstract`, a step of `make signoff`)
   have not yet been written from a final database. The target's sessions
   were tried on a global placement of the top with estimated parasitics,
