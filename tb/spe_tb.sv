@@ -161,11 +161,14 @@ module spe_tb;
   bit     idle_watch = 1'b0;
 
   // Idle-cycle request: the tagged descriptor whose write starts the wait,
-  // and the cycle by which din_ready must have fallen
+  // the cycles after its acceptance before which din_ready must stay high
+  // (0 for no lower bound) and by which it must have fallen
   int     idle_request_tag = 0;
+  int     idle_request_earliest = 0;
   int     idle_request_bound = 0;
   longint idle_request_from = 0;
   longint idle_request_due = 0;
+  int     idle_request_shortest = 0;
   int     idle_request_longest = 0;
 
   // Sweep watch: no expiry may leave while it is set
@@ -449,6 +452,11 @@ module spe_tb;
       // A write that has waited makes the intake leave a cycle idle
       if (idle_request_due != 0 && cycle > idle_request_from) begin
         if (!din_ready) begin
+          if (cycle - idle_request_from < idle_request_earliest)
+            model.error($sformatf("din_ready fell %0d cycles after a lookup whose write entered the empty write queue, before the write had waited the write wait (not before %0d)",
+                                  cycle - idle_request_from, idle_request_earliest));
+          if (idle_request_shortest == 0 || cycle - idle_request_from < idle_request_shortest)
+            idle_request_shortest = int'(cycle - idle_request_from);
           if (cycle - idle_request_from > idle_request_longest)
             idle_request_longest = int'(cycle - idle_request_from);
           idle_request_due = 0;
@@ -2061,9 +2069,64 @@ module spe_tb;
              idle_request_longest);
     model.final_check(core_now, 1'b0);
 
+    // Age refreshes behind sweeps held by lookups, in every slice
+    check_refresh_waits();
+
     // Sweeps that wait for the event port while lookups come at full rate
     check_sweep_rate("mass expiry", 1500, 4'd1, 1'b0, 6);
     check_sweep_rate("expiry with the event port held", 400, RESET_TABLE[7:4], 1'b1, 4);
+  endtask
+
+  // A sweep that lookups keep from the banks counts towards sixteen times the
+  // write wait. An age refresh that enters the empty write queue meanwhile
+  // waits the write wait of its own, counted from its queueing in cycle 8,
+  // so din_ready stays high up to cycle 10 + wait and is seen low by the
+  // bench from cycle 12 + wait at the earliest. With a write wait of 15 the
+  // sweep's limit is 240. A stream of misses of the slice starts just before
+  // a tick, and the refresh joins the queue after the sweep has waited about
+  // 100 cycles behind it.
+  localparam int REFRESH_WAIT     = 15;
+  localparam int REFRESH_TICK_BIT = 5;
+  localparam int REFRESH_LEAD     = 96;
+
+  task automatic check_refresh_wait(int s, flow_plan_t p);
+    int period;
+    period = 1 << REFRESH_TICK_BIT;
+    wait_now(((core_now / period) + 1) * period - 1);
+    repeat (REFRESH_LEAD)
+      push(miss_in(s));
+    idle_request_earliest = IDLE_LATENCY - 1 + REFRESH_WAIT;
+    idle_request_bound = IDLE_LATENCY + REFRESH_WAIT;
+    idle_request_tag = push_tagged(server_of(p));
+    repeat (IDLE_LATENCY + REFRESH_WAIT + 24)
+      push(miss_in(s));
+    wait_drained();
+    if (idle_request_due != 0 || !accepted_at.exists(idle_request_tag))
+      model.error($sformatf("slice %0d: the idle-cycle watch of the age refresh did not end", s));
+    idle_request_tag = 0;
+    idle_request_earliest = 0;
+  endtask
+
+  task automatic check_refresh_waits();
+    flow_plan_t flows [$];
+    cfg_write(A_TABLE, {24'd0, 4'(REFRESH_WAIT), 4'd8});
+    cfg_write(A_AGING, {19'd0, 5'(REFRESH_TICK_BIT), 8'd200});
+    for (int s = 0; s < SLICES; s++) begin
+      flows.push_back(plan_flow(key_in_slice(s)));
+      push(ack_of(flows[s]));
+    end
+    wait_drained();
+    foreach (flows[s])
+      push(synack_of(flows[s]));
+    wait_drained();
+    idle_request_shortest = 0;
+    idle_request_longest = 0;
+    for (int s = 0; s < SLICES; s++)
+      check_refresh_wait(s, flows[s]);
+    $display("BENCH INFO backpressure: din_ready fell %0d to %0d cycles after an age refresh queued behind a held sweep",
+             idle_request_shortest, idle_request_longest);
+    wait_cycles(100);
+    model.final_check(core_now, 1'b0);
   endtask
 
   // Flows admitted over every slice fall due together at one aging tick,
