@@ -603,11 +603,13 @@ Changes since the freeze:
 |                            | expiry's worst window accepted 1 with eight slices   |
 |                            | and 208 with six.                                    |
 +----------------------------+------------------------------------------------------+
-| ``spe_slice``: the wait    | No failing test. Without the change every run of the |
-| count restarts when a      | bench passes with eight and with six slices, and the |
-| write enters the empty     | workload keeps 1,000 in every window for six seeds   |
-| write queue (commit        | with six slices. It keeps a write from inheriting    |
-| e5d7658)                   | the longer wait of a background step.                |
+| ``spe_slice``: the wait    | Bench run ``+test=backpressure``: in every slice a   |
+| count restarts when a      | sweep held by misses for about 100 cycles around a   |
+| write enters the empty     | tick, then a hit whose age refresh enters the empty  |
+| write queue (commit        | write queue, with a write wait of 15, so din_ready   |
+| e5d7658)                   | must stay high up to cycle 25 after the hit's        |
+|                            | acceptance. Without the change it fell in cycle 11   |
+|                            | in every slice, with eight slices and with six.      |
 +----------------------------+------------------------------------------------------+
 | Window scaling per RFC     | Bench run ``+test=wscale``. A client SYN without the |
 | 7323: ``spe_cookie``,      | option under a proxy scale of 13 got a SYN-ACK with  |
