@@ -152,7 +152,8 @@ TIME are answered in the cycle in which writes act; `din_ready`,
 `dout_valid` and `evt_valid` fall one edge before the logic behind them
 takes a core reset; a slice keeps the write reserve that its round trip
 needs (9, not 18); a background step that waits only for event room no
-longer asks for idle cycles; and window scaling follows RFC 7323, with the
+longer asks for idle cycles, and a write that enters the empty write queue
+starts its own wait; and window scaling follows RFC 7323, with the
 proxy scale staged per epoch and the client's scale code kept with each
 flow. The specification's freeze list gives each change.
 
