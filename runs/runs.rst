@@ -54,6 +54,8 @@ R33    spe         GDS, sign-off run   -40.4     -733      -12.4     657       0
 R34    spe         GDS, sign-off run   -24.8     -226      -6.7      624       0       245,582   r34_top_tree_estimate.rst
 R35    spe_slice   global routing      -3.0      \-        +7.0      438       \-      \-        r35_slice_strap_keepout.rst
 R36    both        RTL bench, mutants  \-        \-        \-        \-        \-      \-        r36_rtl_repairs.rst
+R37    spe_slice   global routing      -3.0      \-        +8.7      560       \-      15,189    r37_slice_repaired.rst
+R38    spe         detailed placement  +9.75     0         \-        \-        \-      \-        r38_top_repaired_place.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -120,3 +122,6 @@ area the flow's design area with the slices.
 R35's figures are the flow's: its slack that of the tree stage after
 repair (placement estimates), its overflow that of the first global route;
 it was stopped before detailed routing.
+R37's figures are the flow's in the same way, its area that of the tree
+stage. R38's slack is the flow's after detailed placement, with ideal
+clocks on the slice's placed views, an estimate.

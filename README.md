@@ -140,7 +140,10 @@ run R32 `make signoff` ran as one call on those builds, and in run R33 the
 top was rebuilt from synthesis with its root gates' enable register beside
 the gates. In run R34 the top was rebuilt from its tree stage, whose repair
 now estimates signal wires at the routed figures of R33's long nets, with a
-trunk of its own for the timebase's clock.
+trunk of its own for the timebase's clock. Every layout figure above, up
+to run R35, is of the RTL before the repairs of run R36 (below); the
+repaired RTL's layout started with runs R37 (the slice) and R38 (the top's
+placement) and has not reached sign-off.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -158,6 +161,18 @@ proxy scale staged per epoch and the client's scale code kept with each
 flow. The specification's freeze list gives each change.
 
 Open, each listed in `signoff/pending`:
+
+- The repaired RTL is laid out only in part (row `repaired_layout`). On a
+  new machine with an empty build, the slice (run R37) took 2 h 22 min in
+  its tree stage, whose setup repair stood at -40.5 ps on a state memory's
+  write data for an hour before it reached -3.0 ps (hold +8.7 ps, 1,308
+  hold buffers, 53% utilization); its first global route overflows by 560,
+  551 of it on M5 (demand 43.35%, R27: 64 and 40.31%), and its repair and
+  detailed routing had not ended when this was written. The top of the
+  repaired RTL places with +9.75 ps at SS on the slice's placed views, whose
+  clocks are ideal (run R38, an estimate). Neither level has a sign-off run
+  of the repaired RTL, and the top's views have not been written from a
+  final database.
 
 - The slice's routed timing has missed in six attempts, each on a
   different cause: the routed ECO with a reroute of every net (R21: -374 ps
