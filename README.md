@@ -75,7 +75,9 @@ exception of a written constraint file keeps its endpoints
 (`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
 slice's floorplan constraints, and `signoff run --early` on the placed
 slice and the synthesized top. CI calls it through `.ci/run`, which
-installs Tcl if `tclsh` is missing.
+installs Tcl if `tclsh` is missing. From a clean checkout it took 44
+minutes on a machine busy with two layout runs, 19 of them in the mutant
+check, which outruns the 20 minutes aimed at for CI.
 
 ## Tools
 
