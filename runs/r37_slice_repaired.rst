@@ -88,7 +88,14 @@ The demand rose from 40.31% (R27) to 43.35%, with 174 more flops, 101
 more hold buffers and 167 setup buffers of the tree stage's repair. The
 congestion report's last markers lie at the south edge at x = 44.5 um,
 among the insert queue's gated clock nets and the port nets, as in R35.
-The cause of the M5 overflow was not analysed further in this run.
+The cause of the M5 overflow was not analysed further in this run. On the
+global routes' parasitics, the repair at global routing began at -179.7 ps
+over 1,797 endpoints, at the lookup's response offset:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1797 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 179 out of 1797 (10.00%) violating endpoints...
 
 3. What was not run
 ===================
