@@ -88,7 +88,10 @@ The demand rose from 40.31% (R27) to 43.35%, with 174 more flops, 101
 more hold buffers and 167 setup buffers of the tree stage's repair. The
 congestion report's last markers lie at the south edge at x = 44.5 um,
 among the insert queue's gated clock nets and the port nets, as in R35.
-The cause of the M5 overflow was not analysed further in this run. On the
+At the fifth congestion iteration the report held 1,472 markers, 1,456 of
+them horizontal, most on gcells without horizontal capacity between x = 88
+and 106 um and y = 90 and 150 um, among the memories of the middle banks.
+The cause of the final M5 overflow was not analysed further in this run. On the
 global routes' parasitics, the repair at global routing began at -179.7 ps
 over 1,797 endpoints, at the lookup's response offset:
 
