@@ -56,6 +56,7 @@ R35    spe_slice   global routing      -3.0      \-        +7.0      438       \
 R36    both        RTL bench, mutants  \-        \-        \-        \-        \-      \-        r36_rtl_repairs.rst
 R37    spe_slice   global routing      -3.0      \-        +8.7      560       \-      15,189    r37_slice_repaired.rst
 R38    spe         detailed placement  +9.75     0         \-        \-        \-      \-        r38_top_repaired_place.rst
+R39    spe         detailed placement  +4.04     0         \-        \-        \-      \-        r39_top_tree_views.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -125,3 +126,4 @@ it was stopped before detailed routing.
 R37's figures are the flow's in the same way, its area that of the tree
 stage. R38's slack is the flow's after detailed placement, with ideal
 clocks on the slice's placed views, an estimate.
+R39's is the same on the slice's tree-stage views, an estimate as well.

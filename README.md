@@ -144,8 +144,8 @@ the gates. In run R34 the top was rebuilt from its tree stage, whose repair
 now estimates signal wires at the routed figures of R33's long nets, with a
 trunk of its own for the timebase's clock. Every layout figure above, up
 to run R35, is of the RTL before the repairs of run R36 (below); the
-repaired RTL's layout started with runs R37 (the slice) and R38 (the top's
-placement) and has not reached sign-off.
+repaired RTL's layout started with runs R37 (the slice), R38 and R39 (the
+top's placement) and has not reached sign-off.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -173,7 +173,8 @@ Open, each listed in `signoff/pending`:
   global routing began at -179.7 ps over 1,797 endpoints, and that repair
   and detailed routing had not ended when this was written. The top of the
   repaired RTL places with +9.75 ps at SS on the slice's placed views, whose
-  clocks are ideal (run R38, an estimate). Neither level has a sign-off run
+  clocks are ideal (run R38), and with +4.04 ps on the slice's tree-stage
+  views (run R39), both estimates; R39's tree stage had not ended. Neither level has a sign-off run
   of the repaired RTL, and the top's views have not been written from a
   final database.
 
