@@ -100,11 +100,14 @@ over 1,797 endpoints, at the lookup's response offset:
    [INFO RSZ-0094] Found 1797 endpoints with setup violations.
    [INFO RSZ-0099] Repairing 179 out of 1797 (10.00%) violating endpoints...
 
+It reached -96.1 ps after 290 iterations and stood at -124.3 ps after 367,
+each repair routing its nets again among the overflowed gcells, so it was
+not converging, and the run was stopped there, 77 minutes into the stage.
+
 3. What was not run
 ===================
 
-The repair at global routing and detailed routing had not ended when this
-record was written, and the threshold ECO, the views, the sign-off run and
-the scan shift simulation of the repaired slice are still to run. With the
+Detailed routing, the threshold ECO, the views, the sign-off run and the
+scan shift simulation of the repaired slice. With the
 overflow at 560, detailed routing is expected to leave violations, against
 the rule of routing in detail only with no overflow.

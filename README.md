@@ -169,9 +169,10 @@ Open, each listed in `signoff/pending`:
   its tree stage, whose setup repair stood at -40.5 ps on a state memory's
   write data for an hour before it reached -3.0 ps (hold +8.7 ps, 1,308
   hold buffers, 53% utilization); its first global route overflows by 560,
-  551 of it on M5 (demand 43.35%, R27: 64 and 40.31%), its repair at
-  global routing began at -179.7 ps over 1,797 endpoints, and that repair
-  and detailed routing had not ended when this was written. The top of the
+  551 of it on M5 (demand 43.35%, R27: 64 and 40.31%), and its repair at
+  global routing went from -179.7 ps over 1,797 endpoints to -96.1 ps and
+  back to -124.3 ps after 367 iterations, where the run was stopped as not
+  converging, before detailed routing. The top of the
   repaired RTL places with +9.75 ps at SS on the slice's placed views, whose
   clocks are ideal (run R38), and with +4.04 ps on the slice's tree-stage
   views (run R39), both estimates; R39's tree stage had not ended. Neither level has a sign-off run
