@@ -91,8 +91,13 @@ SLICE_GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.05 M5 0.25
 # is built and repaired with M5's resistance (flow/spe_slice/setup.tcl), but
 # the router laid 54% of the slice's clock wire on M2 and M3 (36 to 46
 # ohm/um; run R21), so the routed leaves came later than estimated, and
-# unevenly: hold fell from +7.8 ps estimated to -79.8 ps extracted.
-SLICE_CLOCK_LAYERS ?= M4-M5
+# unevenly: hold fell from +7.8 ps estimated to -79.8 ps extracted. Held to
+# M4 and M5, every vertical clock wire went to M5, and over the clusters of
+# clock gates and tree buffers (the insert queue's gates at x = 30 to 40 um,
+# a column of buffers at x = 120 um) M5 overflowed: 551 of the first global
+# route's 560 (run R37). With M3 open to the clock as well the same route
+# had no overflow, with 4.9% of the clock wire on M3 (run R40).
+SLICE_CLOCK_LAYERS ?= M3-M5
 
 # Global routing that counts wire resistance in its layer choice (the
 # router's -resistance_aware), 1 or 0. Run R21's first route read -340.2 ps
