@@ -47,7 +47,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
 | Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29, R32; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30 to R34; about 30 minutes in Icarus) | `make scan-sim` |
-| Four-state reset simulation | no unknown control output | pass on both synthesized netlists (20 and 7 outputs), each check also failing on its unknown input; the RTL is not readable by Icarus | `make reset-sim` |
+| Four-state reset simulation | no unknown control output | pass on both synthesized netlists of the repaired RTL (20 and 7 outputs), each check also failing on its unknown input (R41); the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.85% at the routed top after its own (R34; R33: 19.04%) | R29, R34 |
 | Top routing | no overflow, no violation | global routing total overflow 624; the detailed router clean after iteration 7, and sign-off's routing check passes (R34; R33: 657, clean after iteration 4). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R33, R32 |
 | Top timing, routed, extracted (`signoff`) | 0 | with the tree stage's repair on routed wire figures: setup -24.8 ps at SS over 28 endpoints (0.23 ns), the steering unit's request rows into slices 7 and 3, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF from the intake's register into the delay line's (5 endpoints), the descriptor inputs met; 107 slew pins at SS (R34). R33: -40.4 ps over 68 endpoints, hold -12.4 ps at FF at din_data[11], 75 slew pins; R31 and R32: -106.9 ps over 74 endpoints at the delay line's gate enable | R34, R33, R31 |
@@ -75,9 +75,10 @@ exception of a written constraint file keeps its endpoints
 (`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
 slice's floorplan constraints, and `signoff run --early` on the placed
 slice and the synthesized top. CI calls it through `.ci/run`, which
-installs Tcl if `tclsh` is missing. From a clean checkout it took 44
-minutes on a machine busy with two layout runs, 19 of them in the mutant
-check, which outruns the 20 minutes aimed at for CI.
+installs Tcl if `tclsh` is missing. From a clean checkout of commit
+702f2e8 it took 37 minutes on a machine busy with two layout runs, 17 of
+them in the mutant check (44 and 19 minutes at commit a6ce5e2), which
+outruns the 20 minutes aimed at for CI.
 
 ## Tools
 
@@ -143,9 +144,10 @@ top was rebuilt from synthesis with its root gates' enable register beside
 the gates. In run R34 the top was rebuilt from its tree stage, whose repair
 now estimates signal wires at the routed figures of R33's long nets, with a
 trunk of its own for the timebase's clock. Every layout figure above, up
-to run R35, is of the RTL before the repairs of run R36 (below); the
-repaired RTL's layout started with runs R37 (the slice), R38 and R39 (the
-top's placement) and has not reached sign-off.
+to run R35, is of the RTL before the repairs of run R36 (below). The
+repaired RTL is laid out at both levels: the slice in runs R37 and R40,
+the top in runs R38, R39 and R41, routed on the slice's tree-stage views;
+neither level has a sign-off run of it yet.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -164,23 +166,31 @@ flow. The specification's freeze list gives each change.
 
 Open, each listed in `signoff/pending`:
 
-- The repaired RTL is laid out only in part (row `repaired_layout`). On a
-  new machine with an empty build, the slice (run R37) took 2 h 22 min in
-  its tree stage, whose setup repair stood at -40.5 ps on a state memory's
-  write data for an hour before it reached -3.0 ps (hold +8.7 ps, 1,308
-  hold buffers, 53% utilization); its first global route overflows by 560,
-  551 of it on M5 (demand 43.35%, R27: 64 and 40.31%), and its repair at
-  global routing went from -179.7 ps over 1,797 endpoints to -96.1 ps and
-  back to -124.3 ps after 367 iterations, where the run was stopped as not
-  converging, before detailed routing. The top of the
-  repaired RTL places with +9.75 ps at SS on the slice's placed views, whose
-  clocks are ideal (run R38), and with +4.04 ps on the slice's tree-stage
-  views (run R39), both estimates; R39's tree stage had not ended. Neither level has a sign-off run
-  of the repaired RTL, and the top's views have not been written from a
-  final database.
+- The repaired RTL has no sign-off run yet at either level (row
+  `repaired_layout`). The slice (runs R37 and R40) was routed from R37's
+  tree stage, whose repair had taken 2 h 22 min, after the clock nets were
+  let onto M3 as well as M4 and M5: held to M4 and M5, every vertical clock
+  wire ran on M5, and over the clusters of clock gates and tree buffers
+  (the insert queue's gates at x = 33 to 37 um, a column of buffers at x =
+  124 um) M5 overflowed, 551 of the first global route's 560. With M3 open
+  to the clock (4.9% of the clock wire went there) the route had no
+  overflow. Its repair at global routing ended at setup -52.7 ps over 912
+  endpoints and hold -84.0 ps at a key memory's write data, where the setup
+  repair's faster cells most likely took the hold margin; the flow's report
+  after the incremental routes read -163.6 ps, on a BUFx3 that drives a
+  long net from a bank's read register (47.8 fF, 459 ps of slew), a weak driver
+  on a long net of the kind that R29 named. The detailed router left 394 violations after 11
+  iterations (R27: 286), and the routed slice read setup -181.6 ps and hold
+  -80.9 ps at the start of its threshold ECO, which had not ended when this was
+  written. The top (run
+  R41) was routed from R39's placement on the slice's tree-stage views
+  (tree stage -128.3 ps, global routing -28.3 ps after repair, detailed
+  routing clean after 8 iterations, threshold ECO -72.3 to -49.0 ps setup
+  and hold -22.9 ps on those views, estimates); it is not yet finished or signed off against the routed
+  slice's views.
 
-- The slice's routed timing has missed in six attempts, each on a
-  different cause: the routed ECO with a reroute of every net (R21: -374 ps
+- On the RTL before the repairs of run R36, the slice's routed timing
+  missed in six attempts, each on a different cause: the routed ECO with a reroute of every net (R21: -374 ps
   at SS), the ECO with the other nets' global routes kept (R24: cut off at
   5,262 router violations), repair at global routing on packed pins (R25:
   -1.6 ns on detoured port nets), the same repair with the pins spread in
