@@ -138,18 +138,78 @@ overflowed M5 in R37's route), 113 at x = 66 to 74 um and y = 70 to 80
 um, below bank 1's key memory, and 44 at x = 140 to 148 um, y = 60 to 70
 um; 11 of the 394 name a memory instance among their sources.
 
-5. Threshold ECO
-================
+5. Threshold ECO, fill and views
+================================
 
 The threshold ECO's session read the routed slice at setup -181.6 ps
 (TNS -126.0 ns) and hold -80.9 ps on its extracted parasitics. Its setup
-pass, which goes through every failing endpoint, stood at -134.6 ps
-(bank 3's key memory's write data) with the total falling (-22.4 ns after
-2,264 iterations) when this record was first written.
+pass went through every failing endpoint (the session took 35 minutes) and ended at -134.6
+ps (TNS -60.4 ns), at bank 3's key memory's write data; the hold step
+left -80.9 ps at bank 2's key memory's write data, which no threshold
+swap mended, and 1,427 cells changed threshold, nothing else. Fill, the
+final report (setup -134.6 ps, hold -84.8 ps, 207 slew pins, design area
+15,417 um2) and the GDS followed, then the views from the final database,
+one corner a session. The LEF is byte for byte the one of the tree-stage
+views that the top of run R41 was built on. The picture
+(runs/spe_slice.png, ``make picture``) is of this run's final database.
 
-6. What was not run
-===================
+6. Sign-off run
+===============
 
-At this writing: the end of the threshold ECO, fill, the final report,
-the GDS, the views, the sign-off run and the scan shift simulation of the
-routed slice. The route's figures above are the flow's.
+``signoff run signoff/spe_slice.toml -j 6 --record``, whole, in 40
+minutes, beside the top's finish:
+
+==============  ============================================================
+Check           Result
+==============  ============================================================
+slack           setup -134.6 ps at SS (1,194 of 21,204 endpoints, 60.4 ns
+                in all), the write queue's head position into bank 3's key
+                memory's write data; hold -80.9 ps at FF (52 endpoints),
+                -67.5 ps at TT (4) and -42.8 ps at SS (3), a write queue
+                entry into bank 2's key memory's write data. Shift mode
+                reads the same hold misses over its 21,284 endpoints, the
+                registers behind the clock gates timed
+clocks          FAIL: clock slew 131.3 ps at TT against 60 ps at 1,277 of
+                10,206 register clock pins, in both modes, the worst at a
+                write queue entry's register; not on the pending list, since
+                every clock item had passed on the slice before (R27 to R31)
+electrical      207 pins over the slew limit at SS (worst 0.756 ns against
+                0.32 ns), 112 at TT, 104 at FF
+routing         387 violations in 12 rule items, 116 shorts
+drc             5 rules in the 62 windows drawn: V1.S.3 58, M4.S.2 10,
+                M4.AUX.3 2, M4.S.1 2, V4.S.1-2-3 2
+lvs             60 shorts where the router's violations lie, and 139
+                n-wells that reach no tap, the first at x = 41.985 um
+ir              0.539% VDD, 0.544% VSS against 0.5%, worst at the insert
+                queue's gated clock root buffers at x = 35.9 um (R27: 0.66%
+                and 0.67%)
+record          18 figures written to runs/signoff.csv, power 41.7 mW
+others          grid, placement, size, macros, structure, crossings, design,
+                equiv, parasitics, corners, bench, power, exceptions,
+                constrained, sdc, coverage, rtl, gatesim, mutants: pass;
+                lock N/A (the run's checkout sits where the locked files are
+                not reachable; ``signoff lock`` on the main checkout passes)
+==============  ============================================================
+
+Verdict: SIGNOFF FAIL, on clocks; open routing, ir, drc, lvs, slack and
+electrical, each with a pending row that this run's figures now fill
+(the rows written for R27 to R31 still matched each of these checks).
+
+``make scan-sim LEVEL=spe_slice`` on the final database: two chains of
+5,103 flops shift (Icarus, 288 s), and the copy with broken chains fails
+as it must.
+
+7. Reading
+==========
+
+- Opening M3 to the clock removed the global route's overflow, but the
+  detailed router left more violations than R27 (394 against 286), in the
+  same kind of place: clusters of clock gates and tree buffers.
+- Routed timing is worse than R27's (-181.6 against -143.9 ps before the
+  threshold ECO, -134.6 against -69.5 after it), and hold at the key
+  memories' write data misses by 81 ps, which the tree stage's estimate
+  (+8.7 ps) and the first global route's (+29.3 ps at the worst such pin
+  in session b1) did not show.
+- The clock slew miss is new with this run. Its cause was not analysed;
+  the clock wire on M3 and the tree built with M5's wire figures are the
+  first suspects.

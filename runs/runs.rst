@@ -57,8 +57,8 @@ R36    both        RTL bench, mutants  \-        \-        \-        \-        \
 R37    spe_slice   global routing      -3.0      \-        +8.7      560       \-      15,189    r37_slice_repaired.rst
 R38    spe         detailed placement  +9.75     0         \-        \-        \-      \-        r38_top_repaired_place.rst
 R39    spe         detailed placement  +4.04     0         \-        \-        \-      \-        r39_top_tree_views.rst
-R40    spe_slice   detailed routing    -181.6    -126,023  -80.9     0         394     15,417    r40_slice_clock_layers.rst
-R41    spe         threshold ECO       -49.0     -1,523    -22.9     478       0       245,644   r41_top_repaired_route.rst
+R40    spe_slice   GDS, sign-off run   -134.6    -60,360   -80.9     0         387     8,275     r40_slice_clock_layers.rst
+R41    spe         GDS, sign-off run   -76.5     -4,033    -22.6     478       0       245,644   r41_top_repaired_route.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -129,11 +129,10 @@ R37's figures are the flow's in the same way, its area that of the tree
 stage. R38's slack is the flow's after detailed placement, with ideal
 clocks on the slice's placed views, an estimate.
 R39's is the same on the slice's tree-stage views, an estimate as well.
-R40's slack and hold are those of the threshold ECO's session at its start,
-on the routed slice's extracted parasitics, its overflow that of the first
-global route, its DRC the router's count after its last iteration and its
-area the flow's design area at global routing. R41's are those of the
-top's threshold ECO's session after its setup swaps (hold after the
-swaps), on the slice's tree-stage views, so estimates; its overflow is that
-of its first global route, its DRC the router's count after its last
-iteration and its area the flow's design area with the slices.
+R40's figures are the sign-off command's (setup at SS, hold at FF, its
+routing violations as DRC, its cell area), its overflow that of the first
+global route (the router left 394 violations). R41's are the sign-off command's in func mode, with
+the slices timed by their final views of R40 (its shift-mode setup is
+-3,017.5 ps, on the scan enable net), its overflow that of its first global
+route, its DRC the router's count after its last iteration and its area the
+flow's design area with the slices.

@@ -15,9 +15,9 @@ The design is implemented in ASAP7 as a top level around eight copies of one
 hardened slice, at 1.000 ns, with a timing ECO to 0.9615 ns to follow. It is
 not signed off.
 
-![Routed slice (run R27, whose wires run R29 keeps): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
+![Routed slice (run R40, the repaired RTL): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
-![Routed top (run R34): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
+![Routed top (run R41, the repaired RTL): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
 ## Targets and results
 
@@ -35,26 +35,27 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R27 |
-| Slice timing, routed, extracted (`signoff`) | 0 | threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R29, R27, R25, R21 |
-| Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); six attempts missed, the sixth stopped in its tree stage (`signoff/pending`, slice_eco) | R29, R21, R24, R25, R27 |
-| Slice routing | no overflow, no violation | pins spread: global overflow 64 and 286 violations after 11 iterations, 273 at sign-off (R27); packed pins: 83 and 8,437 (R25); first route without repair 129 and 190 (R21); first outline 1,247 and 2,849 (R13) | R27, R25, R21 |
-| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules and 42 shorts where the router's violations lie (R27, and R29 on the same wires; R25: 10 rules, 169 shorts) | R29, R27 |
-| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.66% VDD, 0.67% VSS (R27, and R29 on the same grid; R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R29, R27 |
+| Slice timing, routed, extracted (`signoff`) | 0 | repaired RTL, threshold ECO on the routed slice: setup -134.6 ps at SS (1,194 endpoints, 60.4 ns), from the write queue's head into bank 3's key memory's write data; hold -80.9 ps at FF, -67.5 ps at TT, -42.8 ps at SS into bank 2's key memory's write data (52, 4 and 3 endpoints), the same in shift mode (R40). Before the repairs: threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R40, R29, R27, R25, R21 |
+| Slice ECO on the routed database | 0 | repaired RTL: -181.6 to -134.6 ps at SS, 1,427 cells swapped, hold -80.9 ps left (R40). Before the repairs: the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); six attempts missed, the sixth stopped in its tree stage (`signoff/pending`, slice_eco) | R40, R29, R21, R24, R25, R27 |
+| Slice routing | no overflow, no violation | repaired RTL with the clock on M3 to M5: global overflow 0 (560 with the clock on M4 and M5, R37), 394 violations after 11 iterations, 387 at sign-off, most in clusters of clock cells (R40). Before the repairs: pins spread: global overflow 64 and 286 violations after 11 iterations, 273 at sign-off (R27); packed pins: 83 and 8,437 (R25); first route without repair 129 and 190 (R21); first outline 1,247 and 2,849 (R13) | R40, R37, R27, R25, R21 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 5 rules where the router's violations lie, 60 shorts and 139 n-wells that reach no tap (R40). Before the repairs: 8 rules and 42 shorts where the router's violations lie (R27, and R29 on the same wires; R25: 10 rules, 169 shorts) | R40, R29, R27 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.539% VDD, 0.544% VSS, worst at the insert queue's gated clock root buffers (R40). Before the repairs: 0.66% VDD, 0.67% VSS (R27, and R29 on the same grid; R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R40, R29, R27 |
+| Slice sign-off run, whole | SIGNOFF PASS | R40: SIGNOFF FAIL on clocks, a clock slew of 131.3 ps at TT against 60 ps at 1,277 of 10,206 register clock pins in both modes, not analysed; open routing, drc, lvs, slack, electrical, ir; 19 checks pass (40 minutes). Before the repairs, R32: SIGNOFF OPEN, 22 checks pass | R40, R32 |
 | Slice utilization | 53% | first outline 54% after global placement, 57% routed (R13); outline grown 3.4% a side: 50.5% after global placement and 54% routed (R27, the floorplan check and the flow's figure) | R13, R27 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
 | Instances in all | about 209,000 | about 396,000 (8 slices) | R05, R08 |
 | Die outline | 2:1, channels at most 12 um | 756.540 x 378.270 um on the slice outline of R21 (R23); 734.9 x 367.5 um with 10.8 um channels on the first outline (R06 to R19) | R23, R06 |
 | Top timing at placement, SS, 1.000 ns | 0 | +44.3 ps (ideal clock; estimate on the slice's placement abstract) | R10 |
-| Scan chains | every chain shifts | slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29, R32; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30 to R34; about 30 minutes in Icarus) | `make scan-sim` |
+| Scan chains | every chain shifts | slice 2 x 5,103 flops on the routed slice of the repaired RTL: pass, a broken copy fails (R40); before the repairs slice 2 x 5,016 flops on the routed slice: pass (R13, R18, R25, R27, R29, R32; R21's netlist defect kept it from building); top 17 chains through every slice (69 top flops, 16 chains of 5,818 to 5,819): pass on the routed top, broken chains caught (R17, R19, R30 to R34; about 30 minutes in Icarus) | `make scan-sim` |
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists of the repaired RTL (20 and 7 outputs), each check also failing on its unknown input (R41); the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.85% at the routed top after its own (R34; R33: 19.04%) | R29, R34 |
-| Top routing | no overflow, no violation | global routing total overflow 624; the detailed router clean after iteration 7, and sign-off's routing check passes (R34; R33: 657, clean after iteration 4). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R33, R32 |
-| Top timing, routed, extracted (`signoff`) | 0 | with the tree stage's repair on routed wire figures: setup -24.8 ps at SS over 28 endpoints (0.23 ns), the steering unit's request rows into slices 7 and 3, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF from the intake's register into the delay line's (5 endpoints), the descriptor inputs met; 107 slew pins at SS (R34). R33: -40.4 ps over 68 endpoints, hold -12.4 ps at FF at din_data[11], 75 slew pins; R31 and R32: -106.9 ps over 74 endpoints at the delay line's gate enable | R34, R33, R31 |
-| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 19 of 41,755 RTL compare points rest on 20,000 random cycles, not on a proof | R30, R28, R23 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.95% VDD, 2.20% VSS with two M9 straps of each rail under every pad (R34; R33: 1.87%, 2.17%; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R34, R33 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 8 rules (452 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R34; R33: 461 markers) | R34 |
-| Top sign-off run, whole | SIGNOFF PASS | R34: SIGNOFF FAIL only on a pending row that no longer matched, the timebase's clock slew, whose items all pass now (the row is removed); open size, drc, slack, electrical, levels; 23 checks pass (90 minutes). R33: SIGNOFF OPEN, open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails | R34, R33 |
+| Top routing | no overflow, no violation | repaired RTL on the slice's tree-stage views: global overflow 478, the detailed router clean after iteration 7, sign-off's routing check passes (R41). Before the repairs: global routing total overflow 624; the detailed router clean after iteration 7, and sign-off's routing check passes (R34; R33: 657, clean after iteration 4). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R41, R33, R32 |
+| Top timing, routed, extracted (`signoff`) | 0 | repaired RTL, repaired on the slice's tree-stage views and timed on its final views: setup -76.5 ps at SS over 118 endpoints (4.03 ns), the slices' sev_valid into the event unit, met at TT and FF; hold -22.6 ps at FF, -18.5 ps at TT, -16.1 ps at SS from the evt_ready input (55, 10, 9 endpoints); shift mode -3,017.5 ps at SS on the scan enable net's chain of buffers; 53 slew pins at SS (R41). Before the repairs: with the tree stage's repair on routed wire figures: setup -24.8 ps at SS over 28 endpoints (0.23 ns), the steering unit's request rows into slices 7 and 3, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF from the intake's register into the delay line's (5 endpoints), the descriptor inputs met; 107 slew pins at SS (R34). R33: -40.4 ps over 68 endpoints, hold -12.4 ps at FF at din_data[11], 75 slew pins; R31 and R32: -106.9 ps over 74 endpoints at the delay line's gate enable | R41, R34, R33, R31 |
+| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 44 of 42,029 RTL compare points rest on 20,000 random cycles, not on a proof (R41; before the repairs 19 of 41,755) | R41, R30, R28, R23 |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.68% VDD, 1.79% VSS (R41). Before the repairs: 1.95% VDD, 2.20% VSS with two M9 straps of each rail under every pad (R34; R33: 1.87%, 2.17%; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R41, R34, R33 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 6 rules (388 markers), 252 of the 341 V1.S.3 markers in the top's own logic, the others inside slices; LVS fails on 1,112 n-wells without a tap, eight times the slice's 139 (R41). Before the repairs: 8 rules (452 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R34; R33: 461 markers) | R41, R34 |
+| Top sign-off run, whole | SIGNOFF PASS | R41: SIGNOFF FAIL on lvs (the slices' n-wells); open size, drc, slack, electrical, levels; 22 checks pass (1 h 38 min). Before the repairs, R34: SIGNOFF FAIL only on a pending row that no longer matched, the timebase's clock slew, whose items all pass now (the row is removed); open size, drc, slack, electrical, levels; 23 checks pass (90 minutes). R33: SIGNOFF OPEN, open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails | R41, R34, R33 |
 | Clock skew through the hierarchy | at most 100 ps | 109.1 ps at SS, fail (R34; top registers 1,093.7 to 1,149.6 ps, spread 55.8 ps; slice registers 1,065.0 to 1,174.1 ps, a slice alone 81.1 ps, the slice columns' means 1,100.3 to 1,128.3 ps); 88.0 ps at FF, pass. R33: 99.3 ps and 78.7 ps, both passing; R31 and R32: 114.6 ps and 78.9 ps | R34, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -136.9 ps at SS (the steering unit's request sequence bit req_seq[0] into slices 7 and 3), top to slice 346 endpoints; hold -6.7 ps at FF from the intake's register into the delay line's (13 endpoints), top to slice +55.8 ps, slice to top +8.0 ps (R34). R33: -292.8 ps at SS over 430 top-to-slice endpoints, hold -14.7 ps at FF at the descriptor inputs | R34, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.85% (R31: 70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R19: 39.6%); the check's run on R33 had not ended when this was written | R31, `make check-idle-power` |
@@ -146,8 +147,11 @@ now estimates signal wires at the routed figures of R33's long nets, with a
 trunk of its own for the timebase's clock. Every layout figure above, up
 to run R35, is of the RTL before the repairs of run R36 (below). The
 repaired RTL is laid out at both levels: the slice in runs R37 and R40,
-the top in runs R38, R39 and R41, routed on the slice's tree-stage views;
-neither level has a sign-off run of it yet.
+the top in runs R38, R39 and R41, routed on the slice's tree-stage views.
+The slice's sign-off run of R40 reads SIGNOFF FAIL (clock slew) with
+routing, ir, drc, lvs, slack and electrical open; the top's of R41, on the
+routed slice's views, reads SIGNOFF FAIL (lvs, the slices' untapped n-wells)
+with size, drc, slack, electrical and levels open.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -166,7 +170,7 @@ flow. The specification's freeze list gives each change.
 
 Open, each listed in `signoff/pending`:
 
-- The repaired RTL has no sign-off run yet at either level (row
+- The repaired RTL is not signed off at either level (row
   `repaired_layout`). The slice (runs R37 and R40) was routed from R37's
   tree stage, whose repair had taken 2 h 22 min, after the clock nets were
   let onto M3 as well as M4 and M5: held to M4 and M5, every vertical clock
@@ -178,16 +182,31 @@ Open, each listed in `signoff/pending`:
   endpoints and hold -84.0 ps at a key memory's write data, where the setup
   repair's faster cells most likely took the hold margin; the flow's report
   after the incremental routes read -163.6 ps, on a BUFx3 that drives a
-  long net from a bank's read register (47.8 fF, 459 ps of slew), a weak driver
-  on a long net of the kind that R29 named. The detailed router left 394 violations after 11
-  iterations (R27: 286), and the routed slice read setup -181.6 ps and hold
-  -80.9 ps at the start of its threshold ECO, which had not ended when this was
-  written. The top (run
-  R41) was routed from R39's placement on the slice's tree-stage views
-  (tree stage -128.3 ps, global routing -28.3 ps after repair, detailed
+  long net from a bank's read register (47.8 fF, 459 ps of slew), a weak
+  driver on a long net of the kind that R29 named. The detailed router
+  left 394 violations after 11 iterations (R27: 286), most of them in
+  clusters of clock cells, and the threshold ECO took setup from -181.6 to
+  -134.6 ps. Sign-off (R40): SIGNOFF FAIL on a clock slew of 131.3 ps at
+  TT against 60 ps at 1,277 register clock pins, new with this run and not
+  analysed; setup -134.6 ps at SS over 1,194 endpoints, hold -80.9 ps at FF
+  into bank 2's key memory's write data (52 endpoints), in both modes; 207
+  slew pins at SS; 387 routing violations, 60 LVS shorts and 139 n-wells
+  without a tap, 5 DRC rules; static drop 0.539% and 0.544% against 0.5%.
+  The slice's scan chains shift. The top (run R41) was routed from R39's
+  placement on the slice's tree-stage views, whose LEF equals the final
+  one (tree stage -128.3 ps, global routing -28.3 ps after repair, detailed
   routing clean after 8 iterations, threshold ECO -72.3 to -49.0 ps setup
-  and hold -22.9 ps on those views, estimates); it is not yet finished or signed off against the routed
-  slice's views.
+  and hold -29.0 ps in the flow's final report, estimates on those views);
+  its views were written from its final database, the slices timed by their
+  tree-stage views. Its sign-off run (R41), with the slices timed by their
+  final views, reads SIGNOFF FAIL on lvs, 1,112 n-wells without a tap,
+  eight times the slice's 139, with size, drc, slack, electrical and levels
+  open: func setup -76.5 ps at SS from the slices' sev_valid into the event
+  unit and hold -22.6 ps at FF from the evt_ready input, margins that the
+  flow repaired on the tree-stage views, and in shift mode -3,017.5 ps at
+  SS from scan_en, whose net, timed since run R36's form of shift mode, the
+  design repair at placement buffered as a chain of some 150 buffers (6.0
+  ns); 252 of its 341 V1.S.3 markers lie in the top's own logic.
 
 - On the RTL before the repairs of run R36, the slice's routed timing
   missed in six attempts, each on a different cause: the routed ECO with a reroute of every net (R21: -374 ps
