@@ -324,6 +324,16 @@ TOP_JSON     ?= design.json
 SLICES       ?= 8
 TOP_FLOW     = $(call level_flow,spe) TOP_JSON=$(abspath $(TOP_JSON)) SLICES=$(SLICES) \
                SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(SLICE)/6_final.gds
+
+# The top's stages after detailed routing (threshold ECO, fill, finish and
+# the top's views) time each slice by ECO_SLICE_VIEWS, the views of the
+# slice's final database. A top placed and routed on the views of an earlier
+# slice stage (SLICE_VIEWS and VIEW_STAGE set) is so repaired and reported
+# against the slice that goes into its GDS.
+ECO_SLICE_VIEWS ?= $(BUILD)/spe_slice/views
+ECO_SLICE_VIEW_FILES = $(addprefix $(ECO_SLICE_VIEWS)/spe_slice,.lef _slow.lib _typical.lib _fast.lib)
+TOP_ECO_FLOW = $(call level_flow,spe) TOP_JSON=$(abspath $(TOP_JSON)) SLICES=$(SLICES) \
+               SLICE_VIEWS=$(ECO_SLICE_VIEWS) SLICE_GDS=$(SLICE)/6_final.gds
 TOP_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 TOP_SDCS     = flow/constraints/spe.func.sdc
 TOP_SHIFT_SDC = flow/constraints/spe.shift.sdc
@@ -394,28 +404,28 @@ $(TOP)/5_2_route_drt.odb: $(STAMPS)/top_drt.sha256
 # (TOP_ECO = vt, or 0 for none).
 ifeq ($(TOP_ECO),vt)
 # The top's session keeps its hold buffers (flow/spe/route_vt_eco.tcl).
-$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb $(TOP)/5_1_grt.sdc flow/spe/route_vt_eco.tcl flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
+$(eval $(call content_stamp,top_vt,$(TOP)/5_2_route_drt.odb $(TOP)/5_1_grt.sdc $(ECO_SLICE_VIEW_FILES) flow/spe/route_vt_eco.tcl flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
 $(TOP)/5_2_route_vt.odb: $(STAMPS)/top_vt.sha256
-	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
 	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) run
-	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
 	  ECO_DB=5_2_route_drt.odb run
 
 $(eval $(call content_stamp,top_fill,$(TOP)/5_2_route_vt.odb,$(TOP_ECO)))
 $(TOP)/5_route.odb: $(STAMPS)/top_fill.sha256
 	cp $(TOP)/5_2_route_vt.odb $(TOP)/5_2_route.odb
-	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ECO_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 else
 $(eval $(call content_stamp,top_fill,$(TOP)/5_2_route_drt.odb,$(TOP_ECO)))
 $(TOP)/5_route.odb: $(STAMPS)/top_fill.sha256
 	cp $(TOP)/5_2_route_drt.odb $(TOP)/5_2_route.odb
-	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ECO_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 endif
 
-$(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds))
+$(eval $(call content_stamp,top_finish,$(TOP)/5_route.odb flow/final_report.tcl $(SLICE)/6_final.gds $(ECO_SLICE_VIEW_FILES)))
 $(TOP)/6_final.gds: $(STAMPS)/top_finish.sha256
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) do-gds
+	$(TOP_ECO_FLOW) do-finish
+	$(TOP_ECO_FLOW) do-gds
 
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds
 	test -f $@
@@ -429,10 +439,10 @@ TOP_VIEWS = $(BUILD)/spe/views
 .PHONY: top-abstract
 top-abstract: $(TOP_VIEWS)/spe.lef
 
-$(eval $(call content_stamp,top_views,$(TOP)/6_final.odb $(TOP)/6_final.spef $(SLICE_VIEW_FILES) flow/spe/abstract.tcl))
+$(eval $(call content_stamp,top_views,$(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO_SLICE_VIEW_FILES) flow/spe/abstract.tcl))
 $(TOP_VIEWS)/spe.lef: $(STAMPS)/top_views.sha256
 	for corner in slow typical fast; do \
-	  $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spe/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DB=$(TOP)/6_final.odb VIEW_DIR=$(TOP_VIEWS) \
 	    VIEW_SPEF=$(TOP)/6_final.spef run || exit 1; \
 	done
