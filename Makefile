@@ -241,12 +241,16 @@ $(SLICE)/5_2_route_eco.odb: $(STAMPS)/slice_eco.sha256
 	  ECO_DB=5_2_route_drt.odb ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) \
 	  GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' run
 
+# Fill puts plain fillers under the strap keep-outs of global placement
+# and removes them first (flow/spe_slice/strap_fill.tcl).
+SLICE_FILL_TCL = flow/spe_slice/strap_fill.tcl
+
 ifeq ($(SLICE_ECO),1)
-$(eval $(call content_stamp,slice_again,$(SLICE)/5_2_route_eco.odb flow/route_again.tcl,$(DRT_ITERATIONS)))
+$(eval $(call content_stamp,slice_again,$(SLICE)/5_2_route_eco.odb flow/route_again.tcl $(SLICE_FILL_TCL),$(DRT_ITERATIONS)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_2_route_again \
 	  ECO_DB=5_2_route_eco.odb DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
-	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/$(SLICE_FILL_TCL) do-5_3_fillcell do-5_route do-5_route.sdc
 else ifeq ($(SLICE_ECO),vt)
 $(eval $(call content_stamp,slice_vt,$(SLICE)/5_2_route_drt.odb $(SLICE)/5_1_grt.sdc flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD)))
 $(SLICE)/5_2_route_vt.odb: $(STAMPS)/slice_vt.sha256
@@ -255,16 +259,16 @@ $(SLICE)/5_2_route_vt.odb: $(STAMPS)/slice_vt.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
 	  ECO_DB=5_2_route_drt.odb run
 
-$(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_vt.odb,$(SLICE_ECO)))
+$(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_vt.odb $(SLICE_FILL_TCL),$(SLICE_ECO)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_fill.sha256
 	cp $(SLICE)/5_2_route_vt.odb $(SLICE)/5_2_route.odb
-	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/$(SLICE_FILL_TCL) do-5_3_fillcell do-5_route do-5_route.sdc
 else
 # Without the ECO, fill goes on the detailed route itself.
-$(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_drt.odb,$(SLICE_ECO)))
+$(eval $(call content_stamp,slice_fill,$(SLICE)/5_2_route_drt.odb $(SLICE_FILL_TCL),$(SLICE_ECO)))
 $(SLICE)/5_route.odb: $(STAMPS)/slice_fill.sha256
 	cp $(SLICE)/5_2_route_drt.odb $(SLICE)/5_2_route.odb
-	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/$(SLICE_FILL_TCL) do-5_3_fillcell do-5_route do-5_route.sdc
 endif
 
 $(eval $(call content_stamp,slice_finish,$(SLICE)/5_route.odb flow/final_report.tcl))
