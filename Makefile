@@ -53,6 +53,16 @@ CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # last branch buffers 1 to 31 leaf buffers each (run R19).
 TOP_CTS_FLAGS = $(CTS_FLAGS)
 
+# The slice's tree builder ignores obstructions. It merged the strap
+# keep-outs (hard blockages of the full core height, strap_keepout.tcl) with
+# the memories beside them into boxes over the register band, and pushed
+# leaf buffers to the boxes' edges, 26 to 76 um from their registers: 1,277
+# register clock pins over the 60 ps slew limit at TT after routing (run
+# R40), 1,305 in the tree stage's estimate. Without obstruction awareness a
+# rebuilt tree had none (worst 29.7 ps, estimate); the legalizer still keeps
+# the cells out of the keep-outs.
+SLICE_CTS_FLAGS = $(CTS_FLAGS) -no_obstruction_aware
+
 # Both levels repair setup and hold with global-routing parasitics, 1 to
 # leave it out. The repair routes the nets that it changes incrementally,
 # which with overflow left once stopped the stage (GRT-0116, run R12);
@@ -216,9 +226,9 @@ $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc $(SLICE_SHIFT_SDC) flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
-  flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(CTS_FLAGS)))
+  flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(SLICE_CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
-	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(CTS_FLAGS)' \
+	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(SLICE_CTS_FLAGS)' \
 	  PRE_CTS_TCL=$(CURDIR)/flow/spe_slice/clock_spacing.tcl do-cts
 
 $(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb $(SLICE)/4_cts.sdc flow/route_prepare.tcl,$(SLICE_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
