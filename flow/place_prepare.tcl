@@ -73,6 +73,115 @@ if { [dict size $channels] > 0 } {
 utl::info FLW 922 "Memory feed buffers: $feeds."
 
 # ============================================================================
+# Scan enable tree
+# ============================================================================
+# Where the level sets SCAN_ENABLE_TREE, scan enable is built here as a
+# shallow tree by location, because the design repair buffers a net along
+# its Steiner tree and strings thousands of scattered loads into one chain.
+# Loads are halved across the longer side of their box down to groups of at
+# most 64, and the buffers likewise up to one root, at most 12 to a group.
+# Each buffer stands on the member nearest its group's centroid, so that it
+# lands among placed cells and not over a slice. A hardened block's pin is a
+# heavy load with a long setup time and gets a buffer of its own. The repair
+# then fixes only the slew that is left.
+proc split_by_location {members limit} {
+  if { [llength $members] <= $limit } {
+    return [list $members]
+  }
+  set xs [lsort -integer [lmap member $members {lindex $member 0}]]
+  set ys [lsort -integer [lmap member $members {lindex $member 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc drive_group {block master name members} {
+  set count [llength $members]
+  set x_sum 0
+  set y_sum 0
+  foreach member $members {
+    lassign $member x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x_mean [expr {$x_sum / $count}]
+  set y_mean [expr {$y_sum / $count}]
+  set nearest ""
+  foreach member $members {
+    lassign $member x y
+    set distance [expr {abs($x - $x_mean) + abs($y - $y_mean)}]
+    if { $nearest eq "" || $distance < $nearest } {
+      set nearest $distance
+      set location [list $x $y]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  foreach member $members {
+    set iterm [lindex $member 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return [list {*}$location [$buffer findITerm A]]
+}
+
+set scan_enable_buffers 0
+if { [info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE) } {
+  set scan_enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+  set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  set node_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+  # Leaves
+  set cell_loads {}
+  set block_loads {}
+  foreach iterm [$scan_enable_net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend block_loads [list $x $y $iterm]
+    } else {
+      lappend cell_loads [list $x $y $iterm]
+    }
+  }
+  set level 0
+  set inputs {}
+  foreach group [split_by_location $cell_loads 64] {
+    set name "scan_enable_buffer_${level}_[llength $inputs]"
+    lappend inputs [drive_group $block $leaf_master $name $group]
+  }
+  foreach load $block_loads {
+    set name "scan_enable_buffer_${level}_[llength $inputs]"
+    lappend inputs [drive_group $block $leaf_master $name [list $load]]
+  }
+  incr scan_enable_buffers [llength $inputs]
+
+  # Levels up to the root
+  while { [llength $inputs] > 1 } {
+    incr level
+    set groups [split_by_location $inputs 12]
+    set inputs {}
+    foreach group $groups {
+      set name "scan_enable_buffer_${level}_[llength $inputs]"
+      lappend inputs [drive_group $block $node_master $name $group]
+    }
+    incr scan_enable_buffers [llength $inputs]
+  }
+  [lindex $inputs 0 2] connect $scan_enable_net
+}
+utl::info FLW 925 "Scan enable tree buffers: $scan_enable_buffers."
+
+# ============================================================================
 # Scan enable
 # ============================================================================
 # The resizer leaves an input under case analysis unbuffered, so scan enable

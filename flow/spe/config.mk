@@ -69,8 +69,9 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY = 0.55
-export SCAN_CHAINS   = $(shell echo $$((1 + 2 * $(SLICES))))
+export PLACE_DENSITY    = 0.55
+export SCAN_CHAINS      = $(shell echo $$((1 + 2 * $(SLICES))))
+export SCAN_ENABLE_TREE = 1
 
 # ============================================================================
 # Clock tree
