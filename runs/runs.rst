@@ -59,6 +59,10 @@ R38    spe         detailed placement  +9.75     0         \-        \-        \
 R39    spe         detailed placement  +4.04     0         \-        \-        \-      \-        r39_top_tree_views.rst
 R40    spe_slice   GDS, sign-off run   -134.6    -60,360   -80.9     0         387     8,275     r40_slice_clock_layers.rst
 R41    spe         GDS, sign-off run   -76.5     -4,033    -22.6     478       0       245,644   r41_top_repaired_route.rst
+R42    spe_slice   fill, sign-off run  -134.6    -60,360   -80.9     0         387     8,275     r42_strap_fill_final_views.rst
+R42    spe         ECO, sign-off run   -77.3     -3,339    -22.6     478       0       245,644   r42_strap_fill_final_views.rst
+R43    spe_slice   clock tree          \-        \-        \-        \-        \-      \-        r43_slice_tree_obstructions.rst
+R44    spe         detailed placement  +4.29     0         \-        \-        \-      \-        r44_top_scan_enable_tree.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -135,4 +139,8 @@ global route (the router left 394 violations). R41's are the sign-off command's 
 the slices timed by their final views of R40 (its shift-mode setup is
 -3,017.5 ps, on the scan enable net), its overflow that of its first global
 route, its DRC the router's count after its last iteration and its area the
-flow's design area with the slices.
+flow's design area with the slices. R42's are the sign-off command's on the
+same wires as R40 and R41, the top's after its threshold ECO on the final
+slice views. R43's are the flow's after the tree stage's repair on
+placement estimates; R44's the placed estimate with ideal clocks, on the
+slice's tree-stage views.

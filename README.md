@@ -38,9 +38,9 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Slice timing, routed, extracted (`signoff`) | 0 | repaired RTL, threshold ECO on the routed slice: setup -134.6 ps at SS (1,194 endpoints, 60.4 ns), from the write queue's head into bank 3's key memory's write data; hold -80.9 ps at FF, -67.5 ps at TT, -42.8 ps at SS into bank 2's key memory's write data (52, 4 and 3 endpoints), the same in shift mode (R40). Before the repairs: threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R40, R29, R27, R25, R21 |
 | Slice ECO on the routed database | 0 | repaired RTL: -181.6 to -134.6 ps at SS, 1,427 cells swapped, hold -80.9 ps left (R40). Before the repairs: the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); six attempts missed, the sixth stopped in its tree stage (`signoff/pending`, slice_eco) | R40, R29, R21, R24, R25, R27 |
 | Slice routing | no overflow, no violation | repaired RTL with the clock on M3 to M5: global overflow 0 (560 with the clock on M4 and M5, R37), 394 violations after 11 iterations, 387 at sign-off, most in clusters of clock cells (R40). Before the repairs: pins spread: global overflow 64 and 286 violations after 11 iterations, 273 at sign-off (R27); packed pins: 83 and 8,437 (R25); first route without repair 129 and 190 (R21); first outline 1,247 and 2,849 (R13) | R40, R37, R27, R25, R21 |
-| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 5 rules where the router's violations lie, 60 shorts and 139 n-wells that reach no tap (R40). Before the repairs: 8 rules and 42 shorts where the router's violations lie (R27, and R29 on the same wires; R25: 10 rules, 169 shorts) | R40, R29, R27 |
-| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.539% VDD, 0.544% VSS, worst at the insert queue's gated clock root buffers (R40). Before the repairs: 0.66% VDD, 0.67% VSS (R27, and R29 on the same grid; R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R40, R29, R27 |
-| Slice sign-off run, whole | SIGNOFF PASS | R40: SIGNOFF FAIL on clocks, a clock slew of 131.3 ps at TT against 60 ps at 1,277 of 10,206 register clock pins in both modes, not analysed; open routing, drc, lvs, slack, electrical, ir; 19 checks pass (40 minutes). Before the repairs, R32: SIGNOFF OPEN, 22 checks pass | R40, R32 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 5 rules where the router's violations lie and 60 shorts; every n-well tapped since the fill stage fills under the strap keep-outs (R42; R40: 139 n-wells without a tap). Before the repairs: 8 rules and 42 shorts where the router's violations lie (R27, and R29 on the same wires; R25: 10 rules, 169 shorts) | R42, R40, R29, R27 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.540% VDD, 0.550% VSS, worst at the insert queue's gated clock root buffers (R42; R40: 0.539%, 0.544%). Before the repairs: 0.66% VDD, 0.67% VSS (R27, and R29 on the same grid; R25: 0.76%, 0.91%; R18: 1.56%, 1.58%) | R42, R40, R29, R27 |
+| Slice sign-off run, whole | SIGNOFF PASS | R42: SIGNOFF OPEN, open routing, ir, drc, lvs, slack, clocks (the slew of R40, whose cause is found, R43), electrical; 19 checks pass (56 minutes). R40: SIGNOFF FAIL on clocks, with 139 untapped n-wells among its open LVS items. Before the repairs, R32: SIGNOFF OPEN, 22 checks pass | R42, R40, R32
 | Slice utilization | 53% | first outline 54% after global placement, 57% routed (R13); outline grown 3.4% a side: 50.5% after global placement and 54% routed (R27, the floorplan check and the flow's figure) | R13, R27 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
@@ -77,9 +77,10 @@ exception of a written constraint file keeps its endpoints
 slice's floorplan constraints, and `signoff run --early` on the placed
 slice and the synthesized top. CI calls it through `.ci/run`, which
 installs Tcl if `tclsh` is missing. From a clean checkout of commit
-702f2e8 it took 37 minutes on a machine busy with two layout runs, 17 of
-them in the mutant check (44 and 19 minutes at commit a6ce5e2), which
-outruns the 20 minutes aimed at for CI.
+79b756b it took 39 minutes on a machine busy with a sign-off run and a
+layout run, 18 of them in the mutant check, beside the slice's flow to
+global placement and the top's synthesis (37 minutes at commit 702f2e8),
+which outruns the 20 minutes aimed at for CI.
 
 ## Tools
 
@@ -111,7 +112,7 @@ repository.
 | `make slice-abstract` | the slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
 | `make top-abstract` | the top's hand-off views in `build/flow/spe/views`: the abstract `spe.lef` and the Liberty views `spe_slow.lib`, `spe_typical.lib` and `spe_fast.lib` (SS, TT, FF), from the final database and its routed SPEF, one corner a session |
 | `make slice-finish SLICE_SKIP_INCREMENTAL_REPAIR=1 SLICE_CLOCK_LAYERS= GRT_RESISTANCE_AWARE=0 GRT_REPAIR_ITERATIONS= SLICE_ECO=1` | the earlier route of run R21: no repair at global routing, then the routed database's ECO (repair with the routed wires' parasitics, global routes for the changed nets only, every net routed again in detail along the global routes) |
-| `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views; `top-route` repairs setup and hold at global routing as the slice does (`TOP_SKIP_INCREMENTAL_REPAIR=1` leaves it out, as in run R28), and `top-finish` runs the threshold ECO before fill (`TOP_ECO = vt`, or 0) |
+| `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views; `top-route` repairs setup and hold at global routing as the slice does (`TOP_SKIP_INCREMENTAL_REPAIR=1` leaves it out, as in run R28), and `top-finish` runs the threshold ECO before fill (`TOP_ECO = vt`, or 0); the ECO, fill, finish and `top-abstract` time the slices by `ECO_SLICE_VIEWS`, the slice's final views unless set, where the stages before them use `SLICE_VIEWS` with `VIEW_STAGE` (run R42: `SLICE_VIEWS=build/flow/spe_slice/views_cts VIEW_STAGE=4_cts`) |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
 | `make check-physical` | the project's SLVT, channel, skew, flat timing and idle power checks, each first on its bad input |
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
@@ -146,12 +147,11 @@ the gates. In run R34 the top was rebuilt from its tree stage, whose repair
 now estimates signal wires at the routed figures of R33's long nets, with a
 trunk of its own for the timebase's clock. Every layout figure above, up
 to run R35, is of the RTL before the repairs of run R36 (below). The
-repaired RTL is laid out at both levels: the slice in runs R37 and R40,
-the top in runs R38, R39 and R41, routed on the slice's tree-stage views.
-The slice's sign-off run of R40 reads SIGNOFF FAIL (clock slew) with
-routing, ir, drc, lvs, slack and electrical open; the top's of R41, on the
-routed slice's views, reads SIGNOFF FAIL (lvs, the slices' untapped n-wells)
-with size, drc, slack, electrical and levels open.
+repaired RTL is laid out at both levels: the slice in runs R37, R40 and
+R42, the top in runs R38, R39, R41 and R42, routed on the slice's
+tree-stage views and repaired by its threshold ECO on the final ones. The
+slice's sign-off run of R42 reads SIGNOFF OPEN with routing, ir, drc, lvs,
+slack, clocks and electrical open, each on its pending row; the top's sign-off run of R42 had not ended when this was written.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -171,42 +171,40 @@ flow. The specification's freeze list gives each change.
 Open, each listed in `signoff/pending`:
 
 - The repaired RTL is not signed off at either level (row
-  `repaired_layout`). The slice (runs R37 and R40) was routed from R37's
-  tree stage, whose repair had taken 2 h 22 min, after the clock nets were
-  let onto M3 as well as M4 and M5: held to M4 and M5, every vertical clock
-  wire ran on M5, and over the clusters of clock gates and tree buffers
-  (the insert queue's gates at x = 33 to 37 um, a column of buffers at x =
-  124 um) M5 overflowed, 551 of the first global route's 560. With M3 open
-  to the clock (4.9% of the clock wire went there) the route had no
-  overflow. Its repair at global routing ended at setup -52.7 ps over 912
-  endpoints and hold -84.0 ps at a key memory's write data, where the setup
-  repair's faster cells most likely took the hold margin; the flow's report
-  after the incremental routes read -163.6 ps, on a BUFx3 that drives a
-  long net from a bank's read register (47.8 fF, 459 ps of slew), a weak
-  driver on a long net of the kind that R29 named. The detailed router
-  left 394 violations after 11 iterations (R27: 286), most of them in
-  clusters of clock cells, and the threshold ECO took setup from -181.6 to
-  -134.6 ps. Sign-off (R40): SIGNOFF FAIL on a clock slew of 131.3 ps at
-  TT against 60 ps at 1,277 register clock pins, new with this run and not
-  analysed; setup -134.6 ps at SS over 1,194 endpoints, hold -80.9 ps at FF
-  into bank 2's key memory's write data (52 endpoints), in both modes; 207
-  slew pins at SS; 387 routing violations, 60 LVS shorts and 139 n-wells
-  without a tap, 5 DRC rules; static drop 0.539% and 0.544% against 0.5%.
-  The slice's scan chains shift. The top (run R41) was routed from R39's
-  placement on the slice's tree-stage views, whose LEF equals the final
-  one (tree stage -128.3 ps, global routing -28.3 ps after repair, detailed
-  routing clean after 8 iterations, threshold ECO -72.3 to -49.0 ps setup
-  and hold -29.0 ps in the flow's final report, estimates on those views);
-  its views were written from its final database, the slices timed by their
-  tree-stage views. Its sign-off run (R41), with the slices timed by their
-  final views, reads SIGNOFF FAIL on lvs, 1,112 n-wells without a tap,
-  eight times the slice's 139, with size, drc, slack, electrical and levels
-  open: func setup -76.5 ps at SS from the slices' sev_valid into the event
-  unit and hold -22.6 ps at FF from the evt_ready input, margins that the
-  flow repaired on the tree-stage views, and in shift mode -3,017.5 ps at
-  SS from scan_en, whose net, timed since run R36's form of shift mode, the
-  design repair at placement buffered as a chain of some 150 buffers (6.0
-  ns); 252 of its 341 V1.S.3 markers lie in the top's own logic.
+  `repaired_layout`). The slice (runs R37, R40 and R42) was routed from
+  R37's tree stage with its clock nets free to use M3 as well as M4 and M5:
+  held to M4 and M5, M5 overflowed over the clusters of clock gates and tree
+  buffers, 551 of the first global route's 560; with M3 open the route had
+  no overflow. Its repair at global routing ended at -52.7 ps, the detailed
+  router left 394 violations after 11 iterations, most of them in clusters
+  of clock cells, and the threshold ECO took setup from -181.6 to -134.6 ps.
+  Its sign-off run (R42) reads SIGNOFF OPEN, every open item on its pending
+  row: setup -134.6 ps at SS over 1,194 endpoints; hold -80.9 ps at FF into
+  bank 2's key memory's write data, whose clock passes a clock balance
+  BUFx2 at 158.3 ps; a clock slew of 131.3 ps at TT against 60 ps at 1,277
+  register clock pins; 207 slew pins at SS; 387 routing violations, 60 LVS
+  shorts, 5 DRC rules; static drop 0.540% and 0.550% against 0.5%. R40's
+  139 n-wells without a tap, cut by the strap keep-outs that global
+  placement sets over the M5 supply pairs, are tapped since the fill stage
+  puts fillers under the keep-outs (R42). The clock slew has the same
+  origin: the tree builder merged the keep-outs with the memories into
+  obstructions over the register band and set the write queue's leaf
+  buffers 26 to 76 um from their registers; built without obstruction
+  awareness, a tree from R37's placement had no pin over 60 ps on estimates
+  (R43), not yet routed. The slice's scan chains shift (R40). The top
+  (runs R41 and R42) was placed, given its tree and routed on the slice's
+  tree-stage views, whose LEF equals the final one (detailed routing clean
+  after 8 iterations), and its threshold ECO, finish and views ran on the
+  slice's final views (R42: -81.5 to -77.3 ps). Its sign-off run of R42 had not ended when this was written; its timing items read setup -77.3 ps at SS over 99 endpoints and hold -22.6 ps at FF, and LVS passes. Its scan enable
+  net, timed since run R36's form of shift mode, was buffered by the
+  design repair at placement as a chain of some 150 buffers (6.0 ns, -3,017.5
+  ps at SS in R41's sign-off); the flow now builds it as a tree by location
+  before that repair, which on R41's placement gave +2,355 ps (R44, an
+  estimate at placement). Runs R40 to R42 ran at commits 702f2e8 (the
+  slice's route), 4eef488 (the top's route), a20c0a4 (the top's ECO) and
+  c157906 (the slice's fill, the top's finish and views); from
+  commit ca19a2b on, a build starts the slice again from its tree stage, and
+  from 79b756b both levels from placement and the top from synthesis.
 
 - On the RTL before the repairs of run R36, the slice's routed timing
   missed in six attempts, each on a different cause: the routed ECO with a reroute of every net (R21: -374 ps
@@ -232,8 +230,8 @@ Open, each listed in `signoff/pending`:
   from 53 to 3, but the spacing spread the insert queue's gated clock cells
   to the pairs at x = 38.8 and 44.5 um (58 and 66 markers, from 4 and 13),
   and total overflow rose from 64 to 438, so the run was stopped before
-  detailed routing. The blockage is kept for the next run, the wider
-  spacing is not (branch slice-strap-keepout). An estimate of the routed wire figures
+  detailed routing. The blockage is kept, the wider spacing is not
+  (branch slice-strap-keepout). An estimate of the routed wire figures
   in the slice's tree-stage repair, as the top's, began at -337.9 ps and
   stood at -152.8 ps after 2,540 iterations (55 minutes), and was stopped.
   Static drop is 0.66% and 0.67% against 0.5%.
