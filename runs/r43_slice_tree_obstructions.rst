@@ -88,7 +88,14 @@ Against R37's tree stage:
    R43  worst slack max -91.88     (1,597 endpoints)
    R43  worst slack min -82.01
 
-The setup repair took 2 h 21 min at 4 threads; the stage had not ended when this was written.
+The stage took 3 h 00 min at 4 threads (R37: 2 h 22 min at 8), 2 h 21
+min of it in the setup repair, which inserted 162 buffers; the hold
+repair inserted 1,291 hold buffers for 977 endpoints. It ended at setup
+-2.20 ps and hold +8.17 ps (R37: -3.00 and +8.69 ps) and a design area of
+15,187 um2. Measured at TT on placement estimates with the script of
+section 2, the tree stage's database has no register clock pin over 60 ps
+of slew, the worst 29.7 ps, against 1,305 over and 111.4 ps on R37's;
+the eight memory clock pins read 77.9 to 78.5 ps, as in R37.
 
 5. What was not run
 ===================

@@ -34,7 +34,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | R36 (`signoff --only mutants`) |
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
-| Slice timing after the clock tree | 0 | setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R27 |
+| Slice timing after the clock tree | 0 | repaired RTL: setup -2.20 ps after repair of the worst tenth, hold +8.17 ps with 1,291 hold buffers, no register clock pin over 60 ps of slew (R43, the tree built without obstruction awareness; R37: -3.00 ps, +8.69 ps, 1,305 pins over). Before the repairs: setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R43, R37, R27 |
 | Slice timing, routed, extracted (`signoff`) | 0 | repaired RTL, threshold ECO on the routed slice: setup -134.6 ps at SS (1,194 endpoints, 60.4 ns), from the write queue's head into bank 3's key memory's write data; hold -80.9 ps at FF, -67.5 ps at TT, -42.8 ps at SS into bank 2's key memory's write data (52, 4 and 3 endpoints), the same in shift mode (R40). Before the repairs: threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R40, R29, R27, R25, R21 |
 | Slice ECO on the routed database | 0 | repaired RTL: -181.6 to -134.6 ps at SS, 1,427 cells swapped, hold -80.9 ps left (R40). Before the repairs: the threshold ECO (cells to another threshold of the same footprint, every wire kept): -143.9 to -69.5 ps at SS, 1,301 cells swapped, SLVT 21.05% (R29). Earlier: setup -16.4 ps, hold +10.0 ps after repair on estimates from -340.2 ps and -79.8 ps routed, and routing every net again gave -373.7 ps (R21; R15 and R18 alike); keeping the other nets' guides, the reroute stood at 5,262 violations after iteration 9 (R24, cut off); repair at global routing missed on packed pins (R25) and reached -143.9 ps with the pins spread (R27); six attempts missed, the sixth stopped in its tree stage (`signoff/pending`, slice_eco) | R40, R29, R21, R24, R25, R27 |
 | Slice routing | no overflow, no violation | repaired RTL with the clock on M3 to M5: global overflow 0 (560 with the clock on M4 and M5, R37), 394 violations after 11 iterations, 387 at sign-off, most in clusters of clock cells (R40). Before the repairs: pins spread: global overflow 64 and 286 violations after 11 iterations, 273 at sign-off (R27); packed pins: 83 and 8,437 (R25); first route without repair 129 and 190 (R21); first outline 1,247 and 2,849 (R13) | R40, R37, R27, R25, R21 |
@@ -190,8 +190,9 @@ Open, each listed in `signoff/pending`:
   origin: the tree builder merged the keep-outs with the memories into
   obstructions over the register band and set the write queue's leaf
   buffers 26 to 76 um from their registers; built without obstruction
-  awareness, a tree from R37's placement had no pin over 60 ps on estimates
-  (R43), not yet routed. The slice's scan chains shift (R40). The top
+  awareness, the tree stage from R37's placement has no register clock pin
+  over 60 ps on placement estimates, worst 29.7 ps against 111.4 ps (R43,
+  at -2.20 ps setup after its repair), not yet routed. The slice's scan chains shift (R40). The top
   (runs R41 and R42) was placed, given its tree and routed on the slice's
   tree-stage views, whose LEF equals the final one (detailed routing clean
   after 8 iterations), and its threshold ECO, finish and views ran on the
