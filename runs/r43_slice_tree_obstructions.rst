@@ -97,10 +97,24 @@ section 2, the tree stage's database has no register clock pin over 60 ps
 of slew, the worst 29.7 ps, against 1,305 over and 111.4 ps on R37's;
 the eight memory clock pins read 77.9 to 78.5 ps, as in R37.
 
+``make slice-route`` followed at 6 threads. Its first global route (10
+min 46 s) had no overflow, demand 41.22% and 756,973 um of wire (R40 on
+R37's tree: 0, 42.38% and 778,912 um):
+
+.. code-block:: text
+
+   Total          2678761       1104266           41.22%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 756973 um
+
+Its setup repair on the global route's parasitics began at -59.8 ps over
+1,205 endpoints, where R40's had begun at -186.1 ps.
+
 5. What was not run
 ===================
 
-Routing, the threshold ECO and sign-off of a slice with this tree. The
+The repair at global routing, detailed routing, the threshold ECO and
+sign-off of a slice with this tree: the route stage was running when this
+was written. The
 memory clock pins read 77 to 80 ps at TT, each behind a clock balance
 BUFx2_ASAP7_75t_L (flow/clock_balance.tcl delays each memory at its clock
 pin) with 25 fF of load; they are outside the register pins that sign-off

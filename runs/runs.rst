@@ -61,7 +61,7 @@ R40    spe_slice   GDS, sign-off run   -134.6    -60,360   -80.9     0         3
 R41    spe         GDS, sign-off run   -76.5     -4,033    -22.6     478       0       245,644   r41_top_repaired_route.rst
 R42    spe_slice   fill, sign-off run  -134.6    -60,360   -80.9     0         387     8,275     r42_strap_fill_final_views.rst
 R42    spe         ECO, sign-off run   -77.3     -3,339    -22.6     478       0       245,644   r42_strap_fill_final_views.rst
-R43    spe_slice   clock tree          -2.20     \-        +8.17     \-        \-      15,187    r43_slice_tree_obstructions.rst
+R43    spe_slice   global routing      -2.20     \-        +8.17     0         \-      15,187    r43_slice_tree_obstructions.rst
 R44    spe         detailed placement  +4.29     0         \-        \-        \-      \-        r44_top_scan_enable_tree.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
@@ -142,5 +142,5 @@ route, its DRC the router's count after its last iteration and its area the
 flow's design area with the slices. R42's are the sign-off command's on the
 same wires as R40 and R41, the top's after its threshold ECO on the final
 slice views. R43's are the flow's after the tree stage's repair on
-placement estimates; R44's the placed estimate with ideal clocks, on the
+placement estimates, its overflow that of the first global route; R44's the placed estimate with ideal clocks, on the
 slice's tree-stage views.

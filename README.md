@@ -192,7 +192,9 @@ Open, each listed in `signoff/pending`:
   buffers 26 to 76 um from their registers; built without obstruction
   awareness, the tree stage from R37's placement has no register clock pin
   over 60 ps on placement estimates, worst 29.7 ps against 111.4 ps (R43,
-  at -2.20 ps setup after its repair), not yet routed. The slice's scan chains shift (R40). The top
+  at -2.20 ps setup after its repair; its first global route had no
+  overflow, and the repair on it began at -59.8 ps against R40's -186.1
+  ps), not yet routed in detail. The slice's scan chains shift (R40). The top
   (runs R41 and R42) was placed, given its tree and routed on the slice's
   tree-stage views, whose LEF equals the final one (detailed routing clean
   after 8 iterations), and its threshold ECO, finish and views ran on the
