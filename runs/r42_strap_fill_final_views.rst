@@ -102,7 +102,28 @@ and 53 slew pins.
 5. Top sign-off
 ===============
 
-The run (``-j 8``) had not ended when this was written. Its timing items read setup -77.3 ps at SS over 99 endpoints (3.34 ns) from slices[0]'s sev_valid into u_events.capture_q[115], hold -22.6 ps at FF at evt_ready (55 endpoints), shift setup -3,017.5 ps from scan_en, 53 slew pins at SS; LVS passes, every n-well tapped; routing, IR drop (static), equivalence, the RTL comparison, gate-level runs, power and mutants pass.
+The run (``-j 8``, 1 h 54 min, the slice's report of this run beside it)
+ended ``SIGNOFF OPEN spe (not signed off): 23 passed; open: size, drc,
+slack, electrical, levels``, every open item on its pending row and none
+failing. The table below gives what moved from R41.
+
+=============  ===============================  ===============================
+Check          R41                              R42
+=============  ===============================  ===============================
+lvs            FAIL: 1,112 n-wells without a    pass: every n-well tapped, no
+               tap                              short, 0 of 77,707 nets open
+func setup SS  -76.5 ps, 118 endpoints,         -77.3 ps, 99 endpoints, 3.34 ns
+               4.03 ns
+levels         OPEN: the slice's R40 run FAIL   OPEN: the slice's R42 run OPEN
+=============  ===============================  ===============================
+
+The rest reads as in R41: from slices[0]'s sev_valid into
+u_events.capture_q[115] at SS, scan_out[12] -30.6 ps; hold -22.6 ps at FF
+(55 endpoints), -18.5 ps at TT and -16.1 ps at SS at evt_ready; shift setup
+-3,017.5 ps at SS and -948.7 ps at TT from scan_en; 53, 5 and 2 slew pins
+at SS, TT and FF; DRC 6 rules and 388 markers; 62,930 logic cells; IR drop
+1.68% on VDD and 1.79% on VSS; power 391 mW. The hold item at evt_ready
+kept its figure to the tenth of a ps, so the ECO's hold swaps lay elsewhere.
 
 6. What was not run
 ===================

@@ -13,7 +13,7 @@ spe,exceptions,14
 spe,hold_slack_ns,-0.022578
 spe,max_delays_ns,1
 spe,period_ns,1
-spe,power_mw,391.053
+spe,power_mw,391.05
 spe,setup_slack_ns,-3.01749
 spe,synth_cells,67793
 spe,timed_endpoints,58052

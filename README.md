@@ -51,11 +51,11 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Four-state reset simulation | no unknown control output | pass on both synthesized netlists of the repaired RTL (20 and 7 outputs), each check also failing on its unknown input (R41); the RTL is not readable by Icarus | `make reset-sim` |
 | SLVT share of logic cells | at most 32% | 21.05% in the routed slice after its threshold ECO (R29; R27: 18.30%), 18.85% at the routed top after its own (R34; R33: 19.04%) | R29, R34 |
 | Top routing | no overflow, no violation | repaired RTL on the slice's tree-stage views: global overflow 478, the detailed router clean after iteration 7, sign-off's routing check passes (R41). Before the repairs: global routing total overflow 624; the detailed router clean after iteration 7, and sign-off's routing check passes (R34; R33: 657, clean after iteration 4). R32: with the bound raised to 10 iterations, R31's route went clean after iteration 7 (R31: 1 violation after iterations 5 and 6, where the bound of 6 stopped it) | R41, R33, R32 |
-| Top timing, routed, extracted (`signoff`) | 0 | repaired RTL, repaired on the slice's tree-stage views and timed on its final views: setup -76.5 ps at SS over 118 endpoints (4.03 ns), the slices' sev_valid into the event unit, met at TT and FF; hold -22.6 ps at FF, -18.5 ps at TT, -16.1 ps at SS from the evt_ready input (55, 10, 9 endpoints); shift mode -3,017.5 ps at SS on the scan enable net's chain of buffers; 53 slew pins at SS (R41). Before the repairs: with the tree stage's repair on routed wire figures: setup -24.8 ps at SS over 28 endpoints (0.23 ns), the steering unit's request rows into slices 7 and 3, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF from the intake's register into the delay line's (5 endpoints), the descriptor inputs met; 107 slew pins at SS (R34). R33: -40.4 ps over 68 endpoints, hold -12.4 ps at FF at din_data[11], 75 slew pins; R31 and R32: -106.9 ps over 74 endpoints at the delay line's gate enable | R41, R34, R33, R31 |
+| Top timing, routed, extracted (`signoff`) | 0 | repaired RTL, routed on the slice's tree-stage views, threshold ECO on its final views: setup -77.3 ps at SS over 99 endpoints (3.34 ns), the slices' sev_valid into the event unit, met at TT and FF; hold -22.6 ps at FF, -18.5 ps at TT, -16.1 ps at SS from the evt_ready input (55, 10, 9 endpoints); shift mode -3,017.5 ps at SS on the scan enable net's chain of buffers, which the flow now builds as a tree (R44: +2,355 ps at placement, estimate); 53 slew pins at SS (R42; R41 before the ECO on the final views: -76.5 ps over 118 endpoints). Before the repairs: with the tree stage's repair on routed wire figures: setup -24.8 ps at SS over 28 endpoints (0.23 ns), the steering unit's request rows into slices 7 and 3, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF from the intake's register into the delay line's (5 endpoints), the descriptor inputs met; 107 slew pins at SS (R34). R33: -40.4 ps over 68 endpoints, hold -12.4 ps at FF at din_data[11], 75 slew pins; R31 and R32: -106.9 ps over 74 endpoints at the delay line's gate enable | R42, R41, R34, R33, R31 |
 | Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 44 of 42,029 RTL compare points rest on 20,000 random cycles, not on a proof (R41; before the repairs 19 of 41,755) | R41, R30, R28, R23 |
-| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.68% VDD, 1.79% VSS (R41). Before the repairs: 1.95% VDD, 2.20% VSS with two M9 straps of each rail under every pad (R34; R33: 1.87%, 2.17%; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R41, R34, R33 |
-| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 6 rules (388 markers), 252 of the 341 V1.S.3 markers in the top's own logic, the others inside slices; LVS fails on 1,112 n-wells without a tap, eight times the slice's 139 (R41). Before the repairs: 8 rules (452 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R34; R33: 461 markers) | R41, R34 |
-| Top sign-off run, whole | SIGNOFF PASS | R41: SIGNOFF FAIL on lvs (the slices' n-wells); open size, drc, slack, electrical, levels; 22 checks pass (1 h 38 min). Before the repairs, R34: SIGNOFF FAIL only on a pending row that no longer matched, the timebase's clock slew, whose items all pass now (the row is removed); open size, drc, slack, electrical, levels; 23 checks pass (90 minutes). R33: SIGNOFF OPEN, open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails | R41, R34, R33 |
+| Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.68% VDD, 1.79% VSS (R41, R42). Before the repairs: 1.95% VDD, 2.20% VSS with two M9 straps of each rail under every pad (R34; R33: 1.87%, 2.17%; R32: 1.84% VDD, 2.05% VSS; R31's 1.55% counted no slice run; R19: VSS 2.86%) | R41, R34, R33 |
+| Top DRC and LVS (`signoff`) | no error beyond a stock block's | 6 rules (388 markers), 252 of the 341 V1.S.3 markers in the top's own logic, the others inside slices; LVS passes, every n-well tapped (R42; R41: 1,112 n-wells without a tap, the slice's 139 eight times). Before the repairs: 8 rules (452 markers), the rules that the slice breaks in its own run; LVS passes at the top's level (R34; R33: 461 markers) | R42, R41, R34 |
+| Top sign-off run, whole | SIGNOFF PASS | R42: SIGNOFF OPEN, open size, drc, slack, electrical, levels; 23 checks pass and none fails (1 h 54 min). R41: SIGNOFF FAIL on lvs (the slices' n-wells). Before the repairs, R34: SIGNOFF FAIL only on a pending row that no longer matched, the timebase's clock slew, whose items all pass now (the row is removed); open size, drc, slack, electrical, levels; 23 checks pass (90 minutes). R33: SIGNOFF OPEN, open size, drc, slack, clocks, electrical, levels; 23 checks pass and none fails | R42, R41, R34, R33 |
 | Clock skew through the hierarchy | at most 100 ps | 109.1 ps at SS, fail (R34; top registers 1,093.7 to 1,149.6 ps, spread 55.8 ps; slice registers 1,065.0 to 1,174.1 ps, a slice alone 81.1 ps, the slice columns' means 1,100.3 to 1,128.3 ps); 88.0 ps at FF, pass. R33: 99.3 ps and 78.7 ps, both passing; R31 and R32: 114.6 ps and 78.9 ps | R34, `make check-skew` |
 | Flat timing across the hierarchy | 0 | setup -136.9 ps at SS (the steering unit's request sequence bit req_seq[0] into slices 7 and 3), top to slice 346 endpoints; hold -6.7 ps at FF from the intake's register into the delay line's (13 endpoints), top to slice +55.8 ps, slice to top +8.0 ps (R34). R33: -292.8 ps at SS over 430 top-to-slice endpoints, hold -14.7 ps at FF at the descriptor inputs | R34, `make check-flat-timing` |
 | Idle power against full load, standard cells | at most 15% | 40.85% (R31: 70.6 of 172.9 mW, 35.2 mW of it in the clock; R30: 40.85%; R19: 39.6%); the check's run on R33 had not ended when this was written | R31, `make check-idle-power` |
@@ -151,7 +151,8 @@ repaired RTL is laid out at both levels: the slice in runs R37, R40 and
 R42, the top in runs R38, R39, R41 and R42, routed on the slice's
 tree-stage views and repaired by its threshold ECO on the final ones. The
 slice's sign-off run of R42 reads SIGNOFF OPEN with routing, ir, drc, lvs,
-slack, clocks and electrical open, each on its pending row; the top's sign-off run of R42 had not ended when this was written.
+slack, clocks and electrical open, each on its pending row; the top's of R42 reads SIGNOFF OPEN with size, drc,
+slack, electrical and levels open, 23 checks passing.
 
 The RTL is frozen at commit 043a9ee (specification, RTL freeze); later
 changes need a reason from a report, a review finding or a failing test.
@@ -198,10 +199,15 @@ Open, each listed in `signoff/pending`:
   (runs R41 and R42) was placed, given its tree and routed on the slice's
   tree-stage views, whose LEF equals the final one (detailed routing clean
   after 8 iterations), and its threshold ECO, finish and views ran on the
-  slice's final views (R42: -81.5 to -77.3 ps). Its sign-off run of R42 had not ended when this was written; its timing items read setup -77.3 ps at SS over 99 endpoints and hold -22.6 ps at FF, and LVS passes. Its scan enable
+  slice's final views (R42: -81.5 to -77.3 ps). Its sign-off run (R42) reads SIGNOFF OPEN, 23 checks passing and
+  size, drc, slack, electrical and levels open, each on its pending row:
+  LVS passes now, setup -77.3 ps at SS over 99 endpoints from the slices'
+  sev_valid into the event unit, hold -22.6 ps at FF from the evt_ready
+  input, 53 slew pins at SS, 6 DRC rules (252 of the 341 V1.S.3 markers in
+  its own logic). Its scan enable
   net, timed since run R36's form of shift mode, was buffered by the
   design repair at placement as a chain of some 150 buffers (6.0 ns, -3,017.5
-  ps at SS in R41's sign-off); the flow now builds it as a tree by location
+  ps at SS in the sign-off runs of R41 and R42); the flow now builds it as a tree by location
   before that repair, which on R41's placement gave +2,355 ps (R44, an
   estimate at placement). Runs R40 to R42 ran at commits 702f2e8 (the
   slice's route), 4eef488 (the top's route), a20c0a4 (the top's ECO) and
