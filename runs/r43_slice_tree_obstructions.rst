@@ -107,14 +107,15 @@ R37's tree: 0, 42.38% and 778,912 um):
    [INFO GRT-0018] Total wirelength: 756973 um
 
 Its setup repair on the global route's parasitics began at -59.8 ps over
-1,205 endpoints, where R40's had begun at -186.1 ps.
+1,205 endpoints, where R40's had begun at -186.1 ps. It stood at -36.8
+ps after 40 iterations in 40 minutes, and the run was stopped there,
+since its route could not end within the working session.
 
 5. What was not run
 ===================
 
 The repair at global routing, detailed routing, the threshold ECO and
-sign-off of a slice with this tree: the route stage was running when this
-was written. The
+sign-off of a slice with this tree. The
 memory clock pins read 77 to 80 ps at TT, each behind a clock balance
 BUFx2_ASAP7_75t_L (flow/clock_balance.tcl delays each memory at its clock
 pin) with 25 fF of load; they are outside the register pins that sign-off
