@@ -165,7 +165,8 @@ Bits            Field        Meaning
 ==============  ===========  ====================================================
 
 Bits ``[31:0]`` of the CONFIG result carry the value read, and for a write the
-register's value after it. They are 0 for any access to a write-only register
+register's value after it, except that a ``SYNACK`` write returns bits
+``[31:20]`` as written. They are 0 for any access to a write-only register
 or an unknown address, and for a write to a read-only register.
 
 5. Result output
@@ -499,7 +500,7 @@ Addr     Name                 Access  Reset           Fields
 
 Writes to read-only registers change nothing. A read of ``EPOCH_LENGTH``,
 ``MSS_TABLE0`` to ``3`` or ``SYNACK`` returns the last value written, staged or
-not. Every write of ``SYNACK`` while a valid key exists sets ``STATUS[1]``, and
+not, of ``SYNACK`` bits ``[19:0]`` and 0 above them. Every write of ``SYNACK`` while a valid key exists sets ``STATUS[1]``, and
 its reply window acts at once. A client SYN accepted before a ``STATUS`` read
 gets a cookie of the epoch read or an earlier one, and one accepted after it
 that epoch or a later one. ``STATUS[2]`` shows the admissions of the descriptors

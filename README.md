@@ -4,8 +4,8 @@ The SYN-proxy engine (`spe`) sits between the parser and the packet editor of
 one 400G port of a DDoS scrubbing ASIC. It takes one 224-bit TCP header
 descriptor per core cycle, answers client SYNs with SipHash-1-3 SYN cookies,
 admits clients that return a valid cookie, and splices admitted connections to
-their servers by rewriting sequence and acknowledgement numbers, the server's
-window and the TCP checksum. Every descriptor leaves in order on a 240-bit
+their servers by rewriting sequence and acknowledgement numbers, the windows
+and the TCP checksum. Every descriptor leaves in order on a 240-bit
 output with a verdict. Admitted flows are kept in eight flow-table slices
 (`spe_slice`), each a two-choice cuckoo table of 1,024 flows in four banks of
 ASAP7 fakeram macros (64 macros in all). Flows that the table cannot keep, and
@@ -26,7 +26,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 in each of 40 windows, with 84% of the descriptors looking up a flow among up to 2,000 connections, on 8 and on 6 slices (R36; before the slices' write reserve was mended, 995 and 992) | R36 |
+| Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 in each of 40 windows, with 84% of the descriptors looking up a flow among up to 2,000 connections, on 8 and on 6 slices (R36) | R36 |
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
 | Bench runs passing on the RTL | all | 16 of 16 bench items; 12 of 12 runs with six slices (`make bench-slices`) | R36 (`signoff`) |
 | Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,304 lines, 463 of 464 branches) | R36 (`signoff --only coverage`) |
