@@ -574,12 +574,18 @@ so-idle-power: so-flat-timing
 # supply checks in both modes and the floorplan check on that database.
 CI_DB = $(SLICE)/3_3_place_gp.odb
 
-.PHONY: ci
-ci: $(CI_DB)
+.PHONY: ci ci-func ci-shift ci-floorplan
+ci: ci-func ci-shift ci-floorplan
+
+ci-func: $(CI_DB)
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_func \
 	  CHECK_MODE=func CHECK_DB=$(CI_DB) run
+
+ci-shift: $(CI_DB)
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_shift \
 	  CHECK_MODE=shift CHECK_DB=$(CI_DB) run
+
+ci-floorplan: $(CI_DB)
 	$(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB)
 
 # ============================================================================
@@ -590,11 +596,12 @@ ci: $(CI_DB)
 LEVEL      ?= spe_slice
 CHECK_DB   ?= $(BUILD)/$(LEVEL)/results/3_place.odb
 CHECK_EDIT ?=
+CHECK_LOG  ?= check_floorplan
 
 .PHONY: check-floorplan
 check-floorplan:
 	$($(if $(filter spe,$(LEVEL)),TOP_FLOW,SLICE_FLOW)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB)) \
+	  RUN_LOG_NAME_STEM=$(CHECK_LOG) CHECK_DB=$(abspath $(CHECK_DB)) \
 	  CHECK_EDIT=$(if $(CHECK_EDIT),$(abspath $(CHECK_EDIT))) run
 
 # ============================================================================
@@ -760,30 +767,42 @@ picture-top: $(TOP)/6_final.odb
 # ============================================================================
 # Test command
 # ============================================================================
-# The function checks and the flow run side by side, each on its own cores.
-# The floorplan check must fail on the rotated SRAM of tests/cases.
-.PHONY: test test-function test-flow
+# The function checks, the slice's flow with its checks and the top's
+# synthesis run side by side. The top is synthesized against the views of
+# the slice's floorplan, so that it need not wait for the slice's placement.
+# Each check on a bad input from tests/cases must fail.
+.PHONY: test test-function test-flow ci-floorplan-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early
 test:
-	$(MAKE) --no-print-directory -j2 test-function test-flow
+	$(MAKE) --no-print-directory -j8 test-function test-flow
 
 test-function:
 	python3 -m pytest -q model
 	signoff run signoff/spe.toml --only lock,design,bench,coverage,mutants -j 6
 
 test-flow:
-	$(MAKE) --no-print-directory ci
-	if $(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB) \
+	$(MAKE) --no-print-directory ci ci-floorplan-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early \
+	  VIEW_STAGE=2_floorplan
+
+ci-floorplan-bad: $(CI_DB)
+	if $(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB) CHECK_LOG=check_floorplan_bad \
 	  CHECK_EDIT=tests/cases/floorplan_rotated_sram.tcl > $(BUILD)/bad_floorplan.log 2>&1; then \
 	  echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	grep "FLOORPLAN orientation   FAIL" $(BUILD)/bad_floorplan.log
+
+ci-shift-bad: $(CI_DB)
 	if $(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_shift_bad CHECK_MODE=shift \
 	  CHECK_DB=$(CI_DB) CHECK_SDC=$(CURDIR)/tests/cases/shift_case_at_port.sdc run > $(BUILD)/bad_ci_shift.log 2>&1; then \
 	  echo "the shift check passed scan enable held at the port"; exit 1; fi
 	grep "CI scan_enable  FAIL" $(BUILD)/bad_ci_shift.log
+
+ci-sdc: $(SLICE)/2_floorplan.odb
 	if tclsh scripts/sdc_exceptions.tcl tests/cases/sdc_exception_broadened.sdc > $(BUILD)/bad_sdc_exceptions.log; then \
 	  echo "the exception check passed an exception without endpoints"; exit 1; fi
 	grep "SDC exceptions  FAIL  2 of 3" $(BUILD)/bad_sdc_exceptions.log
 	tclsh scripts/sdc_exceptions.tcl $(SLICE)/2_floorplan.sdc
+
+ci-slice-early: $(CI_DB)
 	signoff run signoff/spe_slice.toml --early $(CI_DB) -j 4
-	$(MAKE) --no-print-directory top-synth VIEW_STAGE=3_3_place_gp
+
+ci-top-early: $(TOP)/1_synth.v
 	signoff run signoff/spe.toml --early $(TOP)/1_synth.v -j 4
