@@ -75,12 +75,12 @@ must fail, the check that every timing
 exception of a written constraint file keeps its endpoints
 (`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
 slice's floorplan constraints, and `signoff run --early` on the placed
-slice and the synthesized top. CI calls it through `.ci/run`, which
-installs Tcl if `tclsh` is missing. From a clean checkout of commit
-79b756b it took 39 minutes on a machine busy with a sign-off run and a
-layout run, 18 of them in the mutant check, beside the slice's flow to
-global placement and the top's synthesis (37 minutes at commit 702f2e8),
-which outruns the 20 minutes aimed at for CI.
+slice and on the top, synthesized against the slice's floorplan views.
+These run side by side as make targets of their own. CI calls the command
+through `.ci/run`, which installs Tcl if `tclsh` is missing. From a clean
+checkout of commit 0c5a9f3 it took 21 minutes (1,276 s) on a machine busy with two layout
+runs, 16 of them in the mutant check, and the slice's flow to global
+placement ended last (39 minutes before the checks ran side by side).
 
 ## Tools
 
