@@ -1,0 +1,83 @@
+.. ----------------------------------------------------------------------------
+.. r45_slice_route_tree.rst: record of the slice's route on run R43's tree
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+R45: the slice routed on the tree built without obstruction awareness
+=====================================================================
+
+1. What was run
+===============
+
+``make slice-route NUM_CORES=8`` at commit 1f99655, in a build copied from
+run R43's, whose tree stage is the one that the commit's settings give. The
+commit's placement script (the scan enable tree, which the slice leaves
+off) redid the placement's last steps first: ``3_place.odb`` came out byte
+for byte as R43's (sha256 245931e9), so the tree stage stood and the
+run went on from R43's tree-stage database. The route stage repeated
+R43's first global route and the start of its repair exactly.
+
+2. Global routing and its repair
+================================
+
+The stage took 3 h 17 min, 2 h 52 min of it in the repair. The first
+global route (9 min 11 s) left no overflow:
+
+.. code-block:: text
+
+   Total          2678761       1104266           41.22%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 756973 um
+
+The setup repair, bounded at 300 iterations, began at -59.8 ps over 1,205
+endpoints and ended at -0.97 ps with one endpoint failing, an event queue
+entry's data register; it inserted 186 buffers and changed 617 cells, 588
+of them to a faster threshold voltage. The hold repair found 40 endpoints
+and ended at -7.4 ps within its 10 ps margin, at a scan input of a bank's
+entry register. Against run R40, the same stage on R37's tree:
+
+=============================  =================  =================
+Global route stage             R40                R45
+=============================  =================  =================
+Overflow, first route          0                  0
+Wire length (um)               778,912            756,973
+Setup, repair start (ps)       -186.1, 1,621 ep   -59.8, 1,205 ep
+Setup, repair end (ps)         -52.7, 912 ep      -0.97, 1 ep
+Hold, repair start (ps)        -87.8              -9.1
+Hold, repair end (ps)          -84.0              -7.4
+Worst hold endpoint            bank 2 key memory  bank 1 entry SI
+=============================  =================  =================
+
+R40's hold repair stalled at its worst endpoint, the write data of bank
+2's key memory, whose setup was failing as well.
+
+3. The memories' clock
+======================
+
+Sign-off of runs R40 and R42 read its worst hold path at FF into bank 2's
+key memory (-80.9 ps), whose clock buffer from the balance step
+(clock_balance_814599, a BUFx2_ASAP7_75t_L 2.2 um from the memory's clock
+pin) took 158.3 ps for 25.2 fF. On R42's routed database, extracted with
+the platform's rules in an own session, the buffer's input had a slew of
+307 ps at FF: its input net, the leaf net clknet_leaf_0 of the memories'
+subtree, is driven from x = 72 um and reaches balance buffers at x = 33.5
+and 108.3 um, and its route runs 281 um (M4 100 um, M5 167 um) for a span
+of 75 um. The memories stand along the slice's north edge (y = 78.5 to
+162.5 um) with their clock pins at y = 162.1 um, so a wire between two
+banks' pins crosses memories, which block M1 to M4; the slice routes up
+to M5 and clocks on M3 to M5, so the wire turns down the channels between
+the memories and back.
+
+The tree stage's estimate did not show it: at FF the same path read
++10.7 ps of hold, the buffer's delay 40 ps. R43's tree has the same
+memory subtree (the leaf net at x = 72 um with the same three loads), so
+this route is expected to keep the miss. A fix feeds each bank's two
+memories, whose clock pins face the same channel, from a buffer in that
+channel, so that no memory clock net crosses a memory; it changes the
+tree stage and was not made in this run.
+
+4. What was not run
+===================
+
+Detailed routing started after the stage, at 8 threads beside the top's
+route of run R46; its outcome, the threshold ECO, fill and sign-off of
+this slice are not in this record.

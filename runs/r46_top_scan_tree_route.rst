@@ -1,0 +1,60 @@
+.. ----------------------------------------------------------------------------
+.. r46_top_scan_tree_route.rst: record of the top rebuilt with its scan tree
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+R46: the top rebuilt with its scan enable tree, on R43's tree views
+=====================================================================
+
+1. What was run
+===============
+
+The top from synthesis through global routing and into detailed routing,
+``make build/flow/spe/results/5_2_route_drt.odb`` at 7 threads and commit
+1f99655, with ``VIEW_STAGE=4_cts`` and ``SLICE_VIEWS`` set to the views of
+run R43's tree-stage database (the slice of run R45), beside R45's route
+at 8 threads. Synthesis, floorplan and placement ran again because the
+top's settings now build the scan enable net as a tree (run R44).
+
+2. Flow figures
+===============
+
+Placement built the scan enable tree with 301 buffers (R44: 311 on the
+views of R37's tree). Tree stage (30 min 21 s): 32 bands of 23.6 um and
+73 nets for the tree builder, 166 tap and trunk buffers, reference
+1,034.7 ps with the slice's latency of 446.2 ps in its view, register tap
+medians 1,028.3 to 1,062.7 ps; the estimate after the stage read setup
+-123.9 ps and hold -24.7 ps.
+
+Global routing (1 h 33 min) left a total overflow of 415 (M2 174, M4 198,
+M6 43), against 478 in run R41:
+
+.. code-block:: text
+
+   Total         13786659       2041878           14.81%             7 /  0 / 415
+   [INFO GRT-0018] Total wirelength: 1357152 um
+
+Its setup repair began at -125.6 ps over 387 endpoints and ended at -38.0
+ps over 70, at the event unit's capture register; the hold repair, with
+the clk inputs' minimum delays 30 ps lower, began at -41.4 ps over 1,484
+endpoints and ended at -22.9 ps (with the lowered delays) at the event
+unit's data register, behind evt_ready.
+
+=============================  =================  =================
+Top, global route stage        R41                R46
+=============================  =================  =================
+Slice views                    R37 tree stage     R43 tree stage
+Scan enable net                chain, 1,297 bufs  tree, 301 bufs
+Tree stage setup / hold (ps)   -128.3 / -24.9     -123.9 / -24.7
+Overflow                       478                415
+Setup repair (ps)              -144.9 to -28.3    -125.6 to -38.0
+Hold repair, lowered (ps)      -45.8 to -16.8     -41.4 to -22.9
+=============================  =================  =================
+
+3. What was not run
+===================
+
+The outcome of detailed routing, the threshold ECO on the final views of
+the slice of R45 (which do not exist yet), fill, the top's views and
+sign-off, so the shift-mode figure of R44 is still an estimate at
+placement.

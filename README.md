@@ -193,9 +193,13 @@ Open, each listed in `signoff/pending`:
   buffers 26 to 76 um from their registers; built without obstruction
   awareness, the tree stage from R37's placement has no register clock pin
   over 60 ps on placement estimates, worst 29.7 ps against 111.4 ps (R43,
-  at -2.20 ps setup after its repair; its first global route had no
-  overflow, and the repair on it began at -59.8 ps against R40's -186.1
-  ps), not yet routed in detail. The slice's scan chains shift (R40). The top
+  at -2.20 ps setup after its repair). Routed globally without overflow,
+  that slice was repaired to -0.97 ps over one endpoint, against R40's
+  -52.7 ps over 912 (R45); its detailed route has not ended. The hold miss
+  at bank 2's key memory comes from the memories' clock: a leaf net of the
+  memories' subtree feeds balance buffers on both sides of a memory and is
+  routed over 281 um for a span of 75 um, since the memories block M1 to
+  M4, and R45's tree keeps that subtree (R45's record). The slice's scan chains shift (R40). The top
   (runs R41 and R42) was placed, given its tree and routed on the slice's
   tree-stage views, whose LEF equals the final one (detailed routing clean
   after 8 iterations), and its threshold ECO, finish and views ran on the
@@ -209,7 +213,11 @@ Open, each listed in `signoff/pending`:
   design repair at placement as a chain of some 150 buffers (6.0 ns, -3,017.5
   ps at SS in the sign-off runs of R41 and R42); the flow now builds it as a tree by location
   before that repair, which on R41's placement gave +2,355 ps (R44, an
-  estimate at placement). Runs R40 to R42 ran at commits 702f2e8 (the
+  estimate at placement). With that tree the top was rebuilt from synthesis on
+  the views of R43's tree stage: 301 buffers, global overflow 415 against
+  478, and its repair at global routing ended at -38.0 ps over 70
+  endpoints (R46); its detailed route has not ended. R45 and R46 ran at
+  commit 1f99655. Runs R40 to R42 ran at commits 702f2e8 (the
   slice's route), 4eef488 (the top's route), a20c0a4 (the top's ECO) and
   c157906 (the slice's fill, the top's finish and views); from
   commit ca19a2b on, a build starts the slice again from its tree stage, and
