@@ -58,3 +58,22 @@ The outcome of detailed routing, the threshold ECO on the final views of
 the slice of R45 (which do not exist yet), fill, the top's views and
 sign-off, so the shift-mode figure of R44 is still an estimate at
 placement.
+
+4. The inputs' minimum delays after the hold repair
+===================================================
+
+The stage's constraints, written after the repair (``5_1_grt.sdc``), kept
+every clk input's minimum delay 30 ps lower, as the hold repair had set
+it (``set_input_delay -30.0000 ... -min -add_delay`` on evt_ready), and so
+did every later stage's that copies them: the routed ECO's hold pass, the
+routed and final constraints of runs R41 and R42 alike. A second
+``set_input_delay -add_delay`` on the same clock keeps the lower delay.
+Measured in an own session on this run's routed database at FF: the
+worst hold slack from evt_ready read 3.3 ps as read, -24.1 ps with the
+delay lowered, -24.1 ps after setting it back that way, and the written
+constraints kept -30 ps; with the port's minimum delay removed
+(``unset_input_delay``) before it is set back, the written constraints
+read 0 again. flow/spe/route_prepare.tcl now does so. Sign-off reads the
+project's constraint files, so its figures stand; the ECO's hold swaps on
+input paths of R41 and R42 were chosen against inputs 30 ps early. With
+the change a build starts the top again from global routing.

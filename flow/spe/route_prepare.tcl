@@ -53,8 +53,14 @@ if { [info commands ::spe_hold_repair_timing] eq "" } {
     utl::info FLW 956 [format "Hold repair with the clk inputs' minimum delays %.1f ps lower (%d ports)." \
       $::env(INPUT_HOLD_MARGIN) [llength $delays]]
     set failed [catch { uplevel 1 [list ::spe_hold_repair_timing {*}$args] } result options]
+    # A second -add_delay on the same clock keeps the earlier, lower delay,
+    # so each port's minimum delay is removed before it is set back.
     foreach delay $delays {
       lassign $delay value rest
+      if { ![regexp {\[get_ports \{([^\}]*)\}\]\s*$} $rest -> ports] } {
+        utl::error FLW 957 "No port in the minimum input delay: $rest"
+      }
+      unset_input_delay -clock [get_clocks clk] -min [get_ports $ports]
       eval set_input_delay $value $rest
     }
     report_worst_slack -min
