@@ -72,8 +72,9 @@ Measured in an own session on this run's routed database at FF: the
 worst hold slack from evt_ready read 3.3 ps as read, -24.1 ps with the
 delay lowered, -24.1 ps after setting it back that way, and the written
 constraints kept -30 ps; with the port's minimum delay removed
-(``unset_input_delay``) before it is set back, the written constraints
-read 0 again. flow/spe/route_prepare.tcl now does so. Sign-off reads the
+(``unset_input_delay``) before it is set back, it read 5.9 ps and the
+written constraints 0 again (the session set its delays against another
+register's clock pin than the constraints' own, hence 5.9 and not 3.3). flow/spe/route_prepare.tcl now does so. Sign-off reads the
 project's constraint files, so its figures stand; the ECO's hold swaps on
 input paths of R41 and R42 were chosen against inputs 30 ps early. With
 the change a build starts the top again from global routing.
