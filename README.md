@@ -217,7 +217,11 @@ Open, each listed in `signoff/pending`:
   the views of R43's tree stage: 301 buffers, global overflow 415 against
   478, and its repair at global routing ended at -38.0 ps over 70
   endpoints (R46); its detailed route has not ended. R45 and R46 ran at
-  commit 1f99655. Runs R40 to R42 ran at commits 702f2e8 (the
+  commit 1f99655. Up to that commit the top's constraints after its hold
+  repair at global routing, and every later stage's, the routed ECO's
+  included, held the clk inputs' minimum delays 30 ps below the
+  constraint files (sign-off reads the files); from commit 53915e2 on they
+  are set back, and a build starts the top again from global routing. Runs R40 to R42 ran at commits 702f2e8 (the
   slice's route), 4eef488 (the top's route), a20c0a4 (the top's ECO) and
   c157906 (the slice's fill, the top's finish and views); from
   commit ca19a2b on, a build starts the slice again from its tree stage, and
