@@ -75,9 +75,24 @@ memories, whose clock pins face the same channel, from a buffer in that
 channel, so that no memory clock net crosses a memory; it changes the
 tree stage and was not made in this run.
 
-4. What was not run
+4. Detailed routing and the threshold ECO
+=========================================
+
+Detailed routing at 8 threads took 1 h 53 min beside the top's route of
+run R46 and left 365 violations after its 10 iterations (R40: 394 after
+11). The threshold ECO followed; its session, on the routed wires with
+the platform's extraction rules, read:
+
+.. code-block:: text
+
+   VT-ECO routed   setup    -116.2 ps  tns     -47189.5 ps  hold    -0.2 ps
+
+against -181.6 ps routed in R40's. Its setup swaps stood at -48.3 ps after
+90 iterations when this record was written.
+
+5. What was not run
 ===================
 
-Detailed routing started after the stage, at 8 threads beside the top's
-route of run R46; its outcome, the threshold ECO, fill and sign-off of
-this slice are not in this record.
+The end of the ECO, fill, the slice's views and its sign-off run; the
+figures above are the flow's, not sign-off's, and whether sign-off's hold
+at bank 2's key memory changed is not known.

@@ -51,10 +51,13 @@ Setup repair (ps)              -144.9 to -28.3    -125.6 to -38.0
 Hold repair, lowered (ps)      -45.8 to -16.8     -41.4 to -22.9
 =============================  =================  =================
 
+Detailed routing at 7 threads took 1 h 54 min beside the slice's route of
+run R45 and ended with no violation (R41: clean after 8 iterations).
+
 3. What was not run
 ===================
 
-The outcome of detailed routing, the threshold ECO on the final views of
+The threshold ECO on the final views of
 the slice of R45 (which do not exist yet), fill, the top's views and
 sign-off, so the shift-mode figure of R44 is still an estimate at
 placement.

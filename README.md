@@ -195,7 +195,9 @@ Open, each listed in `signoff/pending`:
   over 60 ps on placement estimates, worst 29.7 ps against 111.4 ps (R43,
   at -2.20 ps setup after its repair). Routed globally without overflow,
   that slice was repaired to -0.97 ps over one endpoint, against R40's
-  -52.7 ps over 912 (R45); its detailed route has not ended. The hold miss
+  -52.7 ps over 912 (R45); detailed routing left 365 violations, and the
+  threshold ECO's session read -116.2 ps routed (R40: -181.6 ps) and hold
+  -0.2 ps before its swaps, which had not ended. The hold miss
   at bank 2's key memory comes from the memories' clock: a leaf net of the
   memories' subtree feeds balance buffers on both sides of a memory and is
   routed over 281 um for a span of 75 um, since the memories block M1 to
@@ -216,7 +218,7 @@ Open, each listed in `signoff/pending`:
   estimate at placement). With that tree the top was rebuilt from synthesis on
   the views of R43's tree stage: 301 buffers, global overflow 415 against
   478, and its repair at global routing ended at -38.0 ps over 70
-  endpoints (R46); its detailed route has not ended. R45 and R46 ran at
+  endpoints (R46); detailed routing ended with no violation. R45 and R46 ran at
   commit 1f99655. Up to that commit the top's constraints after its hold
   repair at global routing, and every later stage's, the routed ECO's
   included, held the clk inputs' minimum delays 30 ps below the
