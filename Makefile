@@ -137,9 +137,9 @@ TOP_ECO ?= vt
 # its cell.
 VT_ECO_SETUP_GUARD ?= 10
 
-# The slice's threshold ECO stops its setup pass after this many iterations
-# (0: through every failing endpoint), the top's goes through every one.
-SLICE_VT_ECO_ITERATIONS ?= 300
+# The slice's threshold ECO repairs the worst this many percent of its
+# failing setup endpoints; the top's goes through every one.
+SLICE_VT_ECO_TNS_PERCENT ?= 10
 
 # Detailed routing stops after this iteration (counted from 0) and hands
 # what is left to the run record and the pending list. The slice took 65
@@ -266,10 +266,10 @@ $(SLICE)/5_route.odb: $(STAMPS)/slice_again.sha256
 	  ECO_DB=5_2_route_eco.odb DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) run
 	$(SLICE_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/$(SLICE_FILL_TCL) do-5_3_fillcell do-5_route do-5_route.sdc
 else ifeq ($(SLICE_ECO),vt)
-$(eval $(call content_stamp,slice_vt,$(SLICE)/5_2_route_drt.odb $(SLICE)/5_1_grt.sdc flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD) $(SLICE_VT_ECO_ITERATIONS)))
+$(eval $(call content_stamp,slice_vt,$(SLICE)/5_2_route_drt.odb $(SLICE)/5_1_grt.sdc flow/route_vt_eco.tcl flow/vt_hold.tcl flow/route_vt_apply.tcl,$(VT_ECO_SETUP_GUARD) $(SLICE_VT_ECO_TNS_PERCENT)))
 $(SLICE)/5_2_route_vt.odb: $(STAMPS)/slice_vt.sha256
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
-	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) VT_ECO_ITERATIONS=$(SLICE_VT_ECO_ITERATIONS) run
+	  ECO_DB=5_2_route_drt.odb VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) VT_ECO_TNS_PERCENT=$(SLICE_VT_ECO_TNS_PERCENT) run
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/route_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_route_vt_apply \
 	  ECO_DB=5_2_route_drt.odb run
 

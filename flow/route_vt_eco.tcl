@@ -102,20 +102,22 @@ global_route -start_incremental
 # ============================================================================
 # 2. Setup: faster thresholds only
 # ============================================================================
-# The repair goes through the failing endpoints (about 30 minutes at 6
-# threads on run R27's slice, whose worst slack stood still after some 100
-# iterations while the total kept falling), up to VT_ECO_ITERATIONS
-# iterations if that is above 0. On run R45's slice (1,635 failing
-# endpoints) the worst slack stood still from iteration 90 on, and the
-# iterations slowed from about 17 to 4 a minute, so that the whole pass
-# would have taken some six hours.
-set vt_iteration_bound {}
-if { [info exists ::env(VT_ECO_ITERATIONS)] && $::env(VT_ECO_ITERATIONS) > 0 } {
-  set vt_iteration_bound [list -max_iterations $::env(VT_ECO_ITERATIONS)]
+# The repair goes through the worst VT_ECO_TNS_PERCENT of the failing
+# endpoints (100 if unset): about 30 minutes at 6 threads for all of them on
+# run R27's slice, whose worst slack stood still after some 100 iterations
+# while the total kept falling. On run R45's slice (1,635 failing endpoints)
+# the worst slack stood still from iteration 90 on, while the iterations
+# slowed from about 17 to 4 a minute, so that the whole pass would have
+# taken some six hours. A bound of 300 by -max_iterations did not stop it:
+# the pass stood at iteration 392 when it was ended.
+set vt_tns_percent 100
+if { [info exists ::env(VT_ECO_TNS_PERCENT)] } {
+  set vt_tns_percent $::env(VT_ECO_TNS_PERCENT)
 }
+puts "VT-ECO setup pass over the worst $vt_tns_percent% of the failing endpoints"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
-  -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose {*}$vt_iteration_bound
+  -repair_tns $vt_tns_percent -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 vt_report "setup"
 
 # ============================================================================
