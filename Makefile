@@ -138,8 +138,11 @@ TOP_ECO ?= vt
 VT_ECO_SETUP_GUARD ?= 10
 
 # The slice's threshold ECO repairs the worst this many percent of its
-# failing setup endpoints; the top's goes through every one.
-SLICE_VT_ECO_TNS_PERCENT ?= 10
+# failing setup endpoints; the top's goes through every one. On run R45's
+# slice the pass over the worst 10% (163 endpoints) had not ended after 430
+# iterations and 65 minutes, at 2 to 5 iterations a minute, while its worst
+# slack stood still from iteration 90 on.
+SLICE_VT_ECO_TNS_PERCENT ?= 1
 
 # Detailed routing stops after this iteration (counted from 0) and hands
 # what is left to the run record and the pending list. The slice took 65
