@@ -118,6 +118,25 @@ puts "VT-ECO setup pass over the worst $vt_tns_percent% of the failing endpoints
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
   -repair_tns $vt_tns_percent -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+# The repair's threshold swap may also pick a cell of another size: on run
+# R45's slice it took three HB4xp67_ASAP7_75t_R hold buffers to
+# BUFx4_ASAP7_75t_SL. Such a swap is taken back here, before the hold pass,
+# since the routed wires would not fit the new cell.
+set vt_undone 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $before_master $name]
+  if { $old eq [[$inst getMaster] getName] } {
+    continue
+  }
+  set old_master [[ord::get_db] findMaster $old]
+  if { [vt_pin_shapes $old_master] ne [vt_pin_shapes [$inst getMaster]] } {
+    puts "VT-ECO setup swap of $name to [[$inst getMaster] getName] taken back to $old: another size or pin shapes"
+    $inst swapMaster $old_master
+    incr vt_undone
+  }
+}
+puts "VT-ECO setup swaps taken back: $vt_undone"
 vt_report "setup"
 
 # ============================================================================
