@@ -87,12 +87,27 @@ the platform's extraction rules, read:
 
    VT-ECO routed   setup    -116.2 ps  tns     -47189.5 ps  hold    -0.2 ps
 
-against -181.6 ps routed in R40's. Its setup swaps stood at -48.3 ps after
-90 iterations when this record was written.
+against -181.6 ps routed in R40's. Its setup pass went through every
+failing endpoint, 1,635 of them. The worst slack stood at -48.3 ps from
+iteration 90 on, while the total kept falling (-15.8 ns at iteration
+281), but the iterations slowed from about 17 a minute to 4, so that the
+whole pass would have taken some six hours (R40's pass: 2,826 iterations
+in 35 minutes). Four more sessions ran, each from the routed database
+and each named by the commit of its flow:
 
-5. What was not run
-===================
+=========  ===================================  ====================================
+Commit     Setup pass                           End
+=========  ===================================  ====================================
+1f99655    every failing endpoint               stopped at iteration 370 (-48.3 ps)
+40a2aae    -max_iterations 300                  not bounded: stopped at iteration 392
+bca67d2    worst 10% (163 endpoints)            stopped at iteration 430 after 65 min
+de94f9e    worst 1% (16 endpoints)              -48.9 ps, TNS -7.3 ns; the session
+                                                failed its own check: three hold
+                                                buffers HB4xp67_ASAP7_75t_R swapped
+                                                to BUFx4_ASAP7_75t_SL, another size
+3197620    worst 1%, such swaps taken back      see below
+=========  ===================================  ====================================
 
-The end of the ECO, fill, the slice's views and its sign-off run; the
-figures above are the flow's, not sign-off's, and whether sign-off's hold
-at bank 2's key memory changed is not known.
+The check that failed compares each swapped cell's size and pin shapes
+with the old one's, so that the routed wires stay valid; it now takes such
+a swap back before the hold pass.
