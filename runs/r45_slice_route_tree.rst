@@ -105,9 +105,71 @@ de94f9e    worst 1% (16 endpoints)              -48.9 ps, TNS -7.3 ns; the sessi
                                                 failed its own check: three hold
                                                 buffers HB4xp67_ASAP7_75t_R swapped
                                                 to BUFx4_ASAP7_75t_SL, another size
-3197620    worst 1%, such swaps taken back      see below
+3197620    worst 1%, such swaps taken back      -48.9 ps, TNS -7.33 ns, 3 swaps
+                                                taken back, hold +2.0 ps after a
+                                                hold pass that kept 1 swap; 824
+                                                cells swapped, applied
 =========  ===================================  ====================================
 
 The check that failed compares each swapped cell's size and pin shapes
 with the old one's, so that the routed wires stay valid; it now takes such
 a swap back before the hold pass.
+
+The last session's database went to fill and the final report (``wns
+-48.88 tns -7331.71``), and ``make slice-abstract`` wrote the final views,
+one corner a session.
+
+5. Sign-off
+===========
+
+``signoff run signoff/spe_slice.toml -j 7 --record`` ran at commit
+3197620 on the finished slice and took 62 minutes. It ended SIGNOFF FAIL,
+and only because the pending list still held a row for the clocks check,
+which passed: the clock slew is 42.3 ps at TT against 60 ps (R42: 131.3
+ps at 1,277 pins) and the port skew 22.7 ps at SS. That row was removed at
+commit 69efdf3; a second run on that list was ended by the machine's stop,
+so the verdict of the slice against the present list was not read. 19
+checks passed and six were open, each on its pending row:
+
+=============  =================================================  ==========================
+Check          R45                                                R42
+=============  =================================================  ==========================
+slack          setup -48.9 ps at SS, 552 of 21,204 endpoints,     -134.6 ps, 1,194 ep;
+               7.33 ns; hold met at every corner in both modes,   hold -80.9 ps at FF
+               +2.0 ps
+routing        365 violations in 20 rule items, 118 shorts        387
+drc            5 rules, 69 markers (V1.S.3 50, M4.AUX.3 8,        5 rules, 74 markers
+               M4.S.1 6, M4.S.2 4, V4.S.1-2-3 1)
+lvs            66 shorts                                          60 shorts
+electrical     85, 45 and 39 slew pins at SS, TT and FF, worst    207, 112, 104
+               0.542 ns at ``_57465_/B2``; the scan_en port
+               meets logic without a buffer
+ir             0.771% VDD, 1.018% VSS, worst at ``clkbuf_0_clk``  0.540%, 0.550%
+               at (86.6, 81.8) um
+=============  =================================================  ==========================
+
+The worst setup path runs from bank 2's entry register
+(``banks[2].bank.entry[127]``) into an insert queue entry's offset
+(``insert_queue.entries[5].stored_offset[21]``). Power is 41.5 mW, the
+cell area 8,233.6 um2 and the signal wire 657,030 um. ``make scan-sim
+LEVEL=spe_slice`` on the finished slice passed its two chains of 5,103
+flops, and the broken copies failed as they must.
+
+Against the figures before the repairs (runs R27 to R31), setup, hold,
+the slew pins and the DRC rules are better, while the routing violations
+(365 against 273), the LVS shorts (66 against 42) and the static drop
+(0.771% and 1.018% against 0.66% and 0.67%) are worse. The drop moved
+from the insert queue's gated clock root buffers (R42) to the tree's root
+buffer, which the tree builder, now blind to obstructions, set below bank
+1's state memory between two key memories.
+
+6. What was not run
+===================
+
+The memories' clock fix of section 3 was not made. The routing violations
+and LVS shorts were not traced to their causes on this database. The
+``--record`` figures of this run were lost with the machine before they
+were committed, so the slice's rows of the recorded figures were entered
+from the report's figures at the precision kept in this record; its count
+of timed endpoints was not kept, so that row is left out. The
+database, views and reports were lost with the machine.

@@ -63,8 +63,9 @@ R42    spe_slice   fill, sign-off run  -134.6    -60,360   -80.9     0         3
 R42    spe         ECO, sign-off run   -77.3     -3,339    -22.6     478       0       245,644   r42_strap_fill_final_views.rst
 R43    spe_slice   global routing      -2.20     \-        +8.17     0         \-      15,187    r43_slice_tree_obstructions.rst
 R44    spe         detailed placement  +4.29     0         \-        \-        \-      \-        r44_top_scan_enable_tree.rst
-R45    spe_slice   detailed routing    -116.2    -47,190   -0.2      0         365     15,375    r45_slice_route_tree.rst
+R45    spe_slice   GDS, sign-off run   -48.9     -7,332    +2.0      0         365     8,234     r45_slice_route_tree.rst
 R46    spe         detailed routing    -38.0     -673      -22.9     415       0       245,393   r46_top_scan_tree_route.rst
+R47    spe         ECO, finish, views  -121.3    -934      \-        415       0       \-        r47_top_route_restored.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -145,9 +146,10 @@ flow's design area with the slices. R42's are the sign-off command's on the
 same wires as R40 and R41, the top's after its threshold ECO on the final
 slice views. R43's are the flow's after the tree stage's repair on
 placement estimates, its overflow that of the first global route; R44's the placed estimate with ideal clocks, on the
-slice's tree-stage views. R45's are the threshold ECO session's on the routed and
-extracted wires before its swaps, its DRC the router's count after its last
-iteration. R46's are the flow's after the repair at global routing, on
+slice's tree-stage views. R45's are the sign-off command's in the same way as R40's
+(hold at every corner, met). R46's are the flow's after the repair at global routing, on
 global-route estimates, its hold with the clk inputs' minimum delays 30 ps
 lower, its DRC the router's count. The overflow of both is that of the
 first global route.
+R47's are the flow's final report after the threshold ECO on R45's final
+slice views; the run was not signed off.

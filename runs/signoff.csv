@@ -24,15 +24,14 @@ spe_slice,bench_idle_start_ns,4278
 spe_slice,bench_latency_cycles,13
 spe_slice,bench_load_end_ns,42517
 spe_slice,bench_load_start_ns,2518
-spe_slice,cell_area_um2,8274.85
+spe_slice,cell_area_um2,8233.6
 spe_slice,core_area_um2,28440.9
 spe_slice,die_area_um2,29174.8
 spe_slice,excepted_endpoints,0
 spe_slice,exceptions,2
-spe_slice,hold_slack_ns,-0.080868
+spe_slice,hold_slack_ns,0.002
 spe_slice,period_ns,1
-spe_slice,power_mw,41.7357
-spe_slice,setup_slack_ns,-0.134596
+spe_slice,power_mw,41.5
+spe_slice,setup_slack_ns,-0.0489
 spe_slice,synth_cells,42029
-spe_slice,timed_endpoints,42836
-spe_slice,wire_length_um,682011
+spe_slice,wire_length_um,657030
