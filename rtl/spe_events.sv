@@ -132,8 +132,10 @@ module spe_events #(
         end
     end
 
+    // The capture register is free whenever a slice holds a grant, so it
+    // loads on the grant alone and sev_valid stays off its 128-bit enable.
     always_ff @(posedge clk) begin
-        if (take) begin
+        if (|sev_ready) begin
             capture_q <= beat;
         end
         if (move) begin
