@@ -633,3 +633,11 @@ Changes since the freeze:
 | takes an entry while full  |                                                      |
 | (commit 7732ec3)           |                                                      |
 +----------------------------+------------------------------------------------------+
+| ``spe_events``: the        | Sign-off timing of run R42: setup -77.3 ps at SS     |
+| capture register loads on  | over 99 endpoints, from the slices' ``sev_valid``    |
+| a slice's grant alone, not | through the take term into the capture register's    |
+| on the taken beat (commit  | 128-bit enable (-121.3 ps in run R47's final report  |
+| 7c270f2)                   | on the final slice views). A grant is given only     |
+|                            | when the register is free in the next cycle, so the  |
+|                            | term changed no output.                              |
++----------------------------+------------------------------------------------------+

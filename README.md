@@ -139,7 +139,10 @@ needs (9, not 18); a background step that waits only for event room no
 longer asks for idle cycles, and a write that enters the empty write queue
 starts its own wait; and window scaling follows RFC 7323, with the
 proxy scale staged per epoch and the client's scale code kept with each
-flow. The specification's freeze list gives each change.
+flow. At commit 7c270f2 the event merge's capture register loads on a
+slice's grant alone, which keeps the slices' `sev_valid` off its 128-bit
+enable (R42's worst setup path at the top) and changes no output; no layout
+has this RTL yet. The specification's freeze list gives each change.
 
 The last finished layout of each level of the repaired RTL, routed,
 streamed to GDS and run through `signoff`, is listed below with the commits
