@@ -145,9 +145,11 @@ VT_ECO_SETUP_GUARD ?= 10
 SLICE_VT_ECO_TNS_PERCENT ?= 1
 
 # Detailed routing stops after this iteration (counted from 0) and hands
-# what is left to the run record and the pending list. The slice took 65
-# minutes for its 11 iterations at 10 threads (run R13).
-DRT_ITERATIONS = 10
+# what is left to the run record and the pending list. At the former bound
+# of 10 the slice's count still fell by 13 to 32% an iteration over the last
+# two (R27: 575 to 286, R40: 650 to 394), and what was left became its LVS
+# shorts; the router ends earlier when nothing is left.
+DRT_ITERATIONS = 30
 
 # The top's detailed routing stops after iteration 10. Bounded at iteration
 # 1 so that its GDS and first sign-off runs came first, it left 6,214 and
