@@ -235,7 +235,7 @@ $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc $(SLICE_SHIFT_SDC) flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
-  flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(SLICE_CTS_FLAGS)))
+  flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl flow/spe_slice/clock_root.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(SLICE_CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(SLICE_CTS_FLAGS)' \
 	  PRE_CTS_TCL=$(CURDIR)/flow/spe_slice/clock_spacing.tcl do-cts
