@@ -1,0 +1,84 @@
+.. ----------------------------------------------------------------------------
+.. r48_slice_clock_root.rst: record of the slice's clock root placement
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+R48: the slice's clock root cells moved below the memories
+=====================================================================
+
+1. What was run
+===============
+
+The slice was built again from synthesis through placement on a new
+machine at commit 69efdf3 (8 threads): ``3_place.odb`` came out byte for
+byte as R43's and R45's (sha256 245931e9). Two trial tree stages at 3
+threads without setup or hold repair (``SKIP_SETUP_REPAIR=1
+SKIP_HOLD_REPAIR=1``) followed, the flow as it was and the flow with
+flow/spe_slice/clock_root.tcl, and each was read in an OpenROAD session of
+its own: static drop on both rails with PDNSim, fed on every M5 shape
+(``-source_type FULL``), at SS with placement estimates and a switching
+activity of 0.1 on inputs and nets. Sign-off's own drop check runs at TT on
+the extracted final database with the bench's activity, so these are
+estimates for comparison only. Then ``make slice-cts`` at 8 threads at
+commit c775500.
+
+2. Cause
+========
+
+The trial of the flow as it was rebuilt R45's tree: 109 balance buffers
+and branch medians from -5.8 to +44.4 ps, as in R43. Its trunk stands at
+the middle of the sinks' extent, whose north edge the memories' clock pins
+set:
+
+========================================  =======================  ================
+Cell                                      Master                   Origin (um)
+========================================  =======================  ================
+``clkbuf_0_clk``                          BUFx12f_ASAP7_75t_L      (86.13, 81.81)
+``clkbuf_1_0__f_clk``                     BUFx12f_ASAP7_75t_L      (86.13, 82.08)
+``root_gate.gate``                        ICGx4_ASAP7_75t_R        (85.97, 81.54)
+``clkbuf_0_banks[0].bank.clk``            BUFx12f_ASAP7_75t_L      (86.13, 90.45)
+========================================  =======================  ================
+
+All four carry the switching current of the whole slice clock. They stand
+at the east end of rows between bank 1's and bank 2's key memories, whose
+M1 rails end at x = 87.318 um, the edge of bank 2's key memory halo. The
+nearest M5 supply pair lies at x = 82.5 um; the next, at x = 87.9 um, is
+beyond the rails' end, so the last 4.8 um of each rail is fed from one
+side only. The estimate's worst drop on both rails lies there (VSS 2.58
+mV at x = 87.26 um, y = 81.54 um), 1.8 times the next spot, the insert
+queue's clock gates. R45's sign-off drop peak was at the same buffer.
+
+3. Fix
+======
+
+After the tree is built, flow/spe_slice/clock_root.tcl finds the buffers
+from the clk port to the root clock gate, the gate, and the buffers that
+its output drives, and moves each one whose top lies less than 4 um below
+the memories' lower edge straight south to that line; the stage's closing
+detailed placement legalizes them. In the trial five cells moved, to y =
+74.26 um, and the clock balance then placed 117 buffers with branch
+medians from -5.8 to +39.0 ps.
+
+The estimates of the two trials compare as follows.
+
+=====================================  ==================  ==================
+Static drop (SS, estimate)             Flow as it was      Root cells moved
+=====================================  ==================  ==================
+VDD, worst                             2.37 mV (0.38%)     1.45 mV (0.23%)
+VSS, worst                             2.58 mV (0.41%)     1.45 mV (0.23%)
+Worst spot                             clock root, row     insert queue
+                                       end at x = 87.3 um  clock gates
+=====================================  ==================  ==================
+
+Scaled by that ratio, R45's sign-off figures (0.771% and 1.018%) would fall
+to about 0.47% and 0.57%, close to R42's 0.540% and 0.550% at the insert
+queue's gates; that is an estimate, not a sign-off figure.
+
+4. What was not run
+===================
+
+The tree stage with its setup and hold repair (``make slice-cts`` at
+commit c775500) had begun when this record was written: its repair
+started at setup -104.9 ps and hold -93.4 ps (R43: -91.9 ps and -82.0 ps).
+Routing and sign-off of a slice with the moved root cells have not run,
+so the drop at sign-off is not measured.
