@@ -464,8 +464,8 @@ module spe_tb;
           model.error("lookups ran out before din_ready fell for the waiting write");
           idle_request_due = 0;
         end else if (cycle >= idle_request_due) begin
-          model.error($sformatf("din_ready still high %0d cycles after an install that lookups keep from its bank",
-                                cycle - idle_request_from));
+          model.error($sformatf("din_ready still high %0d cycles after a write that lookups keep from its bank, which must make it low by cycle %0d (11 plus the write wait), seen an edge later",
+                                cycle - idle_request_from, idle_request_bound - 2));
           idle_request_due = 0;
         end
       end
@@ -2011,16 +2011,24 @@ module spe_tb;
   localparam int IDLE_WAIT    = 3;
   localparam int IDLE_LATENCY = 8 + 3 + 1 + 1;
 
-  // An install in slice s, followed by misses of the same slice in every
-  // cycle, so that lookups take every bank cycle of the slice
-  task automatic check_idle_request(int s, int write_wait);
-    flow_plan_t p;
-    p = plan_flow(key_in_slice(s));
-    push(ack_of(p));
+  // An install in slice s and others of the same slice behind it, followed
+  // by misses of that slice in every cycle, so that lookups take every bank
+  // cycle of the slice. The writes of the installs behind enter a queue that
+  // is not empty, so they leave the wait of the first write running.
+  localparam int INSTALLS_BEHIND = 12;
+
+  task automatic check_idle_request(int s, int write_wait, int behind);
+    flow_plan_t flows [$];
+    for (int i = 0; i <= behind; i++) begin
+      flows.push_back(plan_flow(key_in_slice(s)));
+      push(ack_of(flows[i]));
+    end
     wait_drained();
-    wait_cycles(40);
+    wait_cycles(40 + 10 * behind);
     idle_request_bound = IDLE_LATENCY + write_wait;
-    idle_request_tag = push_tagged(synack_of(p));
+    idle_request_tag = push_tagged(synack_of(flows[0]));
+    for (int i = 1; i <= behind; i++)
+      push(synack_of(flows[i]));
     repeat (IDLE_LATENCY + write_wait + 24)
       push(miss_in(s));
     wait_drained();
@@ -2064,10 +2072,18 @@ module spe_tb;
     wait_drained();
     wait_cycles(2000);
     for (int s = 0; s < SLICES; s++)
-      check_idle_request(s, IDLE_WAIT);
+      check_idle_request(s, IDLE_WAIT, 0);
     $display("BENCH INFO backpressure: din_ready fell at most %0d cycles after an install held from its bank",
              idle_request_longest);
+    idle_request_longest = 0;
+    for (int s = 0; s < SLICES; s++)
+      check_idle_request(s, IDLE_WAIT, INSTALLS_BEHIND);
+    $display("BENCH INFO backpressure: din_ready fell at most %0d cycles after an install with %0d more behind it",
+             idle_request_longest, INSTALLS_BEHIND);
     model.final_check(core_now, 1'b0);
+
+    // Install bursts at full rate
+    check_install_rate();
 
     // Age refreshes behind sweeps held by lookups, in every slice
     check_refresh_waits();
@@ -2075,6 +2091,44 @@ module spe_tb;
     // Sweeps that wait for the event port while lookups come at full rate
     check_sweep_rate("mass expiry", 1500, 4'd1, 1'b0, 6);
     check_sweep_rate("expiry with the event port held", 400, RESET_TABLE[7:4], 1'b1, 4);
+  endtask
+
+  // Installs at full rate in bursts of twelve to each slice in turn. At the
+  // reset write wait of 15 the first write of a burst waits from cycle 8 to
+  // the bank cycle after the burst's last lookup, 9 cycles, so no slice asks
+  // for idle cycles. A burst's twelve writes fit in the 13 write entries
+  // outside the reserve, so every window must accept 1,000. The flows are
+  // admitted a round at a time, so that each cookie is checked in its own
+  // epoch or the one after. Two rounds more than the window takes keep a
+  // descriptor on offer to its end.
+  localparam int INSTALL_BURST  = 12;
+  localparam int INSTALL_ROUNDS = RATE_WINDOW / (SLICES * INSTALL_BURST) + 2;
+
+  task automatic check_install_rate();
+    flow_plan_t flows [$];
+    flow_plan_t p;
+    int         worst;
+    real        mean;
+    cfg_write(A_TABLE, RESET_TABLE);
+    for (int r = 0; r < INSTALL_ROUNDS; r++) begin
+      for (int s = 0; s < SLICES; s++)
+        repeat (INSTALL_BURST) begin
+          p = plan_flow(key_in_slice(s));
+          flows.push_back(p);
+          push(ack_of(p));
+        end
+      wait_drained();
+    end
+    wait_cycles(200);
+
+    // Installs in the order of admission
+    foreach (flows[i])
+      push(synack_of(flows[i]));
+    wait_cycles(2);
+    measure_rate(1, "install bursts", RATE_WINDOW, 0, worst, mean);
+    wait_drained();
+    wait_cycles(100);
+    model.final_check(core_now, 1'b0);
   endtask
 
   // A sweep that lookups keep from the banks counts towards sixteen times the

@@ -32,7 +32,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,304 lines, 463 of 464 branches) | R36 (`signoff --only coverage`) |
 | Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36 (`signoff`) |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | R36 (`signoff --only mutants`) |
-| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
+| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and coverage unchanged (100% of 607 lines, 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | repaired RTL: setup -2.20 ps after repair of the worst tenth, hold +8.17 ps with 1,291 hold buffers, no register clock pin over 60 ps of slew (R43, the tree built without obstruction awareness; R37: -3.00 ps, +8.69 ps, 1,305 pins over). Before the repairs: setup -3.8 ps after repair of the worst tenth, hold +8.1 ps with 1,207 hold buffers (placement parasitics, the flow's report; R25: -60.8 ps) | R43, R37, R27 |
 | Slice timing, routed, extracted (`signoff`) | 0 | repaired RTL, threshold ECO on the routed slice: setup -134.6 ps at SS (1,194 endpoints, 60.4 ns), from the write queue's head into bank 3's key memory's write data; hold -80.9 ps at FF, -67.5 ps at TT, -42.8 ps at SS into bank 2's key memory's write data (52, 4 and 3 endpoints), the same in shift mode (R40). Before the repairs: threshold ECO on the routed slice: setup -69.5 ps at SS (1,147 endpoints, 32.0 ns), met at TT and FF; hold -3.5 ps at FF (2 endpoints) (R29). Before it, pins spread and repaired at global routing: -143.9 ps (R27); packed pins: -1,599.9 ps (R25); after the routed ECO with a reroute -373.7 ps (R21) | R40, R29, R27, R25, R21 |
