@@ -32,7 +32,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,304 lines, 463 of 464 branches) | R36 (`signoff --only coverage`) |
 | Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36 (`signoff`) |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | R36 (`signoff --only mutants`) |
-| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, after the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only mutants` |
+| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and coverage unchanged (100% of 607 lines, 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -2.20 ps after repair of the worst tenth, hold +8.17 ps with 1,291 hold buffers, no register clock pin over 60 ps of slew (placement parasitics, the flow's report; R43, the tree of R45). Before the repairs: setup -3.8 ps, hold +8.1 ps (R27) | R43, R27 |
 | Slice timing, routed, extracted (`signoff`) | 0 | setup -48.9 ps at SS (552 of 21,204 endpoints, 7.33 ns), from bank 2's entry register into an insert queue entry's offset; hold met at every corner in both modes (+2.0 ps) (R45). Before the repairs: setup -69.5 ps at SS (1,147 endpoints), met at TT and FF; hold -3.5 ps at FF (R29) | R45, R29 |
