@@ -2006,8 +2006,8 @@ module spe_tb;
   // waited the write wait in cycle 8 + wait. The slice's request for an idle
   // cycle then passes the slice output register, the top's register at the
   // spine centre and the din_ready register, and the bench samples din_ready
-  // one edge later. One cycle is added because the wait may count from the
-  // edge after the queueing.
+  // one edge later. The bound is the first cycle in which a high din_ready
+  // fails, one past the last cycle that the specification allows.
   localparam int IDLE_WAIT    = 3;
   localparam int IDLE_LATENCY = 8 + 3 + 1 + 1;
 

@@ -272,6 +272,13 @@ Open, each listed in `signoff/pending`:
   not finish, with `patience = 4` as well (a trial run of the mutant check
   alone), so it stays a survivor. The slice's check catches 30 of 30 and 20
   of 20.
+- Verilator 5.046 mis-builds `push_back` on an element of an array of
+  queues indexed in a loop of fixed count: in a draft of the bench's install
+  bursts, whole rounds landed in one slice with six slices, and small test
+  programs reproduced it. The bench keeps such flows in one flat queue. Its
+  other arrays of queues filled in loops (the queued writes' `waiting` and
+  the model's expected events) filled correctly in small tests of the same
+  pattern; their `pop_front` reads were not tested that way.
 - `make signoff` ran as one call only on built levels (run R32: the slice
   up to date, the top from detailed routing), not from a clean checkout,
   which takes longer than one working session of the machine. A call from
