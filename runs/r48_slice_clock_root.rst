@@ -74,11 +74,43 @@ Scaled by that ratio, R45's sign-off figures (0.771% and 1.018%) would fall
 to about 0.47% and 0.57%, close to R42's 0.540% and 0.550% at the insert
 queue's gates; that is an estimate, not a sign-off figure.
 
-4. What was not run
+4. Tree stage
+=============
+
+``make slice-cts`` at 8 threads at commit c775500 took 81 minutes (R43 at
+4 threads: 3 h 00 min). It moved the same five cells and balanced the
+branches with 117 buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0967] Clock root: 32 cells, 5 moved below the memories.
+   [INFO FLW-0993] Clock balance: 117 buffers; branch medians from -5.7 to +39.1 ps of the reference.
+   worst slack max -104.85
+   worst slack min -93.36
+   worst slack max -1.62
+   worst slack min 8.56
+
+Against R43, the tree of R45:
+
+=================================  ================  ================
+Tree stage (placement estimates)   R43               R48
+=================================  ================  ================
+Setup, repair start (ps)           -91.9             -104.9
+Setup, end (ps)                    -2.20             -1.62
+Hold, repair start (ps)            -82.0             -93.4
+Hold, end (ps)                     +8.17             +8.56
+Hold buffers                       1,291             1,297
+Balance buffers                    109               117
+Static drop estimate, VDD / VSS    \-                0.23% / 0.23%
+=================================  ================  ================
+
+The drop estimate of the stage's database, read as in section 1, equals
+the trial's, with its worst spot at the insert queue's clock gates.
+
+5. What was not run
 ===================
 
-The tree stage with its setup and hold repair (``make slice-cts`` at
-commit c775500) had begun when this record was written: its repair
-started at setup -104.9 ps and hold -93.4 ps (R43: -91.9 ps and -82.0 ps).
-Routing and sign-off of a slice with the moved root cells have not run,
-so the drop at sign-off is not measured.
+``make slice-route`` followed at 8 threads at commit c775500; see below
+for how far it came. Detailed routing with the longer bound of commit
+1e39fd3, the threshold ECO and sign-off of a slice with the moved root
+cells have not run, so the drop at sign-off is not measured.

@@ -66,7 +66,7 @@ R44    spe         detailed placement  +4.29     0         \-        \-        \
 R45    spe_slice   GDS, sign-off run   -48.9     -7,332    +2.0      0         365     8,234     r45_slice_route_tree.rst
 R46    spe         detailed routing    -38.0     -673      -22.9     415       0       245,393   r46_top_scan_tree_route.rst
 R47    spe         ECO, finish, views  -121.3    -934      \-        415       0       \-        r47_top_route_restored.rst
-R48    spe_slice   tree stage          \-        \-        \-        \-        \-      \-        r48_slice_clock_root.rst
+R48    spe_slice   tree stage          -1.62     \-        +8.56     \-        \-      15,187    r48_slice_clock_root.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -154,4 +154,5 @@ lower, its DRC the router's count. The overflow of both is that of the
 first global route.
 R47's are the flow's final report after the threshold ECO on R45's final
 slice views; the run was not signed off.
-R48's figures are estimates of static drop, given in its record.
+R48's are the flow's after the tree stage's repair, as R43's; its static drop
+estimates are in its record.
