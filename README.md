@@ -28,10 +28,10 @@ figure. Runs are recorded in `runs/runs.rst`.
 |---|---|---|---|
 | Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 in each of 40 windows, with 84% of the descriptors looking up a flow among up to 2,000 connections, on 8 and on 6 slices (R36) | R36 |
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
-| Bench runs passing on the RTL | all | 16 of 16 bench items; 12 of 12 runs with six slices (`make bench-slices`) | R36 (`signoff`) |
+| Bench runs passing on the RTL | all | 16 of 16 bench items; 12 of 12 runs with six slices (`make bench-slices`); 16 of 16 on the RTL of commit 7c270f2 (R49) | R36, R49 (`signoff`) |
 | Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,304 lines, 463 of 464 branches) | R36 (`signoff --only coverage`) |
-| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36 (`signoff`) |
-| Mutants caught, control logic | at least 14 of 20 | 17 of 20 | R36 (`signoff --only mutants`) |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36, R49; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36, R49 (`signoff`) |
+| Mutants caught, control logic | at least 14 of 20 | 17 of 20 (R36, R49) | R36, R49 (`signoff --only mutants`) |
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and coverage unchanged (100% of 607 lines, 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -2.20 ps after repair of the worst tenth, hold +8.17 ps with 1,291 hold buffers, no register clock pin over 60 ps of slew (placement parasitics, the flow's report; R43, the tree of R45). Before the repairs: setup -3.8 ps, hold +8.1 ps (R27) | R43, R27 |
@@ -78,9 +78,8 @@ slice's floorplan constraints, and `signoff run --early` on the placed
 slice and on the top, synthesized against the slice's floorplan views.
 These run side by side as make targets of their own. CI calls the command
 through `.ci/run`, which installs Tcl if `tclsh` is missing. From a clean
-checkout of commit 0c5a9f3 it took 21 minutes (1,276 s) on a machine busy with two layout
-runs, 16 of them in the mutant check, and the slice's flow to global
-placement ended last (39 minutes before the checks ran side by side).
+checkout of commit fe51a90 it took 16 minutes (962 s) on a machine busy
+with three layout runs, and the top's mutant check (921 s) ended last.
 
 ## Tools
 
