@@ -107,10 +107,37 @@ Static drop estimate, VDD / VSS    \-                0.23% / 0.23%
 The drop estimate of the stage's database, read as in section 1, equals
 the trial's, with its worst spot at the insert queue's clock gates.
 
-5. What was not run
+5. Global routing
+=================
+
+``make slice-route`` followed at 8 threads at commit c775500. The global
+routing stage took 47 minutes. Its first route (5 min 34 s) left no
+overflow:
+
+.. code-block:: text
+
+   Total          2678759       1104534           41.23%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 755340 um
+
+=============================  =================  =================
+Global route stage             R45                R48
+=============================  =================  =================
+Overflow, first route          0                  0
+Wire length (um)               756,973            755,340
+Setup, repair start (ps)       -59.8, 1,205 ep    -223.6, 1,499 ep
+Setup, repair end (ps)         -0.97, 1 ep        -13.3, 87 ep
+Hold, repair end (ps)          -7.4               +9.28
+=============================  =================  =================
+
+The setup repair began and ended at bank 3's key memory, inserted 109
+buffers and changed 1,085 cells (970 to a faster threshold); it stopped at
+its bound of 300 iterations. The hold repair found 40 endpoints below its
+margin of 10 ps and ended at +9.28 ps.
+
+6. What was not run
 ===================
 
-``make slice-route`` followed at 8 threads at commit c775500; see below
-for how far it came. Detailed routing with the longer bound of commit
-1e39fd3, the threshold ECO and sign-off of a slice with the moved root
-cells have not run, so the drop at sign-off is not measured.
+Detailed routing with the longer bound of commit 1e39fd3 had begun when
+this record was written. The threshold ECO, fill and sign-off of a slice
+with the moved root cells have not run, so the drop at sign-off is not
+measured.

@@ -49,3 +49,43 @@ Mutants, all and control               26 and 17 of      26 and 17 of
 =====================================  ================  ================
 
 The mutants' survivors are the seven listed in the README, unchanged.
+
+4. Layout
+=========
+
+Both tops came through their tree stage and global routing with its
+repair, the same flow and views. The capture register's worst setup slack
+was read on each database in an own session at SS with placement
+estimates; the stages' own repairs read global-route parasitics.
+
+==========================================  ================  ================
+Top, on the trial slice views               4dac168 (before)  b48f8c7 (after)
+==========================================  ================  ================
+Capture register, tree stage (ps)           +48.9             +83.3
+Capture register, after global routing      +49.0             +83.3
+Global overflow, first route                418               320
+Wire length, first route (um)               1,347,735         1,357,223
+Setup repair at global routing, start       -149.8, 297 ep    -164.5, 227 ep
+Setup repair at global routing, end         -3.9, 7 ep        +0.07, 0 ep
+Hold repair at global routing, end (1)      +2.6              -18.7
+``evt_data`` hold, after global routing     +14.9             +4.4
+==========================================  ================  ================
+
+(1) With the clk inputs' minimum delays 30 ps lower, at the event
+merge's data register behind ``evt_ready`` in both.
+
+The change gained 34 ps at the capture register, which is no longer among
+the worst endpoints of either run's repair: both began at the data
+register behind ``evt_ready`` (setup, its 55% input budget and the
+128-bit enable) and ended elsewhere. The hold repair behind ``evt_ready``
+stalled in the second run as in R46 (-22.9 ps) and not in the first, on
+the same flow, so it varies with placement and is not mended by this
+change.
+
+5. What was not run
+===================
+
+Detailed routing, the threshold ECO and sign-off of either top, and any
+top on the views of a slice with its setup and hold repair. The slice
+views were a trial's, so the slack figures are estimates for comparison
+only.

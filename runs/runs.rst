@@ -67,6 +67,7 @@ R45    spe_slice   GDS, sign-off run   -48.9     -7,332    +2.0      0         3
 R46    spe         detailed routing    -38.0     -673      -22.9     415       0       245,393   r46_top_scan_tree_route.rst
 R47    spe         ECO, finish, views  -121.3    -934      \-        415       0       \-        r47_top_route_restored.rst
 R48    spe_slice   tree stage          -1.62     \-        +8.56     \-        \-      15,187    r48_slice_clock_root.rst
+R49    spe         global routing      +0.07     \-        +0.25     320       \-      \-        r49_top_capture_enable.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -156,3 +157,6 @@ R47's are the flow's final report after the threshold ECO on R45's final
 slice views; the run was not signed off.
 R48's are the flow's after the tree stage's repair, as R43's; its static drop
 estimates are in its record.
+R49's are the flow's after the repair at global routing, with the event merge's
+capture enable changed, on a trial slice tree stage's views; its record gives the
+run without the change beside it.
