@@ -43,6 +43,10 @@ export MAX_ROUTING_LAYER     = M5
 # ============================================================================
 export PLACE_DENSITY = 0.66
 export SCAN_CHAINS   = 2
+# The scan enable port gets a buffer tree's root (flow/place_prepare.tcl):
+# left to the design repair it met logic without a buffer, which sign-off's
+# electrical check lists (runs R40, R42 and R45).
+export SCAN_ENABLE_TREE = 1
 export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/pockets.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pin_keepout.tcl
 # The timing-driven placer keeps its buffers (the platform's default): run
