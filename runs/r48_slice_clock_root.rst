@@ -134,7 +134,31 @@ buffers and changed 1,085 cells (970 to a faster threshold); it stopped at
 its bound of 300 iterations. The hold repair found 40 endpoints below its
 margin of 10 ps and ended at +9.28 ps.
 
-6. What was not run
+6. Scan enable tree
+===================
+
+Sign-off of R40, R42 and R45 listed the slice's scan_en port meeting logic
+without a buffer. A placement of the slice with the top's scan enable
+tree (``SCAN_ENABLE_TREE``, commit 3c242a3), rebuilt from synthesis at 3
+threads, was read with ``make slice-report REPORT_STAGE=3_place`` against
+R48's placement:
+
+===================================  ================  ================
+Placement (SS, estimates)            R48               With the tree
+===================================  ================  ================
+Loads of the scan_en port            4 buffers and a   1 buffer, the
+                                     scan flop         tree's root
+Scan enable tree buffers             \-                293
+Func setup, worst and total (ps)     -15.0, -42.7      -7.3, -41.1
+Hold, worst (ps)                     -0.5              -0.5
+Cell area (um2)                      7,571.9           7,494.8
+===================================  ================  ================
+
+Since the setting lies in the slice's flow configuration, which synthesis
+reads, the slice now starts again from synthesis. R48's tree stage and
+route do not have the tree.
+
+7. What was not run
 ===================
 
 Detailed routing with the longer bound of commit 1e39fd3 had begun when

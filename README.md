@@ -184,14 +184,17 @@ checkout the slice takes some ten hours to a finished layout at 8 threads
 routing 1 h 53 min and the threshold ECO in R43 and R45), and the top,
 which needs the slice's views, some seven more.
 
-Three changes since those layouts address their misses, and no finished
+Four changes since those layouts address their misses, and no finished
 layout has them yet: the slice's clock root cells (root buffers, root clock
 gate and the root of the gated tree) are moved below the memories after
 the tree is built (commit c775500), where R45's tree left them at the end
 of rows whose rails are fed from one side (R48: the tree stage's drop
 estimate fell from 0.41% to 0.23%); the slice's detailed router runs up to
-30 iterations in place of 10 (commit 1e39fd3); and the event merge's
-capture register loads on a grant alone (commit 7c270f2, above).
+30 iterations in place of 10 (commit 1e39fd3); the slice's scan enable
+net is built as a tree, whose root buffer is the port's only load (commit
+3c242a3); and the event merge's capture register loads on a grant alone
+(commit 7c270f2, above; R49: +34 ps at the capture register after global
+routing, an estimate on trial slice views).
 
 Open, each listed in `signoff/pending`:
 
