@@ -86,9 +86,15 @@ module spe_slice_insert_queue
     end
   end
 
-  // Overflow check
+  // Overflow check. The flag starts at 0 and only the reset sets it, so a
+  // random start state is not judged before the reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset) begin
       assert (!(push && !take && count == 5'(INSERT_DEPTH)));
     end
   end
