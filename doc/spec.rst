@@ -641,3 +641,13 @@ Changes since the freeze:
 |                            | when the register is free in the next cycle, so the  |
 |                            | term changed no output.                              |
 +----------------------------+------------------------------------------------------+
+| ``spe_slice_write_queue``, | Sign-off's gate-level runs of the top, which start   |
+| ``spe_slice_insert_queue`` | each run from random register and memory contents:   |
+| and                        | from some starts a queue's overflow assertion failed |
+| ``spe_slice_event_queue``: | in the first two cycles, before the reset had        |
+| each overflow assertion    | reached the slice (the write queue's in slice 7 in   |
+| waits for the first reset  | every run from the second random start). The flag    |
+| (commit c2fd95e)           | that enables the assertion starts at 0 and only the  |
+|                            | reset sets it. It drives no logic, so synthesis      |
+|                            | removes it with the assertions.                      |
++----------------------------+------------------------------------------------------+

@@ -28,11 +28,11 @@ figure. Runs are recorded in `runs/runs.rst`.
 |---|---|---|---|
 | Accepted descriptors per 1,000 cycles (workload) | at least 1000 | 1000 in each of 40 windows, with 84% of the descriptors looking up a flow among up to 2,000 connections, on 8 and on 6 slices (R36) | R36 |
 | Latency, acceptance to output | at most 16 cycles | 13 cycles | R01 |
-| Bench runs passing on the RTL | all | 16 of 16 bench items; 12 of 12 runs with six slices (`make bench-slices`); 16 of 16 on the RTL of commit 7c270f2 (R49) | R36, R49 (`signoff`) |
-| Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,304 lines, 463 of 464 branches) | R36 (`signoff --only coverage`) |
-| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36, R49; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36, R49 (`signoff`) |
-| Mutants caught, control logic | at least 14 of 20 | 17 of 20 (R36, R49) | R36, R49 (`signoff --only mutants`) |
-| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and coverage unchanged (100% of 607 lines, 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
+| Bench runs passing on the RTL | all | 16 of 16 bench items; 12 of 12 runs with six slices (`make bench-slices`); 16 of 16 on the RTL of commit 7c270f2 (R49) and of commit c2fd95e (R50) | R36, R49, R50 (`signoff`) |
+| Line and branch coverage, all runs | at least 90% | 100% and 99.8% (1,313 lines, 469 of 470 branches; R50, the RTL of commit c2fd95e). R36: 1,304 lines, 463 of 464 branches | R50, R36 (`signoff --only coverage`) |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30 (R33, R34, R36, R49, R50; 27 of 30 before the acceptance copy, whose stuck-at-1 mutant survives) | R36, R49, R50 (`signoff`) |
+| Mutants caught, control logic | at least 14 of 20 | 17 of 20 (R36, R49, R50) | R36, R49, R50 (`signoff --only mutants`) |
+| Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and 100% of 616 lines and 185 of 186 branches covered (R50, the RTL of commit c2fd95e; before it 607 lines and 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -2.20 ps after repair of the worst tenth, hold +8.17 ps with 1,291 hold buffers, no register clock pin over 60 ps of slew (placement parasitics, the flow's report; R43, the tree of R45). Before the repairs: setup -3.8 ps, hold +8.1 ps (R27) | R43, R27 |
 | Slice timing, routed, extracted (`signoff`) | 0 | setup -48.9 ps at SS (552 of 21,204 endpoints, 7.33 ns), from bank 2's entry register into an insert queue entry's offset; hold met at every corner in both modes (+2.0 ps) (R45). Before the repairs: setup -69.5 ps at SS (1,147 endpoints), met at TT and FF; hold -3.5 ps at FF (R29) | R45, R29 |
@@ -52,7 +52,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | SLVT share of logic cells | at most 32% | 19.6% in the finished slice (9,399 of 47,999 logic cells, R45, the check's slice figure; its top part did not end); 18.85% at the routed top (R34, before the repairs) | R45, R34 |
 | Top routing | no overflow, no violation | global overflow 478, the detailed router clean after iteration 7, sign-off's routing check passes (R41, the wires of R42). Before the repairs: overflow 624, clean after iteration 7 (R34) | R41, R34 |
 | Top timing, routed, extracted (`signoff`) | 0 | setup -77.3 ps at SS over 99 endpoints (3.34 ns), from the slices' sev_valid into the event unit's capture register, met at TT and FF; hold -22.6 ps at FF, -18.5 ps at TT, -16.1 ps at SS from the evt_ready input (55, 10, 9 endpoints); shift mode -3,017.5 ps at SS on the scan enable net's chain of buffers, which the flow now builds as a tree; 53 slew pins at SS (R42, routed on the slice's tree-stage views, its threshold ECO on the final ones). Before the repairs: setup -24.8 ps at SS over 28 endpoints, met at TT and FF; hold met at SS, -2.0 ps at TT and -6.7 ps at FF (5 endpoints); 107 slew pins at SS (R34) | R42, R34 |
-| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 44 of 42,029 RTL compare points rest on 20,000 random cycles, not on a proof (R41) | R41 |
+| Top equivalence and gate-level runs (`signoff`) | pass | equivalence, RTL comparison and every gate-level run pass, with the slices' scan inputs held low (scan enable low) and the registers that synthesis flattens or merges listed; 44 of 42,029 RTL compare points rest on 20,000 random cycles, not on a proof (R41). On the top's synthesized netlist with the RTL of commit c2fd95e every gate-level run passes from each of the four starts (R50) | R41, R50 |
 | Top static IR drop at the bumps (`signoff`) | 2.5% share of 3% | 1.68% VDD, 1.79% VSS (R41, R42). Before the repairs: 1.95% VDD, 2.20% VSS (R34) | R42, R34 |
 | Top DRC and LVS (`signoff`) | no error beyond a stock block's | 6 rules (388 markers), 252 of the 341 V1.S.3 markers in the top's own logic, the others inside slices; LVS passes, every n-well tapped (R42). Before the repairs: 8 rules (452 markers), LVS passes (R34) | R42, R34 |
 | Top sign-off run, whole | SIGNOFF PASS | SIGNOFF OPEN, open size, drc, slack, electrical and levels; 23 checks pass and none fails (1 h 54 min; R42). Before the repairs: SIGNOFF FAIL only on a pending row that no longer matched, 23 checks pass (R34) | R42, R34 |
@@ -141,7 +141,12 @@ proxy scale staged per epoch and the client's scale code kept with each
 flow. At commit 7c270f2 the event merge's capture register loads on a
 slice's grant alone, which keeps the slices' `sev_valid` off its 128-bit
 enable (R42's worst setup path at the top) and changes no output; no layout
-has this RTL yet. The specification's freeze list gives each change.
+has this RTL yet. At commit c2fd95e each of the slice queues' overflow
+assertions waits for the first reset, so that the gate-level runs, which
+start from random contents, no longer judge the state before the reset
+reaches the slices; it changes no logic, but the slice's synthesized
+netlist differs, so no slice layout has it yet. The specification's freeze
+list gives each change.
 
 The last finished layout of each level of the repaired RTL, routed,
 streamed to GDS and run through `signoff`, is listed below with the commits
