@@ -533,7 +533,7 @@ endef
 
 .PHONY: signoff signoff-steps so-slice-finish so-slice-views so-top-finish so-top-views \
   so-slice-signoff so-slice-scan so-top-signoff so-top-scan so-reset \
-  so-slvt so-channels so-skew so-flat-timing so-idle-power
+  so-slvt so-channels so-skew so-flat-timing so-idle-power so-spacing
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	@: > $(SIGNOFF_SUMMARY)
@@ -542,7 +542,7 @@ signoff:
 	@test -s $(SIGNOFF_SUMMARY) && ! grep -qv '^0 ' $(SIGNOFF_SUMMARY)
 
 signoff-steps: so-slice-signoff so-slice-scan so-top-views so-top-signoff so-top-scan so-reset \
-  so-slvt so-channels so-skew so-flat-timing so-idle-power
+  so-slvt so-channels so-skew so-flat-timing so-idle-power so-spacing
 
 so-slice-finish:
 	$(call signoff_step,$(SIGNOFF_STEP) slice-finish)
@@ -575,6 +575,8 @@ so-flat-timing: so-skew
 	$(call signoff_step,$(SIGNOFF_STEP) check-flat-timing)
 so-idle-power: so-flat-timing
 	$(call signoff_step,$(SIGNOFF_STEP) check-idle-power)
+so-spacing: so-top-finish
+	$(call signoff_step,$(SIGNOFF_STEP) check-spacing)
 
 # ============================================================================
 # Continuous integration
@@ -743,6 +745,26 @@ check-idle-power: $(FLAT_INPUTS)
 	grep -E "^POWER idle_share +FAIL" $(CHECKS)/bad_idle_power.log
 	$(FLAT_ENV) POWER_WORK=$(BUILD)/idle_power tclsh scripts/idle_power/run.tcl
 
+# Metal gaps on M1 to M3 over each level's whole layout, which the flow's
+# deck passes at line ends and sign-off samples in windows. The bad case is
+# drawn on an empty layout, so it needs no build and runs in the test
+# command too.
+SPACING_LEVELS ?= spe_slice spe
+SPACING_GDS     = $(foreach level,$(SPACING_LEVELS),$(BUILD)/$(level)/results/6_final.gds)
+
+.PHONY: check-spacing check-spacing-bad
+check-spacing-bad:
+	@mkdir -p $(CHECKS)
+	if klayout -b -r scripts/check_spacing.py -rd case=tests/cases/spacing_line_end.py \
+	  > $(CHECKS)/bad_spacing.log 2>&1; then \
+	  echo "the spacing check passed an M3 line end 15 nm from a wire"; exit 1; fi
+	grep -E "^SPACING M3 +FAIL +1 gaps" $(CHECKS)/bad_spacing.log
+
+check-spacing: check-spacing-bad $(SPACING_GDS)
+	failed=0; for gds in $(SPACING_GDS); do \
+	  klayout -b -r scripts/check_spacing.py -rd gds=$$gds || failed=1; \
+	done; exit $$failed
+
 # ============================================================================
 # Bump feed points
 # ============================================================================
@@ -790,7 +812,7 @@ test-function:
 
 test-flow:
 	$(MAKE) --no-print-directory ci ci-floorplan-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early \
-	  VIEW_STAGE=2_floorplan
+	  check-spacing-bad VIEW_STAGE=2_floorplan
 
 ci-floorplan-bad: $(CI_DB)
 	if $(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB) CHECK_LOG=check_floorplan_bad \

@@ -70,8 +70,8 @@ figure. Runs are recorded in `runs/runs.rst`.
 It runs the reference model's tests, `signoff run signoff/spe.toml --only
 lock,design,bench,coverage,mutants`, the slice flow from RTL through global placement
 with its constraint, macro, supply and floorplan checks (`make ci`), the
-floorplan check and the shift-mode scan enable check on bad inputs that
-must fail, the check that every timing
+floorplan check, the shift-mode scan enable check and the metal spacing
+check on bad inputs that must fail, the check that every timing
 exception of a written constraint file keeps its endpoints
 (`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
 slice's floorplan constraints, and `signoff run --early` on the placed
@@ -114,10 +114,11 @@ repository.
 | `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views; `top-route` repairs setup and hold at global routing as the slice does (`TOP_SKIP_INCREMENTAL_REPAIR=1` leaves it out, as in run R28), and `top-finish` runs the threshold ECO before fill (`TOP_ECO = vt`, or 0); the ECO, fill, finish and `top-abstract` time the slices by `ECO_SLICE_VIEWS`, the slice's final views unless set, where the stages before them use `SLICE_VIEWS` with `VIEW_STAGE` (run R42: `SLICE_VIEWS=build/flow/spe_slice/views_cts VIEW_STAGE=4_cts`) |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
 | `make check-physical` | the project's SLVT, channel, skew, flat timing and idle power checks, each first on its bad input |
+| `make check-spacing` | every gap on M1 to M3 over the final layout of each level (`SPACING_LEVELS`, both by default), failing on any under 18 nm, after its bad case, an M3 line end 15 nm from a wire, has failed (`scripts/check_spacing.py`). It stands in where sign-off's drc check falls short: the flow's deck drops a spacing marker on those layers that touches an edge of 36 nm or less, and on a large die it reads a sample of windows (`signoff/pending`, drc_short_edges) |
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
 | `make scan-sim LEVEL=...` | scan shift simulation through every chain of a level |
 | `make reset-sim` | four-state reset simulation of both synthesized netlists in Icarus |
-| `make signoff` | both levels from RTL to GDS, each level's views from its final database, `signoff run` on each level, and the project's own checks (physical, four-state, scan), side by side where their inputs allow; each step's exit status is listed in `build/signoff/summary.txt` and its output in `build/signoff/logs`. It ran as one call in run R32, on built levels (2 h 47 min, the top from detailed routing), not yet from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
+| `make signoff` | both levels from RTL to GDS, each level's views from its final database, `signoff run` on each level, and the project's own checks (physical, metal spacing, four-state, scan), side by side where their inputs allow; each step's exit status is listed in `build/signoff/summary.txt` and its output in `build/signoff/logs`. It ran as one call in run R32, on built levels (2 h 47 min, the top from detailed routing), not yet from a clean checkout: from RTL, the slice alone takes about 2 h 40 min to GDS at 8 threads (R27) |
 
 ## Status
 
