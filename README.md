@@ -301,4 +301,9 @@ Open, each listed in `signoff/pending`:
   now built as a tree by location before the design repair at placement
   (R44: +2,355 ps, a placement estimate); it was routed in R47, whose
   sign-off did not end.
+- The top's figures in `runs/signoff.csv` are run R42's, and a top built
+  by the flow since then, with its scan enable tree, the capture enable and
+  the slice's changes, differs from them beyond the record check's 2% in
+  cell area, hold and setup (row `spe:record`). No top of this flow has
+  been finished here; the next one is recorded with `--record`.
 - The timing ECO to 1.04 GHz has not started.
