@@ -758,7 +758,7 @@ check-spacing-bad:
 	if klayout -b -r scripts/check_spacing.py -rd case=tests/cases/spacing_line_end.py \
 	  > $(CHECKS)/bad_spacing.log 2>&1; then \
 	  echo "the spacing check passed an M3 line end 15 nm from a wire"; exit 1; fi
-	grep -E "^SPACING M3 +FAIL +1 gaps" $(CHECKS)/bad_spacing.log
+	grep -E "^SPACING M3 +FAIL +1 places" $(CHECKS)/bad_spacing.log
 
 check-spacing: check-spacing-bad $(SPACING_GDS)
 	failed=0; for gds in $(SPACING_GDS); do \

@@ -51,7 +51,9 @@ place_count = int(globals().get("places", "20"))
 dbu = layout.dbu
 limit = int(round(MIN_SPACE_NM * 0.001 / dbu))
 
-# Gaps
+# Gaps, measured in the layout's hierarchy and listed flat
+store = pya.DeepShapeStore()
+store.threads = 4
 failed = False
 for name, number in LAYERS:
     index = layout.find_layer(number, 0)
@@ -60,14 +62,14 @@ for name, number in LAYERS:
             fail(f"{name} ({number}/0) is missing from {gds_path}")
         print(f"SPACING {name:<3} N/A   no shapes in the case")
         continue
-    shapes = pya.Region(top.begin_shapes_rec(index))
-    shapes.merged_semantics = True
+    shapes = pya.Region(top.begin_shapes_rec(index), store)
     pairs = shapes.space_check(limit, False, pya.Metrics.Euclidian)
     count = pairs.count()
+    places = pairs.polygons(1).merged().count()
     verdict = "FAIL" if count else "PASS"
     failed = failed or count > 0
-    print(f"SPACING {name:<3} {verdict:<5} {count} gaps under {MIN_SPACE_NM} nm "
-          f"among {shapes.count()} shapes")
+    print(f"SPACING {name:<3} {verdict:<5} {places} places under {MIN_SPACE_NM} nm "
+          f"({count} edge pairs) among {shapes.count()} shapes")
     for number_shown, pair in enumerate(pairs.each()):
         if number_shown >= place_count:
             print(f"  ... {count - place_count} more")
