@@ -68,6 +68,7 @@ R46    spe         detailed routing    -38.0     -673      -22.9     415       0
 R47    spe         ECO, finish, views  -121.3    -934      \-        415       0       \-        r47_top_route_restored.rst
 R48    spe_slice   tree stage          -1.62     \-        +8.56     \-        \-      15,187    r48_slice_clock_root.rst
 R49    spe         global routing      +0.07     \-        +0.25     320       \-      \-        r49_top_capture_enable.rst
+R50    spe_slice   detailed routing    -28.8     -1,584    +9.92     0         8       15,299    r50_slice_gaps.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -160,3 +161,5 @@ estimates are in its record.
 R49's are the flow's after the repair at global routing, with the event merge's
 capture enable changed, on a trial slice tree stage's views; its record gives the
 run without the change beside it.
+R50's timing is the flow's after the repair at global routing, at commit 783b5b0;
+its DRC column is the detailed router's count after 30 iterations.

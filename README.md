@@ -202,6 +202,15 @@ net is built as a tree, whose root buffer is the port's only load (commit
 (commit 7c270f2, above; R49: +34 ps at the capture register after global
 routing, an estimate on trial slice views).
 
+Run R50 built the slice with the first three of them from a clean build
+folder at commit 783b5b0 and signed it off: SIGNOFF FAIL on the record
+check (setup -103.6 ps at SS against the recorded -48.9 ps) and on the
+pending row of the static drop, which passes now (0.450% VDD, 0.472% VSS;
+the row is removed), with routing (8 router violations), drc (V1.S.3, 59
+markers), lvs (1 short), slack and electrical (125 slew pins at SS) open
+and 20 checks passing. Its RTL is not the current one (commit c2fd95e
+follows), so it does not replace R45 in the table above.
+
 Open, each listed in `signoff/pending`:
 
 - The misses of the last finished layouts above (row `repaired_layout`,
@@ -301,6 +310,13 @@ Open, each listed in `signoff/pending`:
   now built as a tree by location before the design repair at placement
   (R44: +2,355 ps, a placement estimate); it was routed in R47, whose
   sign-off did not end.
+- Sign-off's drc check passes gaps under 18 nm on M1 to M3 that touch a
+  short edge, and reads a sample of a large die's windows (row
+  `drc_short_edges`, a tool gap); `make check-spacing` stands in. On the
+  final GDS of run R50's slice, built from a clean build folder at commit
+  783b5b0, it fails on 3 places on M3, the detailed router's last three
+  violations: a signal wire's end 15 nm from a VSS via stack's pad under an
+  M5 supply pair. Their cause is not fixed in the flow.
 - The top's figures in `runs/signoff.csv` are run R42's, and a top built
   by the flow since then, with its scan enable tree, the capture enable and
   the slice's changes, differs from them beyond the record check's 2% in
