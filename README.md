@@ -78,8 +78,8 @@ slice's floorplan constraints, and `signoff run --early` on the placed
 slice and on the top, synthesized against the slice's floorplan views.
 These run side by side as make targets of their own. CI calls the command
 through `.ci/run`, which installs Tcl if `tclsh` is missing. From a clean
-checkout of commit 208e9f2 it took 15 minutes (888 s) on a machine busy
-with a layout run, and the top's mutant check (882 s) ended last.
+checkout of commit 4a9e8f1 it passed in 14 minutes (863 s), with a
+sign-off run on the same machine for part of it.
 
 ## Tools
 
