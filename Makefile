@@ -802,7 +802,7 @@ picture-top: $(TOP)/6_final.odb
 # synthesis run side by side. The top is synthesized against the views of
 # the slice's floorplan, so that it need not wait for the slice's placement.
 # Each check on a bad input from tests/cases must fail.
-.PHONY: test test-function test-flow ci-floorplan-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early
+.PHONY: test test-function test-flow ci-floorplan-bad ci-pad-grid-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early
 test:
 	$(MAKE) --no-print-directory -j8 test-function test-flow
 
@@ -811,7 +811,7 @@ test-function:
 	signoff run signoff/spe.toml --only lock,design,bench,coverage,mutants -j 6
 
 test-flow:
-	$(MAKE) --no-print-directory ci ci-floorplan-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early \
+	$(MAKE) --no-print-directory ci ci-floorplan-bad ci-pad-grid-bad ci-shift-bad ci-sdc ci-slice-early ci-top-early \
 	  check-spacing-bad VIEW_STAGE=2_floorplan
 
 ci-floorplan-bad: $(CI_DB)
@@ -819,6 +819,12 @@ ci-floorplan-bad: $(CI_DB)
 	  CHECK_EDIT=tests/cases/floorplan_rotated_sram.tcl > $(BUILD)/bad_floorplan.log 2>&1; then \
 	  echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	grep "FLOORPLAN orientation   FAIL" $(BUILD)/bad_floorplan.log
+
+ci-pad-grid-bad: $(CI_DB)
+	if $(MAKE) --no-print-directory check-floorplan LEVEL=spe_slice CHECK_DB=$(CI_DB) CHECK_LOG=check_floorplan_pad_grid_bad \
+	  CHECK_EDIT=tests/cases/supply_via_off_grid.tcl > $(BUILD)/bad_pad_grid.log 2>&1; then \
+	  echo "the floorplan check passed a supply via off the M3 tracks"; exit 1; fi
+	grep "FLOORPLAN pad_grid      FAIL" $(BUILD)/bad_pad_grid.log
 
 ci-shift-bad: $(CI_DB)
 	if $(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_shift_bad CHECK_MODE=shift \

@@ -349,6 +349,79 @@ if { $stitched == 0 } {
        [expr {[llength $broken] ? ", [lindex $broken 0]" : ""}]]
 }
 
+# ============================================================================
+# Supply via stacks on the routing grid
+# ============================================================================
+# The M1 to M5 via stacks under the M5 supply straps leave a pad (90 by 34
+# nm) on M3, the one vertical layer that they cross, where the strap's x
+# places it. Each such pad's centre has to lie on an M3 track: the pad then
+# covers the track under it and both neighbours, and the next tracks stand
+# 18 nm off, the kit's spacing. A pad 3 nm off the grid left a track 15 nm
+# from it, where the detailed router left wire ends that it could not move.
+# The pads on M2 and M4 follow the rows' rails, as the kit's cells do, and
+# the rows' 270 nm height is no multiple of the M4 pitch.
+set off_grid 0
+set pads 0
+set first_off ""
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] } {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if { $via eq "NULL" } {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] via_x via_y
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if { $layer eq "NULL" || [$layer getName] ne "M3" } {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if { $grid eq "NULL" } {
+          report_check pad_grid 0 "no track grid on [$layer getName]"
+          continue
+        }
+        if { [$layer getDirection] eq "VERTICAL" } {
+          set doubled [expr {[$shape xMin] + [$shape xMax] + 2 * $via_x}]
+          set count [$grid getNumGridPatternsX]
+          set pattern getGridPatternX
+        } else {
+          set doubled [expr {[$shape yMin] + [$shape yMax] + 2 * $via_y}]
+          set count [$grid getNumGridPatternsY]
+          set pattern getGridPatternY
+        }
+        incr pads
+        set on 0
+        for { set i 0 } { $i < $count } { incr i } {
+          lassign [$grid $pattern $i] origin lines step
+          set offset [expr {$doubled - 2 * $origin}]
+          if { $offset >= 0 && $offset % (2 * $step) == 0 && $offset / (2 * $step) < $lines } {
+            set on 1
+            break
+          }
+        }
+        if { !$on } {
+          incr off_grid
+          if { $first_off eq "" } {
+            set first_off [format "%s %s pad at (%.3f, %.3f)" $net_name [$layer getName] \
+              [microns [expr {[$shape xMin] + $via_x}]] [microns [expr {[$shape yMin] + $via_y}]]]
+          }
+        }
+      }
+    }
+  }
+}
+report_check pad_grid [expr {$pads > 0 && $off_grid == 0}] \
+  [format "%d of %d supply via pads on M3 off its tracks%s" $off_grid $pads \
+     [expr {$first_off ne "" ? ", first $first_off" : ""}]]
+
 if { $failures } {
   utl::error FLW 941 "$failures floorplan checks failed for $level."
 }

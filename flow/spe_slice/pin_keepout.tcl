@@ -2,7 +2,7 @@
 # pin_keepout.tcl: no slice pins beside the M5 supply straps
 # ----------------------------------------------------------------------------
 # The pin placer keeps pins off the straps but not away from them, so it put
-# pins into the 0.072 um gap between a VSS and a VDD strap, where the straps'
+# pins into the 0.096 um gap between a VSS and a VDD strap, where the straps'
 # width calls for 0.072 um of spacing on each side. The top's router then
 # could not reach them cleanly (run R19: 208 M5 spacing and short markers at
 # the slices' pin edges). Each strap's stretch of the south edge, widened by
