@@ -70,8 +70,9 @@ figure. Runs are recorded in `runs/runs.rst`.
 It runs the reference model's tests, `signoff run signoff/spe.toml --only
 lock,design,bench,coverage,mutants`, the slice flow from RTL through global placement
 with its constraint, macro, supply and floorplan checks (`make ci`), the
-floorplan check, the shift-mode scan enable check and the metal spacing
-check on bad inputs that must fail, the check that every timing
+floorplan check (a rotated SRAM, a supply via 3 nm off the M3 tracks), the
+shift-mode scan enable check and the metal spacing check on bad inputs
+that must fail, the check that every timing
 exception of a written constraint file keeps its endpoints
 (`scripts/sdc_exceptions.tcl`) on a bad input that must fail and on the
 slice's floorplan constraints, and `signoff run --early` on the placed
@@ -112,7 +113,7 @@ repository.
 | `make top-abstract` | the top's hand-off views in `build/flow/spe/views`: the abstract `spe.lef` and the Liberty views `spe_slow.lib`, `spe_typical.lib` and `spe_fast.lib` (SS, TT, FF), from the final database and its routed SPEF, one corner a session |
 | `make slice-finish SLICE_SKIP_INCREMENTAL_REPAIR=1 SLICE_CLOCK_LAYERS= GRT_RESISTANCE_AWARE=0 GRT_REPAIR_ITERATIONS= SLICE_ECO=1` | the earlier route of run R21: no repair at global routing, then the routed database's ECO (repair with the routed wires' parasitics, global routes for the changed nets only, every net routed again in detail along the global routes) |
 | `make top-place`, `top-cts`, `top-route`, `top-finish` | the top level against the slice views; `top-route` repairs setup and hold at global routing as the slice does (`TOP_SKIP_INCREMENTAL_REPAIR=1` leaves it out, as in run R28), and `top-finish` runs the threshold ECO before fill (`TOP_ECO = vt`, or 0); the ECO, fill, finish and `top-abstract` time the slices by `ECO_SLICE_VIEWS`, the slice's final views unless set, where the stages before them use `SLICE_VIEWS` with `VIEW_STAGE` (run R42: `SLICE_VIEWS=build/flow/spe_slice/views_cts VIEW_STAGE=4_cts`) |
-| `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level |
+| `make check-floorplan LEVEL=...` | floorplan and scan targets of a placed level, and every M3 pad of the supply via stacks centred on an M3 track (pad_grid) |
 | `make check-physical` | the project's SLVT, channel, skew, flat timing and idle power checks, each first on its bad input |
 | `make check-spacing` | every gap on M1 to M3 over the final layout of each level (`SPACING_LEVELS`, both by default), failing on any under 18 nm, after its bad case, an M3 line end 15 nm from a wire, has failed (`scripts/check_spacing.py`). It stands in where sign-off's drc check falls short: the flow's deck drops a spacing marker on those layers that touches an edge of 36 nm or less, and on a large die it reads a sample of windows (`signoff/pending`, drc_short_edges) |
 | `make bump-sources` | regenerates the top's `[power] sources` in `signoff/spe.toml` from its database |
