@@ -24,11 +24,16 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 straps' via stacks down to the M1 rails leave a 90 nm wide pad on
 # M3, centred under each strap. With the core at 1.080 um and the M3 tracks
-# at 9 nm plus 36 nm steps, an offset of 0.297 um and a VDD to VSS spacing
-# of 0.096 um (a centre distance of 0.216 um, six tracks) centre every pad
-# on an M3 track, so that the tracks beside the pads stand the kit's 18 nm
-# off. The floorplan check fails on a pad off the tracks.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 0.297
+# at 9 nm plus 36 nm steps, a VDD to VSS spacing of 0.096 um (a centre
+# distance of 0.216 um, six tracks) and an offset of a whole number of
+# tracks from 9 nm (here 2.097 um) centre every pad on an M3 track, so that
+# the tracks beside the pads stand the kit's 18 nm off. The offset also puts
+# a regular pair in each of the 2.4 um columns between the outer slices'
+# halos and the core's west and east edges: with none there, the grid
+# generator adds a pair of its own to feed the column's rows, off the
+# tracks (at an offset of 0.297 um, 2,500 of 54,996 pads, the east column's).
+# The floorplan check fails on a pad off the tracks.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 2.097
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
