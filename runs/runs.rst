@@ -68,7 +68,8 @@ R46    spe         detailed routing    -38.0     -673      -22.9     415       0
 R47    spe         ECO, finish, views  -121.3    -934      \-        415       0       \-        r47_top_route_restored.rst
 R48    spe_slice   tree stage          -1.62     \-        +8.56     \-        \-      15,187    r48_slice_clock_root.rst
 R49    spe         global routing      +0.07     \-        +0.25     320       \-      \-        r49_top_capture_enable.rst
-R50    spe_slice   detailed routing    -28.8     -1,584    +9.92     0         8       15,299    r50_slice_gaps.rst
+R50    spe_slice   GDS, sign-off run   -103.6    -40,090   +0.6      0         8       8,158     r50_slice_gaps.rst
+R51    spe_slice   global routing      -9.77     -1,181    -5.80     0         \-      15,252    r51_slice_pad_grid.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -161,5 +162,8 @@ estimates are in its record.
 R49's are the flow's after the repair at global routing, with the event merge's
 capture enable changed, on a trial slice tree stage's views; its record gives the
 run without the change beside it.
-R50's timing is the flow's after the repair at global routing, at commit 783b5b0;
-its DRC column is the detailed router's count after 30 iterations.
+R50's figures are the sign-off command's in the same way as R45's (setup at
+SS, hold at FF, its cell area), at commit 783b5b0; its overflow is that of the
+first global route and its DRC the detailed router's count after 30
+iterations. R51's are the flow's after the repair at global routing, its area
+the flow's design area; its record gives the stages after it.

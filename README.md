@@ -15,7 +15,7 @@ The design is implemented in ASAP7 as a top level around eight copies of one
 hardened slice, at 1.000 ns, with a timing ECO to 0.9615 ns to follow. It is
 not signed off.
 
-![Finished slice (run R45, commit 3197620): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
+![Finished slice (run R50, commit 783b5b0): eight macros along the north edge, logic band to the south](runs/spe_slice.png)
 
 ![Routed top (run R41, whose wires the finished top of run R42 keeps): eight slices in two rows, the top's logic along the spine, the M8 and M9 supply mesh over all](runs/spe.png)
 
@@ -34,13 +34,13 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 (R36, R49, R50) | R36, R49, R50 (`signoff --only mutants`) |
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and 100% of 616 lines and 185 of 186 branches covered (R50, the RTL of commit c2fd95e; before it 607 lines and 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
-| Slice timing after the clock tree | 0 | setup -2.20 ps after repair of the worst tenth, hold +8.17 ps with 1,291 hold buffers, no register clock pin over 60 ps of slew (placement parasitics, the flow's report; R43, the tree of R45). Before the repairs: setup -3.8 ps, hold +8.1 ps (R27) | R43, R27 |
-| Slice timing, routed, extracted (`signoff`) | 0 | setup -48.9 ps at SS (552 of 21,204 endpoints, 7.33 ns), from bank 2's entry register into an insert queue entry's offset; hold met at every corner in both modes (+2.0 ps) (R45). Before the repairs: setup -69.5 ps at SS (1,147 endpoints), met at TT and FF; hold -3.5 ps at FF (R29) | R45, R29 |
-| Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept) over the worst 1% of the failing endpoints: -116.2 to -48.9 ps at SS, 824 cells swapped (R45). Before the repairs: -143.9 to -69.5 ps, 1,301 cells swapped (R29). Reroutes after a sizing ECO did not hold (R21, R24; `signoff/pending`, slice_eco) | R45, R29 |
-| Slice routing | no overflow, no violation | global overflow 0; 365 violations after 10 iterations, 118 shorts among them (R45). Before the repairs: global overflow 64 and 273 violations at sign-off (R27) | R45, R27 |
-| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 5 rules (69 markers) and 66 LVS shorts, VDD and VSS to signal nets among them, where the router's violations lie; every n-well tapped (R45). Before the repairs: 8 rules and 42 shorts (R27, R29) | R45, R29, R27 |
-| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.771% VDD, 1.018% VSS, worst at the clock root buffer `clkbuf_0_clk` at (86.6, 81.8) um, below bank 1's state memory (R45). Before the repairs: 0.66% VDD, 0.67% VSS (R27, R29) | R45, R29, R27 |
-| Slice sign-off run, whole | SIGNOFF PASS | SIGNOFF FAIL only on a pending row for the clocks check, which passed (clock slew 42.3 ps at TT) and is removed since; open routing, drc, lvs, slack, electrical and ir; 19 checks pass (62 minutes; R45). Before the repairs: SIGNOFF OPEN, 22 checks pass (R32) | R45, R32 |
+| Slice timing after the clock tree | 0 | setup -2.60 ps after repair of the worst tenth, hold +8.56 ps, 119 balance buffers (placement parasitics, the flow's report; R50). Before the repairs: setup -3.8 ps, hold +8.1 ps (R27) | R50, R27 |
+| Slice timing, routed, extracted (`signoff`) | 0 | setup -103.6 ps at SS (1,458 of 42,836 endpoints, 40.09 ns), from bank 2's entry register into an insert queue entry's offset, met at TT and FF; hold met at every corner in both modes (+0.6 ps at FF) (R50). Before the repairs: setup -69.5 ps at SS (1,147 endpoints), met at TT and FF; hold -3.5 ps at FF (R29) | R50, R29 |
+| Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept) over the worst 1% of the failing endpoints: -122.4 to -103.6 ps at SS, 666 cells swapped (R50; the flow's session). Before the repairs: -143.9 to -69.5 ps, 1,301 cells swapped (R29). Reroutes after a sizing ECO did not hold (R21, R24; `signoff/pending`, slice_eco) | R50, R29 |
+| Slice routing | no overflow, no violation | global overflow 0; 8 violations after 30 iterations: three M3 spacing violations beside VSS via stacks' pads, an end-of-line pair and a short on M2 (R50). Before the repairs: global overflow 64 and 273 violations at sign-off (R27) | R50, R27 |
+| Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 1 rule, V1.S.3 (59 markers in 62 of 306 windows), and 1 LVS short at the router's M2 short (R50); `make check-spacing` finds 3 places on M3 under 18 nm in the final GDS, which the flow's deck passes (R50). Before the repairs: 8 rules and 42 shorts (R27, R29) | R50, R29, R27 |
+| Slice static IR drop (`signoff`) | 0.5% share of 3% | 0.450% VDD, 0.472% VSS, passing (R50). Before the repairs: 0.66% VDD, 0.67% VSS (R27, R29) | R50, R29, R27 |
+| Slice sign-off run, whole | SIGNOFF PASS | SIGNOFF FAIL on the record check (setup -103.6 ps against the recorded -48.9 ps of R45); open routing, drc, lvs, slack and electrical; 20 checks pass, among them equivalence, RTL comparison, gate-level runs on both netlists, clocks (slew 43.0 ps at TT) and ir (22 minutes; R50). Before the repairs: SIGNOFF OPEN, 22 checks pass (R32) | R50, R32 |
 | Slice utilization | 53% | 50.5% after global placement and 54% routed, on the outline grown 3.4% a side (R27, the floorplan check and the flow's figure) | R27 |
 | Cells per slice (synthesis) | 24,000 planned, 48,000 ceiling | 41,146 | R05 |
 | Cells at the top (synthesis) | 17,000 planned, 34,000 ceiling | about 66,900 | R08 |
@@ -79,8 +79,8 @@ slice's floorplan constraints, and `signoff run --early` on the placed
 slice and on the top, synthesized against the slice's floorplan views.
 These run side by side as make targets of their own. CI calls the command
 through `.ci/run`, which installs Tcl if `tclsh` is missing. From a clean
-checkout of commit 4a9e8f1 it passed in 14 minutes (863 s), with a
-sign-off run on the same machine for part of it.
+checkout of commit a5885cf it passed in 15 minutes (893 s), beside a
+slice layout run on the same machine.
 
 ## Tools
 
@@ -156,84 +156,58 @@ at which its stages ran.
 
 | Level | Run | Commits | Verdict | Open checks |
 |---|---|---|---|---|
-| `spe_slice` | R45 | 1f99655 to detailed routing; 3197620 for the threshold ECO, fill, views and sign-off | SIGNOFF FAIL, only on a pending row for the clocks check, which passed and is removed since (commit 69efdf3) | routing, drc, lvs, slack, electrical, ir |
+| `spe_slice` | R50 | 783b5b0, from a clean build folder through synthesis, layout and sign-off | SIGNOFF FAIL on the record check (setup -103.6 ps against the recorded -48.9 ps of R45) | routing, drc, lvs, slack, electrical |
 | `spe` | R42 | 4eef488 to detailed routing; a20c0a4 for the threshold ECO; c157906 for the finish and views | SIGNOFF OPEN | size, drc, slack, electrical, levels |
 
-The top of R42 was routed on the views of the slice's tree stage of run
-R37 and took its threshold ECO on the final views of the slice of runs R40
-and R42, an earlier layout of the same slice RTL. Both layouts miss figures
+The slice of R50 has the RTL of commit 783b5b0, before the slice queues'
+assertion change of commit c2fd95e, which changes no logic but the
+synthesized netlist. The top of R42 was routed on the views of the slice's
+tree stage of run R37 and took its threshold ECO on the final views of the
+slice of runs R40 and R42, an earlier layout of the same slice RTL, and it
+has neither the event merge's capture enable (commit 7c270f2), nor the
+scan enable tree, nor the supply via grid below. Both levels miss figures
 that the layouts before the repairs met:
 
 | Figure | Before the repairs | Last finished |
 |---|---|---|
-| Slice routing violations | 273 (R27) | 365 (R45) |
-| Slice LVS shorts | 42 (R27, R29) | 66 (R45) |
-| Slice static drop, VDD and VSS | 0.66%, 0.67% (R27, R29) | 0.771%, 1.018% (R45) |
+| Slice setup at SS | -69.5 ps, 1,147 endpoints (R29) | -103.6 ps, 1,458 endpoints (R50) |
 | Top setup at SS | -24.8 ps, 28 endpoints (R34) | -77.3 ps, 99 endpoints (R42) |
 | Top hold at FF, TT and SS | -6.7 ps, -2.0 ps, met (R34) | -22.6 ps, -18.5 ps, -16.1 ps (R42) |
 
-They are better in slice setup (-48.9 against -69.5 ps), slice hold (met
-against -3.5 ps at FF), slice DRC rules (5 against 8), slice slew pins at
-SS (85 against 200), top static drop (1.68% and 1.79% against 1.95% and
-2.20%), top DRC rules (6 against 8) and top slew pins at SS (53 against
-107).
+They are better in slice hold (+0.6 ps at FF against -3.5 ps), slice
+routing violations (8 against 273), slice LVS shorts (1 against 42), slice
+DRC rules (1 against 8), slice static drop (0.450% and 0.472% against
+0.66% and 0.67%), slice slew pins at SS (125 against 200), top static drop
+(1.68% and 1.79% against 1.95% and 2.20%), top DRC rules (6 against 8) and
+top slew pins at SS (53 against 107).
 
-Run R47 routed the top again, with its scan enable tree, on R45's slice:
-the detailed router left no violation, and its threshold ECO on R45's final
-views ended at -121.3 ps at SS (the flow's figure), from the slices'
-`sev_valid` into the event unit's capture register. Its sign-off run did
-not end, so R42 stays the top's finished layout. The scripts of every run
-above are in the tree at the commits named, and a build runs the same flow
-from the committed files: `make slice-finish` and `make top-finish`, or
-`make signoff` for both levels with their sign-off runs. From a clean
-checkout the slice takes some ten hours to a finished layout at 8 threads
-(tree stage 3 h, global routing with its repair 3 h 17 min, detailed
-routing 1 h 53 min and the threshold ECO in R43 and R45), and the top,
-which needs the slice's views, some seven more.
+The scripts of every run above are in the tree at the commits named, and a
+build runs the same flow from the committed files: `make slice-finish` and
+`make top-finish`, or `make signoff` for both levels with their sign-off
+runs. From a clean checkout the slice takes some four and a half hours to a finished
+layout at 8 threads (R50: tree stage 64 minutes, global routing with its
+repair 72, detailed routing 95), and the top, which needs the slice's
+views, some seven more.
 
-Four changes since those layouts address their misses, and no finished
-layout has them yet: the slice's clock root cells (root buffers, root clock
-gate and the root of the gated tree) are moved below the memories after
-the tree is built (commit c775500), where R45's tree left them at the end
-of rows whose rails are fed from one side (R48: the tree stage's drop
-estimate fell from 0.41% to 0.23%); the slice's detailed router runs up to
-30 iterations in place of 10 (commit 1e39fd3); the slice's scan enable
-net is built as a tree, whose root buffer is the port's only load (commit
-3c242a3); and the event merge's capture register loads on a grant alone
-(commit 7c270f2, above; R49: +34 ps at the capture register after global
-routing, an estimate on trial slice views).
-
-Run R50 built the slice with the first three of them from a clean build
-folder at commit 783b5b0 and signed it off: SIGNOFF FAIL on the record
-check (setup -103.6 ps at SS against the recorded -48.9 ps) and on the
-pending row of the static drop, which passes now (0.450% VDD, 0.472% VSS;
-the row is removed), with routing (8 router violations), drc (V1.S.3, 59
-markers), lvs (1 short), slack and electrical (125 slew pins at SS) open
-and 20 checks passing. Its RTL is not the current one (commit c2fd95e
-follows), so it does not replace R45 in the table above.
+Since commits a5885cf and 7158cb2 the M5 supply straps of both levels
+centre the M3 pads of their via stacks on the M3 tracks (the cause of the
+slice's M3 gaps below), and the floorplan check fails on a pad off the
+tracks. No finished layout of either level has it yet; the record of run
+R51 gives the slice built with it and the current RTL as far as it went.
 
 Open, each listed in `signoff/pending`:
 
 - The misses of the last finished layouts above (row `repaired_layout`,
-  and the rows of each level's open checks). On the slice the static drop
-  peaks at the clock tree's root buffer: built without obstruction
-  awareness since R43, which cleared the register clock slew (1,277 pins
-  over 60 ps in R40, none in R45), the tree has its root buffer at (86.6,
-  81.8) um, the middle of its sinks' extent, whose north edge the memories'
-  clock pins set (y = 162.1 um), below a state memory between two key
-  memories. With the earlier tree (R42) the peak, 0.540% and 0.550%, was
-  at the insert queue's gated clock root buffers. A leaf net of the
-  memories' subtree joins memories of different banks and is routed over
-  281 um for a span of 75 um, since the memories block M1 to M4; feeding
-  each bank's two memories from a buffer in their own channel is not made
-  (R45's record). The slice's routing violations and LVS shorts were not
-  traced on R45's database; R40's lay mostly among clusters of clock
-  cells. On the top the setup miss is the slices' `sev_valid` into the
-  event unit's capture register, and the hold miss the `evt_ready` input
-  into the event unit's data register, whose hold repair at global routing
-  ran with the clk inputs' minimum delays 30 ps below the constraint files
-  up to commit 1f99655 (set back from commit 53915e2; R47 repaired with
-  them set back, but was not signed off).
+  and the rows of each level's open checks). The slice's setup miss is a
+  path from bank 2's entry register through the entry's key compare into
+  an insert queue entry's offset, whose cells are all at the fastest
+  threshold but the launching flop; a trial on R50's routed database that
+  moved the failing paths' 33 launching flops to the fastest threshold as
+  well gained 0.4 ps of worst slack (-103.6 to -103.2 ps, own session).
+  On the top the setup miss is the slices' `sev_valid` into the event
+  unit's capture register, which the capture enable of commit 7c270f2
+  takes off that path, and the hold miss the `evt_ready` input into the
+  event unit's data register.
 - The threshold ECO's analysis session reports timing after its hold swaps
   that sign-off of the applied database does not bear out (the top: setup
   -1,637.1 ps in the session, -90.6 ps at sign-off; R30; R47's session read
@@ -305,22 +279,26 @@ Open, each listed in `signoff/pending`:
   in its source paths) and its tree stage's log before it was stopped.
 - Shift mode holds scan enable at 1 on the scan flops' SE pins, not at the
   port, so that the clocks pass the clock gates, and every register behind
-  a gate is timed. The finished slice meets hold in shift mode at every
-  corner, with the same setup miss as in func mode (R45). The top's scan
-  enable net, a chain of some 150 buffers in R42 (-3,017.5 ps at SS), is
-  now built as a tree by location before the design repair at placement
-  (R44: +2,355 ps, a placement estimate); it was routed in R47, whose
-  sign-off did not end.
+  a gate is timed. The finished slice meets setup and hold in shift mode at
+  every corner (R50). The top's scan enable net, a chain of some 150
+  buffers in R42 (-3,017.5 ps at SS), is now built as a tree by location
+  before the design repair at placement (R44: +2,355 ps, a placement
+  estimate); no finished top has it yet.
 - Sign-off's drc check passes gaps under 18 nm on M1 to M3 that touch a
   short edge, and reads a sample of a large die's windows (row
   `drc_short_edges`, a tool gap); `make check-spacing` stands in. On the
-  final GDS of run R50's slice, built from a clean build folder at commit
-  783b5b0, it fails on 3 places on M3, the detailed router's last three
-  violations: a signal wire's end 15 nm from a VSS via stack's pad under an
-  M5 supply pair. Their cause is not fixed in the flow.
+  final GDS of run R50's slice it fails on 3 places on M3, each a signal
+  wire's end 15 nm from the M3 pad of a VSS via stack, which stood 3 nm off
+  the M3 tracks. The straps now centre those pads on the tracks (above);
+  no final GDS of that flow has been read yet.
 - The top's figures in `runs/signoff.csv` are run R42's, and a top built
   by the flow since then, with its scan enable tree, the capture enable and
   the slice's changes, differs from them beyond the record check's 2% in
   cell area, hold and setup (row `spe:record`). No top of this flow has
   been finished here; the next one is recorded with `--record`.
+- The slice's figures in `runs/signoff.csv` are run R45's and lack the
+  timed endpoints, so the record check fails on R50 (setup -103.6 ps
+  against -48.9 ps; row `spe_slice:record`). R50's RTL is not the current
+  one, so its figures are not recorded; the next finished slice is
+  recorded with `--record`.
 - The timing ECO to 1.04 GHz has not started.
