@@ -95,13 +95,15 @@ Detailed routing, violations       35,589 at the first   45,032 after the
 
 The setup repairs ran with the same bounds (the worst tenth of the
 failing endpoints, 300 iterations at global routing). Detailed routing
-ran at 8 threads beside the top's global routing and, from iteration 14,
-with the top's run stopped; its late iterations took 5 to 15 minutes each,
+ran at 8 threads beside the top's global and detailed routing (paused
+during iterations 14 and 15); its late iterations took 5 to 15 minutes each,
 against 1 to 8 in R50, with 200 or so violations spread over the die
 (the router's report after iteration 10: 311 end-of-line keep-out, 223
 short, 75 metal spacing, 69 end-of-line spacing and 36 cut spacing
-markers, none of them gathered in one place). When this record was
-written it had reached iteration 15 of 30.
+markers). After iteration 15 they gathered in dense spots, such as 20 on
+M2 near (145, 55) um and 11 near (70, 75) um, where cells fill about 0.55
+and 0.73 of an 8 um window. When this record was written it had reached
+iteration 17 of 30 (199 violations after 15, 171 after 16, 262 after 17).
 
 4. Gaps under 18 nm
 ===================
@@ -140,8 +142,10 @@ went through its floorplan (pad_grid passing), placement and tree stage
 again, and through global routing: overflow 331 after the first route,
 1,364,594 um of wire, setup repaired from the start to -60.8 ps over 210
 endpoints (at slice 0's ``ins_key[51]`` input), hold +6.6 ps, on the
-slice's tree-stage views (estimates). Its detailed routing was started and
-then stopped, to give the slice's detailed routing the cores.
+slice's tree-stage views (estimates). The floorplan check on its placed
+database passed every item, pad_grid with 0 of 62,432 M3 pads off the
+tracks. Its detailed routing had not finished when this record was
+written.
 
 8. Not run
 ==========
