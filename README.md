@@ -35,7 +35,7 @@ figure. Runs are recorded in `runs/runs.rst`.
 | Mutants caught, slice | at least 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20, with 14 of 14 bench items and 100% of 616 lines and 185 of 186 branches covered (R50, the RTL of commit c2fd95e; before it 607 lines and 179 of 180 branches). The backpressure run gained two checks for the two survivors of the earlier runs (29 of 30 and 19 of 20), a changed bit in the slice's count of coming writes and a write wait that every write restarts. In one, `din_ready` must be low by cycle 11 plus the write wait after an install with twelve more of its slice behind it, and in the other a window of installs, in bursts of twelve to each slice in turn, must accept 1,000. Earlier the bench gained four checks for the five survivors of R13's whole run (25 of 30) | `signoff --only bench,coverage,mutants` |
 | Slice placed timing at SS, 1.000 ns | 0 | +0.096 ps (ideal clock), pockets cleared, the placer's buffers kept | R12 |
 | Slice timing after the clock tree | 0 | setup -2.60 ps after repair of the worst tenth, hold +8.56 ps, 119 balance buffers (placement parasitics, the flow's report; R50). Before the repairs: setup -3.8 ps, hold +8.1 ps (R27) | R50, R27 |
-| Slice timing, routed, extracted (`signoff`) | 0 | setup -103.6 ps at SS (1,458 of 42,836 endpoints, 40.09 ns), from bank 2's entry register into an insert queue entry's offset, met at TT and FF; hold met at every corner in both modes (+0.6 ps at FF) (R50). Before the repairs: setup -69.5 ps at SS (1,147 endpoints), met at TT and FF; hold -3.5 ps at FF (R29) | R50, R29 |
+| Slice timing, routed, extracted (`signoff`) | 0 | setup -103.6 ps at SS (1,458 of 21,204 endpoints, 40.09 ns), from bank 2's entry register into an insert queue entry's offset, met at TT and FF; hold met at every corner in both modes (+0.6 ps at FF) (R50). Before the repairs: setup -69.5 ps at SS (1,147 endpoints), met at TT and FF; hold -3.5 ps at FF (R29) | R50, R29 |
 | Slice ECO on the routed database | 0 | the threshold ECO (cells to another threshold of the same footprint, every wire kept) over the worst 1% of the failing endpoints: -122.4 to -103.6 ps at SS, 666 cells swapped (R50; the flow's session). Before the repairs: -143.9 to -69.5 ps, 1,301 cells swapped (R29). Reroutes after a sizing ECO did not hold (R21, R24; `signoff/pending`, slice_eco) | R50, R29 |
 | Slice routing | no overflow, no violation | global overflow 0; 8 violations after 30 iterations: three M3 spacing violations beside VSS via stacks' pads, an end-of-line pair and a short on M2 (R50). Before the repairs: global overflow 64 and 273 violations at sign-off (R27) | R50, R27 |
 | Slice DRC and LVS (`signoff`) | no error beyond a stock block's | 1 rule, V1.S.3 (59 markers in 62 of 306 windows), and 1 LVS short at the router's M2 short (R50); `make check-spacing` finds 3 places on M3 under 18 nm in the final GDS, which the flow's deck passes (R50). Before the repairs: 8 rules and 42 shorts (R27, R29) | R50, R29, R27 |
