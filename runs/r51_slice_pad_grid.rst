@@ -144,12 +144,16 @@ again, and through global routing: overflow 331 after the first route,
 endpoints (at slice 0's ``ins_key[51]`` input), hold +6.6 ps, on the
 slice's tree-stage views (estimates). The floorplan check on its placed
 database passed every item, pad_grid with 0 of 62,432 M3 pads off the
-tracks. Its detailed routing had not finished when this record was
+tracks. Detailed routing (at most 10 iterations, 1 h 9 min, paused for
+some 15 minutes) ended clean: 47,306 violations after the first pass, 153
+after the fourth, 0 after the seventh, with 1,183,309 um of wire and
+1,129,993 vias. The top's threshold ECO, fill and finish need the slice's
+final views and GDS, which this run had not reached when this record was
 written.
 
 8. Not run
 ==========
 
 The slice's threshold ECO, fill, GDS, final views and sign-off; the
-metal spacing check on its GDS; the top's detailed routing and every
-stage after it. No layout of this flow has been finished at either level.
+metal spacing check on its GDS; the top's threshold ECO and every stage
+after it. No layout of this flow has been finished at either level.
