@@ -101,9 +101,15 @@ against 1 to 8 in R50, with 200 or so violations spread over the die
 (the router's report after iteration 10: 311 end-of-line keep-out, 223
 short, 75 metal spacing, 69 end-of-line spacing and 36 cut spacing
 markers). After iteration 15 they gathered in dense spots, such as 20 on
-M2 near (145, 55) um and 11 near (70, 75) um, where cells fill about 0.55
-and 0.73 of an 8 um window. When this record was written it had reached
-iteration 17 of 30 (199 violations after 15, 171 after 16, 262 after 17).
+M2 near (145, 55) um and 11 near (70, 75) um. Around six such spots the
+cells (fill and taps aside) cover more of an 8 um square than in R50's
+global-route database: 0.54 against 0.50 at (145, 55), 0.73 against 0.68
+at (70, 75), 0.70 against 0.56 at (120, 70), 0.74 against 0.73 at (155,
+70), 0.58 against 0.48 at (150, 60) and 0.71 against 0.63 at (65, 75) um.
+When this record was written the router had reached iteration 23 of 30
+(199 violations after 15, 111 after 20, 98 after 22), its late iterations
+about 12 minutes each, so that the run would end after the machine's
+session.
 
 4. Gaps under 18 nm
 ===================
