@@ -108,8 +108,8 @@ at (70, 75), 0.70 against 0.56 at (120, 70), 0.74 against 0.73 at (155,
 70), 0.58 against 0.48 at (150, 60) and 0.71 against 0.63 at (65, 75) um.
 When this record was written the router had reached iteration 23 of 30
 (199 violations after 15, 111 after 20, 98 after 22), its late iterations
-about 12 minutes each, so that the run would end after the machine's
-session.
+taking about 12 minutes each, and the slice's threshold ECO, fill, GDS,
+views and sign-off had not been reached.
 
 4. Gaps under 18 nm
 ===================
