@@ -106,21 +106,31 @@ cells (fill and taps aside) cover more of an 8 um square than in R50's
 global-route database: 0.54 against 0.50 at (145, 55), 0.73 against 0.68
 at (70, 75), 0.70 against 0.56 at (120, 70), 0.74 against 0.73 at (155,
 70), 0.58 against 0.48 at (150, 60) and 0.71 against 0.63 at (65, 75) um.
-When this record was written the router had reached iteration 23 of 30
-(199 violations after 15, 111 after 20, 98 after 22), its late iterations
-taking about 12 minutes each, and the slice's threshold ECO, fill, GDS,
-views and sign-off had not been reached.
+The router ended its 30 iterations with 19 violations (111 after 20, 56
+after 27, 20 after 28), after 4 h 1 min. The threshold ECO's session then
+read setup -110.0 ps and hold -13.5 ps (636 cells swapped; one hold
+endpoint that its passes could not mend), and fill, finish and the GDS
+followed.
 
 4. Gaps under 18 nm
 ===================
 
-The metal spacing check has not read a final GDS of this flow: the
-slice had not reached its GDS when this record was written.
+The metal spacing check read the slice's final GDS (``klayout -b -r
+scripts/check_spacing.py``, after its bad case) and found no gap under
+18 nm on M1 to M3, where R50's GDS had 3 on M3:
+
+.. code-block:: text
+
+   SPACING M1  PASS  0 places under 18 nm (0 edge pairs) among 1288075 shapes
+   SPACING M2  PASS  0 places under 18 nm (0 edge pairs) among 1039900 shapes
+   SPACING M3  PASS  0 places under 18 nm (0 edge pairs) among 1014612 shapes
+   SPACING PASS
 
 5. Sign-off
 ===========
 
-Not run: the slice had not reached its GDS when this record was written.
+``signoff run signoff/spe_slice.toml -j 8 --record`` was started on the
+finished slice; it had not ended when this record was written.
 
 6. Trial: the launching flops at the fastest threshold
 ======================================================
@@ -154,12 +164,11 @@ tracks. Detailed routing (at most 10 iterations, 1 h 9 min, paused for
 some 15 minutes) ended clean: 47,306 violations after the first pass, 153
 after the fourth, 0 after the seventh, with 1,183,309 um of wire and
 1,129,993 vias. The top's threshold ECO, fill and finish need the slice's
-final views and GDS, which this run had not reached when this record was
-written.
+final views, which were being written when this record was written.
 
 8. Not run
 ==========
 
-The slice's threshold ECO, fill, GDS, final views and sign-off; the
-metal spacing check on its GDS; the top's threshold ECO and every stage
-after it. No layout of this flow has been finished at either level.
+The slice's sign-off had not ended and its final views were being
+written when this record was written; the top's threshold ECO and every
+stage after it were not run. No layout of this flow has been finished at either level.

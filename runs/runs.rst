@@ -69,7 +69,7 @@ R47    spe         ECO, finish, views  -121.3    -934      \-        415       0
 R48    spe_slice   tree stage          -1.62     \-        +8.56     \-        \-      15,187    r48_slice_clock_root.rst
 R49    spe         global routing      +0.07     \-        +0.25     320       \-      \-        r49_top_capture_enable.rst
 R50    spe_slice   GDS, sign-off run   -103.6    -40,090   +0.6      0         8       8,158     r50_slice_gaps.rst
-R51    spe_slice   global routing      -9.77     -1,181    -5.80     0         \-      15,252    r51_slice_pad_grid.rst
+R51    spe_slice   GDS                 -9.77     -1,181    -5.80     0         19      15,252    r51_slice_pad_grid.rst
 R51    spe         detailed routing    -60.8     -1,704    +6.58     331       0       245,388   r51_slice_pad_grid.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
@@ -168,4 +168,4 @@ SS, hold at FF, its cell area), at commit 783b5b0; its overflow is that of the
 first global route and its DRC the detailed router's count after 30
 iterations. R51's are the flow's after the repair at global routing, its area
 the flow's design area, the top's on the slice's tree-stage views of the same
-run; the top's DRC is the detailed router's count after its last iteration.
+run; the DRC of both is the detailed router's count after its last iteration.

@@ -289,8 +289,9 @@ Open, each listed in `signoff/pending`:
   `drc_short_edges`, a tool gap); `make check-spacing` stands in. On the
   final GDS of run R50's slice it fails on 3 places on M3, each a signal
   wire's end 15 nm from the M3 pad of a VSS via stack, which stood 3 nm off
-  the M3 tracks. The straps now centre those pads on the tracks (above);
-  no final GDS of that flow has been read yet.
+  the M3 tracks. The straps now centre those pads on the tracks (above),
+  and on the final GDS of run R51's slice, built so, it finds no place on
+  M1 to M3; no top of that flow has reached its GDS.
 - The top's figures in `runs/signoff.csv` are run R42's, and a top built
   by the flow since then, with its scan enable tree, the capture enable and
   the slice's changes, differs from them beyond the record check's 2% in
