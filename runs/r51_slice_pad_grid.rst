@@ -130,7 +130,39 @@ scripts/check_spacing.py``, after its bad case) and found no gap under
 ===========
 
 ``signoff run signoff/spe_slice.toml -j 8 --record`` was started on the
-finished slice; it had not ended when this record was written.
+finished slice; it had not ended when this record was written. The checks
+that had ended read:
+
+=====================  ==============================================
+Check                  R51
+=====================  ==============================================
+slack                  setup -110.0 ps at SS (1,250 of 21,204
+                       endpoints, 37.76 ns in all), from bank 2's
+                       entry register into the lookup's response
+                       offset; hold -5.3 ps at SS, -8.9 ps at TT and
+                       -13.5 ps at FF, one endpoint: bank 0's entry
+                       register into a scan input of insert queue
+                       entry 11's key (open)
+routing                19 router violations, 13 of them M2 shorts and
+                       3 M4 shorts, most between VDD or VSS and a
+                       signal net beside the supply via stacks, such
+                       as VSS and net11674 at (71.577, 76.140) um
+                       (open)
+lvs                    11 shorts, VDD and VSS to signal nets among
+                       them, where the router's shorts lie (open)
+electrical             137 slew pins at SS, 56 at TT, 55 at FF (open)
+equiv, bench,          pass
+coverage, power,
+corners, parasitics
+=====================  ==============================================
+
+Against R50 the slice is worse in setup (-110.0 against -103.6 ps), hold
+(-13.5 against +0.6 ps at FF), router violations (19 against 8), LVS
+shorts (11 against 1) and slew pins (137 against 125), and against the
+figures before the repairs still better in router violations (273), LVS
+shorts (42) and slew pins (200), and worse in setup (-69.5 ps) and hold
+(-3.5 ps at FF). Whether the supply shorts come from the stacks' new
+places was not traced.
 
 6. Trial: the launching flops at the fastest threshold
 ======================================================
