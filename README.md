@@ -291,7 +291,10 @@ Open, each listed in `signoff/pending`:
   wire's end 15 nm from the M3 pad of a VSS via stack, which stood 3 nm off
   the M3 tracks. The straps now centre those pads on the tracks (above),
   and on the final GDS of run R51's slice, built so, it finds no place on
-  M1 to M3; no top of that flow has reached its GDS.
+  M1 to M3; no top of that flow has reached its GDS. R51's router left 16
+  M2 and M4 shorts, most between VDD or VSS and a signal net beside the
+  via stacks (R50: 1); whether the stacks' new places cause them was not
+  traced.
 - The top's figures in `runs/signoff.csv` are run R42's, and a top built
   by the flow since then, with its scan enable tree, the capture enable and
   the slice's changes, differs from them beyond the record check's 2% in
