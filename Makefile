@@ -10,7 +10,7 @@ export FLOW_HOME
 
 .PHONY: help
 help:
-	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish"
+	@echo "slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish"
 	@echo "slice-abstract slice-early top-synth top-floorplan top-place top-early top-abstract"
 	@echo "ci check-floorplan clean-slice clean-top bench-slices"
 
@@ -121,6 +121,15 @@ GRT_RESISTANCE_AWARE ?= 1
 # five seconds each without gain.
 GRT_REPAIR_ITERATIONS ?= 300
 
+# The slice's global routing stage balances the clock branches again on the
+# global routes before its repair (flow/clock_rebalance.tcl), 1 or 0.
+SLICE_CLOCK_REBALANCE ?= 1
+
+# The repair at global routing of both levels ends with a hold buffer on
+# each endpoint that the hold repair left under its margin
+# (flow/hold_mop.tcl), 1 or 0.
+HOLD_MOP ?= 1
+
 # The routed database's ECO: vt, 1 or 0. With vt (flow/route_vt_eco.tcl)
 # cells on failing paths only change threshold voltage, within the same
 # footprint and pin shapes, so the routed wires stay as they are. With 1
@@ -199,12 +208,13 @@ SLICE_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 SLICE_SDCS    = flow/constraints/spe_slice.func.sdc
 SLICE_SHIFT_SDC = flow/constraints/spe_slice.shift.sdc
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-finish
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-gp:        $(SLICE)/3_3_place_gp.odb
 slice-place:     $(SLICE)/3_place.odb
 slice-cts:       $(SLICE)/4_cts.odb
+slice-grt:       $(SLICE)/5_1_grt.odb
 slice-route:     $(SLICE)/5_route.odb
 slice-finish:    $(SLICE)/6_final.gds
 
@@ -230,23 +240,31 @@ $(eval $(call content_stamp,slice_gp,$(SLICE)/2_floorplan.odb $(SLICE)/2_floorpl
 $(SLICE)/3_3_place_gp.odb: $(STAMPS)/slice_gp.sha256
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb $(SLICE)/2_floorplan.sdc flow/place_prepare.tcl flow/place_repair.tcl))
+$(eval $(call content_stamp,slice_place,$(SLICE)/3_3_place_gp.odb $(SLICE)/2_floorplan.sdc flow/place_prepare.tcl flow/place_repair.tcl flow/scan_sizes.tcl))
 $(SLICE)/3_place.odb: $(STAMPS)/slice_place.sha256
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc $(SLICE_SHIFT_SDC) flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+$(eval $(call content_stamp,slice_cts,$(SLICE)/3_place.odb $(SLICE)/3_place.sdc $(SLICE_SHIFT_SDC) flow/clock_repair.tcl flow/scan_sizes.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   flow/spe_slice/clock_spacing.tcl flow/spe_slice/clock.tcl flow/spe_slice/clock_root.tcl,$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(SLICE_CTS_FLAGS)))
 $(SLICE)/4_cts.odb: $(STAMPS)/slice_cts.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(SLICE_CTS_FLAGS)' \
 	  PRE_CTS_TCL=$(CURDIR)/flow/spe_slice/clock_spacing.tcl do-cts
 
-$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb $(SLICE)/4_cts.sdc flow/route_prepare.tcl,$(SLICE_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(DRT_ITERATIONS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS)))
-$(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_route.sha256
+# Global routing with its repair is a stage of its own, so that a change
+# to it is judged before detailed routing, which then redoes only its own
+# stage.
+$(eval $(call content_stamp,slice_route,$(SLICE)/4_cts.odb $(SLICE)/4_cts.sdc flow/route_prepare.tcl flow/scan_sizes.tcl flow/clock_rebalance.tcl flow/hold_mop.tcl,$(SLICE_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(GRT_FLAGS) $(SLICE_GRT_ADJUSTMENTS) $(SLICE_CLOCK_LAYERS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS) $(SLICE_CLOCK_REBALANCE) $(HOLD_MOP)))
+$(SLICE)/5_1_grt.odb: $(STAMPS)/slice_route.sha256
 	$(SLICE_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(GRT_FLAGS)' \
-	  GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
+	  GRT_ADJUSTMENTS='$(SLICE_GRT_ADJUSTMENTS)' \
 	  CLOCK_ROUTING_LAYERS='$(SLICE_CLOCK_LAYERS)' ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
 	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' SKIP_INCREMENTAL_REPAIR=$(SLICE_SKIP_INCREMENTAL_REPAIR) \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt do-5_2_route
+	  CLOCK_REBALANCE=$(SLICE_CLOCK_REBALANCE) HOLD_MOP=$(HOLD_MOP) \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_prepare.tcl do-5_1_grt
+
+$(eval $(call content_stamp,slice_drt,$(SLICE)/5_1_grt.odb $(SLICE)/5_1_grt.sdc,$(DRT_ITERATIONS)))
+$(SLICE)/5_2_route_drt.odb: $(STAMPS)/slice_drt.sha256
+	$(SLICE_FLOW) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) do-5_2_route
 	cp $(SLICE)/5_2_route.odb $@
 
 # The routed database's ECO: repair with the routed wires' parasitics and
@@ -305,7 +323,7 @@ $(SLICE)/3_place.sdc: $(SLICE)/3_place.odb
 	test -f $@
 $(SLICE)/4_cts.sdc: $(SLICE)/4_cts.odb
 	test -f $@
-$(SLICE)/5_1_grt.sdc: $(SLICE)/5_2_route_drt.odb
+$(SLICE)/5_1_grt.sdc: $(SLICE)/5_1_grt.odb
 	test -f $@
 
 # Views for the top: the LEF and one Liberty file per corner, each corner in
@@ -394,11 +412,11 @@ $(eval $(call content_stamp,top_gp,$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.sdc
 $(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb $(TOP)/2_floorplan.sdc flow/place_prepare.tcl flow/place_repair.tcl))
+$(eval $(call content_stamp,top_place,$(TOP)/3_3_place_gp.odb $(TOP)/2_floorplan.sdc flow/place_prepare.tcl flow/place_repair.tcl flow/scan_sizes.tcl))
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sha256
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb $(TOP)/3_place.sdc $(TOP_SHIFT_SDC) flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
+$(eval $(call content_stamp,top_cts,$(TOP)/3_place.odb $(TOP)/3_place.sdc $(TOP_SHIFT_SDC) flow/clock_repair.tcl flow/scan_sizes.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   $(addprefix flow/spe/,clock.tcl clock_trunk.tcl clock_taps.tcl),$(SKIP_SETUP_REPAIR) $(SKIP_HOLD_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_CTS_FLAGS)))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) CTS_ARGS='$(TOP_CTS_FLAGS)' do-cts
@@ -409,11 +427,11 @@ $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
 # run R33's descriptor inputs lost about 30 ps of hold between this stage's
 # estimate and the extracted route.
 TOP_INPUT_HOLD_MARGIN ?= 30
-$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/route_prepare.tcl flow/spe/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS) $(TOP_INPUT_HOLD_MARGIN)))
+$(eval $(call content_stamp,top_route,$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/route_prepare.tcl flow/scan_sizes.tcl flow/hold_mop.tcl flow/spe/route_prepare.tcl,$(TOP_SKIP_INCREMENTAL_REPAIR) $(REPAIR_TNS_PERCENT) $(TOP_GRT_FLAGS) $(GRT_RESISTANCE_AWARE) $(GRT_REPAIR_ITERATIONS) $(TOP_INPUT_HOLD_MARGIN) $(HOLD_MOP)))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_route.sha256
 	$(TOP_FLOW) TNS_END_PERCENT=$(REPAIR_TNS_PERCENT) GLOBAL_ROUTE_ARGS='$(TOP_GRT_FLAGS)' \
 	  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) ENABLE_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
-	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) \
+	  GRT_REPAIR_ITERATIONS='$(GRT_REPAIR_ITERATIONS)' INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) HOLD_MOP=$(HOLD_MOP) \
 	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/spe/route_prepare.tcl do-5_1_grt
 
 # Detailed routing of the top is a stage of its own, so that its bound

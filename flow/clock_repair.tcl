@@ -32,6 +32,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+source $::env(FLOW_DIR)/scan_sizes.tcl
 if { ![skipped SKIP_SETUP_REPAIR] } {
   repair_timing_helper -setup
 }

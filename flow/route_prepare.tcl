@@ -74,6 +74,16 @@ if { [info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) n
 # ============================================================================
 # Bound on the setup repair at global routing
 # ============================================================================
+proc route_prepare_enabled {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" && $::env($name)}]
+}
+source $::env(FLOW_DIR)/hold_mop.tcl
+
+# CLOCK_REBALANCE = 1 first balances the clock branches again on the global
+# routes (flow/clock_rebalance.tcl), and HOLD_MOP = 1 ends the repair with a
+# hold buffer on each endpoint that the hold repair left under its margin
+# (flow/hold_mop.tcl).
+
 # With the repair at global routing (SKIP_INCREMENTAL_REPAIR = 0), the flow
 # repairs setup and hold in one repair_timing call. GRT_REPAIR_ITERATIONS
 # splits that call in two: setup with at most that many iterations, then hold
@@ -87,8 +97,16 @@ if { [info exists ::env(GRT_REPAIR_ITERATIONS)] && $::env(GRT_REPAIR_ITERATIONS)
     if { $own } {
       return [uplevel 1 [list ::flow_repair_timing {*}$args]]
     }
+    # The stage bars the platform's list again just before its repair.
+    source $::env(FLOW_DIR)/scan_sizes.tcl
+    if { [route_prepare_enabled CLOCK_REBALANCE] } {
+      source $::env(FLOW_DIR)/clock_rebalance.tcl
+    }
     puts "route_prepare: setup repair bounded at $::env(GRT_REPAIR_ITERATIONS) iterations, then hold repair"
     uplevel 1 [list ::flow_repair_timing {*}$args -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS)]
     uplevel 1 [list ::flow_repair_timing {*}$args -hold]
+    if { [route_prepare_enabled HOLD_MOP] } {
+      hold_mop
+    }
   }
 }
