@@ -24,16 +24,22 @@ proc hold_mop {} {
   set total 0
   for { set round 1 } { $round <= 4 } { incr round } {
     estimate_parasitics -global_routing
-    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
-    set picks {}
-    set left 0
+    # Every path end's slack and endpoint are read before any other timing
+    # query: a setup query after the hold search deletes the path ends
+    # (it crashed the top's stage in run R52).
+    set ends {}
     set worst ""
-    foreach path $paths {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
       set slack [get_property $path slack]
       if { $worst eq "" || $slack < $worst } {
         set worst $slack
       }
-      set pin [get_property $path endpoint]
+      lappend ends [list [get_property $path endpoint] $slack]
+    }
+    set picks {}
+    set left 0
+    foreach end $ends {
+      lassign $end pin slack
       if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "" || $iterm eq "NULL" } {
         incr left
         continue
@@ -53,7 +59,7 @@ proc hold_mop {} {
       lappend picks [list $pin $iterm $name]
     }
     utl::info FLW 985 [format "Hold mop-up round %d: %d endpoints under the %.1f ps margin (worst %s ps), %d given a hold buffer, %d without setup room or at a port." \
-      $round [llength $paths] $margin [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $picks] $left]
+      $round [llength $ends] $margin [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $picks] $left]
     if { [llength $picks] == 0 } {
       break
     }
