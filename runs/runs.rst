@@ -71,6 +71,8 @@ R49    spe         global routing      +0.07     \-        +0.25     320       \
 R50    spe_slice   GDS, sign-off run   -103.6    -40,090   +0.6      0         8       8,158     r50_slice_gaps.rst
 R51    spe_slice   GDS                 -9.77     -1,181    -5.80     0         19      15,252    r51_slice_pad_grid.rst
 R51    spe         detailed routing    -60.8     -1,704    +6.58     331       0       245,388   r51_slice_pad_grid.rst
+R52    spe_slice   detailed routing    -9.11     -84       +9.22     0         11      15,221    r52_scan_sizes.rst
+R52    spe         global routing      +0.15     0         -0.59     319       \-      \-        r52_scan_sizes.rst
 =====  ==========  ==================  ========  ========  ========  ========  ======  ========  ==================
 
 Overflow is the count of overflowing GCells in the global router's last
@@ -169,3 +171,9 @@ first global route and its DRC the detailed router's count after 30
 iterations. R51's are the flow's after the repair at global routing, its area
 the flow's design area, the top's on the slice's tree-stage views of the same
 run; the DRC of both is the detailed router's count after its last iteration.
+R52's are the flow's after the repair at global routing (commits 4f1eb04 for
+the slice and e63009b for the top, which mends the hold mop-up's fault), the
+top's on the slice's tree-stage views of the same run and before its hold
+mop-up, whose stage had not ended when the table was written; the overflow
+is that of the first global route and the slice's DRC the detailed router's
+count after its last iteration.

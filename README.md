@@ -108,7 +108,7 @@ repository.
 
 | Target | What it does |
 |---|---|
-| `make slice-place`, `slice-cts`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; `slice-route` repairs setup and hold at global routing (setup bounded at 300 iterations), with the clock on M3 to M5 and resistance-aware global routing, and `slice-finish` then runs the threshold ECO on the routed database (`SLICE_ECO = vt`: cells to another threshold voltage of the same footprint, applied to the router's database in a session that fails if any wire changes; run R29) before fill; `SLICE_ECO=0` goes to fill without it (run R27) |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-finish` | the slice flow, stage by stage, each stage redone when the content of its inputs changes; the repairs at placement, after the tree and at global routing may size scan flops among SDFHx1 to SDFHx4 (`flow/scan_sizes.tcl`, run R52); `slice-grt` balances the clock branches again on the global routes (`flow/clock_rebalance.tcl`), then repairs setup and hold (setup bounded at 300 iterations) and puts a hold buffer on each endpoint that the hold repair left under its margin (`flow/hold_mop.tcl`, at the top too), with the clock on M3 to M5 and resistance-aware global routing; `slice-route` adds detailed routing, a stage of its own, and `slice-finish` then runs the threshold ECO on the routed database (`SLICE_ECO = vt`: cells to another threshold voltage of the same footprint, applied to the router's database in a session that fails if any wire changes; run R29) before fill; `SLICE_ECO=0` goes to fill without it (run R27) |
 | `make slice-abstract` | the slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
 | `make top-abstract` | the top's hand-off views in `build/flow/spe/views`: the abstract `spe.lef` and the Liberty views `spe_slow.lib`, `spe_typical.lib` and `spe_fast.lib` (SS, TT, FF), from the final database and its routed SPEF, one corner a session |
 | `make slice-finish SLICE_SKIP_INCREMENTAL_REPAIR=1 SLICE_CLOCK_LAYERS= GRT_RESISTANCE_AWARE=0 GRT_REPAIR_ITERATIONS= SLICE_ECO=1` | the earlier route of run R21: no repair at global routing, then the routed database's ECO (repair with the routed wires' parasitics, global routes for the changed nets only, every net routed again in detail along the global routes) |
@@ -192,8 +192,23 @@ views, some seven more.
 Since commits a5885cf and 7158cb2 the M5 supply straps of both levels
 centre the M3 pads of their via stacks on the M3 tracks (the cause of the
 slice's M3 gaps below), and the floorplan check fails on a pad off the
-tracks. No finished layout of either level has it yet; the record of run
-R51 gives the slice built with it and the current RTL as far as it went.
+tracks. No finished layout of either level has it yet; the records of runs
+R51 and R52 give the slice built with it and the current RTL as far as
+each went. In R52's detailed routing about a third of the router's
+violations lay within 0.15 um of a strap's centre, three times that band's
+share of the core, most of them on M2; the cause at the stacks is open.
+
+Since commit 4f1eb04 the repairs at placement, after the tree and at
+global routing may size scan flops (SDFHx1 to SDFHx4), which the flow's
+list of barred cells had kept at their synthesized size; the global
+routing stage balances the slice's clock branches again and ends with a
+hold mop-up at both levels (commit e63009b mends a fault of the mop-up that
+stopped the top's stage). Run R52's slice, built so, started its repair at
+global routing at -74.0 ps against R51's -201.9 ps and ended at -9.1 ps
+with a total of -84 ps against R51's -1,181 ps (estimates). Its detailed
+routing ended after 30 iterations with 11 violations (R51: 19), each
+beside a supply via stack; its threshold ECO, finish and sign-off, and
+the top's route, had not ended when this was written (record of run R52).
 
 Open, each listed in `signoff/pending`:
 
